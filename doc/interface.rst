@@ -1,0 +1,345 @@
+Interface of cpa_slice
+======================
+
+This document specifies what is seen at the ports and in the registers of ``cpa_slice``, fully enough to verify the block from. The loop arithmetic of the correction engine and the plant that closes the loops in verification are specified in *Correction loops of cpa_slice*. The top-level parameter ``LANES`` (2) sets the number of lanes, each serving 16 carriers, so the slice serves ``16 * LANES`` carriers. A carrier has a global number ``g = 16 * lane + k``, where ``k`` is its number inside the lane.
+
+Clock edges are numbered. An input "at edge n" is sampled by the rising edge n of its clock, and an output "at edge n" is the value that a register outside the block samples at edge n.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - core clock, 80 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``host_clk``
+     - in
+     -
+     - host link clock, 50 MHz, asynchronous to ``clk``
+   * - ``host_rst_n``
+     - in
+     - async
+     - host link reset, active low
+   * - ``cnv_adc_data[15:0]``
+     - in
+     - clk
+     - ADC sample, two's complement
+   * - ``cnv_adc_valid``
+     - in
+     - clk
+     - sample strobe, one cycle per frame
+   * - ``cnv_carrier_data[15:0]``
+     - out
+     - clk
+     - carrier DAC word, two's complement
+   * - ``cnv_nuller_data[15:0]``
+     - out
+     - clk
+     - nuller DAC word, two's complement
+   * - ``cnv_dac_valid``
+     - out
+     - clk
+     - both DAC words are new, one cycle per frame
+   * - ``tu_ref_phase[15:0]``
+     - in
+     - clk
+     - reference phase, sampled with each strobe
+   * - ``tu_phase_clear``
+     - in
+     - clk
+     - zero every phase accumulator at the next strobe
+   * - ``tu_frame_mark``
+     - out
+     - clk
+     - one-cycle pulse at every frame start
+   * - ``tu_lock``
+     - out
+     - clk
+     - the frame sequencer follows the strobe
+   * - ``host_rx_data[31:0]``, ``host_rx_valid``
+     - in
+     - host_clk
+     - request words from the host
+   * - ``host_rx_ready``
+     - out
+     - host_clk
+     - a request word is taken at an edge where valid and ready are both 1
+   * - ``host_tx_data[31:0]``, ``host_tx_valid``
+     - out
+     - host_clk
+     - response and telemetry words to the host
+   * - ``host_tx_ready``
+     - in
+     - host_clk
+     - a word is taken at an edge where valid and ready are both 1
+   * - ``scan_en``, ``test_mode``
+     - in
+     -
+     - scan shift enable, test mode (0 in functional mode)
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - clk, host_clk
+     - scan chains 0 to 6 on ``clk``, chain 7 on ``host_clk``
+
+Before scan insertion ``scan_out`` is tied to 0 and ``scan_in`` is unread.
+
+Frames
+------
+
+A frame is 16 cycles of ``clk``. The strobe ``cnv_adc_valid`` is 1 at one edge in each frame, and ``cnv_adc_data`` is sampled at that edge. With the strobe at edge ``e``, the frame starts at edge ``e + 1`` and contains the 16 carrier slots at edges ``e + 1`` to ``e + 16``. ``tu_ref_phase`` is sampled with the strobe and ``tu_frame_mark`` is 1 at edge ``e + 2``.
+
+The strobe of the next frame is expected at edge ``e + 16``.
+
+* A strobe at ``e + 16`` is on time.
+* A strobe at any other edge of a running frame (early, or late after a flywheel frame has started) restarts the frame at the edge after it. The interrupted frame gives no DAC word, and ``STATUS.restart`` is set.
+* If no strobe comes at ``e + 16``, the sequencer starts a flywheel frame at ``e + 17`` as though a strobe had come, with the previous sample and reference phase. The flywheel frame gives a DAC word, and ``STATUS.missed`` is set.
+* ``tu_lock`` rises after four on-time strobes in a row and falls at a restart or a flywheel frame.
+
+After a core reset the sequencer runs flywheel frames from the first edge after the reset is released, but gives no DAC words and sets no status bit until the first strobe. The first strobe starts a frame without setting ``STATUS.restart``.
+
+Lanes and DAC words
+-------------------
+
+Each lane holds, for each of its carriers, a frequency word ``F`` (32 bits), a carrier amplitude ``C = (C_I, C_Q)``, a nuller amplitude ``N = (N_I, N_Q)`` (16-bit two's complement each), and a phase accumulator ``P`` (32 bits). The carriers pass the head of the lane in a fixed ring, one per cycle. The carrier at the head at edge ``t`` is ``k = (t - A) mod 16``, where ``A`` is the first edge at which the core is out of reset (``A = r + 2`` for the first edge ``r`` at which ``rst_n`` is sampled 1). Strobes never move the ring, so every frame contains each carrier exactly once, in an order that depends only on ``A``.
+
+At its slot in a frame, carrier ``k`` uses the current values of its registers and its phase ``P``, and then ``P`` advances by ``F`` (modulo 2^32). The phase gives a quadrant ``q = P[31:30]`` and a table address ``a = P[29:21]``. The table word at ``a`` holds the sine in bits 31 to 16 and the cosine in bits 15 to 0, both 16-bit two's complement. With table values ``(s, c)``, the folded pair ``(cos, sin)`` is ``(c, s)``, ``(-s, c)``, ``(-c, -s)`` or ``(s, -c)`` for ``q = 0, 1, 2, 3``.
+
+The terms of a slot, with ``>>>`` an arithmetic shift of the exact product or sum (rounding toward minus infinity):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Definition
+     - Width
+   * - carrier term
+     - ``(C_I * cos - C_Q * sin) >>> 15``
+     - 18 bits
+   * - nuller term
+     - ``(N_I * cos - N_Q * sin) >>> 15``
+     - 18 bits
+   * - demodulated I
+     - ``(x * cos) >>> 8``
+     - 24 bits
+   * - demodulated Q
+     - ``(-(x * sin)) >>> 8``
+     - 24 bits
+
+Here ``x`` is the frame's ADC sample. The carrier terms of the 16 slots of a frame are summed in each lane, the lane sums are added, and the total is saturated to 16 bits to give ``cnv_carrier_data``. The nuller word is formed in the same way. Both words appear with ``cnv_dac_valid = 1`` at edge ``e + 25`` for the frame whose strobe was at ``e``, and hold until the next DAC word. The fixed latency from strobe to DAC words is therefore 25 cycles.
+
+The reference table holds ``s = round(32767 * sin(2 pi (a + 0.5) / 2048))`` and ``c = round(32767 * cos(2 pi (a + 0.5) / 2048))``. The host loads it, and the block works with any contents.
+
+A phase clear (``tu_phase_clear`` at any edge) takes effect at the next strobe: every carrier uses ``P = 0`` at its slot in the frame that the strobe starts, and then advances as usual.
+
+A lane whose ``CONTROL.run`` bit is 0 is stopped: its terms are 0, its accumulators are cleared, it hands no results to the engine, and the host may access its table.
+
+Decimation and results
+----------------------
+
+The frames are counted by a window counter ``w`` (8 bits), which advances by one at every frame start and is set to 0 at the frame start at which a change of ``DECIMATION`` is applied, and at a strobe restart. With ``D = 2^DECIMATION.log2`` (16 to 256), carrier ``k`` of each lane closes its window at its slot in a frame with ``w mod D = k * D / 16``. The demodulated I and Q of that slot start the new window, and the window sums of the previous D slots of the carrier are handed to the engine as the result ``(I, Q) = (sum_I >>> log2 D, sum_Q >>> log2 D)``, 24 bits each, with:
+
+* the carrier number,
+* the reference phase sampled with the strobe of the closing frame,
+* the top 16 bits of the carrier's frequency word and its nuller amplitude at the closing slot,
+* flag ``partial``: the window did not span D frames since a reset, a lane start, a change of D, a phase clear or a strobe restart,
+* flag ``disturbed``: a flywheel frame or a write of the carrier's frequency word fell in the window.
+
+A result with either flag is reported in telemetry and kept out of the loops and the history. Each lane passes its results through a two-entry queue. The engine takes one result at a time, at most one every 5 cycles, the oldest first and lane 0 first among results of the same edge.
+
+Host link
+---------
+
+The link carries packets of 32-bit words in each direction. Every packet starts with a header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:24
+     - sync pattern ``0xA5``
+   * - 23:20
+     - opcode
+   * - 19:12
+     - count of words that follow the header
+   * - 11:0
+     - word address
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Direction
+     - Packet
+   * - 1
+     - to the slice
+     - write: ``count`` data words to ``address`` onward, 1 to 32 words
+   * - 2
+     - to the slice
+     - read: one word follows, whose bits 5:0 give the length, 1 to 32 words
+   * - 8
+     - to the host
+     - response: a status word, then the read data
+   * - 9
+     - to the host
+     - telemetry frame
+
+Every request gets exactly one response, in request order. The response header carries the request's address and the count of words that follow it, which is 1 plus the read length for a read that is carried out, and 1 otherwise. The status word holds the number of words written or read in bits 31:16 and a code in bits 3:0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+   * - 0
+     - done
+   * - 1
+     - refused: a write to a read-only register, to ``N`` while the carrier's nuller loop is enabled, or to a running lane's table
+   * - 2
+     - unknown opcode
+   * - 3
+     - out of range: a word of the request lies outside one mapped region
+   * - 4
+     - bad length: a write of 0 or more than 32 words, or a read whose count is not 1 or whose length is 0 or more than 32
+   * - 5
+     - reset: the request was cut or lost by a core reset
+
+A request with code 2, 3 or 4 is not carried out. Its remaining words are still taken and discarded, so the link keeps its word alignment. A refused word is skipped and the rest of the request is carried out. A word that should be a header and lacks the sync pattern is dropped and counted in ``SYNC_DROPS``.
+
+Register accesses are carried out one word per frame, at the frame start. The first word of a request is carried out at the first frame start after the core has received the request's header and, for a read, its length word, and each later word at the following frame start. A write is seen by every carrier slot of that frame. A read returns the value at the frame start, before the writes of that edge.
+
+The core receives a request through a 16-word clock-crossing FIFO. Its first word is carried out at the first frame start whose strobe edge ``e`` (or flywheel edge) comes at least 120 ns after the host edge that took the request's second word (the first data word of a write, the length word of a read), and never at a frame start whose edge ``e`` comes less than 20 ns after that host edge. Each later word of the request, and the first word of a request that waits behind another, is carried out at the next frame start. A host that keeps its strobe edges out of that 100 ns window therefore knows the frame in which each word takes effect.
+
+A telemetry frame is sent as a packet of its own, never inside another packet, and only while ``CONTROL.stream`` is 1. Responses and telemetry frames are sent in the order in which they are ready.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Contents
+   * - ``0x000``
+     - ``ID``
+     - read
+     - ``0xC9A0`` in bits 31:16, ``LANES`` in bits 7:0
+   * - ``0x001``
+     - ``CONTROL``
+     - read, write
+     - ``run`` per lane in bits 2:0, ``stream`` in bit 8
+   * - ``0x002``
+     - ``DECIMATION``
+     - read, write
+     - ``log2`` in bits 3:0, 4 to 8; other values are refused
+   * - ``0x003``
+     - ``STATUS``
+     - read, write 1 to clear
+     - sticky bits: 0 ``restart``, 1 ``missed``, 2 ``telemetry_dropped``, 3 ``sync_error``
+   * - ``0x004``, ``0x005``, ``0x006``
+     - ``NULLER_LOOP``, ``PHASE_LOOP``, ``DELAY_LOOP``
+     - read, write
+     - ``enable`` in bit 0, gain shift in bits 7:4, amplitude floor in bits 31:16
+   * - ``0x007``
+     - ``ALPHA``
+     - read, write
+     - comb phase offset, bits 15:0
+   * - ``0x008``
+     - ``TAU``
+     - read, write
+     - comb cable delay
+   * - ``0x009``
+     - ``SYNC_DROPS``
+     - read
+     - words dropped for a missing sync pattern
+   * - ``0x00A``
+     - ``TELEMETRY_DROPS``
+     - read
+     - telemetry frames dropped
+   * - ``0x00B``
+     - ``FRAME``
+     - read
+     - window counter ``w`` in bits 7:0
+   * - ``0x100 + 8g + r``
+     - carrier ``g`` registers
+     - see below
+     -
+   * - ``0x300`` to ``0x3FF``
+     - loop state
+     - read
+     - the engine's loop state memory
+   * - ``0x400 + 0x200 * lane``
+     - table of each lane, 512 words
+     - read, write while stopped
+     - sine and cosine
+   * - ``0xA00 + 0x200 * lane``
+     - history of each lane, 512 words
+     - read
+     - the engine's history memory
+
+Addresses not listed, and carriers and lanes beyond ``LANES``, are out of range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - r
+     - Register
+     - Access
+     - Contents
+   * - 0
+     - ``FREQ``
+     - read, write
+     - frequency word ``F``
+   * - 1
+     - ``CARRIER``
+     - read, write
+     - set amplitude ``S = (S_I, S_Q)`` in bits 31:16 and 15:0
+   * - 2
+     - ``NULLER``
+     - read, write unless the nuller loop is enabled
+     - ``N = (N_I, N_Q)`` in bits 31:16 and 15:0
+   * - 3
+     - ``CARRIER_CONTROL``
+     - read, write
+     - set phase in bits 15:0, nuller loop enable in bit 16, phase loop enable in bit 17
+   * - 4, 5
+     - ``FIT_A``, ``FIT_B``
+     - read, write
+     - the delay loop's fit constants for this carrier
+   * - 6
+     - ``THETA``
+     - read
+     - the carrier phase correction ``theta``
+   * - 7
+     - ``AMPLITUDE``
+     - read
+     - the carrier amplitude ``C`` now in the lane
+
+A carrier's nuller loop is enabled when ``NULLER_LOOP.enable`` and its bit 16 are both 1, and its phase loop likewise with ``PHASE_LOOP.enable`` and bit 17. A write of ``CARRIER`` always sets ``S``. While the carrier's phase loop is disabled it also sets ``C`` to ``S``. While the loop is enabled, ``C`` is written only by the engine, which writes ``S`` rotated by ``theta`` after every result of the carrier, also while the loop holds below its floor. The lane takes the engine's write of ``C`` only if the phase loop is enabled in that cycle, and adds the engine's nuller increment to ``N`` (saturating to 16 bits) only if the nuller loop is enabled in that cycle.
+
+Resets
+------
+
+``rst_n`` and ``host_rst_n`` are asserted asynchronously and released through synchronizers. In test mode the synchronizers are bypassed.
+
+A core reset alone (``rst_n`` low) clears every core register, stops the lanes, sets the carrier amplitudes to 0, and holds the DAC words at 0 with ``cnv_dac_valid``, ``tu_frame_mark`` and ``tu_lock`` low. Converter and timing-unit inputs are ignored. The tables keep their contents. After the reset the engine clears the loop state and the history memories before it takes a result, and host reads of them wait until the clearing is done. On the host side, ``host_rx_ready`` is 0 from the reset's assertion until both sides are out of reset. A request that was cut by the reset has its remaining words discarded, a response that was cut is padded to its stated length with status words of code 5, and every request that was taken and not answered gets a response with code 5 before any later response.
+
+A host reset alone (``host_rst_n`` low) clears the host side of the link and the core-side parser, response generator and telemetry streamer, holds ``host_rx_ready`` and ``host_tx_valid`` at 0, and leaves every other core register, the lanes and the engine running. A request that was not completely received is discarded. A register write that was completely received is carried out.
+
+Telemetry
+---------
+
+The engine fills one telemetry frame per pass, a pass being the D frames in which every carrier closes one window. The frame has ``2 + 32 * LANES`` words: a header word (pass number in bits 31:16, dropped frames since the last sent frame in bits 15:8), two words per carrier in order of ``g`` (defined in *Correction loops of cpa_slice*), and a status word (``STATUS`` at the end of the pass). Frames alternate between two halves of the telemetry memory. A half whose packet has started is kept until its last word has been sent. If the half that a new pass needs is still unsent, that pass's frame is dropped whole and counted, and the next sent frame carries the count.
