@@ -153,7 +153,7 @@ The frames are counted by a window counter ``w`` (8 bits), which advances by one
 * the reference phase sampled with the strobe of the closing frame,
 * the top 16 bits of the carrier's frequency word and its nuller amplitude at the closing slot,
 * flag ``partial``: the window did not span D frames since a reset, a lane start, a change of D, a phase clear or a strobe restart,
-* flag ``disturbed``: a flywheel frame or a write of the carrier's frequency word fell in the window.
+* flag ``disturbed``: a flywheel frame or a write of the carrier's frequency word fell in the window or in the carrier's previous window. The previous window counts too because the DAC words take 25 cycles and the converters and cables more, so the first frames after a frequency change still carry the old tone back to the ADC.
 
 A result with either flag is reported in telemetry and kept out of the loops and the history. Each lane passes its results through a two-entry queue. The engine takes one result at a time, at most one every 5 cycles, the oldest first and lane 0 first among results of the same edge.
 

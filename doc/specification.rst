@@ -1,0 +1,211 @@
+Specification of cpa_slice
+==========================
+
+``cpa_slice`` synthesizes the bias carriers and nuller tones of one SQUID readout comb, demodulates the comb's ADC samples, and servoes each carrier's phase, the comb's cable delay and the nuller amplitudes, so that cryostat drift is tracked and each carrier's leakage into neighbouring LC resonances is nulled at the SQUID input. A bolometer-array readout chip places four copies, one per comb, for 128 carriers. The block runs on one 80 MHz core clock, ``clk``, and a 50 MHz host link clock, ``host_clk``, and is built flat in sky130_fd_sc_hd with six SRAM macros.
+
+What is seen at the ports and in the registers is specified in *Interface of cpa_slice*. The loop arithmetic, the CORDIC and the plant used in verification are specified in *Correction loops of cpa_slice*. This document gives the structure, sizes, clocking, floorplan and margins.
+
+Data flow
+---------
+
+A frame is 16 cycles of ``clk`` and carries one converter sample, so the converter rate is 5 MS/s. Each lane serves 16 carriers, one per cycle, and two lanes give 32 carrier samples per frame, or 2.0 carrier samples per clock cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``lane`` (one per lane)
+     - per-carrier frequency words and amplitudes, circulating phase and I/Q rings, table read, quadrant folding, six 16x16 products, lane sums, staggered decimation, two-entry result queue
+   * - ``frame_seq``
+     - frame counter, strobe alignment and flywheel, window counter, lock
+   * - ``cnv_if``
+     - ADC input register, frame sample register, lane-sum adder with saturation, DAC output registers
+   * - ``tu_if``
+     - reference phase capture, phase clear, frame mark and lock outputs
+   * - ``engine``
+     - result arbitration, pipelined CORDIC, nuller, carrier phase and delay loops, history, loop state and telemetry memories
+   * - ``host_if``
+     - two Gray-pointer FIFOs, packet boundary counter, parser, register map, responses, telemetry streamer
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+
+The strobe to DAC latency is 25 cycles, against a bound of 26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - strobe and sample capture
+     - 1
+   * - phase to table address, SRAM read into a register
+     - 2
+   * - quadrant folding
+     - 1
+   * - products, two pipeline stages
+     - 2
+   * - carrier and nuller terms
+     - 1
+   * - accumulation of 16 slots
+     - 16
+   * - lane sums added and saturated
+     - 1
+   * - DAC output register
+     - 1
+
+Sizing
+------
+
+``LANES`` is a parameter of the top level, 2 or 3. Each lane brings its own table and history macro, so the floorplan holds ``2 * LANES + 2`` macros. The value is set after the first synthesis to the one whose cell count comes nearer 38,000 cells. The counts and the decision are recorded in the synthesis run record.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_lane[i].u_lane.u_table``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.10 x 416.54
+     - quarter-wave sine and cosine, read every cycle
+   * - ``u_engine.u_hist[i]``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.10 x 416.54
+     - response history, 16 carriers x 16 deep x 2 words
+   * - ``u_engine.u_state``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 479.78 x 397.50
+     - loop state, at most 5 words per carrier
+   * - ``u_engine.u_telem``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 479.78 x 397.50
+     - two telemetry frames of 128 words
+
+The six macros cover 1.52 mm2. They have a typical timing view only, and give read data about 0.4 ns after the falling edge of their clock. Every read data bus therefore goes straight into a register, and address, data and enables come straight from registers placed next to the macro's pins. With the 10% derate on a typical-only view, read data arrives about 0.58 ns after the falling edge, which leaves about 5 ns of setup slack. Timing figures that depend on these views are estimates.
+
+The Liberty sets a 0.04 ns maximum transition on the address and mask pins, which no cell of the library meets (a buf_16 driving one pin alone gives 46 ps at the slow corner). The constraints set 0.1 ns on those pins, the flow repairs against a run-time copy of the Liberty without the 0.04 ns figure, and the pins are listed as macro pins with that reason.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Functional period
+     - Shift period
+     - Uncertainty, setup / hold
+   * - ``clk``
+     - port, south edge
+     - 12.5 ns
+     - 50 ns
+     - 0.375 / 0.05 ns
+   * - ``host_clk``
+     - port, north edge
+     - 20 ns
+     - 50 ns
+     - 0.6 / 0.6 ns
+
+There is no divided or generated clock. The converter rate is a strobe on ``clk``. Register files that change rarely (frequency words, amplitudes, configuration) are clock-gated by their write enables through ``clock_gate`` (sky130_fd_sc_hd__sdlclkp), whose test enable is ``scan_en``.
+
+The ``clk`` tree starts at the south-edge pin, runs as a trunk on met3 and met4 to the centre of the channel between the macro rows, and fans out along it. Clock nets above the leaf level use met3 and met4 only. Gated branches are balanced against free ones. The insertion delay at the slow corner must stay at or under 3.5 ns, and the converter ports are timed against a virtual clock with 3.5 ns latency. The ``host_clk`` tree is local to the host interface in the north gap.
+
+Each clock has its own reset, ``rst_n`` and ``host_rst_n``, asserted asynchronously and released through ``reset_sync``, which ``test_mode`` bypasses. The host link crosses the clock domains only through the two Gray-pointer FIFOs, with ``sync_2ff`` on every pointer bit, and through the synchronized reset handshakes.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 12.5 ns and 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 50 ns both
+
+Scan uses mux-D flops, swapped in after the floorplan and stitched by location after a first global placement into eight chains. Chains 0 to 6 hold the ``clk`` flops, balanced in length, and chain 7 holds the ``host_clk`` flops. No chain mixes clocks, and none ends on the first stage of a synchronizer. The scan ports stand in the RTL with ``scan_out`` tied low and are listed as inserted.
+
+Timing budgets
+--------------
+
+At the slow corner (ss, 1.60 V, 100 C) the 12.5 ns period, less 0.375 ns of uncertainty, 5% derate, clock-to-output, setup and the scan mux, leaves about 10.5 ns of logic per stage, or about eight full-adder delays. The 16x16 products therefore take two stages, and adders wider than 24 bits use a parallel-prefix form or are split.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Budget in and out
+     - Left inside the block
+   * - converter (``cnv_``)
+     - east
+     - 8.1 ns
+     - 12.5 - 8.1 - 0.375 = 4.0 ns
+   * - timing unit (``tu_``)
+     - west
+     - 5.6 ns
+     - 12.5 - 5.6 - 0.375 = 6.5 ns
+   * - host link (``host_rx_``, ``host_tx_``)
+     - north
+     - 8 ns
+     - 20 - 8 - 0.6 = 11.4 ns
+
+Port budgets count from the mean clock arrival at the registers. Inputs are driven by sky130_fd_sc_hd__buf_4 and outputs see 20 fF. The ADC register and the DAC output registers sit within 150 um of their pins with no logic between register and port, and the lane sums are added in the cycle before the DAC register.
+
+Against the virtual clock with 3.5 ns latency, as the chip sees the converter ports, an input arrives 3.5 + 8.1 = 11.6 ns after the clock edge. An input path is then limited to 12.5 + L - 11.6 - 0.375 - t_setup = 0.525 + L - t_setup, where L is the actual insertion delay, and an output path to 12.5 + 3.5 - 8.1 - 0.375 - L = 7.525 - L including the clock-to-output delay.
+
+Floorplan
+---------
+
+::
+
+    north:  host_clk, host link pins
+    +--------------+  +---------+                  +--------------+
+    | hist0        |  | telem   |   host_if        | table0       |
+    |              |  +---------+   (north gap)    |              |
+    +--------------+                               +--------------+
+    west: tu pins   engine, frame_seq, tu_if   lane0 ..... cnv_if   east: converter pins
+                                               lane1 .....
+    +--------------+  +---------+                  +--------------+
+    | hist1        |  | state   |  clock, test     | table1       |
+    |              |  +---------+  (south gap)     |              |
+    +--------------+                               +--------------+
+    south:  clk, rst_n, scan pins
+
+Data flows from west to east. The timing unit and the engine are on the west, the lanes with their tables and the converter interface on the east, where both lane sums meet. The host interface sits in the north gap beside the telemetry macro it streams from. The macros stand in a north and a south row, with their port-0 pins turned toward the central channel.
+
+The outline is rectangular. Its width is a multiple of 3.68 um plus 0.92 um, so that a copy mirrored about the y axis keeps the reserved met4 track pattern. The core is inset at least 5 um inside the die on every side, so that tie-offs of port-1 pins on flush macro edges can be routed there. Macros are flush with the core edge, because a row under 14 um gets no tap cell. Channels between macros are at least 30 um, and soft blockages keep their mouths open. Each macro's pin edge lies 0.8 um above a multiple of 6.9 um (the global-route tile), and macro x positions are chosen to put as few met4 pins as possible under a reserved track.
+
+Utilization counts standard cells (logic, scan, clock tree, repair buffers and taps, but not fill or decap) against the core area outside the macros, measured on the routed design. With the macros counted the six SRAMs could not take about two thirds of the area. The target is 46%. Scan flops add 6.3 um2 each over plain ones, and taps, the tree and repair add several points more, so until RTL freeze the core is sized from the synthesized area plus the scan swap, the taps and the growth measured on the last placed run. At RTL freeze the outline is fixed from the routed first full pass.
+
+Power grid
+----------
+
+The grid is met1 rails and met4 straps only, and the block's supply pins are on the met4 straps, under the chip's met5. The SRAMs bring their supplies as rings just inside their edges (met3 along the pin edges, met4 up the sides), fenced by thin obstructions that leave only via4 from met5 open. Each macro is joined at its corners by short met3 stubs into its rings and via3 up to the flanking met4 straps. The GDS has no other metal at those points, so the flow uses a run-time copy of each SRAM LEF whose obstruction is opened only where a stub enters, and DRC and LVS on the merged GDS judge the stubs.
+
+For drop analysis the block is fed where chip met5 straps, assumed horizontal at a 200 um pitch, cross the met4 straps. Each macro is charged 3 mW (512x32) or 2 mW (256x32). Each rail may drop 3% of its supply. In the four-slice chip this budget is the block's share, and the chip grid's drop adds to it.
+
+Manufacturability rules
+-----------------------
+
+The product yield rules are applied by the flow's own scripts to run-time copies of the kit's views, and only tighten them.
+
+* Every fourth met4 track outside the macros, in a pattern fixed from the die origin, is reserved for the chip's timing and test routes. It carries a routing blockage, and straps, pins and vias keep off it. The blockages stop 0.3 um outside each macro edge that has met4 pins, so that a pin under a reserved track can escape by a met4 jog in the free strip inside the macro edge.
+* Cells with five or more signal pins (scan flops, full adders, mux4 and the like) get one site of placement padding on each side.
+* Clock nets above the leaf level are routed on met3 and met4 only.
+
+A compliance script checks the routed block against all three rules and writes the compliance report.
