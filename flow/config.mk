@@ -1,0 +1,76 @@
+export DESIGN_NAME = cpa_slice
+export DESIGN_NICKNAME = cpa_slice
+export PLATFORM = sky130hd
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+KIT_COPIES ?= $(PROJECT_DIR)/build/kit
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/syn/cpa_slice.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# memories, from the run-time copies
+SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export ADDITIONAL_LEFS = $(foreach master,$(SRAM_MASTERS),$(KIT_COPIES)/$(master).lef)
+export ADDITIONAL_LIBS = $(foreach master,$(SRAM_MASTERS),$(KIT_COPIES)/$(master)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS = $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(master).gds)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# floorplan
+# The die width is 3.68n + 0.92 um, so a copy mirrored about the y axis keeps
+# the reserved met4 tracks. The core's side edges are where the flush macros
+# catch the fewest met4 pins, and its top and bottom rows leave the flush
+# macros' pin edges 0.8 um above a 6.9 um routing tile.
+export DIE_AREA = 0 0 2691.00 1376.32
+export CORE_AREA = 6.44 10.88 2684.56 1370.88
+export PIN_ORDER = $(PROJECT_DIR)/flow/pin_order.txt
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+# macros are placed by floorplan.tcl, so the macro placer finds none to move
+export MACRO_PLACE_HALO = 0 0
+export MACRO_CHANNEL = 30
+export PORT1_CHANNEL = 40
+export ROUTE_TILE = 6.9
+export PIN_EDGE_OFFSET = 0.8
+
+# yield rules
+export RESERVED_TRACK_ORIGIN = 0.46
+export RESERVED_TRACK_PITCH = 3.68
+export RESERVED_TRACK_STOP = 0.3
+export CAUGHT_PIN_DISTANCE = 0.56
+export PAD_MIN_SIGNAL_PINS = 5
+
+# power grid
+# Strap centres lie midway between reserved tracks (2.30 + 3.68k um), and the
+# two nets alternate every 14.72 um.
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/post_pdn.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export STRAP_WIDTH = 1.6
+export STRAP_PITCH = 29.44
+export STRAP_ORIGIN = 9.66
+export STRAP_KEEPOUT = 4.0
+
+# routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export SCAN_CHAINS = 8
+export SCAN_HOST_CHAIN = 7
+export DONT_BUFFER_PORTS = 1
+export SKIP_REPORT_METRICS = 1
+export TNS_END_PERCENT = 100
