@@ -104,16 +104,16 @@ The strobe of the next frame is expected at edge ``e + 16``.
 * A strobe at ``e + 16`` is on time.
 * A strobe at any other edge of a running frame (early, or late after a flywheel frame has started) restarts the frame at the edge after it. The interrupted frame gives no DAC word, and ``STATUS.restart`` is set.
 * If no strobe comes at ``e + 16``, the sequencer starts a flywheel frame at ``e + 17`` as though a strobe had come, with the previous sample and reference phase. The flywheel frame gives a DAC word, and ``STATUS.missed`` is set.
-* ``tu_lock`` rises after four on-time strobes in a row and falls at a restart or a flywheel frame.
+* ``tu_lock`` is 1 from edge ``e + 3`` of the fourth on-time strobe in a row, and 0 from edge ``e + 3`` of a restart or of a flywheel frame's start. The first strobe after a reset does not count as on time.
 
-After a core reset the sequencer runs flywheel frames from the first edge after the reset is released, but gives no DAC words and sets no status bit until the first strobe. The first strobe starts a frame without setting ``STATUS.restart``.
+After a core reset the sequencer runs flywheel frames as though a strobe had come at edge ``A`` (defined below), so the first frame's slots start at ``A + 1``. These frames give no DAC words, frame marks or status bits, and the results that close in them are marked disturbed. The first strobe starts a frame without setting ``STATUS.restart``.
 
 Lanes and DAC words
 -------------------
 
 Each lane holds, for each of its carriers, a frequency word ``F`` (32 bits), a carrier amplitude ``C = (C_I, C_Q)``, a nuller amplitude ``N = (N_I, N_Q)`` (16-bit two's complement each), and a phase accumulator ``P`` (32 bits). The carriers pass the head of the lane in a fixed ring, one per cycle. The carrier at the head at edge ``t`` is ``k = (t - A) mod 16``, where ``A`` is the first edge at which the core is out of reset (``A = r + 2`` for the first edge ``r`` at which ``rst_n`` is sampled 1). Strobes never move the ring, so every frame contains each carrier exactly once, in an order that depends only on ``A``.
 
-At its slot in a frame, carrier ``k`` uses the current values of its registers and its phase ``P``, and then ``P`` advances by ``F`` (modulo 2^32). The phase gives a quadrant ``q = P[31:30]`` and a table address ``a = P[29:21]``. The table word at ``a`` holds the sine in bits 31 to 16 and the cosine in bits 15 to 0, both 16-bit two's complement. With table values ``(s, c)``, the folded pair ``(cos, sin)`` is ``(c, s)``, ``(-s, c)``, ``(-c, -s)`` or ``(s, -c)`` for ``q = 0, 1, 2, 3``.
+At its slot at edge ``t``, carrier ``k`` uses its registers ``F``, ``C`` and ``N``, the lane's run bit, ``D``, ``w``, the frame sample and the reference phase as they stand after edge ``t``, so a write registered at edge ``t`` by the host or the engine is already seen. It uses its phase ``P`` as it stands before, and then ``P`` advances by ``F`` (modulo 2^32), or is set to 0 while the lane is stopped. The phase gives a quadrant ``q = P[31:30]`` and a table address ``a = P[29:21]``. The table word at ``a`` holds the sine in bits 31 to 16 and the cosine in bits 15 to 0, both 16-bit two's complement. With table values ``(s, c)``, the folded pair ``(cos, sin)`` is ``(c, s)``, ``(-s, c)``, ``(-c, -s)`` or ``(s, -c)`` for ``q = 0, 1, 2, 3``. The negation is exact, so a table value of -32768 folds to +32768, and the products below are exact.
 
 The terms of a slot, with ``>>>`` an arithmetic shift of the exact product or sum (rounding toward minus infinity):
 
@@ -140,22 +140,24 @@ Here ``x`` is the frame's ADC sample. The carrier terms of the 16 slots of a fra
 
 The reference table holds ``s = round(32767 * sin(2 pi (a + 0.5) / 2048))`` and ``c = round(32767 * cos(2 pi (a + 0.5) / 2048))``. The host loads it, and the block works with any contents.
 
-A phase clear (``tu_phase_clear`` at any edge) takes effect at the next strobe: every carrier uses ``P = 0`` at its slot in the frame that the strobe starts, and then advances as usual.
+A phase clear (``tu_phase_clear`` at any edge) takes effect at the next strobe, or at a strobe at the same edge: every carrier uses ``P = 0`` at its slot in the frame that the strobe starts, and then advances as usual. A flywheel frame does not apply a waiting phase clear.
 
-A lane whose ``CONTROL.run`` bit is 0 is stopped: its terms are 0, its accumulators are cleared, it hands no results to the engine, and the host may access its table.
+A lane whose ``CONTROL.run`` bit is 0 is stopped: its terms are 0, its phases and accumulators are cleared, its open windows are marked partial, it hands no results to the engine, and the host may access its table. ``CONTROL.run`` is 0 after a core reset.
 
 Decimation and results
 ----------------------
 
-The frames are counted by a window counter ``w`` (8 bits), which advances by one at every frame start and is set to 0 at the frame start at which a change of ``DECIMATION`` is applied, and at a strobe restart. With ``D = 2^DECIMATION.log2`` (16 to 256), carrier ``k`` of each lane closes its window at its slot in a frame with ``w mod D = k * D / 16``. The demodulated I and Q of that slot start the new window, and the window sums of the previous D slots of the carrier are handed to the engine as the result ``(I, Q) = (sum_I >>> log2 D, sum_Q >>> log2 D)``, 24 bits each, with:
+The frames are counted by a window counter ``w`` (8 bits), which advances by one at every frame start and is set to 0 at the frame start at which a write of ``DECIMATION`` is applied (also of an unchanged value), at a strobe restart and at the first strobe after a reset. With ``D = 2^DECIMATION.log2`` (16 to 256), carrier ``k`` of each running lane closes its window at its slot in a frame with ``w mod D = k * D / 16``. The demodulated I and Q of that slot start the new window, and the window sums of the carrier's slots before it are handed to the engine as the result ``(I, Q) = (sum_I >>> log2 D, sum_Q >>> log2 D)``, 24 bits each, with:
 
 * the carrier number,
-* the reference phase sampled with the strobe of the closing frame,
-* the top 16 bits of the carrier's frequency word and its nuller amplitude at the closing slot,
+* the reference phase of the closing frame (sampled with its strobe, kept in a flywheel frame),
+* the top 16 bits of the carrier's frequency word and its nuller amplitude as they stand after the closing edge,
 * flag ``partial``: the window did not span D frames since a reset, a lane start, a change of D, a phase clear or a strobe restart,
 * flag ``disturbed``: a flywheel frame or a write of the carrier's frequency word fell in the window or in the carrier's previous window. The previous window counts too because the DAC words take 25 cycles and the converters and cables more, so the first frames after a frequency change still carry the old tone back to the ADC.
 
-A result with either flag is reported in telemetry and kept out of the loops and the history. Each lane passes its results through a two-entry queue. The engine takes one result at a time, at most one every 5 cycles, the oldest first and lane 0 first among results of the same edge.
+An event counts for the window that is open at the carrier's first slot after the event: a frame start with a restart of ``w`` or a phase clear (partial), and a flywheel frame start or a write of the carrier's ``FREQ`` (disturbed). A result with either flag is reported in telemetry and kept out of the loops and the history.
+
+A closing result enters its lane's two-entry queue at edge ``t + 1`` for a closing slot at ``t``. A result that finds both entries full is dropped, which the window schedule never causes. The engine takes results only at edges ``A + 5m``, the oldest first and lane 0 first among results of the same edge, skips the take slot that follows the last result of a pass, and discards results taken before ``A + 515``, while it clears its memories. *Correction loops of cpa_slice* gives the engine's timing from the take.
 
 Host link
 ---------
@@ -195,7 +197,7 @@ The link carries packets of 32-bit words in each direction. Every packet starts 
      - to the host
      - telemetry frame
 
-Every request gets exactly one response, in request order. The response header carries the request's address and the count of words that follow it, which is 1 plus the read length for a read that is carried out, and 1 otherwise. The status word holds the number of words written or read in bits 31:16 and a code in bits 3:0:
+Every request gets exactly one response, in request order. The response header carries the request's address and the count of words that follow it, which is 1 plus the read length for a read that is carried out, and 1 otherwise. The status word holds the number of words written or read (codes 0 and 1, otherwise 0) in bits 31:16 and a code in bits 3:0:
 
 .. list-table::
    :header-rows: 1
@@ -215,13 +217,19 @@ Every request gets exactly one response, in request order. The response header c
    * - 5
      - reset: the request was cut or lost by a core reset
 
-A request with code 2, 3 or 4 is not carried out. Its remaining words are still taken and discarded, so the link keeps its word alignment. A refused word is skipped and the rest of the request is carried out. A word that should be a header and lacks the sync pattern is dropped and counted in ``SYNC_DROPS``.
+The codes are checked in the order 2, 4, 3. A request with code 2, 3 or 4 is not carried out. Its remaining words are still taken and discarded, so the link keeps its word alignment. A request lies in one region when all its words fall in one of: the global registers ``0x000`` to ``0x00B``, the carrier registers ``0x100`` to ``0x100 + 128 * LANES - 1``, the loop state, one lane's table, or one lane's history.
+
+A refused word is skipped and the rest of the request is carried out, and the status word then carries code 1 and the count of words not refused. A refused read word returns 0. A response is sent only when it is complete.
+
+A word that should be a header and lacks the sync pattern is dropped, counted in ``SYNC_DROPS`` (16 bits, saturating, cleared by a core reset) and flagged in ``STATUS.sync_error``. It is counted once the accesses of every earlier request have been issued.
 
 Register accesses are carried out one word per frame, at the frame start. The first word of a request is carried out at the first frame start after the core has received the request's header and, for a read, its length word, and each later word at the following frame start. A write is seen by every carrier slot of that frame. A read returns the value at the frame start, before the writes of that edge.
 
 The core receives a request through a 16-word clock-crossing FIFO. Its first word is carried out at the first frame start whose strobe edge ``e`` (or flywheel edge) comes at least 120 ns after the host edge that took the request's second word (the first data word of a write, the length word of a read), and never at a frame start whose edge ``e`` comes less than 20 ns after that host edge. Each later word of the request, and the first word of a request that waits behind another, is carried out at the next frame start. A host that keeps its strobe edges out of that 100 ns window therefore knows the frame in which each word takes effect.
 
-A telemetry frame is sent as a packet of its own, never inside another packet, and only while ``CONTROL.stream`` is 1. Responses and telemetry frames are sent in the order in which they are ready.
+Reads of the engine's memories, of ``CARRIER``, ``CARRIER_CONTROL``, ``THETA``, ``FIT_A`` and ``FIT_B`` are carried out at edge ``R``, the first edge after the frame start edge with ``(R - A) mod 5 = 1``, and return the value there. While the engine clears its memories after a core reset, a read of them returns 0.
+
+A telemetry frame is sent as a packet of its own, never inside another packet. Its header is ``0xA5``, opcode 9, count ``2 + 32 * LANES`` and address 0. A packet starts only while ``CONTROL.stream`` is 1, and a started packet is finished. Responses and telemetry frames are sent in the order in which they are ready, a response first when both become ready at the same edge.
 
 Address map
 -----------
@@ -240,15 +248,15 @@ Address map
    * - ``0x001``
      - ``CONTROL``
      - read, write
-     - ``run`` per lane in bits 2:0, ``stream`` in bit 8
+     - ``run`` per lane in bits ``LANES - 1`` to 0, ``stream`` in bit 8, 0 after reset; other bits read as 0
    * - ``0x002``
      - ``DECIMATION``
      - read, write
-     - ``log2`` in bits 3:0, 4 to 8; other values are refused
+     - ``log2`` in bits 3:0, 4 to 8, 4 after reset; other values are refused
    * - ``0x003``
      - ``STATUS``
      - read, write 1 to clear
-     - sticky bits: 0 ``restart``, 1 ``missed``, 2 ``telemetry_dropped``, 3 ``sync_error``
+     - sticky bits: 0 ``restart``, 1 ``missed``, 2 ``telemetry_dropped``, 3 ``sync_error``; an event at the clearing edge stays set
    * - ``0x004``, ``0x005``, ``0x006``
      - ``NULLER_LOOP``, ``PHASE_LOOP``, ``DELAY_LOOP``
      - read, write
@@ -335,11 +343,11 @@ Resets
 
 ``rst_n`` and ``host_rst_n`` are asserted asynchronously and released through synchronizers. In test mode the synchronizers are bypassed.
 
-A core reset alone (``rst_n`` low) clears every core register, stops the lanes, sets the carrier amplitudes to 0, and holds the DAC words at 0 with ``cnv_dac_valid``, ``tu_frame_mark`` and ``tu_lock`` low. Converter and timing-unit inputs are ignored. The tables keep their contents. After the reset the engine clears the loop state and the history memories before it takes a result, and host reads of them wait until the clearing is done. On the host side, ``host_rx_ready`` is 0 from the reset's assertion until both sides are out of reset. A request that was cut by the reset has its remaining words discarded, a response that was cut is padded to its stated length with status words of code 5, and every request that was taken and not answered gets a response with code 5 before any later response.
+A core reset alone (``rst_n`` low) clears every core register, stops the lanes, sets the carrier amplitudes to 0, and holds the DAC words at 0 with ``cnv_dac_valid``, ``tu_frame_mark`` and ``tu_lock`` low. Converter and timing-unit inputs are ignored. The tables keep their contents. After the reset the engine clears the loop state and the history memories before it takes a result (results taken before edge ``A + 515`` are discarded), and host reads of them return 0 until the clearing is done. On the host side, ``host_rx_ready`` falls at the second or third host edge after the core reset is asserted and stays 0 until both sides are out of reset and the link has been flushed. A request that was cut by the reset has its remaining words discarded. A response that was cut is padded to its stated length with words ``0x00000005``. Every request whose header was taken and whose response had not started gets a response of a header (the request's address, count 1) and the status word ``0x00000005``, after the padding of a cut response and before any later response.
 
-A host reset alone (``host_rst_n`` low) clears the host side of the link and the core-side parser, response generator and telemetry streamer, holds ``host_rx_ready`` and ``host_tx_valid`` at 0, and leaves every other core register, the lanes and the engine running. A request that was not completely received is discarded. A register write that was completely received is carried out.
+A host reset alone (``host_rst_n`` low) clears the host side of the link and the core-side parser, response generator and telemetry streamer, holds ``host_rx_ready`` and ``host_tx_valid`` at 0, and leaves every other core register, the lanes and the engine running. An access already issued to the core finishes, and a write word already held for the next frame start is carried out, without a response. Nothing else of a cut request is carried out, and requests taken before the host reset get no response.
 
 Telemetry
 ---------
 
-The engine fills one telemetry frame per pass, a pass being the D frames in which every carrier closes one window. The frame has ``2 + 32 * LANES`` words: a header word (pass number in bits 31:16, dropped frames since the last sent frame in bits 15:8), two words per carrier in order of ``g`` (defined in *Correction loops of cpa_slice*), and a status word (``STATUS`` at the end of the pass). Frames alternate between two halves of the telemetry memory. A half whose packet has started is kept until its last word has been sent. If the half that a new pass needs is still unsent, that pass's frame is dropped whole and counted, and the next sent frame carries the count.
+The engine fills one telemetry frame per pass, a pass being the D frames in which every carrier closes one window. The frame has ``2 + 32 * LANES`` words: a header word (pass number in bits 31:16, dropped frames since the last written frame in bits 15:8), two words per carrier in order of ``g`` (defined in *Correction loops of cpa_slice*), and a status word (``STATUS`` at the end of the pass). Frames alternate between two halves of the telemetry memory. A half whose packet has started is kept until its last word has been sent. If the half that a new pass needs is still unsent, that pass's frame is dropped whole and counted, and the next sent frame carries the count.
