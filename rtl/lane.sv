@@ -58,6 +58,7 @@ module lane #(
     logic close;
     logic event_seen;
     logic disturb_seen;
+    logic freq_seen;
   } slot_flags_t;
 
   typedef struct packed {
@@ -179,8 +180,10 @@ module lane #(
   // window events waiting for each carrier's next slot
   logic [15:0] event_pending;
   logic [15:0] disturb_pending;
+  logic [15:0] freq_pending;
   logic        event_now;
   logic [15:0] disturb_now;
+  logic [15:0] freq_now;
   logic [15:0] head_select;
 
   assign event_now   = frame_start & (window_restart | frame_phase_clear);
@@ -188,7 +191,8 @@ module lane #(
 
   always_comb begin
     for (int carrier = 0; carrier < 16; carrier++) begin
-      disturb_now[carrier] = (frame_start & frame_flywheel) | (freq_write & (host_carrier == 4'(carrier)));
+      freq_now[carrier]    = freq_write & (host_carrier == 4'(carrier));
+      disturb_now[carrier] = (frame_start & frame_flywheel) | freq_now[carrier];
     end
   end
 
@@ -196,9 +200,11 @@ module lane #(
     if (!rst_n) begin
       event_pending   <= '0;
       disturb_pending <= '0;
+      freq_pending    <= '0;
     end else begin
       event_pending   <= (event_pending | {16{event_now}}) & ~head_select;
       disturb_pending <= (disturb_pending | disturb_now) & ~head_select;
+      freq_pending    <= (freq_pending | freq_now) & ~head_select;
     end
   end
 
@@ -238,6 +244,7 @@ module lane #(
   logic        address_last;
   logic        address_event;
   logic        address_disturb;
+  logic        address_freq;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -265,12 +272,14 @@ module lane #(
       address_last    <= 1'b0;
       address_event   <= 1'b0;
       address_disturb <= 1'b0;
+      address_freq    <= 1'b0;
     end else begin
       address_carrier <= head_carrier;
       address_first   <= frame_start;
       address_last    <= slot_last;
       address_event   <= event_pending[head_carrier] | event_now;
       address_disturb <= disturb_pending[head_carrier] | disturb_now[head_carrier];
+      address_freq    <= freq_pending[head_carrier] | freq_now[head_carrier];
     end
   end
 
@@ -302,6 +311,7 @@ module lane #(
   logic [31:0] sum_q_ring [16];
   logic [15:0] partial_ring;
   logic [15:0] disturbed_ring;
+  logic [15:0] freq_ring;
 
   // results are formed at edge t+1, when the closing window is complete in the ring
   logic [RESULT_WIDTH-1:0] result_next;
@@ -369,7 +379,7 @@ module lane #(
       read_flags <= '0;
       read_frame <= '0;
     end else begin
-      read_flags <= '{run: run, close: slot_close, event_seen: address_event, disturb_seen: address_disturb};
+      read_flags <= '{run: run, close: slot_close, event_seen: address_event, disturb_seen: address_disturb, freq_seen: address_freq};
       read_frame <= '{first: address_first, last: address_last, dac_enable: frame_dac_enable};
     end
   end
@@ -452,15 +462,20 @@ module lane #(
   always_ff @(posedge clk) begin
     partial_ring[14:0]   <= partial_ring[15:1];
     disturbed_ring[14:0] <= disturbed_ring[15:1];
+    freq_ring[14:0]      <= freq_ring[15:1];
     if (!term_flags.run) begin
       partial_ring[15]   <= 1'b1;
       disturbed_ring[15] <= 1'b0;
+      freq_ring[15]      <= 1'b0;
     end else if (term_flags.close) begin
+      // the old tone is still on its way back from the converters, so a frequency write also disturbs the next window
       partial_ring[15]   <= 1'b0;
-      disturbed_ring[15] <= 1'b0;
+      disturbed_ring[15] <= freq_ring[0] | term_flags.freq_seen;
+      freq_ring[15]      <= 1'b0;
     end else begin
       partial_ring[15]   <= partial_ring[0] | term_flags.event_seen;
       disturbed_ring[15] <= disturbed_ring[0] | term_flags.disturb_seen;
+      freq_ring[15]      <= freq_ring[0] | term_flags.freq_seen;
     end
   end
 
