@@ -49,9 +49,9 @@ module host_registers #(
   assign write_strobe     = local_strobe & local_write;
   assign decimation_valid = local_wdata[3:0] >= 4'd4 && local_wdata[3:0] <= 4'd8;
 
-  // decimation reaches the lanes in the frame start cycle of the write
+  // the new decimation reaches the lanes at the frame start edge, after the last slot of the old frame
   assign decimation_write = write_strobe & (local_index == DECIMATION) & decimation_valid;
-  assign decimation_log2  = decimation_write ? local_wdata[3:0] : decimation;
+  assign decimation_log2  = decimation;
 
   always_comb begin
     local_refused = 1'b0;

@@ -30,7 +30,10 @@ module host_response #(
   input  logic [FIFO_LOG2:0] response_used
 );
 
-  localparam int                   BUFFER_LOG2  = 5;
+  // room for eight responses and two full reads, so accesses keep to their frames while telemetry holds the link
+  localparam int                   QUEUE_LOG2   = 3;
+  localparam int                   QUEUE_WORDS  = 1 << QUEUE_LOG2;
+  localparam int                   BUFFER_LOG2  = 6;
   localparam logic [FIFO_LOG2:0]   FIFO_WORDS   = 1 << FIFO_LOG2;
   localparam logic [BUFFER_LOG2:0] BUFFER_WORDS = 1 << BUFFER_LOG2;
   localparam logic [7:0] SYNC         = 8'hA5;
@@ -47,14 +50,14 @@ module host_response #(
   writer_state_t state;
 
   // completed responses, each with the telemetry frames that were ready before it
-  logic [11:0] queue_address    [2];
-  logic [5:0]  queue_data_count [2];
-  logic [5:0]  queue_words      [2];
-  logic [3:0]  queue_code       [2];
-  logic [1:0]  queue_ahead      [2];
-  logic [1:0]  queue_write_pointer;
-  logic [1:0]  queue_read_pointer;
-  logic [1:0]  queue_count;
+  logic [11:0]         queue_address    [QUEUE_WORDS];
+  logic [5:0]          queue_data_count [QUEUE_WORDS];
+  logic [5:0]          queue_words      [QUEUE_WORDS];
+  logic [3:0]          queue_code       [QUEUE_WORDS];
+  logic [1:0]          queue_ahead      [QUEUE_WORDS];
+  logic [QUEUE_LOG2:0] queue_write_pointer;
+  logic [QUEUE_LOG2:0] queue_read_pointer;
+  logic [QUEUE_LOG2:0] queue_count;
   logic        queue_valid;
   logic        queue_pop;
   logic [1:0]  ahead_at_push;
@@ -71,12 +74,12 @@ module host_response #(
   logic [31:0] writer_word;
   logic        start_response;
   logic        start_telemetry;
-  logic [0:0]  head;
+  logic [QUEUE_LOG2-1:0] head;
 
-  assign head             = queue_read_pointer[0];
+  assign head             = queue_read_pointer[QUEUE_LOG2-1:0];
   assign queue_count      = queue_write_pointer - queue_read_pointer;
-  assign queue_valid      = queue_count != 2'd0;
-  assign descriptor_space = queue_count != 2'd2;
+  assign queue_valid      = queue_count != '0;
+  assign descriptor_space = queue_count != (QUEUE_LOG2 + 1)'(QUEUE_WORDS);
 
   assign buffer_used  = buffer_write_index - buffer_read_index;
   assign buffer_space = buffer_used != BUFFER_WORDS;
@@ -93,10 +96,10 @@ module host_response #(
 
   always_ff @(posedge clk) begin
     if (descriptor_push) begin
-      queue_address[queue_write_pointer[0]]    <= descriptor_address;
-      queue_data_count[queue_write_pointer[0]] <= descriptor_data_count;
-      queue_words[queue_write_pointer[0]]      <= descriptor_words;
-      queue_code[queue_write_pointer[0]]       <= descriptor_code;
+      queue_address[queue_write_pointer[QUEUE_LOG2-1:0]]    <= descriptor_address;
+      queue_data_count[queue_write_pointer[QUEUE_LOG2-1:0]] <= descriptor_data_count;
+      queue_words[queue_write_pointer[QUEUE_LOG2-1:0]]      <= descriptor_words;
+      queue_code[queue_write_pointer[QUEUE_LOG2-1:0]]       <= descriptor_code;
     end
   end
 
@@ -120,11 +123,12 @@ module host_response #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_ahead[0] <= '0;
-      queue_ahead[1] <= '0;
+      for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
+        queue_ahead[entry] <= '0;
+      end
     end else begin
-      for (int entry = 0; entry < 2; entry++) begin
-        if (descriptor_push && queue_write_pointer[0] == entry[0]) begin
+      for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
+        if (descriptor_push && queue_write_pointer[QUEUE_LOG2-1:0] == QUEUE_LOG2'(entry)) begin
           queue_ahead[entry] <= ahead_at_push;
         end else if (start_telemetry && queue_ahead[entry] != 2'd0) begin
           queue_ahead[entry] <= queue_ahead[entry] - 2'd1;
@@ -146,10 +150,10 @@ module host_response #(
       buffer_read_index   <= '0;
     end else begin
       if (descriptor_push) begin
-        queue_write_pointer <= queue_write_pointer + 2'd1;
+        queue_write_pointer <= queue_write_pointer + 1'b1;
       end
       if (queue_pop) begin
-        queue_read_pointer <= queue_read_pointer + 2'd1;
+        queue_read_pointer <= queue_read_pointer + 1'b1;
       end
       if (buffer_write) begin
         buffer_write_index <= buffer_write_index + 1'b1;
