@@ -227,6 +227,8 @@ Register accesses are carried out one word per frame, at the frame start. The fi
 
 The core receives a request through a 16-word clock-crossing FIFO. Its first word is carried out at the first frame start whose strobe edge ``e`` (or flywheel edge) comes at least 120 ns after the host edge that took the request's second word (the first data word of a write, the length word of a read), and never at a frame start whose edge ``e`` comes less than 20 ns after that host edge. Each later word of the request, and the first word of a request that waits behind another, is carried out at the next frame start. A host that keeps its strobe edges out of that 100 ns window therefore knows the frame in which each word takes effect.
 
+The core holds up to eight complete responses and 64 words of read data for the link. While the host takes the words offered on ``host_tx``, these never fill and every access keeps to its frame. When either is full, for example while the host holds ``host_tx_ready`` low, the next access waits at its frame start until there is room.
+
 Reads of the engine's memories, of ``CARRIER``, ``CARRIER_CONTROL``, ``THETA``, ``FIT_A`` and ``FIT_B`` are carried out at edge ``R``, the first edge after the frame start edge with ``(R - A) mod 5 = 1``, and return the value there. While the engine clears its memories after a core reset, a read of them returns 0.
 
 A telemetry frame is sent as a packet of its own, never inside another packet. Its header is ``0xA5``, opcode 9, count ``2 + 32 * LANES`` and address 0. A packet starts only while ``CONTROL.stream`` is 1, and a started packet is finished. Responses and telemetry frames are sent in the order in which they are ready, a response first when both become ready at the same edge.
