@@ -1,0 +1,268 @@
+import argparse
+import sys
+
+from . import packets
+from .slice import (ScenarioError, Slice, Stimulus, Request, reference_table, clk_time, host_edge_at, host_time,
+                    FRAME_CYCLES)
+
+END, CORE_RESET, HOST_RESET, STROBE, PHASE_CLEAR, DAC, LOCK, FRAME_MARK = range(8)
+RX_WORD, TX_READY = 0x08, 0x09
+RESPONSE_WORD, TELEMETRY_WORD, FIGURE_WINDOW, EXPECT_QUIET = 0x0B, 0x0C, 0x0D, 0x0E
+
+POWER_ON_RELEASE = 4
+HOST_POWER_ON_RELEASE = 3
+REQUEST_DELAY = 10000
+RESET_DELAY = 5
+HOST_RESET_DELAY = 5000
+PHASE_CLEAR_DELAY = 3
+TABLE_PACKET = 8
+TAIL_EDGES = 400
+
+
+def number(text):
+    return int(text, 0)
+
+
+class Scenario:
+    def __init__(self):
+        self.lanes = 2
+        self.frames = None
+        self.strobe_start = None
+        self.skips = set()
+        self.shifts = {}
+        self.phase_clears = []
+        self.ref_phase = (0, 0)
+        self.plant = ("default", {})
+        self.tables = []
+        self.requests = []
+        self.tx_ready = []
+        self.core_resets = []
+        self.host_resets = []
+        self.window = None
+
+
+def parse(lines):
+    scenario = Scenario()
+    for index, text in enumerate(lines, 1):
+        fields = text.split("#", 1)[0].split()
+        if not fields:
+            continue
+        command, arguments = fields[0], fields[1:]
+        try:
+            if command == "plant":
+                overrides = {}
+                for item in arguments[1:]:
+                    key, value = item.split("=", 1)
+                    overrides[key] = number(value)
+                scenario.plant = (arguments[0], overrides)
+                continue
+            values = [number(argument) for argument in arguments]
+            if command == "lanes":
+                scenario.lanes, = values
+            elif command == "frames":
+                scenario.frames, = values
+            elif command == "strobe_start":
+                scenario.strobe_start, = values
+            elif command == "strobe_skip":
+                scenario.skips.add(values[0])
+            elif command == "strobe_shift":
+                frame, delta = values
+                scenario.shifts[frame] = scenario.shifts.get(frame, 0) + delta
+            elif command == "phase_clear":
+                scenario.phase_clears.append(values[0])
+            elif command == "ref_phase":
+                start, step = values
+                scenario.ref_phase = (start, step)
+            elif command == "table":
+                scenario.tables.append((values[0], index))
+            elif command == "write":
+                if len(values) < 3:
+                    raise ValueError
+                scenario.requests.append((values[0], packets.write_request(values[1], values[2:]), index))
+            elif command == "read":
+                frame, address, length = values
+                scenario.requests.append((frame, packets.read_request(address, length), index))
+            elif command == "raw":
+                if len(values) < 2:
+                    raise ValueError
+                scenario.requests.append((values[0], [value & 0xFFFFFFFF for value in values[1:]], index))
+            elif command == "tx_ready":
+                frame, value = values
+                scenario.tx_ready.append((frame, value & 1, index))
+            elif command == "core_reset":
+                frame, cycles = values
+                scenario.core_resets.append((frame, cycles, index))
+            elif command == "host_reset":
+                frame, cycles = values
+                scenario.host_resets.append((frame, cycles, index))
+            elif command == "window":
+                scenario.window = tuple(values)
+                if len(values) != 2:
+                    raise ValueError
+            else:
+                raise ScenarioError("unknown command %s" % command, index)
+        except (ValueError, TypeError):
+            raise ScenarioError("cannot read the arguments of %s" % command, index)
+    if scenario.frames is None or scenario.strobe_start is None:
+        raise ScenarioError("frames and strobe_start are required")
+    return scenario
+
+
+def strobe_edges(scenario):
+    edges = []
+    edge = scenario.strobe_start
+    for frame in range(scenario.frames + 1):
+        if frame:
+            edge += FRAME_CYCLES
+        edge += scenario.shifts.get(frame, 0)
+        edges.append(edge)
+    return edges
+
+
+def build(scenario):
+    edges = strobe_edges(scenario)
+    if scenario.strobe_start <= POWER_ON_RELEASE + 2:
+        raise ScenarioError("strobe_start must come after the power-on reset (clk edge %d)" % (POWER_ON_RELEASE + 2))
+
+    def strobe_edge(frame, line):
+        if not 0 <= frame <= scenario.frames:
+            raise ScenarioError("frame %d is outside the run" % frame, line)
+        return edges[frame]
+
+    def request_edge(frame, line):
+        return host_edge_at(clk_time(strobe_edge(frame, line)) + REQUEST_DELAY)
+
+    end = edges[scenario.frames] + TAIL_EDGES
+    stimulus = Stimulus(end=end, lanes=scenario.lanes, plant=scenario.plant)
+    start, step = scenario.ref_phase
+    for frame in range(scenario.frames):
+        stimulus.strobes.append((edges[frame], (start + step * frame) & 0xFFFF, frame not in scenario.skips))
+    stimulus.phase_clears = [strobe_edge(frame, None) + PHASE_CLEAR_DELAY for frame in scenario.phase_clears]
+
+    stimulus.core_resets.append((1, POWER_ON_RELEASE))
+    for frame, cycles, line in scenario.core_resets:
+        low = strobe_edge(frame, line) + RESET_DELAY
+        stimulus.core_resets.append((low, low + cycles))
+    stimulus.host_resets.append((1, HOST_POWER_ON_RELEASE))
+    for frame, cycles, line in scenario.host_resets:
+        low = host_edge_at(clk_time(strobe_edge(frame, line)) + HOST_RESET_DELAY)
+        stimulus.host_resets.append((low, low + cycles))
+    stimulus.tx_ready = sorted((host_edge_at(clk_time(strobe_edge(frame, line))), value)
+                               for frame, value, line in scenario.tx_ready)
+
+    # table packets fill the frames that the scenario's own requests leave free
+    requests = []
+    table = reference_table()
+    pending = []
+    for lane, line in scenario.tables:
+        if not 0 <= lane < scenario.lanes:
+            raise ScenarioError("no lane %d" % lane, line)
+        for offset in range(0, len(table), TABLE_PACKET):
+            pending.append((packets.write_request(0x400 + 0x200 * lane + offset, table[offset:offset + TABLE_PACKET]), line))
+    own = {}
+    for frame, words, line in scenario.requests:
+        own[frame] = own.get(frame, 0) + max(len(words) - 1, 1)
+    busy = 0
+    frame = 0
+    while pending:
+        if frame > scenario.frames:
+            raise ScenarioError("the table load does not fit in the run", pending[0][1])
+        if frame in own:
+            busy = max(busy, frame + 1) + own[frame]
+        if busy <= frame + 1 and not any(frame < other <= frame + 3 for other in own):
+            words, line = pending.pop(0)
+            requests.append((request_edge(frame, line), line, len(requests), words))
+            busy = max(busy, frame + 1) + TABLE_PACKET
+        frame += 1
+    for frame, words, line in scenario.requests:
+        requests.append((request_edge(frame, line), line, len(requests), words))
+    requests.sort()
+    stimulus.requests = [Request(words, start, line) for start, line, order, words in requests]
+    return stimulus, edges
+
+
+def records(scenario, model, edges):
+    stimulus = model.stimulus
+    timed = []
+
+    def add(kind, time, payload, order_time):
+        timed.append((order_time, kind, len(timed), time, payload))
+
+    for low, release in stimulus.core_resets:
+        add(CORE_RESET, low, 0, clk_time(low) - 1)
+        add(CORE_RESET, release, 1, clk_time(release) - 1)
+    for low, release in stimulus.host_resets:
+        add(HOST_RESET, low, 0, host_time(low) - 1)
+        add(HOST_RESET, release, 1, host_time(release) - 1)
+    for edge, ref_phase, present in stimulus.strobes:
+        if present:
+            add(STROBE, edge, (ref_phase << 16) | model.samples.get(edge, 0), clk_time(edge))
+    for edge in stimulus.phase_clears:
+        add(PHASE_CLEAR, edge, 1, clk_time(edge))
+    for edge, carrier, nuller in model.dac:
+        add(DAC, edge, ((nuller & 0xFFFF) << 16) | (carrier & 0xFFFF), clk_time(edge))
+    for edge, value in model.locks:
+        add(LOCK, edge, value, clk_time(edge))
+    for edge in model.marks:
+        if edge <= stimulus.end:
+            add(FRAME_MARK, edge, 1, clk_time(edge))
+    for edge, value in model.rx:
+        add(RX_WORD, edge, value, host_time(edge))
+    for edge, value in stimulus.tx_ready:
+        add(TX_READY, edge, value, host_time(edge))
+    if scenario.window:
+        first, last = scenario.window
+        add(FIGURE_WINDOW, edges[first], 1, clk_time(edges[first]))
+        add(FIGURE_WINDOW, edges[last], 0, clk_time(edges[last]))
+    for edge, cycles in model.quiet:
+        add(EXPECT_QUIET, edge, cycles, clk_time(edge))
+    timed.sort()
+
+    result = [(kind, time, payload) for order_time, kind, order, time, payload in timed]
+    # a clear mask bit marks a value that the specification leaves open from outside: undefined register bits,
+    # a read refused, loop state that the engine rewrites during the read, the status count of a code 5 answer,
+    # the words after the cut in a padded response, the address of a telemetry header, the dropped count
+    # (which the testbench checks itself) and the telemetry_dropped bit, which depends on the link's timing
+    for value, mask in model.responses:
+        result.append((RESPONSE_WORD, 0, (mask << 32) | (value & mask)))
+    for value, mask in model.telemetry:
+        result.append((TELEMETRY_WORD, 0, (mask << 32) | (value & mask)))
+    result.append((END, stimulus.end, 0))
+    return result
+
+
+def generate(lines):
+    scenario = parse(lines)
+    stimulus, edges = build(scenario)
+    model = Slice(stimulus).run()
+    return records(scenario, model, edges), model
+
+
+def write_hex(path, source, entries):
+    with open(path, "w") as handle:
+        handle.write("// generated, do not edit: PYTHONPATH=model python3 -m cpa_model.vectors %s -o %s\n" % (source, path))
+        for kind, time, payload in entries:
+            handle.write("%02x%06x%016x\n" % (kind, time & 0xFFFFFF, payload & 0xFFFFFFFFFFFFFFFF))
+
+
+def main(arguments=None):
+    parser = argparse.ArgumentParser(prog="python3 -m cpa_model.vectors")
+    parser.add_argument("scenario")
+    parser.add_argument("-o", "--output", required=True)
+    options = parser.parse_args(arguments)
+    try:
+        with open(options.scenario) as handle:
+            lines = handle.read().splitlines()
+        entries, model = generate(lines)
+    except ScenarioError as error:
+        where = "%s:%s: " % (options.scenario, error.line) if error.line else "%s: " % options.scenario
+        print(where + str(error), file=sys.stderr)
+        return 1
+    write_hex(options.output, options.scenario, entries)
+    for note in model.notes:
+        print("%s: note: %s" % (options.scenario, note), file=sys.stderr)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
