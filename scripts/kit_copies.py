@@ -17,6 +17,8 @@ STUB_SIDES = {
 ANTENNA_GATE_AREA = 0.06
 MET3_SPACING = 0.3
 PIN_SLEW_LIMIT = "0.04"
+# no cell meets 0.04 ns on one pin, so repair works to 0.1 ns, the figure the constraints name
+REPAIR_SLEW_LIMIT = "0.1"
 
 
 def kit_folder():
@@ -124,8 +126,8 @@ def write_liberty(source, target):
     count = len(pattern.findall(text))
     if count == 0:
         sys.exit("%s has no %s ns pin limit" % (source, PIN_SLEW_LIMIT))
-    open(target, "w").write(pattern.sub("", text))
-    print("%s: %d pin limits removed" % (target, count))
+    open(target, "w").write(pattern.sub("\n        max_transition : %s ;" % REPAIR_SLEW_LIMIT, text))
+    print("%s: %d pin limits set to %s ns" % (target, count, REPAIR_SLEW_LIMIT))
 
 
 def main():
