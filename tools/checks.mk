@@ -1,0 +1,95 @@
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHECKS_DIR = $(CHECKS_ROOT)/build/checks
+CHECKS_THREADS = 3
+CHECKS_SEED = 1
+FLOW_HOME ?= /opt/orfs/flow
+
+# the routed layout once it exists, the placed database until then
+CHECKS_PLACED = $(CHECKS_ROOT)/build/flow/results/sky130hd/cpa_slice/base/3_place
+CHECKS_LAYOUT ?= $(firstword $(wildcard $(CHECKS_ROOT)/build/flow/final/cpa_slice.def) $(CHECKS_PLACED).odb)
+CHECKS_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(wildcard $(CHECKS_ROOT)/build/kit/*.lef)
+CHECKS_ROUTER = laypnr -exit -no_init -threads $(CHECKS_THREADS)
+
+CHECKS_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CHECKS_MODELS = $(CHECKS_CELLS)/primitives.v $(CHECKS_CELLS)/sky130_fd_sc_hd.v \
+  $(wildcard $(CHECKS_ROOT)/tb/models/*.v)
+CHECKS_RTL := $(shell cd $(CHECKS_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS_NETLIST ?= $(CHECKS_ROOT)/build/syn/cpa_slice.v
+
+# the cell models run with a unit delay on every storage element, so that a flop
+# behind a clock gate never sees data that changed on the same edge
+CHECKS_SIM = poppy sim --seed $(CHECKS_SEED) --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
+  -nospecify -DFUNCTIONAL '-DUNIT_DELAY=\#1' $(CHECKS_MODELS)
+
+.PHONY: checks scan-shift scan-shift-bad xprop xprop-bad compliance compliance-bad
+
+checks: scan-shift xprop compliance
+
+# scan shift through every chain of the layout's netlist
+$(CHECKS_DIR)/scan/cpa_slice.v: $(CHECKS_LAYOUT) $(CHECKS_ROOT)/tests/scan/write_netlist.tcl
+	mkdir -p $(@D)
+	CHECKS_DESIGN=$(CHECKS_LAYOUT) CHECKS_LEFS="$(CHECKS_LEFS)" CHECKS_NETLIST=$@ \
+	  $(CHECKS_ROUTER) $(CHECKS_ROOT)/tests/scan/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -20 $(@D)/netlist.log; rm -f $@; exit 1; }
+
+scan-shift: $(CHECKS_DIR)/scan/cpa_slice.v
+	cd $(CHECKS_DIR)/scan && { \
+	  python3 $(CHECKS_ROOT)/tests/scan/trace_chains.py cpa_slice.v --plusargs chains.args > trace.log 2>&1; \
+	  trace=$$?; cat trace.log; \
+	  $(CHECKS_SIM) cpa_slice.v $(CHECKS_ROOT)/tests/scan/scan_tb.sv --top scan_tb -f chains.args > shift.log 2>&1; \
+	  shift=$$?; grep -v 'warning:' shift.log; \
+	  test $$trace -eq 0 && test $$shift -eq 0 && grep -qx '8 passed, 0 failed' shift.log; }
+
+# chain 3 loses its scan path at flop 1000, and both the trace and the shift must see it
+scan-shift-bad: $(CHECKS_DIR)/scan/cpa_slice.v
+	cd $(CHECKS_DIR)/scan && \
+	  python3 $(CHECKS_ROOT)/tests/cases/check_scan_break.py cpa_slice.v broken.v && \
+	  { python3 $(CHECKS_ROOT)/tests/scan/trace_chains.py broken.v --plusargs broken.args > trace_bad.log 2>&1; \
+	    test $$? -eq 1; } && grep '^    3 .*broken after 999 flops' trace_bad.log && \
+	  { $(CHECKS_SIM) broken.v $(CHECKS_ROOT)/tests/scan/scan_tb.sv --top scan_tb -f broken.args > shift_bad.log 2>&1; \
+	    test $$? -ne 0; } && grep -x '7 passed, 1 failed' shift_bad.log && grep '^chain 3: ' shift_bad.log
+
+# four states from X with both resets, on the RTL and on the synthesized netlist
+xprop:
+	mkdir -p $(CHECKS_DIR)/xprop
+	cd $(CHECKS_DIR)/xprop && { \
+	  $(CHECKS_SIM) $(addprefix $(CHECKS_ROOT)/,$(CHECKS_RTL)) $(CHECKS_ROOT)/tests/xprop/xprop_tb.sv --top xprop_tb > rtl.log 2>&1; \
+	  rtl=$$?; echo "RTL:"; grep -v 'warning:' rtl.log; \
+	  $(CHECKS_SIM) $(CHECKS_NETLIST) $(CHECKS_ROOT)/tests/xprop/xprop_tb.sv --top xprop_tb > netlist.log 2>&1; \
+	  netlist=$$?; echo "netlist $(CHECKS_NETLIST):"; grep -v 'warning:' netlist.log; \
+	  test $$rtl -eq 0 && test $$netlist -eq 0 && \
+	  grep -qx '7 passed, 0 failed' rtl.log && grep -qx '7 passed, 0 failed' netlist.log; }
+
+# the frame mark's start flag loses its reset, so tu_frame_mark goes unknown
+xprop-bad:
+	rm -rf $(CHECKS_DIR)/xprop_bad && mkdir -p $(CHECKS_DIR)/xprop_bad
+	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_DIR)/xprop_bad/
+	patch -p1 -d $(CHECKS_DIR)/xprop_bad < $(CHECKS_ROOT)/tests/cases/check_xprop_no_reset.patch
+	cd $(CHECKS_DIR)/xprop_bad && \
+	  { $(CHECKS_SIM) $(CHECKS_RTL) $(CHECKS_ROOT)/tests/xprop/xprop_tb.sv --top xprop_tb > rtl.log 2>&1; test $$? -ne 0; } && \
+	  grep -x '6 passed, 1 failed' rtl.log && grep -E '^ +tu_frame_mark +[0-9]+ +[1-9]' rtl.log
+
+# reserved tracks, clock layers and padding
+compliance:
+	mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/compliance.rpt
+	COMPLIANCE_DESIGN=$(CHECKS_LAYOUT) COMPLIANCE_LEFS="$(CHECKS_LEFS)" COMPLIANCE_REPORT=$(CHECKS_DIR)/compliance.rpt \
+	  $(CHECKS_ROUTER) $(CHECKS_ROOT)/scripts/compliance.tcl > $(CHECKS_DIR)/compliance.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/compliance.rpt 2>/dev/null || tail -20 $(CHECKS_DIR)/compliance.log; \
+	  test $$status -eq 0 && grep -qx '[0-9] passed, 0 failed' $(CHECKS_DIR)/compliance.rpt
+
+# a copy of the placed DEF with a wire and a via on reserved tracks, met2 on the clk
+# trunk and one flop pushed against its neighbour: every rule must fail
+compliance-bad:
+	rm -rf $(CHECKS_DIR)/compliance_bad && mkdir -p $(CHECKS_DIR)/compliance_bad
+	python3 $(CHECKS_ROOT)/tests/cases/check_compliance_bad.py $(CHECKS_PLACED).def $(CHECKS_DIR)/compliance_bad/bad.def \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+	{ COMPLIANCE_DESIGN=$(CHECKS_DIR)/compliance_bad/bad.def COMPLIANCE_LEFS="$(CHECKS_LEFS)" \
+	  COMPLIANCE_REPORT=$(CHECKS_DIR)/compliance_bad/compliance.rpt \
+	  $(CHECKS_ROUTER) $(CHECKS_ROOT)/scripts/compliance.tcl > $(CHECKS_DIR)/compliance_bad/compliance.log 2>&1; \
+	  test $$? -eq 1; } && \
+	  grep -E '^reserved met4 tracks .* 2  FAIL$$' $(CHECKS_DIR)/compliance_bad/compliance.rpt && \
+	  grep -E '^clock layers .*  FAIL$$' $(CHECKS_DIR)/compliance_bad/compliance.rpt && \
+	  grep -E '^  clk: met2 wire ' $(CHECKS_DIR)/compliance_bad/compliance.rpt && \
+	  grep -E '^padding .* 2  FAIL$$' $(CHECKS_DIR)/compliance_bad/compliance.rpt

@@ -1,0 +1,147 @@
+FLOW_HOME ?= /opt/orfs/flow
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ROUTER = /usr/local/bin/laypnr
+FLOW_CORES = 8
+FLOW_WORK = $(PROJECT_ROOT)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/cpa_slice/base
+FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/cpa_slice/base
+FLOW_NETLIST ?= $(PROJECT_ROOT)/build/syn/cpa_slice.v
+
+# the router's own command that holds nets to a range of layers
+export NET_LAYERS_COMMAND = set_net_routing -layers
+FLOW_SDC ?= $(PROJECT_ROOT)/constraints/func.sdc
+PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+
+# the synthesized netlist stands in for the flow's own synthesis
+FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(ROUTER) \
+  NUM_CORES=$(FLOW_CORES) \
+  SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
+  SDC_FILE=$(FLOW_SDC) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: flow-step kit flow-import flow-floorplan flow-place flow-def flow-timing flow-picture flow-check flow-check-bad \
+  flow-cts flow-grt flow-route flow-finish flow-gds flow-final flow-views flow-report flow-layout-picture \
+  clock-report clock-report-bad flow-stream-tech flow-layout
+
+kit:
+	python3 $(PROJECT_ROOT)/scripts/kit_copies.py --out $(PROJECT_ROOT)/build/kit
+
+flow-import: kit
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth
+
+flow-floorplan:
+	$(FLOW_MAKE) do-floorplan
+
+flow-place:
+	$(FLOW_MAKE) do-place
+
+# sign-off and the picture read the placed layout as DEF
+flow-def:
+	cd $(FLOW_RESULTS) && $(ROUTER) -exit -no_init -threads $(FLOW_CORES) \
+	  $(PROJECT_ROOT)/flow/write_def.tcl | tee $(FLOW_LOGS)/3_7_def.log
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+SRAM_VIEWS = $(PROJECT_ROOT)/build/kit
+SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(wildcard $(SRAM_VIEWS)/*_TT_1p8V_25C.lib)
+FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  $(wildcard $(SRAM_VIEWS)/*_TT_1p8V_25C.lib)
+
+flow-timing:
+	cd $(FLOW_RESULTS) && FLOW_SDC=$(FLOW_SDC) TIMING_LIBS="$(SLOW_LIBS)" \
+	  RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl $(ROUTER) -exit -no_init -threads $(FLOW_CORES) \
+	  $(PROJECT_ROOT)/flow/timing.tcl | tee $(FLOW_LOGS)/3_8_timing.log
+
+flow-picture:
+	cd $(FLOW_RESULTS) && QT_QPA_PLATFORM=offscreen PICTURE=$(PROJECT_ROOT)/doc/images/placed.png PICTURE_RESOLUTION=5 \
+	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(SRAM_VIEWS)/*.lef)" \
+	  openroad -exit -no_init -threads $(FLOW_CORES) $(PROJECT_ROOT)/flow/picture.tcl
+
+flow-check:
+	cd $(FLOW_RESULTS) && $(ROUTER) -exit -no_init -threads $(FLOW_CORES) \
+	  $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+# one step of the flow, such as make -f tools/flow.mk flow-step STEP=2_4_floorplan_pdn
+flow-step:
+	$(FLOW_MAKE) do-$(STEP)
+
+# the check must fail on a placed design with one fault of each kind, by its
+# own verdicts rather than by a crash
+flow-check-bad:
+	cd $(FLOW_RESULTS) && { CHECK_CASE=$(PROJECT_ROOT)/tests/cases/floorplan_bad.tcl \
+	  $(ROUTER) -exit -no_init -threads $(FLOW_CORES) $(PROJECT_ROOT)/scripts/check_floorplan.tcl \
+	  > $(FLOW_LOGS)/check_bad.log; test $$? -ne 0; } && \
+	  grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(FLOW_LOGS)/check_bad.log && \
+	  echo "bad case rejected with $$(grep -c '^FAIL' $(FLOW_LOGS)/check_bad.log) faults, see $(FLOW_LOGS)/check_bad.log"
+
+flow-cts:
+	$(FLOW_MAKE) do-cts
+
+flow-grt:
+	$(FLOW_MAKE) do-5_1_grt
+
+flow-route:
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# timing of one stage in both modes at both corners, such as
+# make -f tools/flow.mk flow-report STAGE=5_1_grt PARASITICS=global
+STAGE ?= 5_1_grt
+PARASITICS ?= global
+flow-report:
+	cd $(FLOW_RESULTS) && for mode in func shift; do \
+	  REPORT_DB=$(STAGE).odb REPORT_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc REPORT_MODE=$$mode \
+	  REPORT_PARASITICS=$(PARASITICS) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) -exit -no_init -threads $(FLOW_CORES) \
+	  $(PROJECT_ROOT)/flow/report_timing.tcl > $(FLOW_LOGS)/$(STAGE)_timing_$$mode.log || exit 1; \
+	  grep '^timing ' $(FLOW_LOGS)/$(STAGE)_timing_$$mode.log; done
+
+# metal fill and the final database, netlist and DEF
+flow-finish:
+	$(FLOW_MAKE) do-finish
+
+# KLayout's technology with the fill layers mapped, as a run-time copy
+flow-stream-tech:
+	mkdir -p $(PROJECT_ROOT)/build/kit
+	python3 $(PROJECT_ROOT)/flow/stream_tech.py $(PLATFORM_DIR)/sky130hd.lyt $(PROJECT_ROOT)/build/kit/sky130hd.lyt
+
+# cells and SRAMs merged into one GDS
+flow-gds: flow-stream-tech
+	$(FLOW_MAKE) do-gds
+
+FLOW_FINAL = $(FLOW_WORK)/final
+flow-final: flow-finish flow-gds
+	mkdir -p $(FLOW_FINAL)
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_FINAL)/cpa_slice.odb
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_FINAL)/cpa_slice.def
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL)/cpa_slice.v
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_FINAL)/cpa_slice.sdc
+	python3 $(PROJECT_ROOT)/flow/gds_pins.py $(FLOW_RESULTS)/6_final.gds $(FLOW_FINAL)/cpa_slice.gds cpa_slice
+
+# LEF abstract, and Liberty and SPEF at each corner, each corner in a session
+# of its own and from an SDC without the slow library's driving cell
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+VIEW_CORNERS = slow:ss_100C_1v60:max fast:ff_n40C_1v95:min typical:tt_025C_1v80:nom
+flow-views:
+	grep -v set_driving_cell $(PROJECT_ROOT)/constraints/func.sdc > $(FLOW_FINAL)/views.sdc
+	cd $(FLOW_FINAL) && for view in $(VIEW_CORNERS); do \
+	  corner=$${view%%:*}; rest=$${view#*:}; library=$${rest%%:*}; rules=$${rest#*:}; \
+	  VIEW_CORNER=$$corner VIEW_DB=cpa_slice.odb VIEW_SDC=views.sdc VIEW_OUT=$(FLOW_FINAL) \
+	  VIEW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$library.lib $(wildcard $(SRAM_VIEWS)/*_TT_1p8V_25C.lib)" \
+	  VIEW_RULES=$(RC_RULES).$$rules.calibre VIEW_WRITE_ABSTRACT=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	  $(ROUTER) -exit -no_init -threads $(FLOW_CORES) $(PROJECT_ROOT)/flow/views.tcl \
+	  > $(FLOW_LOGS)/7_views_$$corner.log || exit 1; done
+	ls -l $(FLOW_FINAL)
+
+# the routed layout for the README
+flow-layout:
+	cd $(FLOW_FINAL) && QT_QPA_PLATFORM=offscreen PICTURE=$(PROJECT_ROOT)/doc/images/layout.png PICTURE_RESOLUTION=2.2 \
+	  PICTURE_DEF=cpa_slice.def PICTURE_ROUTED=1 \
+	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(SRAM_VIEWS)/*.lef)" \
+	  openroad -exit -no_init -threads $(FLOW_CORES) $(PROJECT_ROOT)/flow/picture.tcl

@@ -1,0 +1,73 @@
+SYN_DIR ?= build/syn
+SYN_LANES ?= 2
+SYN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYN_EXTRA ?=
+SYN_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SYN_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SYN_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SYN_KIT := $(foreach macro,$(SYN_MACROS),$(SYN_DIR)/kit/$(macro)_TT_1p8V_25C.lib)
+
+.PHONY: synth equiv equiv-layout check-cnv-ports check-cnv-ports-bad
+
+synth: $(SYN_DIR)/cpa_slice.v
+
+# no cell meets the macros' 0.04 ns limit on address and mask pins, and the timer takes no limit on a pin from an SDC, so the copy carries 0.1 ns
+$(SYN_DIR)/kit/%_TT_1p8V_25C.lib: $(SYN_SRAM)/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed 's/max_transition *: *0\.04 *;/max_transition : 0.1 ;/' $< > $@
+
+$(SYN_DIR)/cpa_slice.v: tools/synth.tcl constraints/func.sdc design.json $(SYN_RTL) $(SYN_EXTRA) $(SYN_KIT)
+	rm -rf $(SYN_DIR)/stages
+	gatesyn --run-record $(SYN_DIR)/run.json tools/synth.tcl $(SYN_DIR) $(SYN_LANES) $(SYN_RTL) $(SYN_EXTRA) > $(SYN_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYN_DIR)/synth.log; exit 1; }
+	grep -E 'PROOF-001|FLOW-04[0-2]' $(SYN_DIR)/synth.log || true
+
+# the checker refuses paths through links and inputs in its own folder, so it runs in the resolved folder with inputs one level down
+SYN_EQ = $(realpath $(SYN_DIR))/equiv
+SYN_COMMA := ,
+# an x that the RTL reads out of range may take any value in the netlist, so the reference's x is a don't-care wherever the reference writer found one
+SYN_GOLDEN_X := awk '/^(x|undriven|full_case|parallel_case) / { found = 1 } END { print (found ? "dont_care" : "free") }'
+SYN_EQ_LIBERTY := '$(SYN_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib'$(foreach macro,$(SYN_MACROS),$(SYN_COMMA) 'in/$(macro)_TT_1p8V_25C.lib')
+
+equiv: $(SYN_DIR)/cpa_slice.v
+	rm -rf $(SYN_EQ) && mkdir -p $(SYN_EQ)/in
+	cp $(SYN_DIR)/cpa_slice.v $(SYN_EQ)/in/net.v
+	cp -r $(SYN_DIR)/stages $(SYN_EQ)/in/stages
+	cp $(SYN_KIT) $(SYN_EQ)/in/
+	gatesyn ref --top cpa_slice -G LANES=$(SYN_LANES) --lib $(SYN_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  $(foreach lib,$(SYN_KIT),--lib $(lib)) --findings $(SYN_EQ)/findings.txt -o $(SYN_EQ)/in/ref.v $(SYN_RTL) $(SYN_EXTRA)
+	sed -e "s|@LIBERTY@|$(SYN_EQ_LIBERTY)|" -e "s|@HINTS@|'in/stages'|" -e "s|@GOLDEN_X@|$$($(SYN_GOLDEN_X) $(SYN_EQ)/findings.txt)|" \
+	  tools/eqcheck/job.yaml > $(SYN_EQ)/job.yaml
+	cd $(SYN_EQ) && eqcheck --config job.yaml
+
+# the placed netlist carries scan, so scan_out is taken off both sides and scan_en is held low; the stages of the synthesis that the layout started from guide the search
+LAYOUT_NETLIST ?= build/flow/final/cpa_slice.v
+SYN_EQ_LAYOUT = $(realpath $(SYN_DIR))/equiv_layout
+
+equiv-layout: $(LAYOUT_NETLIST) $(SYN_KIT)
+	rm -rf $(SYN_EQ_LAYOUT) && mkdir -p $(SYN_EQ_LAYOUT)/in
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r",\s*scan_out\b", "", text, count=1); \
+	  text = re.sub(r"\boutput\s*(\[7:0\])\s*scan_out\s*;", r"wire \1 scan_out;", text, count=1); \
+	  open(sys.argv[2], "w").write(text)' $(LAYOUT_NETLIST) $(SYN_EQ_LAYOUT)/in/net.v
+	cp -r $(SYN_DIR)/stages $(SYN_EQ_LAYOUT)/in/stages
+	cp $(SYN_KIT) $(SYN_EQ_LAYOUT)/in/
+	gatesyn ref --top cpa_slice -G LANES=$(SYN_LANES) --lib $(SYN_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  $(foreach lib,$(SYN_KIT),--lib $(lib)) --remove-port scan_out --findings $(SYN_EQ_LAYOUT)/findings.txt \
+	  -o $(SYN_EQ_LAYOUT)/in/ref.v $(SYN_RTL)
+	sed -e "s|@LIBERTY@|$(SYN_EQ_LIBERTY)|" -e "s|@HINTS@|'in/stages'|" -e "s|@GOLDEN_X@|$$($(SYN_GOLDEN_X) $(SYN_EQ_LAYOUT)/findings.txt)|" \
+	  tools/eqcheck/job.yaml > $(SYN_EQ_LAYOUT)/job.yaml
+	cd $(SYN_EQ_LAYOUT) && eqcheck --config job.yaml
+
+# converter ports against the chip's virtual clock, on the routed layout with its parasitics
+CNV_DESIGN ?= build/flow/final/cpa_slice.def
+CNV_SPEF ?= build/flow/final/cpa_slice_slow.spef
+
+check-cnv-ports: $(SYN_KIT)
+	CNV_DESIGN=$(CNV_DESIGN) CNV_SPEF="$(CNV_SPEF)" CNV_KIT=$(SYN_DIR)/kit laypnr -exit -no_init -threads 4 scripts/check_cnv_ports.tcl
+
+# the kept bad case must fail, and for its own reason
+check-cnv-ports-bad: $(SYN_KIT)
+	CNV_DESIGN=tests/cases/cnv_ports_logic_before_register.v CNV_KIT=$(SYN_DIR)/kit \
+	  laypnr -exit -no_init -threads 4 scripts/check_cnv_ports.tcl > $(SYN_DIR)/cnv_ports_bad.log 2>&1; test $$? -eq 1
+	grep 'FAIL cnv_ports: cnv_adc_valid setup slack' $(SYN_DIR)/cnv_ports_bad.log
