@@ -69,7 +69,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": null,
+    "seconds": 18,
     "plusargs": [
       "+test=core_reset",
       "+test=d16_all",
@@ -82,7 +82,8 @@
       "+test=strobes",
       "+test=table_freq",
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/cpa_model",

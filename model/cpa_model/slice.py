@@ -576,7 +576,7 @@ class Slice:
         if len(kept) == len(frames) and not packet.host_cut:
             return frames
         packet.lost = True
-        if index in self.held or len(kept) == len(frames):
+        if index in self.held or len(kept) == len(frames) or packet.kind != "write":
             return kept
         self.held.add(index)
         # the parser holds the next write word for the next frame start and carries it out

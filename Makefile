@@ -1,0 +1,59 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+PYTHON ?= python3
+SIGNOFF_CORES ?= 8
+CONFIG := signoff/cpa_slice.toml
+SCENARIOS := $(wildcard tests/cases/*.scn)
+VECTORS := $(SCENARIOS:.scn=.hex)
+export PYTHONPATH := $(CURDIR)/model
+
+include tools/synth.mk
+include tools/flow.mk
+include tools/checks.mk
+
+.PHONY: help model vectors check-vectors bench ci ci-signoff early floorplan-checks project-checks signoff
+
+help:
+	@echo "make ci          the continuous-integration run (model, bench, synthesis, flow to placement, checks)"
+	@echo "make signoff     every level from a clean checkout to GDS, then the sign-off command and the project checks"
+	@echo "make model       the reference model's self-test"
+	@echo "make vectors     regenerate the bench vectors from the scenarios"
+
+# reference model
+model:
+	$(PYTHON) -m cpa_model.selftest
+
+tests/cases/%.hex: tests/cases/%.scn $(wildcard model/cpa_model/*.py)
+	$(PYTHON) -m cpa_model.vectors $< -o $@
+
+vectors: $(VECTORS)
+
+# the committed vectors must be what the model gives for the committed scenarios
+check-vectors:
+	rm -rf build/vectors && mkdir -p build/vectors
+	for scenario in $(SCENARIOS); do \
+	  name=$$(basename $$scenario .scn); \
+	  $(PYTHON) -m cpa_model.vectors $$scenario -o build/vectors/$$name.hex || exit 1; \
+	  cmp <(tail -n +2 build/vectors/$$name.hex) <(tail -n +2 tests/cases/$$name.hex) || { echo "stale vectors: $$name"; exit 1; }; \
+	done
+	@echo "$(words $(SCENARIOS)) passed, 0 failed"
+
+# sign-off command, by part
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-bench
+
+ci-signoff:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff-ci
+
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES)
+
+floorplan-checks: flow-check flow-check-bad
+
+project-checks: checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports check-cnv-ports-bad clock-report
+
+ci: model check-vectors ci-signoff synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
+
+# whole sign-off from a clean checkout
+signoff: synth equiv kit flow-import flow-floorplan flow-place flow-cts flow-grt flow-route flow-final equiv-layout project-checks
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
