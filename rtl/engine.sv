@@ -46,9 +46,10 @@ module engine #(
   output logic                        telemetry_dropped
 );
 
-  localparam int CARRIERS    = 16 * LANES;
-  localparam int STATUS_WORD = 1 + 32 * LANES;
-  localparam int LANE_BITS   = $clog2(LANES + 1);
+  localparam int CARRIERS     = 16 * LANES;
+  localparam int STATUS_WORD  = 1 + 32 * LANES;
+  localparam int LANE_BITS    = $clog2(LANES);
+  localparam int CARRIER_BITS = $clog2(CARRIERS);
 
   // five-cycle result grid counted from the first edge out of reset
   logic [2:0] slot;
@@ -424,20 +425,22 @@ module engine #(
   end
 
   // clearing of the loop state, history and telemetry memories
-  logic [8:0]          state_clear_address;
-  logic [5:0]          state_clear_carrier;
-  logic [2:0]          state_clear_word;
-  logic                state_clear_done;
-  logic                state_clear_write;
-  logic [3:0]          state_clear_mask;
-  logic [CARRIERS-1:0] written_control;
-  logic [CARRIERS-1:0] written_amplitude;
-  logic                clear_flagged_control;
-  logic                clear_flagged_amplitude;
+  logic [8:0]              state_clear_address;
+  logic [5:0]              state_clear_carrier;
+  logic [CARRIER_BITS-1:0] state_clear_index;
+  logic [2:0]              state_clear_word;
+  logic                    state_clear_done;
+  logic                    state_clear_write;
+  logic [3:0]              state_clear_mask;
+  logic [CARRIERS-1:0]     written_control;
+  logic [CARRIERS-1:0]     written_amplitude;
+  logic                    clear_flagged_control;
+  logic                    clear_flagged_amplitude;
 
-  assign state_clear_done = state_clear_address[8];
-  assign clear_flagged_control   = (state_clear_carrier < 6'(CARRIERS)) && written_control[state_clear_carrier];
-  assign clear_flagged_amplitude = (state_clear_carrier < 6'(CARRIERS)) && written_amplitude[state_clear_carrier];
+  assign state_clear_done        = state_clear_address[8];
+  assign state_clear_index       = CARRIER_BITS'(state_clear_carrier);
+  assign clear_flagged_control   = (state_clear_carrier < 6'(CARRIERS)) && written_control[state_clear_index];
+  assign clear_flagged_amplitude = (state_clear_carrier < 6'(CARRIERS)) && written_amplitude[state_clear_index];
 
   // a host write made during the clearing is kept
   always_comb begin
@@ -596,12 +599,12 @@ module engine #(
   );
 
   // host read returns, two cycles after the issue
-  logic [2:0]  return_stage;
-  logic        return_history;
-  logic [1:0]  return_lane;
-  logic [31:0] return_mask;
-  logic [31:0] return_word;
-  logic [31:0] issue_visible;
+  logic [2:0]           return_stage;
+  logic                 return_history;
+  logic [LANE_BITS-1:0] return_lane;
+  logic [31:0]          return_mask;
+  logic [31:0]          return_word;
+  logic [31:0]          issue_visible;
 
   // words not yet cleared read 0, except those the host wrote
   always_comb begin
@@ -612,9 +615,9 @@ module engine #(
       issue_visible = '0;
       if (!(issue_direct ? request_raw : pending_raw)) begin
         if ((issue_direct ? request_word : pending_word) == 2'd1) begin
-          issue_visible = written_amplitude[issue_direct ? request_carrier : pending_carrier] ? 32'hFFFF_FFFF : 32'h0;
+          issue_visible = written_amplitude[CARRIER_BITS'(issue_carrier)] ? 32'hFFFF_FFFF : 32'h0;
         end else begin
-          issue_visible = written_control[issue_direct ? request_carrier : pending_carrier] ? 32'h0000_FFFF : 32'h0;
+          issue_visible = written_control[CARRIER_BITS'(issue_carrier)] ? 32'h0000_FFFF : 32'h0;
         end
       end
     end
@@ -635,7 +638,7 @@ module engine #(
   always_ff @(posedge clk) begin
     if (issue) begin
       return_history <= issue_history;
-      return_lane    <= issue_lane;
+      return_lane    <= LANE_BITS'(issue_lane);
       return_mask    <= issue_visible;
       return_format  <= issue_direct ? request_format : pending_format;
       return_control <= issue_direct ? request_control : pending_control;

@@ -6,11 +6,11 @@ module engine_arbiter #(
   input  logic [LANES-1:0][3:0]       result_carrier,
   output logic [LANES-1:0]            result_ready,
   output logic                        take,
-  output logic [$clog2(LANES+1)-1:0]  take_lane,
+  output logic [$clog2(LANES)-1:0]    take_lane,
   output logic                        take_alone
 );
 
-  localparam int LANE_BITS = $clog2(LANES + 1);
+  localparam int LANE_BITS = $clog2(LANES);
 
   // every lane closes carrier k at the same edge and closes its carriers in ring
   // order, so the head whose carrier comes first in ring order is the oldest;

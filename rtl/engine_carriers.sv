@@ -28,10 +28,17 @@ module engine_carriers #(
   output logic [1:0]  host_control
 );
 
+  localparam int INDEX_BITS = $clog2(CARRIERS);
+
   logic [CARRIERS-1:0][15:0] fit_a;
   logic [CARRIERS-1:0][15:0] fit_b;
   logic [CARRIERS-1:0][1:0]  control;
   logic [CARRIERS-1:0][3:0]  pointer;
+  logic                      resetting;
+
+  // the gates are held open in reset, because a reset that is low from the start has no falling
+  // edge and clears these registers only at a clock edge
+  assign resetting = ~rst_n;
 
   // fit constants, loop enables and history pointers
   for (genvar g = 0; g < CARRIERS; g++) begin : u_carrier
@@ -48,7 +55,7 @@ module engine_carriers #(
 
       clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (selected[r]),
+        .enable      (selected[r] | resetting),
         .test_enable (scan_en),
         .gated_clk   (gated_clk[r])
       );
@@ -94,11 +101,11 @@ module engine_carriers #(
   end
 
   // read ports
-  assign take_pointer       = pointer[take_carrier];
-  assign take_phase_enable  = control[take_carrier][1];
-  assign path_fit_a         = fit_a[path_carrier];
-  assign path_fit_b         = fit_b[path_carrier];
-  assign step_nuller_enable = control[step_carrier][0];
-  assign host_control       = control[host_carrier];
+  assign take_pointer       = pointer[INDEX_BITS'(take_carrier)];
+  assign take_phase_enable  = control[INDEX_BITS'(take_carrier)][1];
+  assign path_fit_a         = fit_a[INDEX_BITS'(path_carrier)];
+  assign path_fit_b         = fit_b[INDEX_BITS'(path_carrier)];
+  assign step_nuller_enable = control[INDEX_BITS'(step_carrier)][0];
+  assign host_control       = control[INDEX_BITS'(host_carrier)];
 
 endmodule

@@ -70,6 +70,8 @@ module engine_loops #(
   output logic [31:0]                 carrier_write
 );
 
+  localparam int LANE_BITS = $clog2(LANES);
+
   logic [4:0] at;
 
   always_comb begin
@@ -245,7 +247,7 @@ module engine_loops #(
   logic [1:0][31:0]   oldest;
   logic [31:0]        history_word;
 
-  assign history_word = history_read_data[carrier[0][5:4]];
+  assign history_word = history_read_data[LANE_BITS'(carrier[0][5:4])];
 
   engine_hold #(.WIDTH(32), .DEPTH(2)) u_hold_oldest (
     .clk     (clk),
@@ -579,7 +581,6 @@ module engine_loops #(
       fit_b <= path_fit_b;
     end
     if (at[3]) begin
-      contributes   <= live[7] & clean[7] & delay_enable[7] & (path_amplitude >= 26'(delay_floor[7]));
       delay_held[0] <= clean[7] & (path_amplitude < 26'(delay_floor[7]));
       delay_held[1] <= delay_held[0];
       if (live[7] && last[7]) begin
@@ -588,6 +589,15 @@ module engine_loops #(
     end
     if (at[4]) begin
       path_error <= error_now;
+    end
+  end
+
+  // the pass sums read this flag at slot 2, ahead of its first update out of reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      contributes <= 1'b0;
+    end else if (at[3]) begin
+      contributes <= live[7] & clean[7] & delay_enable[7] & (path_amplitude >= 26'(delay_floor[7]));
     end
   end
 

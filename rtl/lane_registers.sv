@@ -40,6 +40,7 @@ module lane_registers (
 
   logic        step_apply;
   logic        carrier_apply;
+  logic        resetting;
   logic [31:0] step_base;
   logic [31:0] stepped;
 
@@ -58,6 +59,10 @@ module lane_registers (
   assign step_base     = nuller[nuller_step_carrier];
   assign stepped       = {add_saturated(step_base[31:16], nuller_step[31:16]),
                           add_saturated(step_base[15:0], nuller_step[15:0])};
+
+  // the gates are held open in reset, because a reset that is low from the start has no falling
+  // edge and clears these files only at a clock edge
+  assign resetting = ~rst_n;
 
   // clock-gated register files
   for (genvar carrier = 0; carrier < 16; carrier++) begin : g_carrier
@@ -81,21 +86,21 @@ module lane_registers (
 
     clock_gate u_freq_gate (
       .clk         (clk),
-      .enable      (freq_load),
+      .enable      (freq_load | resetting),
       .test_enable (scan_en),
       .gated_clk   (freq_clk)
     );
 
     clock_gate u_nuller_gate (
       .clk         (clk),
-      .enable      (nuller_load),
+      .enable      (nuller_load | resetting),
       .test_enable (scan_en),
       .gated_clk   (nuller_clk)
     );
 
     clock_gate u_amplitude_gate (
       .clk         (clk),
-      .enable      (amplitude_load),
+      .enable      (amplitude_load | resetting),
       .test_enable (scan_en),
       .gated_clk   (amplitude_clk)
     );
