@@ -53,6 +53,17 @@ set_input_delay {*}$host_reference -max 8.0 [get_ports {host_rx_data[*] host_rx_
 set_output_delay {*}$host_reference -min 0.0 [get_ports {host_rx_ready host_tx_data[*] host_tx_valid}]
 set_output_delay {*}$host_reference -max 8.0 [get_ports {host_rx_ready host_tx_data[*] host_tx_valid}]
 
+# scan ports, south edge
+# scan_en is held low, so scan_in reaches no register and scan_out shows the last flop of each chain; both get half a period so that no port is left untimed
+set_input_delay {*}$core_reference -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_reference -max 6.25 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$core_reference -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_reference -max 6.25 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$host_reference -min 0.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$host_reference -max 10.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$host_reference -min 0.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$host_reference -max 10.0 [get_ports {scan_out[7]}]
+
 # resets
 # both resets are asserted asynchronously and released through synchronizers, so they get a bound in place of a budget
 set_max_delay -ignore_clock_latency 12.5 -from [get_ports {rst_n host_rst_n}]

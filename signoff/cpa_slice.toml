@@ -42,6 +42,19 @@ driver = "sky130_fd_sc_hd__buf_4"
 name = "*rst_n"
 driver = "sky130_fd_sc_hd__buf_4"
 
+# scan ports in functional mode, where scan_en holds them out of every register path
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 6.25]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.25]
+load_ff = 20
+
 # scan shift at 20 MHz, with the functional interfaces held to their functional budgets
 [[timing.port]]
 name = "scan_in*"
