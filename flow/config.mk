@@ -42,7 +42,11 @@ export PIN_EDGE_OFFSET = 0.8
 # yield rules
 export RESERVED_TRACK_ORIGIN = 0.46
 export RESERVED_TRACK_PITCH = 3.68
-export RESERVED_TRACK_STOP = 0.3
+# A macro pin under a reserved track leaves by a met4 jog below the macro
+# edge. The jog needs its own width and a spacing to the pins above and to the
+# blockage end (3 x 0.3 um), so the blockages stop 1.0 um short of the edge.
+# At 0.3 um the router left 86 markers at caught pins.
+export RESERVED_TRACK_STOP = 1.0
 export CAUGHT_PIN_DISTANCE = 0.56
 export PAD_MIN_SIGNAL_PINS = 5
 
@@ -74,3 +78,48 @@ export SCAN_HOST_CHAIN = 7
 export DONT_BUFFER_PORTS = 1
 export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT = 100
+
+# clock tree
+# The builder spends skew on timing unless it is bounded. Clock nets keep no
+# non-default rule, since repair after the tree can stop on one. At the
+# default spacing the repeaters between branch points took the slow-corner
+# insertion delay to 3.9 ns, and 300 um between cells brought it to 2.9 ns.
+export CTS_ARGS = -max_skew 0.15 -apply_ndr none -distance_between_buffers 300
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export FLOW_SDC_FILE = $(FLOW_SCRIPTS)/flow.sdc
+export CLOCK_PORTS = clk host_clk
+export CLOCK_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_8
+export PORT_BUFFER = sky130_fd_sc_hd__buf_4
+
+# timing repair
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
+# A reserve of 45% and 35% on met1 and met2 overflowed over the register-file
+# read multiplexers, where every edge still had free tracks.
+export LAYER_ADJUSTMENTS = met1 0.25 met2 0.2 met3 0.1 met4 0.1
+# the stock antenna repair takes no margin, so antennas.tcl replaces it
+export SKIP_ANTENNA_REPAIR = 1
+export ANTENNA_RATIO_MARGIN = 30
+
+# detailed route
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_layers_eco.tcl
+export OR_SEED = 7
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# fill and streaming
+# Fill is not kept off routing blockages, so met4, where the chip's reserved
+# tracks run, gets none.
+export USE_FILL = 1
+override export FILL_CONFIG = $(FLOW_SCRIPTS)/fill.json
+override export KLAYOUT_TECH_FILE = $(KIT_COPIES)/sky130hd.lyt
+# cell layouts from the PDK, since the flow's own copy of some breaks licon.8a
+override export GDS_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(ADDITIONAL_GDS)
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

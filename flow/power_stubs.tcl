@@ -1,4 +1,4 @@
-global block dbu spacing cut_pitch
+global block dbu spacing cut_pitch narrowing
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]
@@ -7,6 +7,7 @@ set met4 [$tech findLayer met4]
 set via3 [$tech findVia M3M4_PR]
 set spacing [expr {round(0.3 * $dbu)}]
 set cut_pitch [expr {round(0.5 * $dbu)}]
+set narrowing [expr {round(0.1 * $dbu)}]
 
 source $::env(FLOW_SCRIPTS)/memory_rings.tcl
 
@@ -73,6 +74,11 @@ foreach inst [$block getInsts] {
         set stub [list [$strap xMin] $low_y $die_inner $high_y]
       }
       lassign $stub sx1 sy1 sx2 sy2
+
+      # The router's checker merges the fence beside a ring into wide metal,
+      # which wants 0.4 um, so each stub is 0.1 um narrower than its ring.
+      set sy1 [expr {$sy1 + $narrowing}]
+      set sy2 [expr {$sy2 - $narrowing}]
 
       # the other net's via stacks under the stub would short to it
       foreach other [$block getNets] {

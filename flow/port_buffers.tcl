@@ -1,0 +1,36 @@
+# Sign-off wants a buffer at every switching port, with no logic on the port's
+# net. Ports without one get a buffer at their pin, kept from later repairs.
+set block [ord::get_db_block]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {$name in $::env(CLOCK_PORTS)} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set logic 0
+  foreach iterm $iterms {
+    if {![regexp {__(buf|clkbuf|bufbuf|dlygate\w+|clkdlybuf\w+|dlymetal\w+)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+      incr logic
+    }
+  }
+  if {$logic == 0 && [llength $iterms] == 1} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell $::env(PORT_BUFFER) \
+      -location $location -buffer_name port_buffer -net_name port_net]
+  } else {
+    set buffer [insert_buffer -load_pins [get_ports $name] -buffer_cell $::env(PORT_BUFFER) \
+      -location $location -buffer_name port_buffer -net_name port_net]
+  }
+  set_dont_touch $buffer
+  incr buffered
+}
+utl::info FLW 985 "$buffered ports buffered"

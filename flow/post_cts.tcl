@@ -1,0 +1,29 @@
+# A clock with only a few registers can come out of the builder with its port
+# still driving the registers, so it gets one buffer as its tree.
+set block [ord::get_db_block]
+foreach port $::env(CLOCK_PORTS) {
+  set net [[$block findBTerm $port] getNet]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK clk0 clk1}} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    insert_buffer -net $port -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
+      -buffer_name ${port}_root -net_name ${port}_root
+    utl::info FLW 981 "$port drove $registers clock pins directly, buffered at its root"
+  }
+}
+
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
+
+# port budgets now count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+
+repair_timing_helper
+
+source $::env(FLOW_SCRIPTS)/padding.tcl
+detailed_placement
+check_placement -verbose
