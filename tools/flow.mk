@@ -5,12 +5,13 @@ FLOW_CORES = 8
 FLOW_WORK = $(PROJECT_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/cpa_slice/base
 FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/cpa_slice/base
+FLOW_FINAL = $(FLOW_WORK)/final
 FLOW_NETLIST ?= $(PROJECT_ROOT)/build/syn/cpa_slice.v
+FLOW_SDC ?= $(PROJECT_ROOT)/constraints/func.sdc
+PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
 # the router's own command that holds nets to a range of layers
 export NET_LAYERS_COMMAND = set_net_routing -layers
-FLOW_SDC ?= $(PROJECT_ROOT)/constraints/func.sdc
-PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
 # the synthesized netlist stands in for the flow's own synthesis
 FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -23,8 +24,8 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: flow-step kit flow-import flow-floorplan flow-place flow-def flow-timing flow-picture flow-check flow-check-bad \
-  flow-cts flow-grt flow-route flow-finish flow-gds flow-final flow-views flow-report flow-layout-picture \
-  clock-report clock-report-bad flow-stream-tech flow-layout
+  flow-cts flow-grt flow-route flow-report flow-finish flow-stream-tech flow-gds flow-final flow-views flow-layout \
+  clock-report clock-report-bad
 
 kit:
 	python3 $(PROJECT_ROOT)/scripts/kit_copies.py --out $(PROJECT_ROOT)/build/kit
@@ -90,12 +91,14 @@ flow-route:
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # timing of one stage in both modes at both corners, such as
-# make -f tools/flow.mk flow-report STAGE=5_1_grt PARASITICS=global
-STAGE ?= 5_1_grt
-PARASITICS ?= global
+# make -f tools/flow.mk flow-report STAGE=5_1_grt PARASITICS=global;
+# the routed design is timed with STAGE=final and its extracted SPEF
+STAGE ?= final
+PARASITICS ?= $(FLOW_FINAL)
+STAGE_DB = $(if $(filter final,$(STAGE)),$(FLOW_FINAL)/cpa_slice.odb,$(FLOW_RESULTS)/$(STAGE).odb)
 flow-report:
 	cd $(FLOW_RESULTS) && for mode in func shift; do \
-	  REPORT_DB=$(STAGE).odb REPORT_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc REPORT_MODE=$$mode \
+	  REPORT_DB=$(STAGE_DB) REPORT_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc REPORT_MODE=$$mode \
 	  REPORT_PARASITICS=$(PARASITICS) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) -exit -no_init -threads $(FLOW_CORES) \
 	  $(PROJECT_ROOT)/flow/report_timing.tcl > $(FLOW_LOGS)/$(STAGE)_timing_$$mode.log || exit 1; \
@@ -114,7 +117,6 @@ flow-stream-tech:
 flow-gds: flow-stream-tech
 	$(FLOW_MAKE) do-gds
 
-FLOW_FINAL = $(FLOW_WORK)/final
 flow-final: flow-finish flow-gds
 	mkdir -p $(FLOW_FINAL)
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_FINAL)/cpa_slice.odb
@@ -132,7 +134,7 @@ flow-views:
 	grep -v set_driving_cell $(PROJECT_ROOT)/constraints/func.sdc > $(FLOW_FINAL)/views.sdc
 	cd $(FLOW_FINAL) && for view in $(VIEW_CORNERS); do \
 	  corner=$${view%%:*}; rest=$${view#*:}; library=$${rest%%:*}; rules=$${rest#*:}; \
-	  VIEW_CORNER=$$corner VIEW_DB=cpa_slice.odb VIEW_SDC=views.sdc VIEW_OUT=$(FLOW_FINAL) \
+	  VIEW_CORNER=$$corner VIEW_SCRIPTS=$(PROJECT_ROOT)/flow VIEW_DB=cpa_slice.odb VIEW_SDC=views.sdc VIEW_OUT=$(FLOW_FINAL) \
 	  VIEW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$library.lib $(wildcard $(SRAM_VIEWS)/*_TT_1p8V_25C.lib)" \
 	  VIEW_RULES=$(RC_RULES).$$rules.calibre VIEW_WRITE_ABSTRACT=$$([ $$corner = slow ] && echo 1 || echo 0) \
 	  $(ROUTER) -exit -no_init -threads $(FLOW_CORES) $(PROJECT_ROOT)/flow/views.tcl \
@@ -141,7 +143,23 @@ flow-views:
 
 # the routed layout for the README
 flow-layout:
-	cd $(FLOW_FINAL) && QT_QPA_PLATFORM=offscreen PICTURE=$(PROJECT_ROOT)/doc/images/layout.png PICTURE_RESOLUTION=2.2 \
+	cd $(FLOW_FINAL) && QT_QPA_PLATFORM=offscreen PICTURE=$(PROJECT_ROOT)/doc/images/layout.png PICTURE_RESOLUTION=4 \
 	  PICTURE_DEF=cpa_slice.def PICTURE_ROUTED=1 \
 	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(SRAM_VIEWS)/*.lef)" \
 	  openroad -exit -no_init -threads $(FLOW_CORES) $(PROJECT_ROOT)/flow/picture.tcl
+
+# project check of the tree at the slow corner, and its own test on a broken copy
+$(FLOW_FINAL)/cpa_slice_slow.spef: $(FLOW_FINAL)/cpa_slice.odb
+	$(MAKE) -f $(PROJECT_ROOT)/tools/flow.mk flow-views
+
+clock-report: $(FLOW_FINAL)/cpa_slice_slow.spef
+	$(ROUTER) -exit -no_init -threads $(FLOW_CORES) $(PROJECT_ROOT)/scripts/clock_report.tcl \
+	  > $(FLOW_LOGS)/clock_report.log; status=$$?; grep -E '^(PASS|FAIL)|passed' $(FLOW_LOGS)/clock_report.log; \
+	  test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(FLOW_LOGS)/clock_report.log
+
+clock-report-bad: $(FLOW_FINAL)/cpa_slice_slow.spef
+	{ CLOCK_CASE=$(PROJECT_ROOT)/tests/cases/clock_report_bad.tcl $(ROUTER) -exit -no_init -threads $(FLOW_CORES) \
+	  $(PROJECT_ROOT)/scripts/clock_report.tcl > $(FLOW_LOGS)/clock_report_bad.log; test $$? -ne 0; } && \
+	  grep -Eq '^FAIL clk insertion' $(FLOW_LOGS)/clock_report_bad.log && \
+	  grep -Eq '^FAIL clk port registers' $(FLOW_LOGS)/clock_report_bad.log && \
+	  echo "bad case rejected, see $(FLOW_LOGS)/clock_report_bad.log"
