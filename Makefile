@@ -11,13 +11,14 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
 
-.PHONY: help model vectors check-vectors bench ci ci-signoff early floorplan-checks project-checks signoff
+.PHONY: help model vectors check-vectors bench ci ci-signoff early floorplan-checks project-checks signoff handoff gds netlist lef liberty spef
 
 help:
 	@echo "make ci          the continuous-integration run (model, bench, synthesis, flow to placement, checks)"
 	@echo "make signoff     every level from a clean checkout to GDS, then the sign-off command and the project checks"
 	@echo "make model       the reference model's self-test"
 	@echo "make vectors     regenerate the bench vectors from the scenarios"
+	@echo "make handoff     GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/final"
 
 # reference model
 model:
@@ -50,10 +51,15 @@ early: $(PLACED_DEF)
 
 floorplan-checks: flow-check flow-check-bad
 
-project-checks: checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports check-cnv-ports-bad clock-report
+project-checks: checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports check-cnv-ports-bad clock-report clock-report-bad
 
 ci: model check-vectors ci-signoff synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
 
 # whole sign-off from a clean checkout
-signoff: synth equiv kit flow-import flow-floorplan flow-place flow-cts flow-grt flow-route flow-final equiv-layout project-checks
+signoff: synth equiv kit flow-import flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-views flow-report equiv-layout project-checks
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+
+# hand-off views in build/flow/final: GDS, netlist and SDC, then LEF, Liberty and SPEF per corner
+gds netlist: flow-final
+lef liberty spef: flow-views
+handoff: flow-final flow-views

@@ -13,14 +13,16 @@ Views
      - Made by
    * - GDS, with pin shapes on the pin and label datatypes
      - ``make gds``
-   * - LEF abstract, pins and obstructions on met1 to met4
+   * - LEF abstract, pins and obstructions on met1 to met4, the reserved met4 tracks left open
      - ``make lef``
    * - Liberty timing model, one file per corner, each written in a session of its own
      - ``make liberty``
-   * - final netlist and SPEF per corner
+   * - final netlist, and SPEF per corner
      - ``make netlist spef``
    * - SDC per mode
      - constraints/
+
+``make handoff`` makes them all in build/flow/final.
    * - pin order
      - flow/pin_order.txt
 

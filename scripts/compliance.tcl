@@ -35,7 +35,7 @@ set met4 [$tech findLayer met4]
 # pins keeps a strip of the stop distance free so that a pin under a track can jog out
 set origin [expr {round([env_or RESERVED_TRACK_ORIGIN 0.46] * $dbu)}]
 set pitch [expr {round([env_or RESERVED_TRACK_PITCH 3.68] * $dbu)}]
-set stop [expr {round([env_or RESERVED_TRACK_STOP 0.3] * $dbu)}]
+set stop [expr {round([env_or RESERVED_TRACK_STOP 1.0] * $dbu)}]
 set half_width [expr {[$met4 getWidth] / 2}]
 
 set macros {}
