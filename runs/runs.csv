@@ -1,3 +1,9 @@
 run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2
 trial synthesis at two lanes,syn-1,synthesis,-3.251,-959.417,,,,769970
 trial synthesis at three lanes,syn-2,synthesis,-3.362,-1425.770,,,,975887
+clock tree at the default spacing,cts-1,cts,0.689,0.000,0.100,,,
+clock tree with 300 um between cells,cts-2,cts,0.978,0.000,0.101,,,980130
+first global route at 45/35% reserve,grt-1,global route,,,,529,,
+first detailed route at 0.3 um track stop,route-1,detailed route,0.616,0.000,0.104,6,94,
+1.0 um track stop and narrower stubs,route-2,detailed route,0.867,0.000,0.060,8,0,950595
+port buffers and clock trunk layers,route-3,detailed route,0.563,0.000,0.074,14,0,953398
