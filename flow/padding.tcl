@@ -1,4 +1,5 @@
-# one site each side of every cell with five or more signal pins, and of conb_1
+# one site each side of every cell with five or more signal pins
+# conb_1 and and2_0 are padded too, because their implant abutting o21ai_0, and3_1 or buf_1 breaks npc.2
 set padded {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -11,7 +12,7 @@ foreach lib [[ord::get_db] getLibs] {
         incr signals
       }
     }
-    if {$signals >= $::env(PAD_MIN_SIGNAL_PINS) || [$master getName] eq "sky130_fd_sc_hd__conb_1"} {
+    if {$signals >= $::env(PAD_MIN_SIGNAL_PINS) || [$master getName] in {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}} {
       lappend padded [$master getName]
     }
   }
