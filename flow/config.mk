@@ -68,6 +68,9 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 # placement
 export PLACE_DENSITY = 0.55
+# repair merged the tie cells of SRAM port-1 pins, and one tie drove pins 424 um
+# apart at 0.15 ns of slew; a separation keeps a tie beside each pin
+export TIE_SEPARATION = 5
 export GPL_ROUTABILITY_DRIVEN = 0
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
@@ -84,8 +87,12 @@ export TNS_END_PERCENT = 100
 # non-default rule, since repair after the tree can stop on one. At the
 # default spacing the repeaters between branch points took the slow-corner
 # insertion delay to 3.9 ns, and 300 um between cells brought it to 2.9 ns.
-export CTS_ARGS = -max_skew 0.15 -apply_ndr none -distance_between_buffers 300
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
+# The branches behind the clock gates were then the latest, and every free
+# branch was padded to them: gates sized up before the tree and copied by the
+# builder, with 400 um between cells, took the estimate from 4.0 to 2.9 ns.
+export CTS_ARGS = -max_skew 0.15 -apply_ndr none -distance_between_buffers 400 -clone_clock_gates
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export FLOW_SDC_FILE = $(FLOW_SCRIPTS)/flow.sdc

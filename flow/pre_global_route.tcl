@@ -9,3 +9,8 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 }
 
 source $::env(FLOW_SCRIPTS)/clock_layers.tcl
+
+# SRAM address pins ended 0.01 to 0.05 ns over their 0.1 ns limit once routed, so
+# the repair that follows global routing aims 30% under every slew limit; the
+# repair at placement keeps no margin, so the clock tree sees the same placement
+set ::env(SLEW_MARGIN) 30
