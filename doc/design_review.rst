@@ -21,49 +21,49 @@ Ordinary operation
      - serious
      - Each lane passes results through a two-entry queue served oldest first, and each entry carries its own reference phase.
      - bench ``d16_all``
-     - open
+     - passes (bench ``d16_all``)
    * - O2
      - With all loops on, the phase loop drove the rotated residual's phase, so the nuller step always pointed one way and N ran to its limit. Once nulled, the residual's phase is noise and the nuller diverges.
      - serious
      - The nuller rotates the residual by the nuller path phase alone. The carrier phase is measured on the carrier current referred to the nuller, which the nuller never cancels. Every loop holds below an amplitude floor.
      - bench ``workload``, model self-test
-     - open
+     - passes (bench ``workload``, model self-test)
    * - O3
      - The phase and delay loops integrated the same error, and with gains that are each stable alone the pair diverged.
      - serious
      - The loops use different errors. The delay loop fits the path phase error from the response history once per pass. The gains' stable ranges are given in *Correction loops of cpa_slice*.
      - bench ``delay_step``, model self-test
-     - open
+     - passes (bench ``delay_step``, model self-test)
    * - O4
      - At D = 16 a long read response delays a full telemetry frame while the engine starts to refill its half.
      - serious
      - Reads are at most 32 words. A frame whose half is still unsent when needed is dropped whole and counted.
      - bench ``stream_stress``
-     - open
+     - passes (bench ``stream_stress``)
    * - O5
      - Results of the next pass entered the engine before the delay update from the last carrier landed, so their errors were absorbed twice.
      - minor
      - Every result carries the loop parameters it was computed with, and the error is corrected for any change since.
      - bench ``delay_step``
-     - open
+     - passes (bench ``delay_step``)
    * - O6
      - The ADC register was reloaded while the last slots of a frame still needed the old sample, and the reference phase was overwritten before the result reached the engine.
      - minor
      - The sample moves into a frame register for all 16 slots, and each result carries the reference phase of its closing frame.
      - every bench run (bit-exact DAC words and telemetry)
-     - open
+     - passes (all eleven bench runs)
    * - O7
      - A host read of a lane table had no free port while the lane runs.
      - minor
      - Table accesses are carried out only while the lane is stopped, and refused otherwise.
      - bench ``table_freq``
-     - open
+     - passes (bench ``table_freq``)
    * - O8
      - A frequency write in mid-window left part of the window at the old path phase, which the loops absorbed.
      - minor
      - A frequency write marks the window as disturbed, and disturbed results stay out of the loops and the history.
      - bench ``table_freq``
-     - open
+     - passes (bench ``table_freq``)
 
 Limits, errors and mode changes
 -------------------------------
@@ -83,37 +83,37 @@ Limits, errors and mode changes
      - serious
      - Carrier identity follows the ring position. A strobe restart only moves the frame boundary for the lane sums, the sample register and the DAC word.
      - bench ``strobes``
-     - open
+     - passes (bench ``strobes``)
    * - L2
      - As O1, from the loss of a queued result.
      - serious
      - As O1.
      - bench ``d16_all``
-     - open
+     - passes (bench ``d16_all``)
    * - L3
      - A core reset in mid-write flushed the FIFOs and parser, and the host's remaining words were parsed as headers. A host reset left the core-side parser mid-packet.
      - serious
      - Every header gives the count of words that follow. A host-side word counter, reset only by the host reset, discards the rest of a cut request and pads a cut response. Either reset also resets the core-side parser, response generator and streamer.
      - bench ``core_reset``, ``host_reset``
-     - open
+     - passes (bench ``core_reset``, ``host_reset``)
    * - L4
      - The host cleared a nuller enable and wrote N while a result of that carrier was in the engine, and the engine's late write overwrote the host value.
      - serious
      - The engine's update reaches the lane as an increment, added only if the nuller loop is enabled in that cycle. Host writes of N are refused while it is enabled.
      - bench ``loop_writes``
-     - open
+     - passes (bench ``loop_writes``)
    * - L5
      - As O2.
      - serious
      - As O2.
      - bench ``workload``
-     - open
+     - passes (bench ``workload``)
    * - L6
      - After a change of D the staggered windows restart short, and after a phase clear about two frames return with the old phase.
      - minor
      - The first window of each carrier after a change of D, a phase clear, a strobe restart, a lane start or a reset is marked partial and kept out of the loops and the history.
      - bench ``phase_decim``
-     - open
+     - passes (bench ``phase_decim``)
 
 Budgets and layout
 ------------------
@@ -133,7 +133,7 @@ Budgets and layout
      - serious
      - Corner stubs into the rings, with a run-time LEF copy whose obstruction is opened only where a stub enters. DRC and LVS on the merged GDS judge the stubs.
      - floorplan run with the grid, then routing, DRC and LVS
-     - open
+     - grid, macros, drc and lvs pass in sign-off run full-3
    * - B2
      - With every fourth met4 track reserved, 12 to 24 of each macro's 75 met4 pins lie under a reserved track and have no exit.
      - serious
@@ -145,31 +145,31 @@ Budgets and layout
      - serious
      - The SDC sets 0.1 ns on those pins, the flow repairs against a Liberty copy without the figure, and the pins are listed as macro pins with the reason.
      - sign-off electrical check
-     - open
+     - open: every address and mask pin now has its own buffer; five tied port-1 pins on edges without rows stay up to 0.014 ns over (listed in signoff/pending)
    * - B4
      - The outline sized from the synthesized area at 46% would read about 60% once scan, taps, tree and repair are in.
      - serious
      - Utilization is measured on the routed design and the outline is fixed at RTL freeze from the routed first full pass.
      - utilization script on every placed and routed run
-     - open
+     - 46.45% on the routed layout of run route-3
    * - B5
      - With the core at the die origin, macro pin edges fell on global-route tile positions that overflowed, and port-1 tie-offs on flush edges could not be reached.
      - serious
      - The core is inset at least 5 um and each macro's pin edge lies 0.8 um above a multiple of 6.9 um.
      - floorplan check, global route overflow
-     - open
+     - no overflow beyond the router reserve and no router marker (route-3)
    * - B6
      - With 5 loop-state words per carrier on one read port, the engine needs 5 cycles a result, not 4.
      - minor
      - The engine takes a result at most every 5 cycles, and host reads of the loop state get a slot of their own.
      - bench ``d16_all``
-     - open
+     - passes (bench ``d16_all``)
    * - B7
      - A 2,100 um width is not a multiple of 3.68 um, so a mirrored copy puts its met4 tracks off the chip's reserved pattern.
      - minor
      - The width is 3.68n + 0.92 um, and the integration notes say how copies may be placed.
      - floorplan check
-     - open
+     - passes (floorplan check, width 2,691.00 um = 3.68 x 731 + 0.92)
 
 Second reading
 --------------
@@ -189,34 +189,34 @@ Second reading
      - serious
      - After every core reset the engine clears the loop state and every history bank before it takes a result or serves a host read of them.
      - gate-level simulation from random memory contents, bench ``core_reset``
-     - open
+     - passes (bench ``core_reset``, every run from random starts)
    * - R2
      - A reset of one clock domain alone disturbs the other: a lane register can store a mixed word, a transfer can be half seen, and a FIFO emptied by one side can offer a stale word to the other.
      - serious
      - The assertion is synchronized into the other domain, that domain stops its handshakes and register writes on its own clock at a word boundary, and the pointers of both FIFO halves are cleared only after it acknowledges.
      - bench ``core_reset``, ``host_reset``, crossings check
-     - open
+     - passes (bench ``core_reset``, ``host_reset``; crossings in sign-off run full-3)
    * - R3
      - A host write of C is lost when the carrier phase loop is switched off while a result is in flight, and a carrier never starts when the loop holds below its floor.
      - serious
      - Every host write sets the set amplitude. The engine writes the rotated amplitude after every result, also while holding, and the lane takes it only if the loop is enabled in that cycle.
      - bench ``loop_writes``
-     - open
+     - passes (bench ``loop_writes``)
    * - R4
      - Requests flushed by a core reset never get a response, so a waiting host hangs or matches responses to the wrong requests.
      - serious
      - The host side counts taken and unanswered requests and answers each with a reset status after a core reset, before any new response.
      - bench ``core_reset``
-     - open
+     - passes (bench ``core_reset``)
    * - R5
      - A telemetry half whose header has gone out can be needed again by the engine while the host stalls, and the engine and streamer may disagree about dropping it.
      - serious
      - A half whose packet has started is kept until its last word is sent, and the new pass's frame is dropped whole and counted.
      - bench ``stream_stress``
-     - open
+     - passes (bench ``stream_stress``)
    * - R6
      - A frequency write in the last frame of a window leaves the next window demodulating the old tone at the new frequency, unflagged.
      - serious
      - A frequency write marks the window open at the write and the carrier's next window as disturbed.
      - bench ``table_freq``
-     - open
+     - passes (bench ``table_freq``)
