@@ -44,7 +44,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-bench
 
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff-ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff-ci
 
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES)
@@ -53,7 +53,11 @@ floorplan-checks: flow-check flow-check-bad
 
 project-checks: checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports check-cnv-ports-bad clock-report clock-report-bad
 
-ci: model check-vectors ci-signoff synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
+CI_STEPS := model check-vectors ci-signoff synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
+
+# the bad cases print their own failing counts, so the run closes with its own line
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # whole sign-off from a clean checkout
 signoff: synth equiv kit flow-import flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-views flow-report equiv-layout project-checks
