@@ -2,26 +2,34 @@
 
 `cpa_slice` is a 32-carrier TES bias, nulling and phase-alignment slice for a bolometer-array readout chip. Two lanes each synthesize 16 bias carriers and nuller tones from quarter-wave SRAM tables, demodulate the comb's ADC samples and decimate them, and a shared correction engine servoes each carrier's phase, the comb's cable delay and the nuller amplitudes with a pipelined CORDIC. It runs at 80 MHz (5 MS/s converter rate, 16 cycles per frame) with a 50 MHz host link, and is built flat in sky130_fd_sc_hd with six SRAM macros, so that the chip can place four copies unchanged.
 
-![placed layout](doc/images/placed.png)
+![routed layout](doc/images/layout.png)
 
-The design is **not signed off**. The figures below come from the runs named beside them, on the commit that adds this table; the sign-off command's verdict and every open item are listed under Status.
+The design is **not signed off**. The whole sign-off run full-3 (`runs/signoff.rst`) passed 26 checks and failed three: mutants, electrical (SRAM address-pin slew) and the project's cell-count goal. The figures below name the run that gave them.
 
-| Target (ss, 1.60 V, 100 C, 5% OCV) | Limit | Measured | Run |
+| Target (ss, 1.60 V, 100 C, 5% OCV; hold also at ff) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 12.5 ns | setup WNS +0.743 ns, extracted, functional mode | route-1 |
-| hold (ff and ss) | 0 ns | +0.075 ns | route-1 |
-| clock insertion delay | 3.5 ns | 2.90 to 3.21 ns (mean 3.02 ns) | cts-1 |
-| carrier samples per cycle | 2.0 | 2.000 | bench `workload` |
+| core clock 80 MHz, setup in both modes at all corners | slack 0 ns | +0.228 ns | full-3 |
+| hold, all corners | slack 0 ns | +0.077 ns | full-3 |
+| host link 50 MHz, port budgets, crossings | met | pass | full-3 |
+| clock insertion delay, slow corner | 3.5 ns | 3.17 to 3.42 ns (mean 3.29 ns) | cts-2, route-5 |
+| carrier samples per clock cycle | 2.0 | 2.000 | bench `workload` |
 | strobe to DAC words | 26 cycles | 25 cycles | bench `workload` |
-| utilization (cells over core outside macros) | 46% | 43.6% placed | flow, first placement |
-| synthesized cells | about 38,000 | 66,889 | syn-1 |
-| router markers | 0 | 0 | route-1 |
+| converter ports against a 3.5 ns virtual clock | met | input setup +1.03 ns, hold +1.35 ns | route-3 |
+| static IR drop per rail | 3% | pass | full-3 |
+| DRC, LVS, antennas, router rules | 0 | 0 | full-3 |
+| reserved met4 tracks, trunk clock layers, padding | 0 faults | 0, 0, 0 | compliance, route-5 |
+| SRAM address and mask pin slew | 0.1 ns | 29 pins up to 0.131 ns; 5 tied pins up to 0.114 ns after per-pin buffers | full-3, route-6 |
+| utilization, routed | 46% | 48.5% | route-6 |
+| standard cells | about 38,000 | 66,128 synthesized | syn-1, full-3 |
+| bench mutants caught | 85% | 83% (25 of 30) | full-3 |
 
 ## Status
 
-Closed: the interface and loop specifications, the reference model, the full RTL at two lanes, the testbench with eleven runs passing against the RTL, constraints for both modes, synthesis with equivalence to the RTL, and the flow to a routed, filled GDS on the designed floorplan.
+Closed: the interface and loop specifications, the bit-exact reference model, the full RTL at two lanes (frozen, see the specification's RTL freeze section), the self-checking testbench with eleven runs that pass on the RTL and on both netlists from random starts, coverage, constraints for the `func` and `shift` modes, synthesis with its equivalence proof, and the flow to a routed, filled GDS with LEF, Liberty per corner, netlist and SPEF.
 
-Open: see `signoff/pending` for the items that the sign-off command or the project's own checks still fail, and `doc/design_review.rst` for the state of every review finding.
+Open, each listed with its figure in `signoff/pending`: five mutants that no reachable input shows, the address pins of tied SRAM read ports a little over their slew limit, and a cell count 1.7 times the statement of work's estimate. The routed utilization reads 48.5% in the present outline; a wider outline for 46% is derived in the specification and is not yet routed. The state of every review finding is in `doc/design_review.rst`.
+
+The figures come from the commits that add them: sign-off run full-3 and routes up to route-6 were made on the RTL of commit 4a75c09.
 
 ## Use
 
