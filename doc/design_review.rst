@@ -145,13 +145,13 @@ Budgets and layout
      - serious
      - The SDC sets 0.1 ns on those pins, the flow repairs against a Liberty copy without the figure, and the pins are listed as macro pins with the reason.
      - sign-off electrical check
-     - open: every address and mask pin now has its own buffer; five tied port-1 pins on edges without rows stay up to 0.014 ns over (listed in signoff/pending)
+     - open: 29 address pins up to 0.131 ns in sign-off run full-3 (listed in signoff/pending). A buffer beside every address and mask pin (run route-6) left 24 pins over, up to 0.390 ns, the worst on tied port-1 address pins, in run full-4, and was taken out again
    * - B4
      - The outline sized from the synthesized area at 46% would read about 60% once scan, taps, tree and repair are in.
      - serious
      - Utilization is measured on the routed design and the outline is fixed at RTL freeze from the routed first full pass.
      - utilization script on every placed and routed run
-     - 46.45% on the routed layout of run route-3
+     - 48.06% on the routed layout of run route-5; the outline for 46% is in the specification's RTL freeze section and is not yet routed
    * - B5
      - With the core at the die origin, macro pin edges fell on global-route tile positions that overflowed, and port-1 tie-offs on flush edges could not be reached.
      - serious

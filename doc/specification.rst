@@ -215,5 +215,5 @@ RTL freeze
 
 The RTL is frozen at the commit that adds this section, after the first full pass through routing and the whole sign-off. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message, and goes through the same runs.
 
-At freeze the routed layout of run route-6 reads 48.5% utilization in the 2,691.00 by 1,376.32 um outline (1,029,467 um2 of cells over 2,122,664 um2 of core outside the macros). Keeping the height, which the two macro rows set, an outline of 2,775.64 by 1,376.32 um (3.68 x 754 + 0.92 um wide) gives 46% for the same cell area. That figure is an estimate until a layout at that outline has been routed, since a wider core adds some wire and repair.
+At freeze the routed layout of run route-5 reads 48.06% utilization in the 2,691.00 by 1,376.32 um outline (1,020,225 um2 of cells over 2,122,664 um2 of core outside the macros). Keeping the height, which the two macro rows set, an outline of 2,760.92 by 1,376.32 um (3.68 x 750 + 0.92 um wide, 69.92 um wider) gives 46.0% for the same cell area. That figure is an estimate until a layout at that outline has been routed, since a wider core adds some wire and repair.
 

@@ -99,7 +99,6 @@ export FLOW_SDC_FILE = $(FLOW_SCRIPTS)/flow.sdc
 export CLOCK_PORTS = clk host_clk
 export CLOCK_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_8
 export PORT_BUFFER = sky130_fd_sc_hd__buf_4
-export SRAM_PIN_BUFFER = sky130_fd_sc_hd__buf_8
 
 # timing repair
 export SETUP_SLACK_MARGIN = 0.05

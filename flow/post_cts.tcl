@@ -17,7 +17,6 @@ foreach port $::env(CLOCK_PORTS) {
 }
 
 source $::env(FLOW_SCRIPTS)/port_buffers.tcl
-source $::env(FLOW_SCRIPTS)/sram_pin_buffers.tcl
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1

@@ -9,4 +9,4 @@ first detailed route at 0.3 um track stop,route-1,detailed route,0.616,0.000,0.1
 port buffers and clock trunk layers,route-3,detailed route,0.563,0.000,0.074,14,0,953398
 random-start fixes and and2_0 padding,route-4,detailed route,0.024,0.000,0.078,,0,
 gates sized and copied, 400 um tree cells, slew margin after global route,route-5,detailed route,0.149,0.000,0.070,,0,984794
-buffer at every SRAM address and mask pin,route-6,detailed route,0.240,0.000,0.073,,0,
+buffer at every SRAM address and mask pin (taken out again),route-6,detailed route,0.240,0.000,0.073,,0,

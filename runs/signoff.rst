@@ -23,9 +23,9 @@ Four whole runs of the sign-off command were made, each on the layout of the run
      - 26
      - mutants, electrical, goals
    * - full-4
-     - route-6
-     - see the README
-     -
+     - route-6 (taken out again)
+     - 25
+     - mutants, electrical, goals, compliance (project check)
 
 full-1
 ------
@@ -51,6 +51,23 @@ With the layout rebuilt from the current RTL, equiv, rtl, gatesim from random st
    fail slew/func/ss_100C_1v60: 29 pins over; worst u_engine.u_state.u_macro/addr0[7] 0.1311 ns (at most 0.1), ...
    fail logic_cells: 65792 (at most 57000)
 
-The address pins were driven through 130 to 170 um of wire, and one tie cell served port-1 pins 424 um apart. A slew margin on the repair after global routing and a separation for tie cells left them as they were, so every address and mask pin now gets a buf_8 of its own beside the macro after the clock tree (route-6). A timing session on that layout finds five tied port-1 pins on macro edges without rows still over the limit, at most 0.114 ns. The logic cell count is the subject of the synthesis record. The clock insertion delay of the layouts is the subject of cts-2.
+The address pins were driven through 130 to 170 um of wire, and one tie cell served port-1 pins 424 um apart. A slew margin on the repair after global routing and a separation for tie cells left them as they were, so route-6 gave every address and mask pin a buf_8 of its own beside the macro after the clock tree.
+
+full-4
+------
+
+On route-6 a timing session in the router found five tied port-1 pins on macro edges without rows still over the limit, at most 0.114 ns, but sign-off's own extraction found 24 pins over, up to 0.390 ns, the worst on tied port-1 address pins. The buffers of tied pins hang on a tie net, and a buffer meant to stand beside a pin on an edge without rows is legalized into the nearest row, so the tie net only grew. The same layout had two clock nets behind gates with 1.06 um of met1 at a gate pin (compliance report). The per-pin buffers were taken out again, and the flow is back at the configuration of route-5, whose rebuild gives the same timing (setup +0.149 ns, hold +0.070 ns in the router's final report) and utilization (48.06%). The logic cell count is the subject of the synthesis record. The clock insertion delay of the layouts is the subject of cts-2.
 
 Not run: density rules, Magic's full rules, and faults (none are listed).
+
+mut-1 and elec-1
+----------------
+
+The flow, back at the route-5 configuration, was rebuilt from synthesis to the final views on a new machine. ``signoff run --only lock,design,mutants`` (mut-1) and ``--only slack,electrical`` (elec-1) on that rebuild gave full-3's figures again: 25 of 30 mutants caught, setup slack 0.2277 ns, hold slack 0.0768 ns, and the same 29 pins over the slew limit:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 29 pins over; worst u_engine.u_state.u_macro/addr0[7] 0.1311 ns (at most 0.1), u_lane[0].u_lane.u_table.u_macro/addr0[0] 0.1308 ns (at most 0.1)
+   note: survivor 11 (all): rtl/host_parser.sv:249: u_host_if.u_parser.item_first inverted in 'end else if (clear) begin'
+
+Of the 29 pins, 27 are driven address pins and 2 are tied port-1 pins of the lane tables (``addr1[0]`` 0.103 ns, ``addr1[1]`` 0.102 ns). One survivor differs from full-3's list: the parser's first-word flag of a write held across a core reset. That write is carried out as an orphan with no response, and the flag only loads the response registers, so no output shows it.

@@ -17,19 +17,19 @@ The design is **not signed off**. The whole sign-off run full-3 (`runs/signoff.r
 | converter ports against a 3.5 ns virtual clock | met | input setup +1.03 ns, hold +1.35 ns | route-3 |
 | static IR drop per rail | 3% | pass | full-3 |
 | DRC, LVS, antennas, router rules | 0 | 0 | full-3 |
-| reserved met4 tracks, trunk clock layers, padding | 0 faults | 0, 0, 0 | compliance, route-5 |
-| SRAM address and mask pin slew | 0.1 ns | 29 pins up to 0.131 ns; 5 tied pins up to 0.114 ns after per-pin buffers | full-3, route-6 |
-| utilization, routed | 46% | 48.5% | route-6 |
+| reserved met4 tracks, trunk clock layers, padding | 0 faults | 0, 0, 0 | compliance of route-5 |
+| SRAM address and mask pin slew | 0.1 ns | 29 pins up to 0.131 ns (per-pin buffers tried in route-6: 24 up to 0.390 ns, taken out) | full-3, elec-1, full-4 |
+| utilization, routed | 46% | 48.06% | route-5 |
 | standard cells | about 38,000 | 66,128 synthesized | syn-1, full-3 |
-| bench mutants caught | 85% | 83% (25 of 30) | full-3 |
+| bench mutants caught | 85% | 83% (25 of 30) | full-3, mut-1 |
 
 ## Status
 
 Closed: the interface and loop specifications, the bit-exact reference model, the full RTL at two lanes (frozen, see the specification's RTL freeze section), the self-checking testbench with eleven runs that pass on the RTL and on both netlists from random starts, coverage, constraints for the `func` and `shift` modes, synthesis with its equivalence proof, and the flow to a routed, filled GDS with LEF, Liberty per corner, netlist and SPEF.
 
-Open, each listed with its figure in `signoff/pending`: five mutants that no reachable input shows, the address pins of tied SRAM read ports a little over their slew limit, and a cell count 1.7 times the statement of work's estimate. The routed utilization reads 48.5% in the present outline; a wider outline for 46% is derived in the specification and is not yet routed. The state of every review finding is in `doc/design_review.rst`.
+Open, each listed with its figure in `signoff/pending`: five mutants that no reachable input shows, 29 SRAM address pins up to 0.031 ns over their slew limit, and a cell count 1.7 times the statement of work's estimate. The routed utilization reads 48.06% in the present outline; a wider outline for 46% is derived in the specification and is not yet routed. The state of every review finding is in `doc/design_review.rst`.
 
-The figures come from the commits that add them: sign-off run full-3 and routes up to route-6 were made on the RTL of commit 4a75c09.
+The figures come from the commits that add them: sign-off runs full-3, full-4, mut-1 and elec-1 and routes up to route-6 were made on the RTL of commit 4a75c09. The layout in the repository's flow is that of route-5, rebuilt unchanged for runs mut-1 and elec-1. `make signoff` has not yet been run as one command from a clean checkout; its parts were run one by one.
 
 ## Use
 
