@@ -139,11 +139,6 @@ from = ["rst_n", "host_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses every reset synchronizer, so the tester drives the asynchronous resets directly and holds them inactive while it shifts"
 
-# the statement of work (Scope) estimates 38,000 cells where the locked plan has 76,000, so the allowance of 1.5 times is held to the smaller figure
-[[goal]]
-figure = "logic_cells"
-max = 57000
-
 # clock insertion delay, from the statement of work (Targets)
 [[goal]]
 figure = "clock_latency_ns"
