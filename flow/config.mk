@@ -24,17 +24,22 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIO
 
 # floorplan
 # The die width is 3.68n + 0.92 um, so a copy mirrored about the y axis keeps
-# the reserved met4 tracks. The core's side edges are where the flush macros
-# catch the fewest met4 pins, and its top and bottom rows leave the flush
-# macros' pin edges 0.8 um above a 6.9 um routing tile.
-export DIE_AREA = 0 0 2691.00 1376.32
-export CORE_AREA = 6.44 10.88 2684.56 1370.88
+# the reserved met4 tracks. The corner macros stand a strip of rows clear of
+# the core edges, where their tied port-1 pins face, and the top and bottom
+# strips leave the pin edges 0.8 um above a 6.9 um routing tile.
+export DIE_AREA = 0 0 2760.92 1376.32
+export CORE_AREA = 6.44 10.88 2754.48 1370.88
 export PIN_ORDER = $(PROJECT_DIR)/flow/pin_order.txt
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 # macros are placed by floorplan.tcl, so the macro placer finds none to move
 export MACRO_PLACE_HALO = 0 0
-export MACRO_CHANNEL = 30
+# The west channels hold the buffers of the engine's address pins on four
+# memories. A side strip is the tap halo, a tapped row and room for a whole
+# strap of each net, and an end strip the halo and two rows.
+export MACRO_CHANNEL = 60
+export MACRO_SIDE_ROWS = 26.5
+export MACRO_END_ROWS = 11.0
 export PORT1_CHANNEL = 40
 export ROUTE_TILE = 6.9
 export PIN_EDGE_OFFSET = 0.8
@@ -74,8 +79,10 @@ export TIE_SEPARATION = 5
 export GPL_ROUTABILITY_DRIVEN = 0
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
+export SRAM_PIN_BUFFER = sky130_fd_sc_hd__buf_6
 export SCAN_CHAINS = 8
 export SCAN_HOST_CHAIN = 7
 export DONT_BUFFER_PORTS = 1
@@ -90,7 +97,9 @@ export TNS_END_PERCENT = 100
 # The branches behind the clock gates were then the latest, and every free
 # branch was padded to them: gates sized up before the tree and copied by the
 # builder, with 400 um between cells, took the estimate from 4.0 to 2.9 ns.
-export CTS_ARGS = -max_skew 0.15 -apply_ndr none -distance_between_buffers 400 -clone_clock_gates
+# On the frozen outline 400 um gave 3.9 ns again, with 19 levels, and 500 um
+# gave 3.3 ns with 15 (300 and 600 um gave 3.7 and 3.6).
+export CTS_ARGS = -max_skew 0.15 -apply_ndr none -distance_between_buffers 500 -clone_clock_gates
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,4 +1,4 @@
-global block dbu tile edge_offset track_origin track_pitch catch_distance master
+global block dbu tile edge_offset track_origin track_pitch catch_distance master macro macro_x macro_y macro_orient core_left core_right
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -112,25 +112,20 @@ proc height_of {key} {
   return [expr {[$master($key) getHeight] / double($::dbu)}]
 }
 
-# Pin edges face the central channel, 0.8 um above a routing tile line. Rows
-# start on multiples of their height, so a flush macro may stand up to one row
-# short of the core edge, where no row fits.
+# Pin edges face the central channel, 0.8 um above a routing tile line. The
+# corner macros stand clear of the core's top and bottom by a strip of rows,
+# since their tied port-1 pins on those edges need a tie cell beside them.
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set end_rows $::env(MACRO_END_ROWS)
 foreach key {hist0 table0} {
   set height [height_of $key]
-  set steps [expr {floor(($core_top - $height - $edge_offset) / $tile + 1e-6)}]
+  set steps [expr {floor(($core_top - $end_rows - $height - $edge_offset) / $tile + 1e-6)}]
   set macro_y($key) [expr {$steps * $tile + $edge_offset}]
-  if {$core_top - $macro_y($key) - $height >= $row_height} {
-    utl::error FLW 903 "$key stands a row or more below the core top: move the core top"
-  }
 }
 foreach key {hist1 table1} {
   set height [height_of $key]
-  set steps [expr {ceil(($core_bottom + $height - $edge_offset) / $tile - 1e-6)}]
+  set steps [expr {ceil(($core_bottom + $end_rows + $height - $edge_offset) / $tile - 1e-6)}]
   set macro_y($key) [expr {$steps * $tile + $edge_offset - $height}]
-  if {$macro_y($key) - $core_bottom >= $row_height} {
-    utl::error FLW 904 "$key stands a row or more above the core bottom: move the core bottom"
-  }
 }
 
 # telem and state keep a port-1 channel to the die edge
@@ -141,30 +136,58 @@ set height [height_of state]
 set steps [expr {ceil(($::env(PORT1_CHANNEL) + $height - $edge_offset) / $tile)}]
 set macro_y(state) [expr {$steps * $tile + $edge_offset - $height}]
 
-# west and east macros flush with the core
-foreach key {hist0 hist1} {
-  set macro_x($key) $core_left
-}
-foreach key {table0 table1} {
-  set macro_x($key) [expr {$core_right - [width_of $key]}]
-}
-foreach key {hist0 hist1 table0 table1} {
-  if {[info exists macro($key)]} {
-    place_at $macro($key) $macro_x($key) $macro_y($key) $macro_orient($key)
+# A strap that the keep-out around a macro cuts only in part is moved aside by
+# the grid builder, which once put one on a reserved track, so both keep-out
+# edges must fall between straps.
+proc clear_of_straps {x width} {
+  set half_pitch [expr {$::env(STRAP_PITCH) / 2.0}]
+  set reach [expr {$::env(STRAP_WIDTH) / 2.0 + 0.1}]
+  foreach edge [list [expr {$x - $::env(STRAP_KEEPOUT)}] [expr {$x + $width + $::env(STRAP_KEEPOUT)}]] {
+    set index [expr {round(($edge - $::env(STRAP_ORIGIN)) / $half_pitch)}]
+    if {abs($edge - $::env(STRAP_ORIGIN) - $index * $half_pitch) < $reach} {
+      return 0
+    }
   }
+  return 1
 }
 
-# centre macros take the fewest caught pins within one track period of the channel
-foreach {key neighbour} {telem hist0 state hist1} {
-  set start [expr {$macro_x($neighbour) + [width_of $neighbour] + $::env(MACRO_CHANNEL)}]
+# The grid builder adds a strap of the missing net to any channel that lacks
+# one, and such a strap once fell on a reserved track, so every strip beside a
+# corner macro holds a whole strap of each net.
+proc strip_holds_both {x1 x2} {
+  set half_pitch [expr {$::env(STRAP_PITCH) / 2.0}]
+  set half_width [expr {$::env(STRAP_WIDTH) / 2.0}]
+  set nets {}
+  for {set k [expr {int(ceil(($x1 - $::env(STRAP_ORIGIN)) / $half_pitch))}]} \
+      {$::env(STRAP_ORIGIN) + $k * $half_pitch <= $x2} {incr k} {
+    set centre [expr {$::env(STRAP_ORIGIN) + $k * $half_pitch}]
+    if {$centre - $half_width >= $x1 && $centre + $half_width <= $x2} {
+      lappend nets [expr {$k % 2}]
+    }
+  }
+  return [expr {[llength [lsort -unique $nets]] == 2}]
+}
+
+# fewest caught met4 pins within one track period, stepping away from start
+proc best_x {key start direction} {
+  upvar #0 macro macro macro_y macro_y macro_orient macro_orient
+  if {![info exists macro($key)]} {
+    return $start
+  }
   set best_x $start
   set best_count -1
-  set macro_x($key) $start
-  if {![info exists macro($key)]} {
-    continue
-  }
-  for {set step 0} {$step * 0.01 < $track_pitch} {incr step} {
-    set x [expr {$start + $step * 0.01}]
+  for {set step 0} {$step * 0.01 < $::track_pitch} {incr step} {
+    set x [expr {$start + $direction * $step * 0.01}]
+    if {![clear_of_straps $x [width_of $key]]} {
+      continue
+    }
+    set keepout $::env(STRAP_KEEPOUT)
+    if {$key in {hist0 hist1} && ![strip_holds_both $::core_left [expr {$x - $keepout}]]} {
+      continue
+    }
+    if {$key in {table0 table1} && ![strip_holds_both [expr {$x + [width_of $key] + $keepout}] $::core_right]} {
+      continue
+    }
     place_at $macro($key) $x $macro_y($key) $macro_orient($key)
     set count [caught_pins $macro($key)]
     if {$best_count < 0 || $count < $best_count} {
@@ -172,8 +195,29 @@ foreach {key neighbour} {telem hist0 state hist1} {
       set best_x $x
     }
   }
-  set macro_x($key) $best_x
-  place_at $macro($key) $macro_x($key) $macro_y($key) $macro_orient($key)
+  if {$best_count < 0} {
+    utl::error FLW 909 "macro $key: no place within a track period clear of the straps"
+  }
+  return $best_x
+}
+
+# Corner macros keep a strip of rows to the side core edges for the ties of
+# their port-1 pins there. Rows within the tap halo of a macro are cut, and
+# shorter rows get no taps, so the strip is the halo and a tapped row wide.
+set side_rows $::env(MACRO_SIDE_ROWS)
+foreach key {hist0 hist1} {
+  set macro_x($key) [best_x $key [expr {$core_left + $side_rows}] 1]
+}
+foreach key {table0 table1} {
+  set macro_x($key) [best_x $key [expr {$core_right - $side_rows - [width_of $key]}] -1]
+}
+foreach key {telem state} neighbour {hist0 hist1} {
+  set macro_x($key) [best_x $key [expr {$macro_x($neighbour) + [width_of $neighbour] + $::env(MACRO_CHANNEL)}] 1]
+}
+foreach key {hist0 telem table0 hist1 state table1} {
+  if {[info exists macro($key)]} {
+    place_at $macro($key) $macro_x($key) $macro_y($key) $macro_orient($key)
+  }
 }
 
 foreach key {hist0 telem table0 hist1 state table1} {
@@ -209,3 +253,26 @@ soft_blockage $macro_x(telem) [expr {$macro_y(telem) + [height_of telem]}] \
   [expr {$macro_x(telem) + [width_of telem]}] $core_top
 soft_blockage $macro_x(state) $core_bottom \
   [expr {$macro_x(state) + [width_of state]}] $macro_y(state)
+
+# soft blockages over the strips around the corner macros, which hold their
+# port-1 ties and clock buffers rather than logic
+foreach {key column row} {hist0 west north hist1 west south table0 east north table1 east south} {
+  set x1 $macro_x($key)
+  set x2 [expr {$x1 + [width_of $key]}]
+  set y1 $macro_y($key)
+  set y2 [expr {$y1 + [height_of $key]}]
+  if {$column eq "west"} {
+    set side_x1 $core_left
+    set side_x2 $x1
+  } else {
+    set side_x1 $x2
+    set side_x2 $core_right
+  }
+  if {$row eq "north"} {
+    soft_blockage $side_x1 $y1 $side_x2 $core_top
+    soft_blockage $x1 $y2 $x2 $core_top
+  } else {
+    soft_blockage $side_x1 $core_bottom $side_x2 $y2
+    soft_blockage $x1 $core_bottom $x2 $y1
+  }
+}

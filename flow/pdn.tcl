@@ -7,7 +7,8 @@ set_voltage_domain -name CORE -power vccd1 -ground vssd1
 # met1 rails and met4 straps, the straps centred between reserved tracks
 set block [ord::get_db_block]
 set core_left [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
-set strap_offset [expr {$::env(STRAP_ORIGIN) - $::env(STRAP_WIDTH) / 2.0 - $core_left}]
+# the grid builder counts the offset to the centre of the first strap
+set strap_offset [expr {$::env(STRAP_ORIGIN) - $core_left}]
 set strap_spacing [expr {$::env(STRAP_PITCH) / 2.0 - $::env(STRAP_WIDTH)}]
 define_pdn_grid -name core -voltage_domains CORE -pins met4 -starts_with POWER
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins

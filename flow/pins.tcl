@@ -90,10 +90,11 @@ foreach key [array names macro_x] {
   set y1 [expr {$macro_y($key) - $margin}]
   set y2 [expr {$macro_y($key) + [height_of $key] + $margin}]
   dict lappend blocked [expr {$y1 > $core_middle_y ? "north" : "south"}] [list $x1 $x2]
-  if {$x2 >= $core_right} {
+  set side_reach [expr {$::env(MACRO_SIDE_ROWS) + $::env(RESERVED_TRACK_PITCH) + $margin}]
+  if {$x2 >= $core_right - $side_reach} {
     dict lappend blocked east [list $y1 $y2]
   }
-  if {$x1 <= $core_left} {
+  if {$x1 <= $core_left + $side_reach} {
     dict lappend blocked west [list $y1 $y2]
   }
 }

@@ -18,6 +18,22 @@ foreach port $::env(CLOCK_PORTS) {
 
 source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 
+# The builder's gate copies and the repairs left a third of the clock gates at
+# drive 1 or 2, and those branches were the tree's latest, up to the 3.5 ns
+# insertion limit. Every gate goes back to the size given before the tree and
+# is kept there.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[regexp {^sky130_fd_sc_hd__sdlclkp_[12]$} [[$inst getMaster] getName]]} {
+    replace_cell [get_cells [$inst getName]] $::env(CLOCK_GATE_CELL)
+    incr gates
+  }
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+utl::info FLW 963 "$gates clock gates sized back to $::env(CLOCK_GATE_CELL) after the tree"
+
 # port budgets now count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)

@@ -33,6 +33,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Rows stop a micron beyond the straps' keep-out around each macro, so that the
+# last rail still lands on a strap. The tap command's own halo also cut whole
+# rows off the strips above, below and beside the corner macros, so the rows
+# are cut here and the tap command gets no halo.
+set halo [expr {round(($::env(STRAP_KEEPOUT) + 1.0) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend corridors [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
 foreach corridor $corridors {
   lassign $corridor x1 y1 x2 y2
   foreach row [$block getRows] {
@@ -60,10 +73,7 @@ foreach corridor $corridors {
     }
   }
 }
-utl::info FLW 971 "rows cut along [llength $corridors] supply stub corridors"
+utl::info FLW 971 "rows cut along [llength $corridors] supply stub corridors and macro halos"
 
-# Rows stop a micron beyond the end of the supply straps, so that the last
-# rail still lands on them.
-set halo [expr {$::env(STRAP_KEEPOUT) + 1.0}]
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
-  -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+  -halo_width_x 0 -halo_width_y 0 -row_min_width 14

@@ -115,6 +115,13 @@ set slots {
   state  {u_engine\.u_state}            south centre MX
   table1 {u_lane\[1\]\.u_lane\.u_table} south east   MX
 }
+set track_pitch [setting RESERVED_TRACK_PITCH]
+set pin_row_reach [expr {round(10.0 * $dbu)}]
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -148,18 +155,51 @@ foreach {key pattern row column orient} $slots {
   set core_right [um [$core xMax]]
   set core_bottom [um [$core yMin]]
   set core_top [um [$core yMax]]
+  set side_rows [setting MACRO_SIDE_ROWS]
+  set side_limit [expr {$side_rows + $track_pitch}]
   switch $column {
-    west {verdict [near $x1 $core_left] "macro $key" [format "flush with the west core edge (%.3f)" $x1]}
-    east {verdict [near $x2 $core_right] "macro $key" [format "flush with the east core edge (%.3f)" $x2]}
+    west {
+      set strip [expr {$x1 - $core_left}]
+      verdict [expr {$strip >= $side_rows && $strip < $side_limit}] "macro $key" \
+        [format "%.2f um of rows to the west core edge, %.1f to %.2f" $strip $side_rows $side_limit]
+    }
+    east {
+      set strip [expr {$core_right - $x2}]
+      verdict [expr {$strip >= $side_rows && $strip < $side_limit}] "macro $key" \
+        [format "%.2f um of rows to the east core edge, %.1f to %.2f" $strip $side_rows $side_limit]
+    }
     centre {
       set channel [expr {$row eq "north" ? [um [$die yMax]] - $y2 : $y1 - [um [$die yMin]]}]
       verdict [expr {$channel >= [setting PORT1_CHANNEL]}] "macro $key" [format "port-1 channel %.2f um to the die edge" $channel]
     }
   }
   if {$column ne "centre"} {
+    set end_rows [setting MACRO_END_ROWS]
     set gap [expr {$row eq "north" ? $core_top - $y2 : $y1 - $core_bottom}]
-    verdict [expr {$gap >= 0 && $gap < $row_height}] "macro $key" [format "%.2f um from the %s core edge, less than a row" $gap $row]
+    verdict [expr {$gap >= $end_rows && $gap < $end_rows + $tile}] "macro $key" \
+      [format "%.2f um of rows to the %s core edge, %.1f to %.1f" $gap $row $end_rows [expr {$end_rows + $tile}]]
   }
+
+  # address, mask and port-1 pins face rows, where their buffers and ties stand
+  set far {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^(addr[01]|wmask0|csb1)} $pin] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found px py
+    set best 1e9
+    foreach row $row_boxes {
+      lassign $row rx1 ry1 rx2 ry2
+      set distance [expr {max($rx1 - $px, $px - $rx2, 0) + max($ry1 - $py, $py - $ry2, 0)}]
+      set best [expr {min($best, $distance)}]
+    }
+    if {$best > $pin_row_reach} {
+      lappend far $pin
+    }
+  }
+  verdict [expr {[llength $far] == 0}] "macro $key" \
+    [format "%d address, mask and port-1 pins more than %.1f um from a row %s" [llength $far] [um $pin_row_reach] [lrange $far 0 4]]
 }
 verdict [expr {[llength $macros] == 6}] macros "[llength $macros] macros in the design"
 
@@ -178,7 +218,7 @@ foreach {west east} {hist0 telem telem table0 hist1 state state table1} {
   set right [um [[$slot($east) getBBox] xMin]]
   set channel [expr {$right - $left}]
   verdict [expr {$channel >= [setting MACRO_CHANNEL]}] "channel $west $east" [format "%.2f um wide" $channel]
-  if {$channel < 60.0} {
+  if {$channel < 100.0} {
     set covered 0
     foreach box $soft {
       if {[um [$box xMin]] <= $left + 0.01 && [um [$box xMax]] >= $right - 0.01} {

@@ -21,6 +21,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# rows: the strip west of the history memories taken out
+foreach row [$block getRows] {
+  if {[[$row getBBox] xMax] < 32 * $micron} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # keep-outs: the soft blockages gone
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {

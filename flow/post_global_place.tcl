@@ -1,0 +1,2 @@
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+source $::env(FLOW_SCRIPTS)/sram_pins.tcl
