@@ -10,8 +10,10 @@ export PYTHONPATH := $(CURDIR)/model
 include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
+include tools/handoff.mk
+include scripts/handoff.mk
 
-.PHONY: help model vectors check-vectors bench ci ci-signoff early floorplan-checks project-checks signoff handoff gds netlist lef liberty spef
+.PHONY: feed-points ci-feed check-feed check-feed-bad help model vectors check-vectors bench ci ci-signoff early floorplan-checks project-checks signoff handoff gds netlist lef liberty spef
 
 help:
 	@echo "make ci          the continuous-integration run (model, bench, synthesis, flow to placement, checks)"
@@ -51,9 +53,9 @@ early: $(PLACED_DEF)
 
 floorplan-checks: flow-check flow-check-bad
 
-project-checks: checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports check-cnv-ports-bad clock-report clock-report-bad
+project-checks: check-feed check-feed-bad checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports check-cnv-ports-bad clock-report clock-report-bad
 
-CI_STEPS := model check-vectors ci-signoff synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
+CI_STEPS := model check-vectors ci-signoff synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks ci-feed checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
 
 # the bad cases print their own failing counts, so the run closes with its own line
 ci: $(CI_STEPS)
@@ -63,7 +65,27 @@ ci: $(CI_STEPS)
 signoff: synth equiv kit flow-import flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-views flow-report equiv-layout project-checks
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
 
-# hand-off views in build/flow/final: GDS, netlist and SDC, then LEF, Liberty and SPEF per corner
+# hand-off views in build/flow/final: GDS, netlist and SDC, then LEF, Liberty and SPEF per corner;
+# then the models against the layout, the four-copy trial and its bad case, and the rule report
 gds netlist: flow-final
 lef liberty spef: flow-views
-handoff: flow-final flow-views
+handoff: flow-final flow-views compare-views four-copies four-copies-bad compliance
+
+# feed points of the drop analysis, from the layout's straps, which the
+# floorplan fixes, so CI compares them on the placed layout
+FEED_DEF ?= build/flow/final/cpa_slice.def
+feed-points:
+	$(PYTHON) scripts/feed_points.py $(FEED_DEF) -o signoff/cpa_slice.feed.toml
+
+check-feed:
+	$(PYTHON) scripts/feed_points.py $(FEED_DEF) --check signoff/cpa_slice.feed.toml
+
+# a committed file with one feed point gone must be refused
+ci-feed:
+	$(MAKE) check-feed check-feed-bad FEED_DEF=$(PLACED_DEF)
+
+check-feed-bad:
+	mkdir -p build/checks
+	sed '5d' signoff/cpa_slice.feed.toml > build/checks/feed_bad.toml
+	{ $(PYTHON) scripts/feed_points.py $(FEED_DEF) --check build/checks/feed_bad.toml > build/checks/feed_bad.log 2>&1; \
+	  test $$? -ne 0; } && grep 'lines differ' build/checks/feed_bad.log

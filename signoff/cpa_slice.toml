@@ -1,4 +1,4 @@
-include = "signoff/cpa_slice.limits.toml"
+include = ["signoff/cpa_slice.limits.toml", "signoff/cpa_slice.feed.toml"]
 design = "design.json"
 
 [files]
