@@ -216,6 +216,7 @@ class Packet:
     ready_late: int = 0
     done: int = 0
     cut: bool = False
+    cut_time: int = None
     lost: bool = False
     host_cut: bool = False
     results: list = field(default_factory=list)
@@ -490,7 +491,6 @@ class Slice:
     def schedule(self):
         resets = self.reset_times()
         self.held = set()
-        frame_times = [clk_time(frame.e) for frame in self.frames]
         previous = -1
         busy_early = busy_late = 0
         epoch = 0
@@ -508,6 +508,11 @@ class Slice:
             last_late = host_time(packet.words[-1].late) + POINTER_DELAY + PARSE_DELAY
             if next_reset is not None and last_late >= next_reset:
                 packet.cut = True
+                packet.cut_time = next_reset
+                packet.frames = self.cut_write_frames(packet, previous, next_reset)
+                for offset, frame in enumerate(packet.frames):
+                    self.accesses[frame.start] = Access(packet, offset, packet.address + offset,
+                                                        packet.words[1 + offset].value)
                 continue
             packet.done = busy_late
             if packet.kind in ("sync", "incomplete") or packet.code != packets.DONE:
@@ -519,17 +524,7 @@ class Slice:
                 if packet.kind == "sync":
                     self.sync_events.append((clk_edge_at(packet.ready), clk_edge_at(packet.ready_late)))
                 continue
-            second_early = host_time(packet.second_early)
-            second_late = host_time(packet.second_late)
-            first = None
-            for index in range(previous + 1, len(self.frames)):
-                if frame_times[index] >= second_late + REQUEST_ALWAYS:
-                    first = index
-                    break
-                if frame_times[index] >= second_early + REQUEST_NEVER:
-                    raise ScenarioError(
-                        "request second word at host edge %d falls in the ambiguous window before the frame at clk edge %d"
-                        % (packet.words[min(1, len(packet.words) - 1)].late, self.frames[index].e), packet.line)
+            first = self.first_frame(packet, previous)
             if first is None or first + packet.length > len(self.frames):
                 packet.kind = "unfinished"
                 continue
@@ -539,6 +534,7 @@ class Slice:
                 raise ScenarioError("request runs into a core reset at an uncertain point", packet.line)
             if next_reset is not None and clk_time(chosen[-1].start) >= next_reset:
                 packet.cut = True
+                packet.cut_time = next_reset
                 packet.frames = [frame for frame in chosen if clk_time(frame.start) < next_reset]
             else:
                 packet.frames = chosen
@@ -553,6 +549,46 @@ class Slice:
             packet.ready_late = max(done + 10 * CLK_PERIOD, busy_late)
             busy_early, busy_late = packet.ready, packet.ready_late
         self.check_fifo()
+
+    def first_frame(self, packet, previous, before=None):
+        """Index of the frame that carries out the packet's first word, or None if none comes before the time."""
+        second_early = host_time(packet.second_early)
+        second_late = host_time(packet.second_late)
+        for index in range(previous + 1, len(self.frames)):
+            time = clk_time(self.frames[index].e)
+            if before is not None and clk_time(self.frames[index].start) >= before:
+                return None
+            if time >= second_late + REQUEST_ALWAYS:
+                return index
+            if time >= second_early + REQUEST_NEVER:
+                raise ScenarioError(
+                    "request second word at host edge %d falls in the ambiguous window before the frame at clk edge %d"
+                    % (packet.words[min(1, len(packet.words) - 1)].late, self.frames[index].e), packet.line)
+        return None
+
+    def cut_write_frames(self, packet, previous, reset):
+        """Frames of a write that a core reset cuts while its words still arrive. A word is carried out at its
+        frame start when it has reached the core and the frame starts before the reset."""
+        if packet.kind != "write" or packet.code != packets.DONE or len(packet.words) < 2:
+            return []
+        first = self.first_frame(packet, previous, reset)
+        if first is None:
+            return []
+        kept = []
+        for offset in range(min(packet.length, len(packet.words) - 1, len(self.frames) - first)):
+            frame = self.frames[first + offset]
+            if clk_time(frame.start) >= reset:
+                break
+            if self.core_reset_between(frame.e, frame.start):
+                raise ScenarioError("request runs into a core reset at an uncertain point", packet.line)
+            word = packet.words[1 + offset]
+            if host_time(word.late) + POINTER_DELAY + PARSE_DELAY < clk_time(frame.start):
+                kept.append(frame)
+            elif host_time(word.early) + PARSE_DELAY >= reset:
+                break
+            else:
+                raise ScenarioError("a word of the write cut by the core reset may miss its frame start", packet.line)
+        return kept
 
     def host_stop(self, packet):
         """The host reset that follows the packet's header: (index, time it falls, first frame start the
@@ -1096,6 +1132,8 @@ class Slice:
         for time, low, release in core_resets:
             busy = any(early[index][0] <= time + 2 * HOST_PERIOD and late[index][1] >= time - 2 * HOST_PERIOD
                        for index in early)
+            # the reset answer of a request that the reset cuts may go out while the reset is still low
+            busy = busy or any(packet.cut_time == time for packet in self.packets)
             if not busy and low > 1:
                 quiet.append((low + 1, release - low))
         for time, low, release in host_resets[1:]:
