@@ -1,0 +1,33 @@
+HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
+FLOW_HOME ?= /opt/orfs/flow
+TRIAL_LEF ?= $(HANDOFF_ROOT)/build/flow/final/cpa_slice.lef
+TRIAL_TECH ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+TRIAL = TRIAL_TECH_LEF=$(TRIAL_TECH) TRIAL_BLOCK_LEF=$(TRIAL_LEF) \
+  openroad -exit -no_init -threads 4 $(HANDOFF_ROOT)/scripts/four_copies.tcl
+
+.PHONY: four-copies four-copies-bad
+
+# four copies of the abstract on a test die
+four-copies:
+	mkdir -p $(HANDOFF_DIR)
+	TRIAL_DEF=$(HANDOFF_DIR)/four_copies.def $(TRIAL) > $(HANDOFF_DIR)/four_copies.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$' $(HANDOFF_DIR)/four_copies.log; \
+	  test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(HANDOFF_DIR)/four_copies.log
+
+# slice1 off the 3.68 um pitch must turn the grid check of slice1 from PASS to
+# FAIL and leave every other verdict as the plain trial gives it
+four-copies-bad:
+	mkdir -p $(HANDOFF_DIR)
+	$(TRIAL) > $(HANDOFF_DIR)/four_copies_plain.log 2>&1; \
+	  grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(HANDOFF_DIR)/four_copies_plain.log
+	{ TRIAL_CASE=$(HANDOFF_ROOT)/tests/cases/four_copies_off_grid.tcl $(TRIAL) > $(HANDOFF_DIR)/four_copies_bad.log 2>&1; \
+	  test $$? -eq 1; } && grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(HANDOFF_DIR)/four_copies_bad.log
+	cd $(HANDOFF_DIR) && \
+	  grep -E '^(PASS|FAIL) ' four_copies_plain.log | cut -d' ' -f1-3 | sort > four_copies_plain.verdicts && \
+	  grep -E '^(PASS|FAIL) ' four_copies_bad.log | cut -d' ' -f1-3 | sort > four_copies_bad.verdicts && \
+	  test "$$(cut -d' ' -f2-3 four_copies_plain.verdicts | sort)" = "$$(cut -d' ' -f2-3 four_copies_bad.verdicts | sort)" && \
+	  test "$$(comm -13 four_copies_plain.verdicts four_copies_bad.verdicts)" = "FAIL grid slice1" && \
+	  test "$$(comm -23 four_copies_plain.verdicts four_copies_bad.verdicts)" = "PASS grid slice1" && \
+	  grep '^FAIL grid slice1 ' four_copies_bad.log && \
+	  echo "bad case rejected by the grid check of slice1 alone, see $(HANDOFF_DIR)/four_copies_bad.log"
