@@ -130,8 +130,11 @@ flow-final: flow-finish flow-gds
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 VIEW_CORNERS = slow:ss_100C_1v60:max fast:ff_n40C_1v95:min typical:tt_025C_1v80:nom
+# The models are written without the block's own OCV, as for any cell: the
+# chip's timing applies its derates to them. Derated here, their output arcs
+# carried none of it while their input checks did.
 flow-views:
-	grep -v set_driving_cell $(PROJECT_ROOT)/constraints/func.sdc > $(FLOW_FINAL)/views.sdc
+	grep -v -e set_driving_cell -e set_timing_derate $(PROJECT_ROOT)/constraints/func.sdc > $(FLOW_FINAL)/views.sdc
 	cd $(FLOW_FINAL) && for view in $(VIEW_CORNERS); do \
 	  corner=$${view%%:*}; rest=$${view#*:}; library=$${rest%%:*}; rules=$${rest#*:}; \
 	  VIEW_CORNER=$$corner VIEW_SCRIPTS=$(PROJECT_ROOT)/flow VIEW_DB=cpa_slice.odb VIEW_SDC=views.sdc VIEW_OUT=$(FLOW_FINAL) \
