@@ -1,49 +1,522 @@
 Integration notes
 =================
 
-The chip places four copies of ``cpa_slice``, one per SQUID readout comb. The copies are identical: the same GDS, LEF, Liberty and netlist serve all four, and the block needs nothing from the chip beyond what is stated here.
+The readout chip places four copies of ``cpa_slice``, one per SQUID readout comb. The copies are identical. The same GDS, LEF abstract, Liberty models and netlist serve all four, and the block needs nothing from the chip beyond what is stated here. Every figure below names the run that gave it. Route-7 is the routed layout at the outline of 2,760.92 by 1,376.32 um that *Specification of cpa_slice*, section RTL freeze, derives for the frozen RTL.
 
 Views
 -----
+
+Every view is written to build/flow/final by the layout flow.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Made by
-   * - GDS, with pin shapes on the pin and label datatypes
+   * - GDS, with the pin shapes on the pin and label datatypes
+     - ``cpa_slice.gds``
      - ``make gds``
-   * - LEF abstract, pins and obstructions on met1 to met4, the reserved met4 tracks left open
+   * - LEF abstract, with pins and obstructions on met1 to met4 and the reserved met4 tracks left open outside the SRAMs
+     - ``cpa_slice.lef``
      - ``make lef``
-   * - Liberty timing model, one file per corner, each written in a session of its own
+   * - Liberty timing model for the slow, typical and fast corners, each written in a session of its own
+     - ``cpa_slice_slow.lib``, ``cpa_slice_typical.lib``, ``cpa_slice_fast.lib``
      - ``make liberty``
-   * - final netlist, and SPEF per corner
-     - ``make netlist spef``
-   * - SDC per mode
-     - constraints/
+   * - final netlist
+     - ``cpa_slice.v``
+     - ``make netlist``
+   * - parasitics per corner
+     - ``cpa_slice_slow.spef``, ``cpa_slice_typical.spef``, ``cpa_slice_fast.spef``
+     - ``make spef``
+   * - constraints of the functional mode as the models were written with them, without the input driving cell
+     - ``views.sdc``
+     - ``make liberty``
+   * - constraints per mode
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - kept in the repository
+   * - pin order along each edge
+     - ``flow/pin_order.txt``
+     - kept in the repository
 
-``make handoff`` makes them all in build/flow/final.
-   * - pin order
-     - flow/pin_order.txt
+``make handoff`` makes the views of the first six rows in one run. The corners are ss at 1.60 V and 100 C, tt at 1.80 V and 25 C, and ff at 1.95 V and -40 C. The SRAMs have a typical Liberty view only, and that view is used at all three corners, so every figure that depends on an SRAM's timing or power is an estimate.
+
+Outline and pins
+----------------
+
+The outline of route-7 is a rectangle of 2,760.92 by 1,376.32 um, and its core runs from (6.44, 10.88) to (2,754.48, 1,370.88) um. The width is a multiple of 3.68 um plus 0.92 um (3.68 x 750 + 0.92), and the height is a whole number of 2.72 um rows (506). The LEF abstract of route-7 has 159 signal pins and the two supply pins. Every signal pin is a 0.30 um by 1.20 um shape that touches its edge, on met4 at the north and south edges and on met3 at the east and west edges, centred on a routing track of its layer (0.46 + 0.92k um on met4, 0.34 + 0.68k um on met3).
+
+The side and the order of the pins along each edge come from the pin order file. The north and south edges run west to east and the east and west edges south to north. The positions are read from the LEF abstract of route-7 and give the centres of the first and the last pin of each row, in x on the north and south edges and in y on the east and west edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position in route-7 (um)
+   * - ``host_rx_data[31:0]``
+     - north
+     - met4
+     - 1,279.26 to 1,611.38
+   * - ``host_rx_valid``, ``host_rx_ready``
+     - north
+     - met4
+     - 1,624.26, 1,636.22
+   * - ``host_clk``, ``host_rst_n``
+     - north
+     - met4
+     - 1,647.26, 1,655.54
+   * - ``host_tx_ready``, ``host_tx_valid``
+     - north
+     - met4
+     - 1,666.58, 1,679.46
+   * - ``host_tx_data[31:0]``
+     - north
+     - met4
+     - 1,691.42 to 2,023.54
+   * - ``cnv_nuller_data[15:0]``
+     - east
+     - met3
+     - 457.30 to 600.10
+   * - ``cnv_dac_valid``
+     - east
+     - met3
+     - 609.62
+   * - ``cnv_carrier_data[15:0]``
+     - east
+     - met3
+     - 619.14 to 761.94
+   * - ``cnv_adc_valid``
+     - east
+     - met3
+     - 771.46
+   * - ``cnv_adc_data[15:0]``
+     - east
+     - met3
+     - 780.98 to 923.78
+   * - ``scan_in[7:0]``
+     - south
+     - met4
+     - 1,293.06 to 1,558.94
+   * - ``scan_en``, ``test_mode``
+     - south
+     - met4
+     - 1,594.82, 1,633.46
+   * - ``clk``, ``rst_n``
+     - south
+     - met4
+     - 1,669.34, 1,708.90
+   * - ``scan_out[7:0]``
+     - south
+     - met4
+     - 1,749.38 to 2,014.34
+   * - ``tu_lock``, ``tu_frame_mark``
+     - west
+     - met3
+     - 464.78, 489.94
+   * - ``tu_ref_phase[15:0]``
+     - west
+     - met3
+     - 515.10 to 891.14
+   * - ``tu_phase_clear``
+     - west
+     - met3
+     - 916.30
+   * - ``vccd1``, ``vssd1``
+     - none, straps across the block
+     - met4
+     - see Power
+
+Bus bits stand in ascending order along the edge, bit 0 first. The functions of the ports are given in *Interface of cpa_slice*, section Ports.
 
 Placement of copies
 -------------------
 
-Every fourth met4 track, counted from the die origin, is reserved for the chip's timing and test routes, with tracks at 0.46 + 0.92k um and the reserved ones at k = 0 modulo 4. The block carries no shape on them. A copy keeps the chip's pattern when its origin lies on a multiple of 3.68 um in x from the chip's pattern origin. The block's width is 3.68n + 0.92 um, so a copy mirrored about the y axis keeps the pattern as well. Copies may be mirrored about the x axis freely, since the rule concerns vertical tracks only. Rotation by 90 degrees is not allowed.
+Every fourth met4 track, counted from the die origin, is reserved for the chip's timing and test routes. The reserved tracks lie at 0.46 + 3.68k um from the block's origin. A copy keeps the chip's pattern when its origin lies on a multiple of 3.68 um in x from the chip's pattern origin. Because the width is 3.68n + 0.92 um, a copy mirrored about the y axis keeps the pattern as well. The rule concerns vertical tracks only, so a copy may be mirrored about the x axis freely.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Allowed
+     - Condition
+   * - R0
+     - yes
+     - x origin on the 3.68 um grid
+   * - MY, mirrored about the y axis
+     - yes
+     - x origin on the 3.68 um grid
+   * - MX, mirrored about the x axis
+     - yes
+     - x origin on the 3.68 um grid
+   * - R180, mirrored about both axes
+     - yes
+     - x origin on the 3.68 um grid
+   * - R90, R270 and their mirrors
+     - no
+     - the reserved tracks and the pin layers would turn horizontal
+
+The four-copy trial also places each copy with its y origin on the 2.72 um row grid. While the height is a whole number of rows, the block's met3 pins then stay on the chip's met3 tracks in either vertical orientation, and the met4 pins stay on the chip's met4 tracks in either horizontal orientation. Copies may stand side by side in x and stacked in y, and the channels between them are the chip's choice.
+
+Reserved tracks and clock layers
+--------------------------------
+
+The block carries no shape on a reserved track outside its SRAMs. The abstract opens each reserved track 0.45 um to either side of its centre, which is room for a minimum met4 wire and its spacing, and blocks met4 everywhere else. Over the six SRAMs the reserved tracks are blocked, since the chip's routes cannot pass over a macro. The block's own blockages stop 1.0 um outside each SRAM edge that has met4 pins, so a track that meets an SRAM ends 1.0 um before the macro, at a dead end. The SRAMs have their met4 pins on their north and south edges.
+
+Of the 751 reserved tracks of a route-7 copy, 249 run free from the copy's bottom edge to its top. The other 502 cross an SRAM and are blocked only over the macro and the 1.0 um strips at its north and south edges.
+
+Inside the block, clock nets above the leaf level run on met3 and met4 only, and the clock pins ``clk`` and ``host_clk`` are met4 pins like the other pins of their edges. The chip can keep its clock feeds to the pins on met3 and met4 as well.
 
 Power
 -----
 
-The supply pins (``VPWR``, ``VGND``) are the block's met4 straps. The chip joins them from met5. The block's drop analysis assumes horizontal met5 straps at a 200 um pitch, crossing the block's met4 straps, as the feed points. A chip grid with a coarser met5 pitch must be analysed again. The block's static drop limit is 3% of the supply on each rail, and the chip grid's own drop adds to it.
+The supply pins are ``vccd1`` and ``vssd1``, the names used by the LEF abstract, the DEF and the Liberty models. Both are the block's met4 straps, 1.6 um wide. The strap centres lie at 9.66 + 14.72k um from the block's origin, ``vccd1`` at even k and ``vssd1`` at odd k, so each net repeats every 29.44 um. Every strap stands midway between two reserved tracks, 1.04 um from each of its edges to the centre of the track beside it. The straps have no met5, and the abstract has no obstruction on via4 or met5, so the chip's met5 can land on them anywhere along their length.
+
+A strap that meets the SRAMs stops at least 4 um short of them. It keeps one segment in the channel between the two macro rows and short stubs in the strips between the SRAMs and the core's north and south edges, and the met1 rails join the stubs to the neighbouring straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Straps in route-7
+     - ``vccd1``
+     - ``vssd1``
+   * - Strap columns
+     - 94
+     - 93
+   * - Shapes in the abstract
+     - 222
+     - 219
+   * - Shapes over the core's full height, 10.64 to 1,371.12 um
+     - 30
+     - 30
+   * - Segments between the macro rows, 481.30 or 488.20 um
+     - 64
+     - 63
+   * - Stubs beside the SRAMs, 10.92 to 37.02 um
+     - 128
+     - 126
+   * - Feed points of the drop analysis
+     - 402
+     - 399
+
+The block's drop analysis assumes horizontal chip met5 straps at a 200 um pitch, the first 100 um above the block's origin, and feeds the block where they cross its met4 straps. These are the feed points that sign-off uses. Every strap column of route-7 has one shape at least 201.6 um tall, which is one met5 pitch plus the met5 width, so that shape takes a whole met5 strap wherever the chip's met5 lies. A chip grid with a coarser met5 pitch, or with its met5 at other heights, must be analysed again at its own feed points.
+
+Each rail may drop 3% of the supply inside the block. This is the block's share of the chip's drop budget, and the chip grid's own drop adds to it. The block's drop figures are estimates, because the SRAMs are charged 3 mW (512x32) and 2 mW (256x32) each without a power view of their own.
 
 Clocks and timing
 -----------------
 
-``clk`` enters on the south edge and ``host_clk`` on the north edge. The block's insertion delay on ``clk`` is at most 3.5 ns at the slow corner. The converter port timing in the Liberty model counts from the block's clock pin. The chip should time the converter interface against a virtual clock with 3.5 ns latency, as the block's own check does, since the converters retime across the die.
+``clk`` (80 MHz) enters on the south edge and ``host_clk`` (50 MHz) on the north edge. The two clocks are asynchronous. The insertion delay of ``clk`` must stay at or under 3.5 ns at the slow corner. The clock report (``make clock-report``) takes each register's latency midway between its early and late clock arrival, with the slow-corner parasitics and the input driven by sky130_fd_sc_hd__buf_4 as the constraints assume. The port budgets count from the mean latency, so the registers on the paths of the ports with budgets are held within 2% of the period or 300 ps of the mean, whichever is less.
 
-Resets are asynchronous and active low, one per clock. They may be asserted at any time and are released through synchronizers inside the block.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion delay in route-7, slow corner (ns)
+     - Port registers in route-7, farthest from the mean (ns)
+     - Bound (ns)
+   * - ``clk``
+     - 3.26 to 3.49, mean 3.36, over 19,208 registers
+     - 0.070
+     - 0.250
+   * - ``host_clk``
+     - 1.49 to 1.53, mean 1.50, over 858 registers
+     - 0.016
+     - 0.300
+
+The chip retimes the converter interface across the die. It should time the converter ports against a virtual clock with 3.5 ns of latency, as the block's own check does. Against that clock an input arrives 3.5 + 8.1 = 11.6 ns after the clock edge. In route-7 at the slow corner the converter ports meet this with 1.502 ns of setup slack (worst ``cnv_adc_data[13]``) and 0.997 ns of hold slack (worst ``cnv_adc_valid``).
+
+Paths through the SRAMs are timed on their typical view with a 10% derate, so every internal slack of the block is an estimate.
+
+Port budgets
+------------
+
+Each port budget is the chip's share of the period. It counts from the mean clock arrival at the block's registers, which the constraints take from the layout. Inputs are driven by sky130_fd_sc_hd__buf_4 and outputs see 20 fF. Every minimum delay is 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Inputs
+     - Outputs
+     - Clock
+     - Functional mode
+     - Shift mode
+   * - converter
+     - ``cnv_adc_data[15:0]``, ``cnv_adc_valid``
+     - ``cnv_carrier_data[15:0]``, ``cnv_nuller_data[15:0]``, ``cnv_dac_valid``
+     - ``clk``
+     - 8.1 ns in and out, of 12.5 ns
+     - 8.1 ns in and out, of 50 ns
+   * - timing unit
+     - ``tu_ref_phase[15:0]``, ``tu_phase_clear``
+     - ``tu_frame_mark``, ``tu_lock``
+     - ``clk``
+     - 5.6 ns in and out, of 12.5 ns
+     - 5.6 ns in and out, of 50 ns
+   * - host link
+     - ``host_rx_data[31:0]``, ``host_rx_valid``, ``host_tx_ready``
+     - ``host_rx_ready``, ``host_tx_data[31:0]``, ``host_tx_valid``
+     - ``host_clk``
+     - 8.0 ns in and out, of 20 ns
+     - 8.0 ns in and out, of 50 ns
+   * - scan chains 0 to 6
+     - ``scan_in[6:0]``
+     - ``scan_out[6:0]``
+     - ``clk``
+     - 6.25 ns in and out, of 12.5 ns
+     - 20 ns in and out, of 50 ns
+   * - scan chain 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``host_clk``
+     - 10 ns in and out, of 20 ns
+     - 20 ns in and out, of 50 ns
+   * - resets
+     - ``rst_n``, ``host_rst_n``
+     -
+     - none
+     - at most 12.5 ns to the synchronizers, no hold check
+     - as in functional mode
+
+The clock uncertainty is 0.375 ns for setup and 0.05 ns for hold on ``clk``, and 0.6 ns for both on ``host_clk``. In functional mode ``scan_en`` and ``test_mode`` are held at 0, so the scan ports reach only the last flop of each chain. They carry budgets so that no port is left untimed.
+
+Resets
+------
+
+Each clock has its own reset, ``rst_n`` on the south edge and ``host_rst_n`` on the north edge. Both are active low. They may be asserted at any time and in any order, with no relation to either clock, and each is released through a two-stage synchronizer on its own clock. The constraints bound each reset port to 12.5 ns at its synchronizers and check no hold, since the synchronizers take a release at any phase.
+
+The host link crosses between the clocks only through two Gray-pointer FIFOs, with a two-stage synchronizer on every pointer bit, and through a handshake between the two sides. The FIFO pointers and the handshake are reset only while both resets are asserted. A reset of one side alone is carried across by the handshake. A core reset holds ``host_rx_ready`` at 0 until both sides are out of reset and the link has been flushed, and a host reset leaves the lanes and the engine running. What each reset does at the ports is given in *Interface of cpa_slice*, section Resets.
 
 Test
 ----
 
-In scan shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 20 MHz, and the eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 7 is clocked by ``host_clk``, the others by ``clk``. ``test_mode`` bypasses the reset synchronizers and must be 0 in functional mode.
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - ``clk`` 80 MHz, ``host_clk`` 50 MHz
+   * - scan shift
+     - 1
+     - 1
+     - both at 20 MHz
+
+The block has eight scan chains of mux-D flops. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the ``clk`` flops and are balanced in length, and chain 7 holds the ``host_clk`` flops. No chain mixes clocks. ``scan_en`` opens every clock gate. ``test_mode`` bypasses the reset synchronizers, so the reset pins reach the flops' asynchronous inputs directly, and the tester must hold both resets still while it shifts. ``test_mode`` must be 0 in functional mode.
+
+Liberty models against the layout
+----------------------------------
+
+The Liberty models are written from the routed layout with its extracted wires, one corner a session, under ``views.sdc``. That file is the functional SDC without the input driving cells and without the block's 5% OCV derates, so the models are nominal, as the kit's own cells are, and the chip's timing applies its derates to them. Each model of route-7 was compared with the routed layout, timed with its own parasitics at the same corner under the same file, at the slews and load of that session (no input slew and 20 fF on the outputs). The comparison takes setup and hold at the inputs and the latest and the earliest clock-to-output delay at the outputs, each as the worst of rise and fall, for the converter (``cnv_``), timing-unit (``tu_``) and host (``host_rx_``, ``host_tx_``) ports. The table gives the range of model minus layout over the ports of each group, and in brackets the number of ports at which the model is optimistic by more than 10 ps, that is, asks less setup or hold, gives an earlier latest output or a later earliest output. No worst port path runs through an SRAM, so none of these figures rests on the typical-only SRAM views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Arc
+     - Ports
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``cnv``
+     - setup
+     - 17
+     - 0.000 to 0.000 (0)
+     - 0.000 to 0.000 (0)
+     - 0.000 to 0.000 (0)
+   * - ``cnv``
+     - hold
+     - 17
+     - 0.000 to 0.000 (0)
+     - 0.000 to 0.000 (0)
+     - 0.000 to 0.000 (0)
+   * - ``cnv``
+     - latest output
+     - 33
+     - -0.004 to -0.002 (0)
+     - -0.001 to 0.000 (0)
+     - 0.000 to 0.000 (0)
+   * - ``cnv``
+     - earliest output
+     - 33
+     - -0.005 to -0.003 (0)
+     - -0.003 to -0.001 (0)
+     - -0.002 to -0.001 (0)
+   * - ``tu``
+     - setup
+     - 17
+     - 0.000 to 0.000 (0)
+     - 0.000 to 0.000 (0)
+     - 0.000 to 0.000 (0)
+   * - ``tu``
+     - hold
+     - 17
+     - 0.000 to 0.000 (0)
+     - 0.000 to 0.000 (0)
+     - 0.000 to 0.000 (0)
+   * - ``tu``
+     - latest output
+     - 2
+     - -0.003 to 0.000 (0)
+     - 0.000 to 0.001 (0)
+     - 0.000 to 0.000 (0)
+   * - ``tu``
+     - earliest output
+     - 2
+     - -0.006 to -0.003 (0)
+     - -0.002 to -0.001 (0)
+     - -0.001 to -0.001 (0)
+   * - ``host_rx``
+     - setup
+     - 33
+     - 0.000 to 0.000 (0)
+     - 0.000 to 0.000 (0)
+     - 0.000 to 0.000 (0)
+   * - ``host_rx``
+     - hold
+     - 33
+     - 0.000 to 0.000 (0)
+     - 0.000 to 0.000 (0)
+     - 0.000 to 0.000 (0)
+   * - ``host_rx``
+     - latest output
+     - 1
+     - -0.003 to -0.002 (0)
+     - -0.001 to -0.001 (0)
+     - 0.000 to 0.000 (0)
+   * - ``host_rx``
+     - earliest output
+     - 1
+     - -0.004 to -0.003 (0)
+     - -0.002 to -0.001 (0)
+     - -0.001 to -0.001 (0)
+   * - ``host_tx``
+     - setup
+     - 1
+     - 0.000 to 0.000 (0)
+     - 0.000 to 0.000 (0)
+     - 0.000 to 0.000 (0)
+   * - ``host_tx``
+     - hold
+     - 1
+     - 0.000 to 0.000 (0)
+     - 0.000 to 0.000 (0)
+     - 0.000 to 0.000 (0)
+   * - ``host_tx``
+     - latest output
+     - 33
+     - -0.006 to -0.001 (0)
+     - -0.003 to 0.000 (0)
+     - -0.002 to 0.000 (0)
+   * - ``host_tx``
+     - earliest output
+     - 33
+     - -0.009 to -0.003 (0)
+     - -0.004 to -0.001 (0)
+     - -0.003 to -0.001 (0)
+
+The groups are formed by port name, so ``host_rx_ready`` is the one output of the host receive group and ``host_tx_ready`` the one input of the host transmit group. Every arc of the route-7 models lies within 9 ps of the layout's, and none is optimistic.
+
+The models' clock tree arcs against the layout's register clock arrivals, both nominal, are given below. They differ from the clock report's figures, which carry the derate and the clock port's driving cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Arrival
+     - Slow, layout and model (ns)
+     - Typical, layout and model (ns)
+     - Fast, layout and model (ns)
+   * - ``clk``
+     - earliest
+     - 3.175, 3.067
+     - 1.748, 1.708
+     - 1.160, 1.133
+   * - ``clk``
+     - latest
+     - 3.406, 3.406
+     - 1.882, 1.882
+     - 1.251, 1.251
+   * - ``host_clk``
+     - earliest
+     - 1.407, 1.407
+     - 0.770, 0.770
+     - 0.515, 0.515
+   * - ``host_clk``
+     - latest
+     - 1.453, 1.453
+     - 0.808, 0.808
+     - 0.557, 0.557
+
+``make compare-views`` repeats the comparison for each corner and fails while any arc is optimistic. It writes a log per corner and a table per port to build/handoff, or to the folder that ``HANDOFF_DIR`` names.
+
+Four-copy trial
+---------------
+
+``make four-copies`` reads the kit's technology LEF and the block's LEF abstract into a test die with OpenROAD and places four copies with channels of 60 um. ``slice0`` stands in R0, ``slice1`` beside it mirrored about the y axis, ``slice2`` above ``slice0`` mirrored about the x axis, and ``slice3`` above ``slice1`` mirrored about both. The abstract does not carry the SRAM footprints, so the trial reads the placement and orientation of every SRAM from the block's DEF and the size and met4 pin edges of each SRAM from its LEF in build/kit. It prints a verdict for each check and closes with the counts, and it writes its log and the test floorplan as DEF to build/handoff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Names
+   * - ``TRIAL_LEF``
+     - ``build/flow/final/cpa_slice.lef``
+     - the LEF abstract
+   * - ``TRIAL_BLOCK_DEF``
+     - ``build/flow/final/cpa_slice.def``
+     - the DEF that places the SRAMs
+   * - ``TRIAL_SRAM_LEFS``
+     - ``build/kit/sky130_sram_*.lef``
+     - the SRAM views
+   * - ``TRIAL_FEED_ORIGIN``
+     - 0
+     - the height of the chip's first met5 strap above the die origin, in um
+   * - ``HANDOFF_DIR``
+     - ``build/handoff``
+     - the folder for the logs and the test floorplan
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+     - route-7
+   * - die
+     - each copy lies inside the die
+     - pass
+   * - grid
+     - each copy's origin lies on the manufacturing grid, x on the 3.68 um grid and y on the 2.72 um row grid, and each of its reserved tracks on the chip's pattern at 0.46 + 3.68k um
+     - pass, 751 of 751 tracks on the pattern in every orientation
+   * - overlap
+     - no two copies overlap
+     - pass
+   * - tracks
+     - every reserved track of each copy is free of met4 obstructions and pins, 0.45 um to either side of its centre, everywhere outside the SRAM footprints widened by 1.0 um at their met4 pin edges
+     - pass, 249 of 751 tracks free over the full height, 502 blocked only over the SRAMs
+   * - pins
+     - every signal pin touches the copy's edge on its side, on a layer that runs into that edge, and no obstruction of its layer covers it
+     - pass, 159 pins in every copy
+   * - met5
+     - the abstract has no obstruction on via4 or met5
+     - pass
+   * - straps
+     - every supply shape of the abstract is on met4, and each net has shapes at least 201.6 um tall, which take met5 at any origin
+     - pass, 94 of 222 ``vccd1`` and 93 of 219 ``vssd1`` shapes, the shortest 481.30 um, and 254 stubs joined through the rails
+   * - feed
+     - 1.6 um chip met5 straps every 200 um land on every strap shape of each copy that is at least 201.6 um tall, on both nets
+     - pass, 674 landings in R0 and MY and 801 in MX and R180, none missed
+
+Route-7 passes all 23 checks. The tracks check of every copy fails when the DEF or an SRAM view cannot be read, when an SRAM of the DEF has no view, and when the DEF's outline differs from the abstract's. ``make four-copies-bad`` moves ``slice1`` 0.92 um east, off the 3.68 um grid, and passes only when that turns the grid check of ``slice1`` to a failure and leaves every other verdict as the plain trial gives it. On route-7 the moved copy fails with its origin at 2,886.04 um, 0.92 um past the pitch, and the other 22 checks pass.
+
+Open items
+----------
+
+The open items of the block, with their figures, are listed in the README's open items.

@@ -2,12 +2,15 @@ set project [file normalize [file join [file dirname [info script]] ..]]
 set tech_lef $::env(TRIAL_TECH_LEF)
 set block_lef $::env(TRIAL_BLOCK_LEF)
 set pin_order [expr {[info exists ::env(TRIAL_PIN_ORDER)] ? $::env(TRIAL_PIN_ORDER) : "$project/flow/pin_order.txt"}]
+set block_def [expr {[info exists ::env(TRIAL_BLOCK_DEF)] ? $::env(TRIAL_BLOCK_DEF) : "$project/build/flow/final/cpa_slice.def"}]
+set sram_lefs [expr {[info exists ::env(TRIAL_SRAM_LEFS)] ? $::env(TRIAL_SRAM_LEFS) : [glob -nocomplain "$project/build/kit/sky130_sram_*.lef"]}]
 set macro_name [expr {[info exists ::env(TRIAL_MACRO)] ? $::env(TRIAL_MACRO) : "cpa_slice"}]
 set channel [expr {[info exists ::env(TRIAL_CHANNEL)] ? $::env(TRIAL_CHANNEL) : 60.0}]
 
 # chip pattern and feed, from the specification
 set reserved_origin 0.46
 set reserved_pitch 3.68
+set reserved_stop 1.0
 set feed_pitch 200.0
 set feed_origin [expr {[info exists ::env(TRIAL_FEED_ORIGIN)] ? $::env(TRIAL_FEED_ORIGIN) : 0.0}]
 set site_name unithd
@@ -254,15 +257,163 @@ foreach a $instances {
 verdict [expr {[llength $touching] == 0}] "overlap copies" \
   [expr {[llength $touching] == 0 ? "no two of [llength $instances] copies overlap" : "[examples $touching] overlap"}]
 
-# reserved tracks of each copy, free of met4 from its bottom edge to its top,
-# with room for a minimum wire and its spacing
+# sram footprints in block coordinates
+set turned_edge {
+  N  {north north east east south south west west}
+  S  {north south east west south north west east}
+  FN {north north east west south south west east}
+  FS {north south east east south north west west}
+  W  {north west east north south east west south}
+  E  {north east east south south west west north}
+  FW {north east east north south west west south}
+  FE {north west east south south east west north}
+}
+proc pin_edges {sram} {
+  set edges {}
+  foreach mterm [$sram getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "met4"} {
+          continue
+        }
+        if {[$box yMin] <= 0} { lappend edges south }
+        if {[$box yMax] >= [$sram getHeight]} { lappend edges north }
+        if {[$box xMin] <= 0} { lappend edges west }
+        if {[$box xMax] >= [$sram getWidth]} { lappend edges east }
+      }
+    }
+  }
+  return [lsort -unique $edges]
+}
+proc read_footprints {path} {
+  if {![file readable $path]} {
+    error "cannot read the block's DEF $path"
+  }
+  set stream [open $path]
+  set units ""
+  set outline ""
+  set inside 0
+  set statement ""
+  set srams {}
+  while {[gets $stream line] >= 0} {
+    if {!$inside} {
+      regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units
+      if {[regexp {^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> x1 y1 x2 y2]} {
+        set outline [list $x1 $y1 $x2 $y2]
+      }
+      set inside [regexp {^\s*COMPONENTS\s} $line]
+      continue
+    }
+    if {[regexp {^\s*END\s+COMPONENTS} $line]} {
+      set inside 2
+      break
+    }
+    append statement " " $line
+    if {[string first ";" $line] < 0} {
+      continue
+    }
+    if {[regexp {^\s*-\s+(\S+)\s+(sky130_sram_\S+)} $statement -> name master_name]} {
+      if {![regexp {\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)} $statement -> x y orient]} {
+        close $stream
+        error "SRAM $name has no placement in $path"
+      }
+      lappend srams [list $name $master_name $x $y $orient]
+    }
+    set statement ""
+  }
+  close $stream
+  if {$units eq "" || $outline eq "" || $inside != 2} {
+    error "$path has no UNITS, DIEAREA or COMPONENTS section"
+  }
+  set scale [expr {double($::dbu) / $units}]
+  set outline [lmap value $outline {expr {round($value * $scale)}}]
+  if {$outline ne [list 0 0 $::width $::height]} {
+    error "outline of $path, [join [lmap value $outline {um $value}]] um, differs from the abstract's [um $::width] x [um $::height] um"
+  }
+  set footprints {}
+  foreach sram $srams {
+    lassign $sram name master_name x y orient
+    set sram_master [$::db findMaster $master_name]
+    if {$sram_master eq "NULL"} {
+      error "no view of $master_name among [join $::sram_lefs {, }]"
+    }
+    if {![dict exists $::turned_edge $orient]} {
+      error "SRAM $name has orientation $orient"
+    }
+    set x1 [expr {round($x * $scale)}]
+    set y1 [expr {round($y * $scale)}]
+    if {$orient in {N S FN FS}} {
+      set x2 [expr {$x1 + [$sram_master getWidth]}]
+      set y2 [expr {$y1 + [$sram_master getHeight]}]
+    } else {
+      set x2 [expr {$x1 + [$sram_master getHeight]}]
+      set y2 [expr {$y1 + [$sram_master getWidth]}]
+    }
+    set stop [dbu $::reserved_stop]
+    foreach edge [pin_edges $sram_master] {
+      switch [dict get $::turned_edge $orient $edge] {
+        north { incr y2 $stop }
+        south { incr y1 -$stop }
+        east { incr x2 $stop }
+        west { incr x1 -$stop }
+      }
+    }
+    lappend footprints [list $name $x1 $y1 $x2 $y2]
+  }
+  return $footprints
+}
+set footprint_fault ""
+if {[catch {
+  if {[llength $sram_lefs] == 0} {
+    error "no SRAM views given"
+  }
+  foreach path $sram_lefs {
+    if {![file readable $path]} {
+      error "cannot read $path"
+    }
+    read_lef $path
+  }
+  set footprints [read_footprints $block_def]
+} message]} {
+  set footprint_fault $message
+}
+
+# a reserved track may be blocked only over an sram and the stop beyond its
+# met4 pin edges, since the chip's routes cannot pass over a macro
 set met4_shapes {}
 foreach {kind shapes} [list obstruction $obstructions pin $pin_shapes] {
   foreach shape [lsearch -all -inline -index 0 $shapes met4] {
     lappend met4_shapes [list $kind {*}[lrange $shape 1 4]]
   }
 }
+proc uncovered {low high spans} {
+  set parts [list [list $low $high]]
+  foreach span $spans {
+    lassign $span cut_low cut_high
+    set left {}
+    foreach part $parts {
+      lassign $part a b
+      if {$cut_high <= $a || $cut_low >= $b} {
+        lappend left $part
+        continue
+      }
+      if {$a < $cut_low} {
+        lappend left [list $a $cut_low]
+      }
+      if {$cut_high < $b} {
+        lappend left [list $cut_high $b]
+      }
+    }
+    set parts $left
+  }
+  return $parts
+}
 foreach inst $instances {
+  if {$footprint_fault ne ""} {
+    verdict 0 "tracks [$inst getName]" "no SRAM footprints: $footprint_fault"
+    continue
+  }
   set box [$inst getBBox]
   set tracks [lsort -integer [lmap track $reserved_local {lindex [placed $inst $track 0 $track 0] 0}]]
   set first [lindex $tracks 0]
@@ -274,28 +425,41 @@ foreach inst $instances {
     for {set index $low} {$index <= $high} {incr index} {
       set x [lindex $tracks $index]
       if {$x - $track_clearance < $x2 && $x + $track_clearance > $x1} {
-        dict set blocked $x [lindex $shape 0] [list $y1 $y2]
+        dict lappend blocked $x [list [lindex $shape 0] $y1 $y2]
       }
     }
   }
-  set by_obstruction {}
-  set by_pin {}
+  set sites [lmap footprint $footprints {placed $inst {*}[lrange $footprint 1 4]}]
+  set over_macros 0
+  set outside {}
   foreach x [lsort -integer [dict keys $blocked]] {
-    if {[dict exists $blocked $x obstruction]} {
-      lappend by_obstruction "x [um $x] from y [um [lindex [dict get $blocked $x obstruction] 0]]"
+    set spans {}
+    foreach site $sites {
+      lassign $site x1 y1 x2 y2
+      if {$x >= $x1 && $x <= $x2} {
+        lappend spans [list $y1 $y2]
+      }
+    }
+    set faults {}
+    foreach block [dict get $blocked $x] {
+      lassign $block kind y1 y2
+      foreach part [uncovered $y1 $y2 $spans] {
+        lappend faults "$kind x [um $x] y [um [lindex $part 0]] to [um [lindex $part 1]]"
+      }
+    }
+    if {[llength $faults] == 0} {
+      incr over_macros
     } else {
-      lappend by_pin "x [um $x] from y [um [lindex [dict get $blocked $x pin] 0]]"
+      lappend outside [lindex $faults 0]
     }
   }
-  set count [dict size $blocked]
-  set detail "[expr {[llength $tracks] - $count}] of [llength $tracks] reserved tracks free from [um [$box yMin]] to [um [$box yMax]] um"
-  if {[llength $by_obstruction] > 0} {
-    append detail "; [llength $by_obstruction] under met4 obstructions ([examples $by_obstruction])"
+  set count [llength $tracks]
+  set detail "[expr {$count - [dict size $blocked]}] of $count reserved tracks free from [um [$box yMin]] to [um [$box yMax]] um,\
+    $over_macros interrupted only within [llength $sites] SRAM footprints and [um [dbu $reserved_stop]] um of their met4 pin edges"
+  if {[llength $outside] > 0} {
+    append detail ", [llength $outside] blocked outside them ([examples $outside])"
   }
-  if {[llength $by_pin] > 0} {
-    append detail "; [llength $by_pin] within [um $track_clearance] um of a met4 pin ([examples $by_pin])"
-  }
-  verdict [expr {$count == 0}] "tracks [$inst getName]" $detail
+  verdict [expr {[llength $outside] == 0}] "tracks [$inst getName]" $detail
 }
 
 # Signal pins. A pin is reached from outside across the edge of its side, on
@@ -407,31 +571,41 @@ set upper [lsort -unique $upper]
 verdict [expr {[llength $upper] == 0}] "met5 abstract" \
   [expr {[llength $upper] == 0 ? "no obstruction on via4 or met5" : "obstructions on [join $upper {, }]"}]
 
-# The strap grid's reach is taken from the straps themselves, so that the
-# check follows a changed outline.
+# a strap shape one met5 pitch plus the met5 width tall takes a whole met5
+# strap wherever the chip's met5 starts, and the rails join the shorter stubs
+# beside the srams to the straps
 set supply_met4 [lsearch -all -inline -index 1 $supply_shapes met4]
 set nets [lsort -unique [lmap shape $supply_shapes {lindex $shape 0}]]
+set fed_height [expr {[dbu $feed_pitch] + $feed_width}]
+proc tall {shape} {
+  return [expr {[lindex $shape 5] - [lindex $shape 3] >= $::fed_height}]
+}
+set summary {}
+set unfed {}
+foreach net $nets {
+  set shapes [lsearch -all -inline -index 0 $supply_met4 $net]
+  set tall_heights {}
+  set short_heights {}
+  foreach shape $shapes {
+    lappend [expr {[tall $shape] ? "tall_heights" : "short_heights"}] [expr {[lindex $shape 5] - [lindex $shape 3]}]
+  }
+  if {[llength $tall_heights] == 0} {
+    lappend unfed $net
+  }
+  set text "$net [llength $tall_heights] of [llength $shapes] fed"
+  if {[llength $tall_heights] > 0} {
+    append text " (shortest [um [tcl::mathfunc::min {*}$tall_heights]] um)"
+  }
+  if {[llength $short_heights] > 0} {
+    append text ", [llength $short_heights] joined through the rails ([um [tcl::mathfunc::min {*}$short_heights]] to [um [tcl::mathfunc::max {*}$short_heights]] um)"
+  }
+  lappend summary $text
+}
 if {[llength $supply_met4] == 0 || [llength $supply_met4] != [llength $supply_shapes]} {
   verdict 0 "straps abstract" "[llength $supply_met4] of [llength $supply_shapes] supply shapes of [join $nets {, }] on met4"
 } else {
-  set reach_low [tcl::mathfunc::min {*}[lmap shape $supply_met4 {lindex $shape 3}]]
-  set reach_high [tcl::mathfunc::max {*}[lmap shape $supply_met4 {lindex $shape 5}]]
-  set summary {}
-  set short 0
-  foreach net $nets {
-    set shapes [lsearch -all -inline -index 0 $supply_met4 $net]
-    set full 0
-    foreach shape $shapes {
-      if {[lindex $shape 3] == $reach_low && [lindex $shape 5] == $reach_high} {
-        incr full
-      }
-    }
-    incr short [expr {[llength $shapes] - $full}]
-    set lengths [lmap shape $shapes {expr {[lindex $shape 5] - [lindex $shape 3]}}]
-    lappend summary "$net $full of [llength $shapes] (shortest [um [tcl::mathfunc::min {*}$lengths]] um)"
-  }
-  verdict [expr {$short == 0}] "straps abstract" \
-    "met4 straps from [um $reach_low] to [um $reach_high] um of [um $height], full height: [join $summary {, }]"
+  verdict [expr {[llength $unfed] == 0}] "straps abstract" \
+    "met4 strap shapes of [um $fed_height] um or more take met5 at any origin: [join $summary {, }]"
 }
 
 # met5 feed at the drop analysis's pitch, across the whole test die
@@ -442,6 +616,9 @@ for {set y [dbu $feed_origin]} {$y <= $die_top} {incr y [dbu $feed_pitch]} {
 foreach inst $instances {
   set missed {}
   set landings 0
+  set stubs 0
+  set stub_landings 0
+  set fed_nets {}
   foreach shape $supply_met4 {
     lassign [placed $inst {*}[lrange $shape 2 5]] x1 y1 x2 y2
     set hit 0
@@ -450,14 +627,25 @@ foreach inst $instances {
         incr hit
       }
     }
-    incr landings $hit
-    if {$hit == 0} {
-      lappend missed "[lindex $shape 0] at x [um $x1] y [um $y1] to [um $y2]"
+    if {[tall $shape]} {
+      incr landings $hit
+      if {$hit == 0} {
+        lappend missed "[lindex $shape 0] at x [um $x1] y [um $y1] to [um $y2]"
+      } else {
+        lappend fed_nets [lindex $shape 0]
+      }
+    } else {
+      incr stubs
+      incr stub_landings $hit
     }
   }
-  verdict [expr {[llength $supply_met4] > 0 && [llength $missed] == 0}] "feed [$inst getName]" \
-    "[um $feed_width] um met5 every [um [dbu $feed_pitch]] um from y [um [dbu $feed_origin]]: $landings landings,\
-      [llength $missed] of [llength $supply_met4] strap shapes missed[expr {[llength $missed] > 0 ? ": [examples $missed]" : ""}]"
+  set fed_nets [lsort -unique $fed_nets]
+  set detail "[um $feed_width] um met5 every [um [dbu $feed_pitch]] um from y [um [dbu $feed_origin]]:\
+    $landings landings on [expr {[llength $supply_met4] - $stubs}] tall strap shapes of [join $fed_nets {, }],\
+    [llength $missed] missed[expr {[llength $missed] > 0 ? " ([examples $missed])" : ""}],\
+    $stubs shorter shapes joined through the rails ($stub_landings landings)"
+  verdict [expr {[llength $missed] == 0 && [llength $fed_nets] > 0 && [llength $fed_nets] == [llength $nets]}] \
+    "feed [$inst getName]" $detail
 }
 
 finish

@@ -3,7 +3,10 @@ HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
 FLOW_HOME ?= /opt/orfs/flow
 TRIAL_LEF ?= $(HANDOFF_ROOT)/build/flow/final/cpa_slice.lef
 TRIAL_TECH ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+TRIAL_BLOCK_DEF ?= $(HANDOFF_ROOT)/build/flow/final/cpa_slice.def
+TRIAL_SRAM_LEFS ?= $(wildcard $(HANDOFF_ROOT)/build/kit/sky130_sram_*.lef)
 TRIAL = TRIAL_TECH_LEF=$(TRIAL_TECH) TRIAL_BLOCK_LEF=$(TRIAL_LEF) \
+  TRIAL_BLOCK_DEF=$(TRIAL_BLOCK_DEF) TRIAL_SRAM_LEFS="$(TRIAL_SRAM_LEFS)" \
   openroad -exit -no_init -threads 4 $(HANDOFF_ROOT)/scripts/four_copies.tcl
 
 .PHONY: four-copies four-copies-bad
