@@ -220,3 +220,34 @@ Second reading
      - A frequency write marks the window open at the write and the carrier's next window as disturbed.
      - bench ``table_freq``
      - passes (bench ``table_freq``)
+
+Known weaknesses
+----------------
+
+The verification and layout work found the following weaknesses. None is fixed in the frozen RTL, and each is stated here with what was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Row
+     - Weakness
+     - What was run
+   * - W1
+     - The bench runs in zero-delay simulation, which cannot show a metastable synchronizer. The crossing fixes of R2 rest on the two-stage synchronizers and on sign-off's crossings check, not on simulation.
+     - bench ``core_reset`` and ``host_reset``, sign-off crossings check
+   * - W2
+     - Four mutants survive because no input at the ports can show them: bit 9 of the negated term in ``cordic_gain`` is always 0 (the mutant is equivalent, and the prover ran out of time), the port-1 read of the loop state memory gives the same word at either clock edge, a lane queue's second entry written as its only entry is taken reaches only the head of an empty queue, and the parser's first-word flag of a write held while the link is clear reaches only the response registers of a write that gets no response. The specification's RTL freeze section states these paths as findings against the frozen RTL.
+     - mutation runs full-3, mut-1 and mut-2, each survivor applied by hand and simulated in every bench run with the port outputs compared cycle by cycle
+   * - W3
+     - The fifth surviving mutant holds the host link reset inactive. That reset acts only while both resets are asserted together, and then the link comes back by itself one host cycle later. Of 756 overlapping-reset cases, 8 showed ``host_rx_ready`` rising one host cycle later and none a different word. The specification leaves that return time open, so no test can fail on it.
+     - 756 overlapping-reset simulations of the mutant against the design
+   * - W4
+     - The reference model expects the first word of a write to be carried out when a host reset cuts that write while it is queued behind another request's last pending word, which the design does not do. No bench run makes this case.
+     - found while writing the cut-write segments of ``core_reset`` and ``host_reset``
+   * - W5
+     - The router's timer degrades slew along a long resistive wire about half as much as sign-off's, and its extraction gives about a quarter less wire capacitance. On a 424 um tie net it read 0.109 ns where sign-off read 0.390 ns. Slew on long nets is judged by sign-off alone.
+     - route-6 rebuilt, each timer on each set of parasitics (run record route-7)
+   * - W6
+     - The clock insertion delay on ``clk`` reaches 3.49 ns at the slow corner against the 3.5 ns limit, and the tree builder's result moved by up to 0.6 ns with its cell spacing.
+     - project clock report on route-7, builder runs cts-3

@@ -59,6 +59,201 @@ Sizing
 
 ``LANES`` is a parameter of the top level, 2 or 3. Each lane brings its own table and history macro, so the floorplan holds ``2 * LANES + 2`` macros. The value is set after the first synthesis to the one whose cell count comes nearer 38,000 cells. The counts and the decision are recorded in the synthesis run record.
 
+Size
+----
+
+The statement of work estimated the slice at about 38,000 cells. The plan is corrected to the size of the trial synthesis at ``LANES = 2``, about 66,000 cells. Synthesis of the frozen RTL gives 66,134 cells, of which 20,066 are registers, 310 are clock gates and 6 are the SRAM macros, and 767,247 um2 of standard-cell area. Registers are flip-flops. Sign-off run full-3 counts 66,128 cells in this netlist, which is the count without the macros, and 65,792 logic cells, which also leaves out its 334 buffers and 2 tie cells. The area that the cells take in the routed layout, and the outline for the utilization target, are given under RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned cells
+     - Cells
+     - Registers
+     - Cells in run syn-3
+   * - ``lane`` 0
+     - 10,500
+     - 15,536
+     - 4,273
+     - 15,338
+   * - ``lane`` 1
+     - 10,500
+     - 15,358
+     - 4,273
+     - 15,136
+   * - ``engine``
+     - 9,000
+     - 26,134
+     - 7,567
+     - 26,161
+   * - ``host_if``
+     - 4,500
+     - 8,560
+     - 3,830
+     - 8,720
+   * - ``cnv_if``
+     - 500
+     - 320
+     - 66
+     - 323
+   * - ``frame_seq``
+     - 400
+     - 77
+     - 19
+     - 77
+   * - ``tu_if``
+     - 200
+     - 58
+     - 36
+     - 58
+   * - top level (core reset synchronizer)
+     -
+     - 91
+     - 2
+     - 96
+   * - total
+     - 35,500
+     - 66,134
+     - 20,066
+     - 65,909
+
+The planned cells per unit are the plan's estimates, which the trial synthesis record compares with the first synthesis. Against them the engine is 2.9 times as large, ``host_if`` 1.9 times and each lane about 1.5 times.
+
+The split by function comes from run syn-3. It synthesizes the frozen RTL with the same libraries, constraints and register rules, and keeps every submodule as a group of cells after optimizing across its borders. It has the same 20,066 registers, each in the same module, and 65,909 cells, 225 fewer than the synthesis above, because the added groups change some of the mapping. Logic at a border can fall on either side. In syn-3 the read multiplexers of each lane's register files are counted with the lane's pipeline, and the read multiplexer of the response buffer with the response FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Cells
+     - Registers
+   * - ``lane`` 0
+     - carrier register files (frequency, amplitude and nuller words of 16 carriers, loop enables), their 48 clock gates and write logic
+     - 3,556
+     - 1,568
+   * -
+     - six 16x16 products in two stages, carrier and nuller terms
+     - 5,412
+     - 380
+   * -
+     - two-entry result queue
+     - 828
+     - 238
+   * -
+     - phase ring, table address and read, quadrant folding, I and Q accumulator rings, lane sums, register port
+     - 5,541
+     - 2,087
+   * -
+     - table macro
+     - 1
+     - 0
+   * - ``lane`` 1
+     - the same functions
+     - 15,136
+     - 4,273
+   * - ``engine``
+     - CORDIC, 16 iterations
+     - 6,843
+     - 1,228
+   * -
+     - CORDIC gain correction of x and y
+     - 2,402
+     - 580
+   * -
+     - CORDIC operand registers and angle delay
+     - 448
+     - 125
+   * -
+     - 14 hold pipelines, which carry each result's values through the loops
+     - 3,334
+     - 2,724
+   * -
+     - shared multiplier
+     - 1,058
+     - 123
+   * -
+     - loop arithmetic (errors, pass sums, delay fit, nuller step, carrier phase and amplitude)
+     - 6,949
+     - 902
+   * -
+     - per-carrier loop registers (fit constants, loop enables and history pointers of 32 carriers) and their 96 clock gates
+     - 1,717
+     - 1,216
+   * -
+     - result arbitration, ports of the loop state, history and telemetry memories, their clearing, register port, telemetry frames
+     - 3,406
+     - 669
+   * -
+     - four macros
+     - 4
+     - 0
+   * - ``host_if``
+     - response buffer of 64 words with its 64 clock gates, response queue and writer
+     - 2,926
+     - 2,319
+   * -
+     - response FIFO of 8 words
+     - 2,020
+     - 292
+   * -
+     - request FIFO of 16 words
+     - 668
+     - 557
+   * -
+     - host port (input registers, word counters, addresses of unanswered requests)
+     - 951
+     - 293
+   * -
+     - parser
+     - 887
+     - 131
+   * -
+     - executor
+     - 337
+     - 63
+   * -
+     - register map
+     - 317
+     - 123
+   * -
+     - telemetry streamer
+     - 126
+     - 28
+   * -
+     - link state, handshake and reset synchronizers
+     - 36
+     - 24
+   * -
+     - logic between the submodules
+     - 452
+     - 0
+   * - ``cnv_if``
+     - ADC and frame sample registers, lane-sum adder with saturation, DAC registers
+     - 323
+     - 66
+   * - ``frame_seq``
+     - frame and window counters, strobe alignment and flywheel, lock
+     - 77
+     - 19
+   * - ``tu_if``
+     - reference phase capture, phase clear, frame mark and lock outputs
+     - 58
+     - 36
+   * - top level
+     - core reset synchronizer
+     - 96
+     - 2
+   * - total
+     -
+     - 65,909
+     - 20,066
+
+Most registers hold state that the interface and loop specifications call for. Each lane keeps 1,568 bits of carrier words and enables and 1,504 bits of phase and accumulator rings. The engine keeps 2,724 bits in its hold pipelines, 1,933 in the CORDIC pipeline and 1,216 in the per-carrier loop registers. The host interface keeps 2,048 bits in the response buffer (64 words of 32 bits) and 768 bits in the FIFOs (16 and 8 words). Together these are 14,833 registers, 74% of the total. Most of the logic is arithmetic. The twelve 16x16 products of the two lanes with their terms take 10,737 cells, the CORDIC 9,693, and the loop arithmetic with the shared multiplier 8,007.
+
+The split was measured on synthesized netlists only. The cells that layout adds to each unit (scan, clock tree, repair and taps) were not counted by function, and the timing figures of syn-3 were not used.
+
 Memories
 --------
 
@@ -117,6 +312,8 @@ There is no divided or generated clock. The converter rate is a strobe on ``clk`
 The ``clk`` tree starts at the south-edge pin, runs as a trunk on met3 and met4 to the centre of the channel between the macro rows, and fans out along it. Clock nets above the leaf level use met3 and met4 only. Gated branches are balanced against free ones. The insertion delay at the slow corner must stay at or under 3.5 ns, and the converter ports are timed against a virtual clock with 3.5 ns latency. The ``host_clk`` tree is local to the host interface in the north gap.
 
 Each clock has its own reset, ``rst_n`` and ``host_rst_n``, asserted asynchronously and released through ``reset_sync``, which ``test_mode`` bypasses. The host link crosses the clock domains only through the two Gray-pointer FIFOs, with ``sync_2ff`` on every pointer bit, and through the synchronized reset handshakes.
+
+A write that a core reset cuts keeps the words that were carried out at frame starts before the reset, and its later words are discarded. Only a lane table shows those words afterwards, because the reset clears every other register that a write reaches.
 
 Modes
 -----
@@ -188,7 +385,7 @@ Floorplan
 
 Data flows from west to east. The timing unit and the engine are on the west, the lanes with their tables and the converter interface on the east, where both lane sums meet. The host interface sits in the north gap beside the telemetry macro it streams from. The macros stand in a north and a south row, with their port-0 pins turned toward the central channel.
 
-The outline is rectangular. Its width is a multiple of 3.68 um plus 0.92 um, so that a copy mirrored about the y axis keeps the reserved met4 track pattern. The core is inset at least 5 um inside the die on every side, so that tie-offs of port-1 pins on flush macro edges can be routed there. Macros are flush with the core edge, because a row under 14 um gets no tap cell. Channels between macros are at least 30 um, and soft blockages keep their mouths open. Each macro's pin edge lies 0.8 um above a multiple of 6.9 um (the global-route tile), and macro x positions are chosen to put as few met4 pins as possible under a reserved track.
+The outline is rectangular. Its width is a multiple of 3.68 um plus 0.92 um, so that a copy mirrored about the y axis keeps the reserved met4 track pattern. The core is inset at least 5 um inside the die on every side. Every address, mask and port-1 pin of a macro faces a row, since its driver or tie cell must stand beside it to hold the SRAM's 0.1 ns pin slew. The four corner macros therefore stand clear of the core edges by a strip of rows: at least 26.5 um at the sides, which takes the 5 um tap halo, a row of at least 14 um that gets tap cells, and a whole strap of each supply net, and at least 11 um at the top and bottom, which takes the halo and two rows. The west channels, where the engine's address pins of four macros face each other, are at least 60 um wide, and the other channels at least 30 um. Soft blockages keep the channels and strips free of logic. Each driven address and mask pin has a buffer of its own placed at the pin and each tied pin its own tie cell, both fixed once legalized. Each macro's pin edge lies 0.8 um above a multiple of 6.9 um (the global-route tile), and macro x positions are chosen to put as few met4 pins as possible under a reserved track.
 
 Utilization counts standard cells (logic, scan, clock tree, repair buffers and taps, but not fill or decap) against the core area outside the macros, measured on the routed design. With the macros counted the six SRAMs could not take about two thirds of the area. The target is 46%. Scan flops add 6.3 um2 each over plain ones, and taps, the tree and repair add several points more, so until RTL freeze the core is sized from the synthesized area plus the scan swap, the taps and the growth measured on the last placed run. At RTL freeze the outline is fixed from the routed first full pass.
 
@@ -197,7 +394,7 @@ Power grid
 
 The grid is met1 rails and met4 straps only, and the block's supply pins are on the met4 straps, under the chip's met5. The SRAMs bring their supplies as rings just inside their edges (met3 along the pin edges, met4 up the sides), fenced by thin obstructions that leave only via4 from met5 open. Each macro is joined at its corners by short met3 stubs into its rings and via3 up to the flanking met4 straps. The GDS has no other metal at those points, so the flow uses a run-time copy of each SRAM LEF whose obstruction is opened only where a stub enters, and DRC and LVS on the merged GDS judge the stubs.
 
-For drop analysis the block is fed where chip met5 straps, assumed horizontal at a 200 um pitch, cross the met4 straps. Each macro is charged 3 mW (512x32) or 2 mW (256x32). Each rail may drop 3% of its supply. In the four-slice chip this budget is the block's share, and the chip grid's drop adds to it.
+The straps are 1.6 um wide and centred at 9.66 + 14.72k um, midway between reserved tracks, with the two nets alternating. For drop analysis the block is fed where chip met5 straps, assumed horizontal at a 200 um pitch from y = 100 um, cross the met4 straps, and sign-off takes these crossings as its feed points. Each macro is charged 3 mW (512x32) or 2 mW (256x32). Each rail may drop 3% of its supply. In the four-slice chip this budget is the block's share, and the chip grid's drop adds to it.
 
 Manufacturability rules
 -----------------------
@@ -215,5 +412,7 @@ RTL freeze
 
 The RTL is frozen at the commit that adds this section, after the first full pass through routing and the whole sign-off. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message, and goes through the same runs.
 
-At freeze the routed layout of run route-5 reads 48.06% utilization in the 2,691.00 by 1,376.32 um outline (1,020,225 um2 of cells over 2,122,664 um2 of core outside the macros). Keeping the height, which the two macro rows set, an outline of 2,760.92 by 1,376.32 um (3.68 x 750 + 0.92 um wide, 69.92 um wider) gives 46.0% for the same cell area. That figure is an estimate until a layout at that outline has been routed, since a wider core adds some wire and repair.
+At freeze the routed layout of run route-5 reads 48.06% utilization in the 2,691.00 by 1,376.32 um outline (1,020,225 um2 of cells over 2,122,664 um2 of core outside the macros). Keeping the height, which the two macro rows set, an outline of 2,760.92 by 1,376.32 um (3.68 x 750 + 0.92 um wide, 69.92 um wider) gives 46.0% for the same cell area. This outline is fixed. Routed in run route-7, it reads 46.39% (1,028,848 um2 of cells over 2,217,755 um2), since the pin buffers and ties, the taps of the new strips and the larger clock tree add about 8,600 um2 of cells.
+
+Four paths of the frozen RTL change no output. They are bit 9 of the negated term in ``cordic_gain``, which is always 0, the port-1 clock of the loop state memory, whose read gives the same word at either clock edge, the second entry that a lane queue writes when a result arrives as its only entry is taken, which reaches only the head of an empty queue, and the parser's first-word flag while the link is held clear, which reaches only the response registers of a write that gets no response.
 

@@ -10,3 +10,7 @@ port buffers and clock trunk layers,route-3,detailed route,0.563,0.000,0.074,14,
 random-start fixes and and2_0 padding,route-4,detailed route,0.024,0.000,0.078,,0,
 gates sized and copied, 400 um tree cells, slew margin after global route,route-5,detailed route,0.149,0.000,0.070,,0,984794
 buffer at every SRAM address and mask pin (taken out again),route-6,detailed route,0.240,0.000,0.073,,0,
+per-function synthesis of the frozen RTL at two lanes,syn-3,synthesis,-3.513,-1299.796,,,,764291
+frozen outline with pin drivers and ties (tap halo and straps not yet fixed),route-7a,detailed route,0.368,0.000,0.075,29,0,1027943
+clock tree spacing at the frozen outline (builder only),cts-3,cts,,,,,,
+frozen outline with strips and straps fixed and 500 um tree cells,route-7,detailed route,0.221,0.000,0.090,19,0,1028848
