@@ -233,8 +233,23 @@ while {[llength $pending] > 0} {
   }
 }
 
-# wire on another layer inside a connected cell, widened by this margin, is taken
-# as pin access, since every trunk must drop to the pins of its buffers
+# Wire on another layer inside the connected cells, widened by this margin, is
+# taken as pin access, since every trunk must drop to the pins of its buffers.
+# Where the tree builder put two of the net's cells side by side, the router
+# joins their pins by a short jog across both, which counts as access too.
+proc covered {low high spans} {
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span a b
+    if {$a > $low} {
+      return 0
+    }
+    set low [expr {max($low, $b)}]
+    if {$low >= $high} {
+      return 1
+    }
+  }
+  return [expr {$low >= $high}]
+}
 set access_margin [expr {round([env_or COMPLIANCE_ACCESS_MARGIN 0.5] * $dbu)}]
 set clock_layers [env_or COMPLIANCE_CLOCK_LAYERS {met3 met4}]
 set clock_faults {}
@@ -273,6 +288,23 @@ foreach net $tree_nets {
       if {[$shape xMin] >= $x1 && [$shape yMin] >= $y1 && [$shape xMax] <= $x2 && [$shape yMax] <= $y2} {
         set inside 1
         break
+      }
+    }
+    if {!$inside} {
+      set along {}
+      set horizontal [expr {[$shape xMax] - [$shape xMin] >= [$shape yMax] - [$shape yMin]}]
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$horizontal && [$shape yMin] >= $y1 && [$shape yMax] <= $y2} {
+          lappend along [list $x1 $x2]
+        } elseif {!$horizontal && [$shape xMin] >= $x1 && [$shape xMax] <= $x2} {
+          lappend along [list $y1 $y2]
+        }
+      }
+      if {$horizontal} {
+        set inside [covered [$shape xMin] [$shape xMax] $along]
+      } else {
+        set inside [covered [$shape yMin] [$shape yMax] $along]
       }
     }
     if {$inside} {
