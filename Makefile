@@ -62,8 +62,12 @@ ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # whole sign-off from a clean checkout
-signoff: synth equiv kit flow-import flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-views flow-report equiv-layout project-checks
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+# The routed netlist's equivalence and the project checks all run, and the
+# sign-off command after them, whatever one of them gives; any failure fails.
+signoff: synth equiv kit flow-import flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-views flow-report
+	status=0; $(MAKE) -k equiv-layout project-checks || status=1; \
+	  signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	  exit $$status
 
 # hand-off views in build/flow/final: GDS, netlist and SDC, then LEF, Liberty and SPEF per corner;
 # then the models against the layout, the four-copy trial and its bad case, and the rule report
