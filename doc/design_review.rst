@@ -133,7 +133,7 @@ Budgets and layout
      - serious
      - Corner stubs into the rings, with a run-time LEF copy whose obstruction is opened only where a stub enters. DRC and LVS on the merged GDS judge the stubs.
      - floorplan run with the grid, then routing, DRC and LVS
-     - grid, macros, drc and lvs pass in sign-off run full-3
+     - grid, macros, drc and lvs pass in sign-off run full-5
    * - B2
      - With every fourth met4 track reserved, 12 to 24 of each macro's 75 met4 pins lie under a reserved track and have no exit.
      - serious
@@ -145,13 +145,13 @@ Budgets and layout
      - serious
      - The SDC sets 0.1 ns on those pins, the flow repairs against a Liberty copy without the figure, and the pins are listed as macro pins with the reason.
      - sign-off electrical check
-     - open: 29 address pins up to 0.131 ns in sign-off run full-3 (listed in signoff/pending). A buffer beside every address and mask pin (run route-6) left 24 pins over, up to 0.390 ns, the worst on tied port-1 address pins, in run full-4, and was taken out again
+     - met in sign-off run full-5: no pin over 0.1 ns on route-7, where every driven pin has a buffer at the pin and every tied pin its own tie, on rows that the floorplan leaves along each such edge (run record route-7)
    * - B4
      - The outline sized from the synthesized area at 46% would read about 60% once scan, taps, tree and repair are in.
      - serious
      - Utilization is measured on the routed design and the outline is fixed at RTL freeze from the routed first full pass.
      - utilization script on every placed and routed run
-     - 48.06% on the routed layout of run route-5; the outline for 46% is in the specification's RTL freeze section and is not yet routed
+     - 46.39% on the routed layout of run route-7 at the frozen outline of 2,760.92 by 1,376.32 um (48.06% on route-5 in the earlier outline)
    * - B5
      - With the core at the die origin, macro pin edges fell on global-route tile positions that overflowed, and port-1 tie-offs on flush edges could not be reached.
      - serious
@@ -169,7 +169,7 @@ Budgets and layout
      - minor
      - The width is 3.68n + 0.92 um, and the integration notes say how copies may be placed.
      - floorplan check
-     - passes (floorplan check, width 2,691.00 um = 3.68 x 731 + 0.92)
+     - passes (floorplan check, width 2,760.92 um = 3.68 x 750 + 0.92; four-copy trial with a mirrored copy on route-7)
 
 Second reading
 --------------
@@ -195,7 +195,7 @@ Second reading
      - serious
      - The assertion is synchronized into the other domain, that domain stops its handshakes and register writes on its own clock at a word boundary, and the pointers of both FIFO halves are cleared only after it acknowledges.
      - bench ``core_reset``, ``host_reset``, crossings check
-     - passes (bench ``core_reset``, ``host_reset``; crossings in sign-off run full-3)
+     - passes (bench ``core_reset``, ``host_reset``; crossings in sign-off run full-5)
    * - R3
      - A host write of C is lost when the carrier phase loop is switched off while a result is in flight, and a carrier never starts when the loop holds below its floor.
      - serious

@@ -97,6 +97,55 @@ At 400 um between tree cells the new floorplan gave a tree of 19 levels and 3.85
 
 With 500 um the routed insertion read 3.25 to 3.50 ns. The latest registers sat behind clock gates that the builder's copies and the repairs had left at drive 1 or 2 (63 and 40 of 338). Sizing them back to drive 4 after the tree and keeping them there gave 3.26 to 3.49 ns, which leaves 11 ps under the limit.
 
+Worst paths
+-----------
+
+The worst path of each group in sign-off run full-5, func mode, setup at ss and hold at ff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Check
+     - Slack (ns)
+     - Path
+     - Limited by
+   * - ``clk``
+     - setup
+     - 0.299
+     - ``u_engine.state_read_data[1]`` to ``u_hold_reference_sum.stage[15]``
+     - a ripple of 13 full adders, 0.75 ns each, behind the state memory's read register
+   * - ``host_clk``
+     - setup
+     - 6.292
+     - ``host_tx_ready`` to ``u_port.owed[4]``
+     - the input budget of the host link
+   * - asynchronous
+     - recovery
+     - 2.659
+     - core reset synchronizer to the carrier fit registers
+     - the buffer tree of the synchronized reset
+   * - path delay
+     - setup
+     - 4.062
+     - request FIFO word to ``u_registers.sync_drops``
+     - the crossing's maximum delay of one period
+   * - ``clk``
+     - hold
+     - 0.093
+     - ``u_lane[0].sum_q_ring[5][5]`` to ``sum_q_ring[4][5]``
+     - a register-to-register shift with no logic between
+   * - ``host_clk``
+     - hold
+     - 0.084
+     - response queue row to ``host_tx_data[0]``
+     - the same, at the link's output register
+   * - asynchronous
+     - removal
+     - 0.162
+     - host reset synchronizer to ``u_port.rx_remaining[4]``
+     - the synchronized reset's tree at the fast corner
+
 Figures
 -------
 
@@ -118,7 +167,7 @@ Figures
    * - setup and hold slack, sign-off (ns)
      - 0.228 and 0.077
      - 0.368 and 0.075
-     - see full-5
+     - 0.299 and 0.084
    * - router's final report, func slow setup and fast hold (ns)
      - 0.149 and 0.070
      - 0.057 and 0.093

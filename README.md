@@ -2,38 +2,57 @@
 
 `cpa_slice` is a 32-carrier TES bias, nulling and phase-alignment slice for a bolometer-array readout chip. Two lanes each synthesize 16 bias carriers and nuller tones from quarter-wave SRAM tables, demodulate the comb's ADC samples and decimate them, and a shared correction engine servoes each carrier's phase, the comb's cable delay and the nuller amplitudes with a pipelined CORDIC. It runs at 80 MHz (5 MS/s converter rate, 16 cycles per frame) with a 50 MHz host link, and is built flat in sky130_fd_sc_hd with six SRAM macros, so that the chip can place four copies unchanged.
 
-![routed layout](doc/images/layout.png)
+![routed layout of route-7](doc/images/layout.png)
 
-The design is **not signed off**. The whole sign-off run full-3 (`runs/signoff.rst`) passed 26 checks and failed three: mutants, electrical (SRAM address-pin slew) and the project's cell-count goal. The figures below name the run that gave them.
+Release 1.0 of the block is **not signed off**. The clean sign-off run full-5, on the frozen outline of 2,760.92 by 1,376.32 um, passed 27 checks. One item stays open: the bench catches 25 of 30 mutants against a bar of 85%, and no port input can show four of the five survivors. `make signoff` itself stopped before the sign-off command, because the project's equivalence run of the routed netlist was not decided within its hour. The record check failed only on this table's figures, which came from the older outline and are now full-5's. Both open items are listed in `signoff/pending`, and `runs/signoff.rst` gives each run's verdict.
+
+The figures below come from run full-5 (`make signoff` from a clean checkout of commit 38dd3d8) and from route-7, the layout that full-5 built. The flow has not changed since that commit, and rebuilding at later commits gives the same DEF.
 
 | Target (ss, 1.60 V, 100 C, 5% OCV; hold also at ff) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock 80 MHz, setup in both modes at all corners | slack 0 ns | +0.228 ns | full-3 |
-| hold, all corners | slack 0 ns | +0.077 ns | full-3 |
-| host link 50 MHz, port budgets, crossings | met | pass | full-3 |
-| clock insertion delay, slow corner | 3.5 ns | 3.17 to 3.42 ns (mean 3.29 ns) | cts-2, route-5 |
-| carrier samples per clock cycle | 2.0 | 2.000 | bench `workload` |
-| strobe to DAC words | 26 cycles | 25 cycles | bench `workload` |
-| converter ports against a 3.5 ns virtual clock | met | input setup +1.03 ns, hold +1.35 ns | route-3 |
-| static IR drop per rail | 3% | pass | full-3 |
-| DRC, LVS, antennas, router rules | 0 | 0 | full-3 |
-| reserved met4 tracks, trunk clock layers, padding | 0 faults | 0, 0, 0 | compliance of route-5 |
-| SRAM address and mask pin slew | 0.1 ns | 29 pins up to 0.131 ns (per-pin buffers tried in route-6: 24 up to 0.390 ns, taken out) | full-3, elec-1, full-4 |
-| utilization, routed | 46% | 48.06% | route-5 |
-| standard cells | about 38,000 | 66,128 synthesized | syn-1, full-3 |
-| bench mutants caught | 85% | 83% (25 of 30) | full-3, mut-1 |
+| core clock 80 MHz, setup in both modes at ss, tt and ff | slack 0 ns | +0.299 ns (func, ss) | full-5 |
+| hold, both modes, all corners | slack 0 ns | +0.084 ns (ff) | full-5 |
+| host link 50 MHz, port budgets, crossings | met | pass | full-5 |
+| clock insertion delay on `clk`, slow corner | 3.5 ns | 3.26 to 3.49 ns, mean 3.36 ns (sign-off's latency 3.41 ns) | route-7 clock report, full-5 |
+| skew at the port registers | 0.25 ns (`clk`), 0.3 ns (`host_clk`) | 0.070 ns and 0.016 ns from the mean | route-7 clock report |
+| converter ports against a 3.5 ns virtual clock | met | input setup +1.502 ns, hold +0.997 ns | full-5 project checks |
+| carrier samples per clock cycle | 2.0 | 2.000 | full-5 bench `workload` |
+| strobe to DAC words | 26 cycles | 25 cycles | full-5 bench `workload` |
+| SRAM address and mask pin slew | 0.1 ns | 0 pins over | full-5 |
+| static IR drop per rail, fed at met5 every 200 um | 3% | `vccd1` 2.60% (46.8 mV), `vssd1` 2.51% (45.1 mV), estimate | full-5 |
+| power of the workload | none | 120.35 mW, of which SRAMs 39.9 mW, estimate | full-5 |
+| DRC, LVS, antennas, router rules | 0 | 0 | full-5 |
+| reserved met4 tracks, trunk clock layers, padding | 0 faults | 0, 0, 0 | route-7 compliance report |
+| die area at RTL freeze | 3,799,000 to 3,800,800 um2 | 3,799,909 um2 | full-5 goals |
+| utilization, routed | 46% | 46.39% | route-7 |
+| bench mutants caught | 85% | 83.3% (25 of 30) | full-5 |
+| line and branch coverage | 90% | 99.2% and 97.2% | full-5 |
+
+Slack, drop and power on paths through the SRAMs rest on their typical-only views and are estimates.
+
+| Size | Statement of work | Corrected plan |
+|---|---|---|
+| cells | about 38,000 (an estimate) | 66,134 synthesized at `LANES = 2` (syn-1), 66,128 without the macros in sign-off (full-5) |
+| registers | 9,000 planned | 20,066 |
+| routed cell area | not given | 1,028,848 um2 (route-7) |
+| outline | about 2,100 by 1,200 um in the first plan | 2,760.92 by 1,376.32 um, fixed at RTL freeze |
+
+The specification's Size section breaks the count down by unit and function (run syn-3).
 
 ## Status
 
-Closed: the interface and loop specifications, the bit-exact reference model, the full RTL at two lanes (frozen, see the specification's RTL freeze section), the self-checking testbench with eleven runs that pass on the RTL and on both netlists from random starts, coverage, constraints for the `func` and `shift` modes, synthesis with its equivalence proof, and the flow to a routed, filled GDS with LEF, Liberty per corner, netlist and SPEF.
+Closed: the interface and loop specifications, the bit-exact reference model, the frozen RTL at two lanes, the self-checking testbench with eleven runs that pass on the RTL and on both netlists from random starts, coverage, constraints for the `func` and `shift` modes, synthesis with its equivalence proof, the floorplan at the frozen outline with a driver or tie beside every SRAM address, mask and port-1 pin, the routed and filled GDS, and the hand-off views: LEF abstract, Liberty per corner (nominal, within 9 ps of the layout at every port), netlist, SPEF and SDC. The four-copy placement trial passes on the route-7 abstract, and its off-grid copy fails as it must. Every review finding and the known weaknesses are in `doc/design_review.rst`.
 
-Open, each listed with its figure in `signoff/pending`: five mutants that no reachable input shows, 29 SRAM address pins up to 0.031 ns over their slew limit, and a cell count 1.7 times the statement of work's estimate. The routed utilization reads 48.06% in the present outline; a wider outline for 46% is derived in the specification and is not yet routed. The state of every review finding is in `doc/design_review.rst`.
+Open, each in `signoff/pending` with its figure and cause:
 
-The figures come from the commits that add them: sign-off runs full-3, full-4, mut-1 and elec-1 and routes up to route-6 were made on the RTL of commit 4a75c09. The layout in the repository's flow is that of route-5, rebuilt unchanged for runs mut-1 and elec-1. `make signoff` has not yet been run as one command from a clean checkout; its parts were run one by one.
+- mutants: 25 of 30 caught (bar 26). Four survivors change no output that any input can reach, and the fifth only delays `host_rx_ready` by one host cycle after overlapping resets, a return time that the specification leaves open. Three rounds of tests were tried (run records and the design review's weakness rows).
+- equiv-layout: the project's equivalence run of the routed netlist against the RTL left one compare point undecided within 3,600 s, and 16 points rest on the clock gate copies of the tree builder. The sign-off command's own equivalence check passes on the same netlist.
+
+The clock insertion delay meets its limit with 11 ps to spare, and the routed utilization reads 46.39% against 46%.
 
 ## Use
 
-The test command is `bash .ci/run`, which runs `make ci`: the model's self-test, the vector check, `signoff run --only lock,design,bench,mutants`, synthesis and its equivalence proof, the flow through placement with the floorplan check and `signoff run --early`, and the scan, four-state and compliance checks. `make signoff` rebuilds every result from a clean checkout to GDS and runs the sign-off command and the project checks.
+The test command is `bash .ci/run`, which runs `make ci`: the model's self-test, the vector check, `signoff run --only lock,design,bench,mutants,coverage`, synthesis and its equivalence proof, the flow through placement with the floorplan check, the feed-point check and `signoff run --early`, and the scan, four-state, compliance and converter-port checks with their bad cases. `make signoff` rebuilds every result from a clean checkout to GDS and runs the project checks and the sign-off command; it took 100 minutes in run full-5, an hour of it the routed netlist's equivalence. `make handoff` builds the views and runs the Liberty comparison, the four-copy trial and the compliance report.
 
 The project needs the `signoff` command, Verilator, Python 3, OpenROAD-flow-scripts with OpenROAD and KLayout, the sky130A PDK with sky130_fd_sc_hd and the sky130 SRAM macros, and the team's synthesis, place-and-route, simulation and equivalence tools, whose versions and steps are listed in `tools/README.rst`.
 
@@ -47,7 +66,7 @@ The project needs the `signoff` command, Verilator, Python 3, OpenROAD-flow-scri
 | `tb/`, `tests/` | testbench, scenarios and vectors, scan and four-state harnesses, bad cases for the checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, yield rules, scan, clock tree, routing and view scripts |
-| `scripts/` | project checks |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `scripts/` | project checks, the four-copy trial, the Liberty comparison and the feed-point generator |
+| `signoff/` | sign-off configuration, locked limits, generated feed points, pending items |
 | `runs/` | table of runs and a record of each run that decided something |
-| `tools/` | make includes and scripts that name the team's tools |
+| `tools/` | make includes, scripts and log excerpts that name the team's tools |
