@@ -4,7 +4,7 @@
 
 ![routed layout of route-7](doc/images/layout.png)
 
-Release 1.0 of the block is **not signed off**. The clean sign-off run full-5, on the frozen outline of 2,760.92 by 1,376.32 um, passed 27 checks. One item stays open: the bench catches 25 of 30 mutants against a bar of 85%, and no port input can show four of the five survivors. `make signoff` itself stopped before the sign-off command, because the project's equivalence run of the routed netlist was not decided within its hour. The record check failed only on this table's figures, which came from the older outline and are now full-5's. Both open items are listed in `signoff/pending`, and `runs/signoff.rst` gives each run's verdict.
+Release 1.0 of the block is **not signed off**. The clean sign-off run full-5, on the frozen outline of 2,760.92 by 1,376.32 um, passed 27 checks. One item stays open: the bench catches 25 of 30 mutants against a bar of 85%, and no port input can show four of the five survivors. `make signoff` itself stopped before the sign-off command, because the project's equivalence run of the routed netlist was not decided within its hour. The record check failed only on this table's figures, which came from the older outline and are now full-5's. The release run (`signoff run --release` at commit 45b63d5, same layout) then passed 29 checks and failed on the mutants alone, since a release allows nothing open. Both open items are listed in `signoff/pending`, and `runs/signoff.rst` and `runs/release-1.0.rst` give each run's verdict.
 
 The figures below come from run full-5 (`make signoff` from a clean checkout of commit 38dd3d8) and from route-7, the layout that full-5 built. The flow has not changed since that commit, and rebuilding at later commits gives the same DEF.
 
