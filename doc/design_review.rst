@@ -157,7 +157,7 @@ Budgets and layout
      - serious
      - The core is inset at least 5 um and each macro's pin edge lies 0.8 um above a multiple of 6.9 um.
      - floorplan check, global route overflow
-     - no overflow beyond the router reserve and no router marker (route-3)
+     - no overflow beyond the router reserve and no router marker (route-3, route-7); since route-7 the corner macros stand clear of the core edges, so the tie-offs sit on rows beside their pins
    * - B6
      - With 5 loop-state words per carrier on one read port, the engine needs 5 cycles a result, not 4.
      - minor
