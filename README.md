@@ -46,7 +46,7 @@ Closed: the interface and loop specifications, the bit-exact reference model, th
 Open, each in `signoff/pending` with its figure and cause:
 
 - mutants: 25 of 30 caught (bar 26). Four survivors change no output that any input can reach, and the fifth only delays `host_rx_ready` by one host cycle after overlapping resets, a return time that the specification leaves open. Three rounds of tests were tried (run records and the design review's weakness rows).
-- equiv-layout: the project's equivalence run of the routed netlist against the RTL left one compare point undecided within 3,600 s, and 16 points rest on the clock gate copies of the tree builder. The sign-off command's own equivalence check passes on the same netlist.
+- equiv-layout: the project's equivalence run of the routed netlist against the RTL left one compare point undecided within 3,600 s, and 16 points rest on the clock gate copies of the tree builder (full-5). A second attempt that let those copies pair with their registers left nine points of the same register undecided (eq-2). The sign-off command's own equivalence check passes on the same netlist.
 
 The clock insertion delay meets its limit with 11 ps to spare, and the routed utilization reads 46.39% against 46%.
 
