@@ -7,7 +7,7 @@ SYN_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SYN_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SYN_KIT := $(foreach macro,$(SYN_MACROS),$(SYN_DIR)/kit/$(macro)_TT_1p8V_25C.lib)
 
-.PHONY: synth equiv equiv-layout check-cnv-ports check-cnv-ports-bad
+.PHONY: synth equiv equiv-layout equiv-layout-bad check-cnv-ports check-cnv-ports-bad
 
 synth: $(SYN_DIR)/cpa_slice.v
 
@@ -40,24 +40,34 @@ equiv: $(SYN_DIR)/cpa_slice.v
 	  tools/eqcheck/job.yaml > $(SYN_EQ)/job.yaml
 	cd $(SYN_EQ) && eqcheck --config job.yaml
 
-# the placed netlist carries scan, so scan_out is taken off both sides and scan_en is held low; the stages of the synthesis that the layout started from guide the search
+# The layout netlist against the synthesized netlist that the flow started from.
+# Together with 'equiv' (the RTL against that same synthesized netlist) this
+# proves the layout against the RTL: both runs are one-way (each power-up of the
+# candidate acts as one of the golden), so the claim chains. The layout carries
+# scan, so scan_out is taken off both sides and scan_en is held low.
 LAYOUT_NETLIST ?= build/flow/final/cpa_slice.v
 SYN_EQ_LAYOUT = $(realpath $(SYN_DIR))/equiv_layout
+SYN_EQ_THREADS ?= 8
 
-equiv-layout: $(LAYOUT_NETLIST) $(SYN_KIT)
-	rm -rf $(SYN_EQ_LAYOUT) && mkdir -p $(SYN_EQ_LAYOUT)/in
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  text = re.sub(r",\s*scan_out\b", "", text, count=1); \
-	  text = re.sub(r"\boutput\s*(\[7:0\])\s*scan_out\s*;", r"wire \1 scan_out;", text, count=1); \
-	  open(sys.argv[2], "w").write(text)' $(LAYOUT_NETLIST) $(SYN_EQ_LAYOUT)/in/net.v
-	cp -r $(SYN_DIR)/stages $(SYN_EQ_LAYOUT)/in/stages
-	cp $(SYN_KIT) $(SYN_EQ_LAYOUT)/in/
-	gatesyn ref --top cpa_slice -G LANES=$(SYN_LANES) --lib $(SYN_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-	  $(foreach lib,$(SYN_KIT),--lib $(lib)) --remove-port scan_out --findings $(SYN_EQ_LAYOUT)/findings.txt \
-	  -o $(SYN_EQ_LAYOUT)/in/ref.v $(SYN_RTL)
-	sed -e "s|@LIBERTY@|$(SYN_EQ_LIBERTY)|" -e "s|@HINTS@|'in/stages'|" -e "s|@GOLDEN_X@|$$($(SYN_GOLDEN_X) $(SYN_EQ_LAYOUT)/findings.txt)|" \
-	  tools/eqcheck/job.yaml > $(SYN_EQ_LAYOUT)/job.yaml
+define syn_eq_layout_job
+	rm -rf $(1) && mkdir -p $(1)/in
+	python3 scripts/strip_scan_out.py $(SYN_DIR)/cpa_slice.v $(1)/in/gold.v
+	cp $(SYN_KIT) $(1)/in/
+	sed -e "s|@LIBERTY@|$(SYN_EQ_LIBERTY)|" -e "s|@THREADS@|$(SYN_EQ_THREADS)|" tools/eqcheck/layout.yaml > $(1)/job.yaml
+endef
+
+equiv-layout: $(LAYOUT_NETLIST) $(SYN_DIR)/cpa_slice.v $(SYN_KIT)
+	$(call syn_eq_layout_job,$(SYN_EQ_LAYOUT))
+	python3 scripts/strip_scan_out.py $(LAYOUT_NETLIST) $(SYN_EQ_LAYOUT)/in/net.v
 	cd $(SYN_EQ_LAYOUT) && eqcheck --config job.yaml
+
+# the layout netlist with one NAND made a NOR must not pass, and the diagnosis must name that cell
+equiv-layout-bad: $(LAYOUT_NETLIST) $(SYN_DIR)/cpa_slice.v $(SYN_KIT)
+	$(call syn_eq_layout_job,$(SYN_EQ_LAYOUT)_bad)
+	python3 scripts/strip_scan_out.py $(LAYOUT_NETLIST) $(SYN_EQ_LAYOUT)_bad/net.v
+	python3 tests/cases/check_equiv_swap_gate.py $(SYN_EQ_LAYOUT)_bad/net.v $(SYN_EQ_LAYOUT)_bad/in/net.v > $(SYN_EQ_LAYOUT)_bad/changed.txt
+	cd $(SYN_EQ_LAYOUT)_bad && { eqcheck --config job.yaml > run.log 2>&1; test $$? -ne 0; } && \
+	  grep -F "suspect: $$(cat changed.txt) (sky130_fd_sc_hd__nor2_" run.log && grep 'Verdict: ' run.log
 
 # converter ports against the chip's virtual clock, on the routed layout with its parasitics
 CNV_DESIGN ?= build/flow/final/cpa_slice.def
