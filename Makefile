@@ -13,7 +13,7 @@ include tools/checks.mk
 include tools/handoff.mk
 include scripts/handoff.mk
 
-.PHONY: feed-points ci-feed check-feed check-feed-bad help model vectors check-vectors bench ci ci-signoff early floorplan-checks project-checks signoff handoff gds netlist lef liberty spef
+.PHONY: ci-equiv-layout feed-points ci-feed check-feed check-feed-bad help model vectors check-vectors bench ci ci-signoff early floorplan-checks project-checks signoff handoff gds netlist lef liberty spef
 
 help:
 	@echo "make ci          the continuous-integration run (model, bench, synthesis, flow to placement, checks)"
@@ -55,7 +55,11 @@ floorplan-checks: flow-check flow-check-bad
 
 project-checks: check-feed check-feed-bad checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports check-cnv-ports-bad clock-report clock-report-bad
 
-CI_STEPS := model check-vectors ci-signoff synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks ci-feed checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
+CI_STEPS := model check-vectors ci-signoff synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks ci-feed checks ci-equiv-layout scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
+
+# in CI the placed netlist, with its scan chains, stands in for the routed one
+ci-equiv-layout:
+	$(MAKE) equiv-layout equiv-layout-bad LAYOUT_NETLIST=$(CHECKS_DIR)/scan/cpa_slice.v
 
 # the bad cases print their own failing counts, so the run closes with its own line
 ci: $(CI_STEPS)
@@ -65,7 +69,7 @@ ci: $(CI_STEPS)
 # The routed netlist's equivalence and the project checks all run, and the
 # sign-off command after them, whatever one of them gives; any failure fails.
 signoff: synth equiv kit flow-import flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-views flow-report
-	status=0; $(MAKE) -k equiv-layout project-checks || status=1; \
+	status=0; $(MAKE) -k equiv-layout equiv-layout-bad project-checks || status=1; \
 	  signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	  exit $$status
 
