@@ -249,5 +249,5 @@ The verification and layout work found the following weaknesses. None is fixed i
      - The router's timer degrades slew along a long resistive wire about half as much as sign-off's, and its extraction gives about a quarter less wire capacitance. On a 424 um tie net it read 0.109 ns where sign-off read 0.390 ns. Slew on long nets is judged by sign-off alone.
      - route-6 rebuilt, each timer on each set of parasitics (run record route-7)
    * - W6
-     - The clock insertion delay on ``clk`` reaches 3.49 ns at the slow corner against the 3.5 ns limit, and the tree builder's result moved by up to 0.6 ns with its cell spacing.
-     - project clock report on route-7, builder runs cts-3
+     - The clock insertion delay on ``clk`` reaches 3.49 ns at the slow corner against the 3.5 ns limit, and the tree builder's result moved by up to 0.6 ns with its cell spacing. A slew aim of 0.22 ns took 0.16 ns off the builder's estimate but broke the 150 ps clock-pin slew at the typical corner, and an aim of 0.19 ns made the tree later, not earlier.
+     - project clock report on route-7, builder runs cts-3 and cts-4

@@ -14,3 +14,4 @@ per-function synthesis of the frozen RTL at two lanes,syn-3,synthesis,-3.513,-12
 frozen outline with pin drivers and ties (tap halo and straps not yet fixed),route-7a,detailed route,0.368,0.000,0.075,29,0,1027943
 clock tree spacing at the frozen outline (builder only),cts-3,cts,,,,,,
 frozen outline with strips and straps fixed and 500 um tree cells,route-7,detailed route,0.299,0.000,0.084,19,0,1028848
+clock tree variants for insertion margin on route-7's placement (builder only),cts-4,cts,,,,,,
