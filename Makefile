@@ -68,7 +68,7 @@ ci: $(CI_STEPS)
 # whole sign-off from a clean checkout
 # The routed netlist's equivalence and the project checks all run, and the
 # sign-off command after them, whatever one of them gives; any failure fails.
-signoff: synth equiv kit flow-import flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-views flow-report
+signoff: synth equiv kit flow-import flow-floorplan flow-place flow-def flow-cts flow-grt flow-route flow-final flow-views flow-report
 	status=0; $(MAKE) -k equiv-layout equiv-layout-bad project-checks || status=1; \
 	  signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	  exit $$status
