@@ -56,4 +56,4 @@ The clean ``make signoff`` of this release is run full-5, and the release run is
 What stays open is listed in signoff/pending, with its figure and cause:
 
 * mutants: 25 of 30 caught against the bar of 26. Four survivors change no output that any input reaches, and the fifth only delays ``host_rx_ready`` by one host cycle after overlapping resets, which the specification leaves open.
-* equiv-layout: the project's equivalence run of the routed netlist left one compare point undecided in its 3,600 s budget. The sign-off command's own equivalence check passes on that netlist.
+* equiv-layout: the project's equivalence run of the routed netlist left one compare point undecided in its 3,600 s budget. The sign-off command's own equivalence check passes on that netlist. After the release, run eq-3 proved the same routed netlist against the RTL in two steps, through the synthesized netlist, and the item left the pending list (runs/signoff.rst).

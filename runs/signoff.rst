@@ -1,7 +1,7 @@
 Whole sign-off runs
 ===================
 
-Seven whole runs of the sign-off command were made, each on the layout of the run named beside it, with ``signoff run signoff/cpa_slice.toml`` at 6 or 8 jobs. The design is not signed off.
+Nine whole runs of the sign-off command were made, each on the layout of the run named beside it, with ``signoff run signoff/cpa_slice.toml`` at 6 or 8 jobs. The design is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +38,14 @@ Seven whole runs of the sign-off command were made, each on the layout of the ru
      - route-7, ``--release`` at 45b63d5
      - 29
      - mutants
+   * - full-7
+     - route-7, ``make signoff`` from a clean checkout of cca863f
+     - 29
+     - open: mutants; project checks: compliance bad case (no placed DEF)
+   * - full-8
+     - route-7, ``make signoff`` from a clean checkout of dc8f5fd
+     - 29
+     - open: mutants
 
 full-1
 ------
@@ -111,3 +119,32 @@ The record failed because the table of sign-off figures still held full-3's, fro
 Run full-6 was the same command on the working tree, with the lock compared, and gave 28 passed with the same two items. The release run with ``--release`` found the recorded figures equal to its own, so record passed, and failed on mutants alone, since the release bars allow nothing open: SIGNOFF FAIL with 29 checks passed.
 
 Not run: density rules, Magic's full rules, and faults (none are listed).
+
+eq-3: the routed netlist's equivalence in two steps
+---------------------------------------------------
+
+The project's equivalence run of the routed netlist against the RTL had run out of its 3,600 s budget twice on route-7: one compare point of ``u_engine.u_loops.tau_low`` (4,541 gates over 54 inputs) in full-5, and nine bits of the same register in eq-2, which let the tree builder's clock gate copies pair with their registers. Run eq-3 splits the proof in two one-way steps that chain, since each power-up of the candidate acts as one of the golden in both: the RTL against the synthesized netlist (``make equiv``, 16 s) and the routed netlist against that same synthesized netlist (``make equiv-layout``, 12 s). The second compares gate netlists, with 47,865 compare points on the synthesized side and none left open; both clocks are listed, ``scan_en`` is held at 0 and glitches on clocks and resets are not looked for, as in the first step. Its bad case, one NAND of the routed netlist made a NOR, does not pass, and the diagnosis names the changed cell (83 s). Excerpts are in tools/logs. CI now runs the second step and its bad case on the placed netlist.
+
+full-7 and full-8
+-----------------
+
+Run full-7 was ``make signoff`` from a clean clone of commit cca863f with an empty build folder, the locked copy beside the clone so that lock compared it. Synthesis and the flow rebuilt route-7 byte for byte, both equivalence steps passed, and the sign-off command ended ``SIGNOFF OPEN`` with 29 checks passed and mutants open. One project check failed: the compliance report's bad case reads the placed DEF, which CI writes and ``make signoff`` did not. ``make signoff`` now writes it.
+
+Run full-8 was the same from a clean clone of commit dc8f5fd, as one command. Every project check passed: the feed points and their bad case, scan shift through all eight chains, four states from X on the RTL and the netlist, the compliance report (0 faults in 67,081 reserved-track shapes, 1,017 clock nets and 38,420 cells), the converter ports against the 3.5 ns virtual clock (input setup +1.502 ns, hold +0.997 ns), the clock report (``clk`` 3.257 to 3.488 ns, mean 3.364 ns; port registers 0.070 ns from the mean), and the bad case of each. The sign-off command gave:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 170 s
+   PASS  electrical   19 of 19 items passed, 174 s
+   PASS  slack        45 of 45 items passed, 178 s
+   PASS  clocks       16 of 16 items passed, 312 s
+   PASS  ir           2 of 2 items passed, 848 s
+   PASS  lvs          11 of 11 items passed, 968 s
+   OPEN  mutants      1 of 2 items passed, 1190 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 1583 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN cpa_slice (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The DEF is byte for byte route-7's and every figure equals full-5's: setup slack 0.299 ns, hold slack 0.084 ns, power 120.35 mW. ``make signoff`` took 31 minutes at 8 jobs. It exited 0, since the sign-off command exits 0 on an open verdict as well; only ``SIGNOFF PASS`` is signed off.

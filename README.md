@@ -4,35 +4,35 @@
 
 ![routed layout of route-7](doc/images/layout.png)
 
-Release 1.0 of the block is **not signed off**. The clean sign-off run full-5, on the frozen outline of 2,760.92 by 1,376.32 um, passed 27 checks. One item stays open: the bench catches 25 of 30 mutants against a bar of 85%, and no port input can show four of the five survivors. `make signoff` itself stopped before the sign-off command, because the project's equivalence run of the routed netlist was not decided within its hour. The record check failed only on this table's figures, which came from the older outline and are now full-5's. The release run (`signoff run --release` at commit 45b63d5, same layout) then passed 29 checks and failed on the mutants alone, since a release allows nothing open. Both open items are listed in `signoff/pending`, and `runs/signoff.rst` and `runs/release-1.0.rst` give each run's verdict.
+Release 1.0 of the block is **not signed off**. Run full-8, `make signoff` as one command from a clean checkout of commit dc8f5fd with an empty build folder, rebuilt route-7, the layout on the frozen outline of 2,760.92 by 1,376.32 um, passed every project check, and ended SIGNOFF OPEN with 29 checks passed. One item stays open: the bench catches 25 of 30 mutants against a bar of 85%, and no port input can show four of the five survivors. It is listed in `signoff/pending`. The release run (`signoff run --release` at commit 45b63d5, same layout) failed on the mutants alone, since a release allows nothing open. `runs/signoff.rst` and `runs/release-1.0.rst` give each run's verdict.
 
-The figures below come from run full-5 (`make signoff` from a clean checkout of commit 38dd3d8) and from route-7, the layout that full-5 built. The flow has not changed since that commit, and rebuilding at later commits gives the same DEF.
+The figures below come from run full-8 and from route-7, the layout that it built. Runs full-5 (commit 38dd3d8) and full-7 (commit cca863f) built the same DEF byte for byte and gave the same figures.
 
 | Target (ss, 1.60 V, 100 C, 5% OCV; hold also at ff) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock 80 MHz, setup in both modes at ss, tt and ff | slack 0 ns | +0.299 ns (func, ss) | full-5 |
-| hold, both modes, all corners | slack 0 ns | +0.084 ns (ff) | full-5 |
-| host link 50 MHz, port budgets, crossings | met | pass | full-5 |
-| clock insertion delay on `clk`, slow corner | 3.5 ns | 3.26 to 3.49 ns, mean 3.36 ns (sign-off's latency 3.41 ns) | route-7 clock report, full-5 |
-| skew at the port registers | 0.25 ns (`clk`), 0.3 ns (`host_clk`) | 0.070 ns and 0.016 ns from the mean | route-7 clock report |
-| converter ports against a 3.5 ns virtual clock | met | input setup +1.502 ns, hold +0.997 ns | full-5 project checks |
-| carrier samples per clock cycle | 2.0 | 2.000 | full-5 bench `workload` |
-| strobe to DAC words | 26 cycles | 25 cycles | full-5 bench `workload` |
-| SRAM address and mask pin slew | 0.1 ns | 0 pins over | full-5 |
-| static IR drop per rail, fed at met5 every 200 um | 3% | `vccd1` 2.60% (46.8 mV), `vssd1` 2.51% (45.1 mV), estimate | full-5 |
-| power of the workload | none | 120.35 mW, of which SRAMs 39.9 mW, estimate | full-5 |
-| DRC, LVS, antennas, router rules | 0 | 0 | full-5 |
-| reserved met4 tracks, trunk clock layers, padding | 0 faults | 0, 0, 0 | route-7 compliance report |
-| die area at RTL freeze | 3,799,000 to 3,800,800 um2 | 3,799,909 um2 | full-5 goals |
+| core clock 80 MHz, setup in both modes at ss, tt and ff | slack 0 ns | +0.299 ns (func, ss) | full-8 |
+| hold, both modes, all corners | slack 0 ns | +0.084 ns (ff) | full-8 |
+| host link 50 MHz, port budgets, crossings | met | pass | full-8 |
+| clock insertion delay on `clk`, slow corner | 3.5 ns | 3.26 to 3.49 ns, mean 3.36 ns (sign-off's latency 3.41 ns) | full-8 clock report and sign-off |
+| skew at the port registers | 0.25 ns (`clk`), 0.3 ns (`host_clk`) | 0.070 ns and 0.016 ns from the mean | full-8 clock report |
+| converter ports against a 3.5 ns virtual clock | met | input setup +1.502 ns, hold +0.997 ns | full-8 project checks |
+| carrier samples per clock cycle | 2.0 | 2.000 | full-8 bench `workload` |
+| strobe to DAC words | 26 cycles | 25 cycles | full-8 bench `workload` |
+| SRAM address and mask pin slew | 0.1 ns | 0 pins over | full-8 |
+| static IR drop per rail, fed at met5 every 200 um | 3% | `vccd1` 2.60% (46.8 mV), `vssd1` 2.51% (45.1 mV), estimate | full-8 |
+| power of the workload | none | 120.35 mW, of which SRAMs 39.9 mW, estimate | full-8 |
+| DRC, LVS, antennas, router rules | 0 | 0 | full-8 |
+| reserved met4 tracks, trunk clock layers, padding | 0 faults | 0, 0, 0 | full-8 compliance report |
+| die area at RTL freeze | 3,799,000 to 3,800,800 um2 | 3,799,909 um2 | full-8 goals |
 | utilization, routed | 46% | 46.39% | route-7 |
-| bench mutants caught | 85% | 83.3% (25 of 30) | full-5 |
-| line and branch coverage | 90% | 99.2% and 97.2% | full-5 |
+| bench mutants caught | 85% | 83.3% (25 of 30) | full-8 |
+| line and branch coverage | 90% | 99.2% and 97.2% | full-8 |
 
 Slack, drop and power on paths through the SRAMs rest on their typical-only views and are estimates.
 
 | Size | Statement of work | Corrected plan |
 |---|---|---|
-| cells | about 38,000 (an estimate) | 66,134 synthesized at `LANES = 2` (syn-1), 66,128 without the macros in sign-off (full-5) |
+| cells | about 38,000 (an estimate) | 66,134 synthesized at `LANES = 2` (syn-1), 66,128 without the macros in sign-off (full-8) |
 | registers | 9,000 planned | 20,066 |
 | routed cell area | not given | 1,028,848 um2 (route-7) |
 | outline | about 2,100 by 1,200 um in the first plan | 2,760.92 by 1,376.32 um, fixed at RTL freeze |
@@ -41,18 +41,17 @@ The specification's Size section breaks the count down by unit and function (run
 
 ## Status
 
-Closed: the interface and loop specifications, the bit-exact reference model, the frozen RTL at two lanes, the self-checking testbench with eleven runs that pass on the RTL and on both netlists from random starts, coverage, constraints for the `func` and `shift` modes, synthesis with its equivalence proof, the floorplan at the frozen outline with a driver or tie beside every SRAM address, mask and port-1 pin, the routed and filled GDS, and the hand-off views: LEF abstract, Liberty per corner (nominal, within 9 ps of the layout at every port), netlist, SPEF and SDC. The four-copy placement trial passes on the route-7 abstract, and its off-grid copy fails as it must. Every review finding and the known weaknesses are in `doc/design_review.rst`.
+Closed: the interface and loop specifications, the bit-exact reference model, the frozen RTL at two lanes, the self-checking testbench with eleven runs that pass on the RTL and on both netlists from random starts, coverage, constraints for the `func` and `shift` modes, synthesis with its equivalence proof, the routed netlist's equivalence to the RTL in two steps (RTL to synthesized netlist, synthesized netlist to routed netlist, run eq-3), the floorplan at the frozen outline with a driver or tie beside every SRAM address, mask and port-1 pin, the routed and filled GDS, and the hand-off views: LEF abstract, Liberty per corner (nominal, within 9 ps of the layout at every port), netlist, SPEF and SDC. The four-copy placement trial passes on the route-7 abstract, and its off-grid copy fails as it must. Every review finding and the known weaknesses are in `doc/design_review.rst`.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, in `signoff/pending` with its figure and cause:
 
 - mutants: 25 of 30 caught (bar 26). Four survivors change no output that any input can reach, and the fifth only delays `host_rx_ready` by one host cycle after overlapping resets, a return time that the specification leaves open. Three rounds of tests were tried (run records and the design review's weakness rows).
-- equiv-layout: the project's equivalence run of the routed netlist against the RTL left one compare point undecided within 3,600 s, and 16 points rest on the clock gate copies of the tree builder (full-5). A second attempt that let those copies pair with their registers left nine points of the same register undecided (eq-2). The sign-off command's own equivalence check passes on the same netlist.
 
-The clock insertion delay meets its limit with 11 ps to spare, and the routed utilization reads 46.39% against 46%.
+The clock insertion delay meets its limit with 11 ps to spare (weakness W6: no setting of the tree builder tried in runs cts-3 and cts-4 gave more margin within the clock-pin slew rule), and the routed utilization reads 46.39% against 46%. The routed netlist was first compared with the RTL directly, which ran out of its hour twice (full-5, eq-2); the two-step proof replaced it.
 
 ## Use
 
-The test command is `bash .ci/run`, which runs `make ci`: the model's self-test, the vector check, `signoff run --only lock,design,bench,mutants,coverage`, synthesis and its equivalence proof, the flow through placement with the floorplan check, the feed-point check and `signoff run --early`, and the scan, four-state, compliance and converter-port checks with their bad cases. `make signoff` rebuilds every result from a clean checkout to GDS and runs the project checks and the sign-off command; it took 100 minutes in run full-5, an hour of it the routed netlist's equivalence. `make handoff` builds the views and runs the Liberty comparison, the four-copy trial and the compliance report.
+The test command is `bash .ci/run`, which runs `make ci`: the model's self-test, the vector check, `signoff run --only lock,design,bench,mutants,coverage`, synthesis and its equivalence proof, the flow through placement with the floorplan check, the feed-point check and `signoff run --early`, the placed netlist's equivalence to the synthesized one, and the scan, four-state, compliance and converter-port checks with their bad cases. `make signoff` rebuilds every result from a clean checkout to GDS and runs the project checks and the sign-off command; it took 31 minutes in run full-8. Its exit code is the sign-off command's, which is 0 on an open verdict too: only the line `SIGNOFF PASS` means signed off. `make handoff` builds the views and runs the Liberty comparison, the four-copy trial and the compliance report.
 
 The project needs the `signoff` command, Verilator, Python 3, OpenROAD-flow-scripts with OpenROAD and KLayout, the sky130A PDK with sky130_fd_sc_hd and the sky130 SRAM macros, and the team's synthesis, place-and-route, simulation and equivalence tools, whose versions and steps are listed in `tools/README.rst`.
 
