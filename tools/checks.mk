@@ -23,7 +23,7 @@ CHECKS_NETLIST ?= $(CHECKS_ROOT)/build/syn/cpa_slice.v
 CHECKS_SIM = poppy sim --seed $(CHECKS_SEED) --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
   -nospecify -DFUNCTIONAL '-DUNIT_DELAY=\#1' $(CHECKS_MODELS)
 
-.PHONY: checks scan-shift scan-shift-bad xprop xprop-bad compliance compliance-bad
+.PHONY: checks scan-shift scan-shift-bad xprop xprop-bad compliance compliance-bad reset-release-probe
 
 checks: scan-shift xprop compliance
 
@@ -93,3 +93,16 @@ compliance-bad:
 	  grep -E '^clock layers .*  FAIL$$' $(CHECKS_DIR)/compliance_bad/compliance.rpt && \
 	  grep -E '^  clk: met2 wire ' $(CHECKS_DIR)/compliance_bad/compliance.rpt && \
 	  grep -E '^padding .* 2  FAIL$$' $(CHECKS_DIR)/compliance_bad/compliance.rpt
+
+# a probe, not a check: reset release with the host link reset held inactive
+# (the surviving mutant of reset_sync), against the design, from a random start
+reset-release-probe:
+	rm -rf $(CHECKS_DIR)/reset_probe && mkdir -p $(CHECKS_DIR)/reset_probe/mutant
+	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_DIR)/reset_probe/mutant/
+	patch -p1 -d $(CHECKS_DIR)/reset_probe/mutant < $(CHECKS_ROOT)/tests/cases/reset_sync_link_stuck.patch
+	cd $(CHECKS_DIR)/reset_probe && \
+	  $(CHECKS_SIM) --two-state=random:1 --two-state-module cpa_slice $(addprefix $(CHECKS_ROOT)/,$(CHECKS_RTL)) \
+	    $(CHECKS_ROOT)/tests/cases/reset_release_probe.sv --top reset_release_probe > design.log 2>&1 && \
+	  cd mutant && $(CHECKS_SIM) --two-state=random:1 --two-state-module cpa_slice $(CHECKS_RTL) \
+	    $(CHECKS_ROOT)/tests/cases/reset_release_probe.sv --top reset_release_probe > ../mutant.log 2>&1 && \
+	  cd .. && python3 $(CHECKS_ROOT)/tests/cases/compare_reset_release.py design.log mutant.log
