@@ -240,8 +240,8 @@ The verification and layout work found the following weaknesses. None is fixed i
      - Four mutants survive because no input at the ports can show them: bit 9 of the negated term in ``cordic_gain`` is always 0 (the mutant is equivalent, and the prover ran out of time), the port-1 read of the loop state memory gives the same word at either clock edge, a lane queue's second entry written as its only entry is taken reaches only the head of an empty queue, and the parser's first-word flag of a write held while the link is clear reaches only the response registers of a write that gets no response. The specification's RTL freeze section states these paths as findings against the frozen RTL.
      - mutation runs full-3, mut-1 and mut-2, each survivor applied by hand and simulated in every bench run with the port outputs compared cycle by cycle
    * - W3
-     - The fifth surviving mutant holds the host link reset inactive. That reset acts only while both resets are asserted together, and then the link comes back by itself one host cycle later. Of 756 overlapping-reset cases, 8 showed ``host_rx_ready`` rising one host cycle later and none a different word. The specification leaves that return time open, so no test can fail on it.
-     - 756 overlapping-reset simulations of the mutant against the design
+     - The fifth surviving mutant holds the host link reset inactive. That reset acts only while both resets are asserted together, and then the link comes back by itself one host cycle later. Of 756 overlapping-reset cases, 8 showed ``host_rx_ready`` rising one host cycle later and none a different word. The specification leaves that return time open, so no test can fail on it. The reset-release probe (run rst-1, ``make reset-release-probe``) cut a running link with both resets from a random start: where the two releases lay within 80 ns of each other, the mutant brought ``host_rx_ready`` back one host cycle later in 45 of 252 cases and one cycle earlier in 1, and where the core reset ended 200 ns or more before the host reset, design and mutant both took 5 host edges in all 240 cases. The difference thus lies only where the two releases meet within a few cycles, where in silicon the synchronizers decide the cycle, so a cycle-exact rule there would not be a physical one.
+     - 756 overlapping-reset simulations of the mutant against the design; probe rst-1 (492 cases)
    * - W4
      - The reference model expects the first word of a write to be carried out when a host reset cuts that write while it is queued behind another request's last pending word, which the design does not do. No bench run makes this case.
      - found while writing the cut-write segments of ``core_reset`` and ``host_reset``
