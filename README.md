@@ -45,7 +45,7 @@ Closed: the interface and loop specifications, the bit-exact reference model, th
 
 Open, in `signoff/pending` with its figure and cause:
 
-- mutants: 25 of 30 caught (bar 26). Four survivors change no output that any input can reach, and the fifth only delays `host_rx_ready` by one host cycle after overlapping resets, a return time that the specification leaves open. Three rounds of tests were tried (run records and the design review's weakness rows).
+- mutants: 25 of 30 caught (bar 26). Four survivors change no output that any input can reach, and the fifth only delays `host_rx_ready` by one host cycle after overlapping resets whose releases meet within a few cycles (probe rst-1), a return time that the specification leaves open and that synchronizers decide in silicon. Three rounds of tests were tried (run records and the design review's weakness rows).
 
 The clock insertion delay meets its limit with 11 ps to spare (weakness W6: no setting of the tree builder tried in runs cts-3 and cts-4 gave more margin within the clock-pin slew rule), and the routed utilization reads 46.39% against 46%. The routed netlist was first compared with the RTL directly, which ran out of its hour twice (full-5, eq-2); the two-step proof replaced it.
 
