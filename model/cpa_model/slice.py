@@ -147,6 +147,8 @@ class Stimulus:
     tx_ready: list = field(default_factory=list)
     plant: tuple = ("default", {})
     tables: dict = field(default_factory=dict)
+    # fall and rise in ps of a reset off the drive slots, by side ("core" or "host") and first edge in reset
+    reset_times: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -377,24 +379,27 @@ class Slice:
 
     # host side of the request link
 
+    def drive_times(self, side, low, release):
+        edge_time = clk_time if side == "core" else host_time
+        slots = (edge_time(low - 1) + DRIVE_DELAY, edge_time(release - 1) + DRIVE_DELAY)
+        return self.stimulus.reset_times.get((side, low), slots)
+
     def blocked_spans(self):
         spans = []
         for low, release in self.stimulus.core_resets:
-            fall = clk_time(low - 1) + DRIVE_DELAY
-            rise = clk_time(release - 1) + DRIVE_DELAY
+            fall, rise = self.drive_times("core", low, release)
             ready = FLUSH_READY if rise - fall < SHORT_RESET else CORE_READY
             # host_rx_ready falls through a synchronizer, so words are still taken at three host edges
             stop = host_time(host_edge_at(fall) + CORE_READY_EDGES) - 1
             spans.append((stop, rise + CORE_READY - READY_MARGIN, rise + ready + READY_MARGIN))
         for low, release in self.stimulus.host_resets:
-            fall = host_time(low - 1) + DRIVE_DELAY
-            rise = host_time(release - 1) + DRIVE_DELAY
+            fall, rise = self.drive_times("host", low, release)
             ready = FLUSH_READY if rise - fall < SHORT_RESET else HOST_READY
             spans.append((fall, rise + HOST_READY - READY_MARGIN, rise + ready + READY_MARGIN))
         return sorted(spans)
 
     def host_reset_falls(self):
-        return sorted(host_time(low - 1) + DRIVE_DELAY for low, release in self.stimulus.host_resets[1:])
+        return sorted(self.drive_times("host", low, release)[0] for low, release in self.stimulus.host_resets[1:])
 
     def ready_edge(self, edge, spans, late):
         for start, end_early, end_late in spans:

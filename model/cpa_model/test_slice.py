@@ -160,6 +160,25 @@ class HostResetTest(unittest.TestCase):
         self.assertEqual(flags[-1], (False, False))
 
 
+class TimedResetTest(unittest.TestCase):
+    def test_overlapping_resets_off_the_drive_slots(self):
+        lines = base(40) + ["core_reset_at 2006300 250000", "host_reset_at 2006300 409600", "read 20 0x000 1"]
+        entries, result = run(lines)
+        self.assertIn((161, 181), result.stimulus.core_resets)
+        self.assertIn((101, 121), result.stimulus.host_resets)
+        timed = kinds(entries, vectors.TIMED_RESET)
+        self.assertEqual(timed, [(160, (6300 << 16) | 0), (160, (6300 << 16) | 2), (180, (6300 << 16) | 1),
+                                 (193, (3400 << 16) | 3)])
+        self.assertEqual(responses(entries), [packets.header(8, 2, 0), 0x00010000, 0xC9A00002])
+
+    def test_change_near_a_clock_edge_is_refused(self):
+        for time in (2000500, 2003200):
+            with self.assertRaises(model.ScenarioError) as caught:
+                run(base(40) + ["core_reset_at %d 250000" % time])
+            self.assertIn("within 1 ns", str(caught.exception))
+            self.assertEqual(caught.exception.line, 5)
+
+
 class SpeedTest(unittest.TestCase):
     def test_long_scenario(self):
         lines = base(4000) + ["table 0", "table 1", "write 1 0x002 4", "write 1100 0x004 0x00000061",

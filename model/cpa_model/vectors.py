@@ -3,11 +3,11 @@ import sys
 
 from . import packets
 from .slice import (ScenarioError, Slice, Stimulus, Request, reference_table, clk_time, host_edge_at, host_time,
-                    FRAME_CYCLES)
+                    CLK_PERIOD, DRIVE_DELAY, FRAME_CYCLES, HOST_OFFSET, HOST_PERIOD)
 
 END, CORE_RESET, HOST_RESET, STROBE, PHASE_CLEAR, DAC, LOCK, FRAME_MARK = range(8)
 RX_WORD, TX_READY = 0x08, 0x09
-RESPONSE_WORD, TELEMETRY_WORD, FIGURE_WINDOW, EXPECT_QUIET = 0x0B, 0x0C, 0x0D, 0x0E
+RESPONSE_WORD, TELEMETRY_WORD, FIGURE_WINDOW, EXPECT_QUIET, TIMED_RESET = 0x0B, 0x0C, 0x0D, 0x0E, 0x0F
 
 POWER_ON_RELEASE = 4
 HOST_POWER_ON_RELEASE = 3
@@ -38,6 +38,7 @@ class Scenario:
         self.tx_ready = []
         self.core_resets = []
         self.host_resets = []
+        self.timed_resets = []
         self.window = None
 
 
@@ -95,6 +96,9 @@ def parse(lines):
             elif command == "host_reset":
                 frame, cycles = values
                 scenario.host_resets.append((frame, cycles, index))
+            elif command in ("core_reset_at", "host_reset_at"):
+                start, length = values
+                scenario.timed_resets.append((command.split("_")[0], start, length, index))
             elif command == "window":
                 scenario.window = tuple(values)
                 if len(values) != 2:
@@ -147,6 +151,22 @@ def build(scenario):
     for frame, cycles, line in scenario.host_resets:
         low = host_edge_at(clk_time(strobe_edge(frame, line)) + HOST_RESET_DELAY)
         stimulus.host_resets.append((low, low + cycles))
+    for side, start, length, line in scenario.timed_resets:
+        if start <= clk_time(POWER_ON_RELEASE) or length <= 0 or start + length >= clk_time(end):
+            raise ScenarioError("the timed reset must fall after the power-on reset and rise before the end", line)
+        for time in (start, start + length):
+            clk_phase = time % CLK_PERIOD
+            host_phase = (time - HOST_OFFSET) % HOST_PERIOD
+            if min(clk_phase, CLK_PERIOD - clk_phase, host_phase, HOST_PERIOD - host_phase) <= DRIVE_DELAY:
+                raise ScenarioError("the timed reset changes within 1 ns of a clock edge, at %d ps" % time, line)
+        if side == "core":
+            low, release = start // CLK_PERIOD + 1, (start + length) // CLK_PERIOD + 1
+            stimulus.core_resets.append((low, release))
+        else:
+            low = (start - HOST_OFFSET) // HOST_PERIOD + 1
+            release = (start + length - HOST_OFFSET) // HOST_PERIOD + 1
+            stimulus.host_resets.append((low, release))
+        stimulus.reset_times[(side, low)] = (start, start + length)
     stimulus.tx_ready = sorted((host_edge_at(clk_time(strobe_edge(frame, line))), value)
                                for frame, value, line in scenario.tx_ready)
 
@@ -188,12 +208,17 @@ def records(scenario, model, edges):
     def add(kind, time, payload, order_time):
         timed.append((order_time, kind, len(timed), time, payload))
 
-    for low, release in stimulus.core_resets:
-        add(CORE_RESET, low, 0, clk_time(low) - 1)
-        add(CORE_RESET, release, 1, clk_time(release) - 1)
-    for low, release in stimulus.host_resets:
-        add(HOST_RESET, low, 0, host_time(low) - 1)
-        add(HOST_RESET, release, 1, host_time(release) - 1)
+    # a timed reset is given by the clk edge before it and its offset in ps, with bit 1 set for the host reset
+    for side, kind, resets, edge_time in (("core", CORE_RESET, stimulus.core_resets, clk_time),
+                                          ("host", HOST_RESET, stimulus.host_resets, host_time)):
+        for low, release in resets:
+            if (side, low) in stimulus.reset_times:
+                for level, time in enumerate(stimulus.reset_times[(side, low)]):
+                    payload = ((time % CLK_PERIOD) << 16) | (2 if side == "host" else 0) | level
+                    add(TIMED_RESET, time // CLK_PERIOD, payload, time)
+            else:
+                add(kind, low, 0, edge_time(low) - 1)
+                add(kind, release, 1, edge_time(release) - 1)
     for edge, ref_phase, present in stimulus.strobes:
         if present:
             add(STROBE, edge, (ref_phase << 16) | model.samples.get(edge, 0), clk_time(edge))
