@@ -78,6 +78,7 @@
       "+test=loop_writes",
       "+test=packets",
       "+test=phase_decim",
+      "+test=reset_overlap",
       "+test=stream_stress",
       "+test=strobes",
       "+test=table_freq",
