@@ -10,6 +10,7 @@ export PYTHONPATH := $(CURDIR)/model
 include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
+include tools/bench.mk
 include tools/handoff.mk
 include scripts/handoff.mk
 
