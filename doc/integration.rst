@@ -289,6 +289,40 @@ Each clock has its own reset, ``rst_n`` on the south edge and ``host_rst_n`` on 
 
 The host link crosses between the clocks only through two Gray-pointer FIFOs, with a two-stage synchronizer on every pointer bit, and through a handshake between the two sides. The FIFO pointers and the handshake are reset only while both resets are asserted. A reset of one side alone is carried across by the handshake. A core reset holds ``host_rx_ready`` at 0 until both sides are out of reset and the link has been flushed, and a host reset leaves the lanes and the engine running. What each reset does at the ports is given in *Interface of cpa_slice*, section Resets.
 
+Each side of the link has a handshake state, ``run``, ``stop``, ``clear`` or ``wait``, held in a Gray code and passed to the other side through a two-stage synchronizer, together with that side's reset. A side in ``run`` stops when its own reset or the other side's reset is seen, or the other side is seen stopping, and leaves ``run`` at a word boundary. The host side's boundary comes once ``host_rx_ready`` is 0 and no word is in flight. The core side's boundary comes once the register access in progress has finished. A side in ``stop`` moves to ``clear`` once the other side is seen out of ``run``, and in ``clear`` the FIFO pointers are emptied. A side moves from ``clear`` to ``wait`` when its own reset is released and the other side is seen in ``clear`` or ``wait``, and from ``wait`` to ``run`` once the other side has been seen out of ``clear`` at two edges in a row. ``host_rx_ready`` rises at the host edge after the host side reaches ``run``.
+
+The return deadlines of ``host_rx_ready`` in *Interface of cpa_slice*, section Resets, add up the following steps along the longest chain of each case. A synchronizer takes a change at the first or, when the edge comes too close, the second edge of its clock after it, so every crossing counts one edge of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Edges of the receiving clock
+     - Counted as
+   * - reset synchronizer output high after the release
+     - 2nd or 3rd
+     - 3 periods
+   * - handshake state acted on by the other side
+     - 3rd or 4th
+     - 4 periods
+   * - ``wait`` to ``run`` after the other side is seen out of ``clear``
+     - 5th at most
+     - 5 periods
+   * - host side from stopping to ``stop``
+     - 3
+     - 3 ``host_clk`` periods
+   * - core side from stopping to ``stop``, an engine read issued at the frame start included
+     - 11 at most
+     - 11 ``clk`` periods
+   * - ``host_rx_ready`` high after the host side reaches ``run``
+     - 1
+     - 1 ``host_clk`` period
+
+With ``T`` the ``clk`` period and ``H`` the ``host_clk`` period, a core reset alone gives two chains. Released late, the core's synchronizer (3 T), the core's step to ``wait`` (T), the host seeing it and reaching ``run`` (5 H) and ``host_rx_ready`` (H) add to release + 4 T + 6 H. Released early, the chain runs from the assertion: the core leaves ``run`` at its first edge (T), the host sees it (3 H) and reaches ``stop`` (3 H) and ``clear`` (H), the core sees that (4 T), and the host then needs 6 H, which adds to assertion + 5 T + 13 H. A host reset alone gives release + 6 H for the host's synchronizer (3 H), its step to ``wait`` (H), ``run`` (H) and ``host_rx_ready`` (H). Released early, its chain is the host's ``stop`` (H), the core seeing it (3 T) and finishing an access (11 T), the host seeing the core's ``stop`` (4 H), the core seeing the host's ``clear`` (4 T), and the host's 6 H, that is, assertion + 18 T + 11 H. When both resets are asserted together, the handshake restarts from ``clear`` on both sides, and the deadline is set by the side that reaches ``wait`` last: the core after its link synchronizer (3 T) and 3 T more to see the host's ``clear`` from the earlier release, or T after its own reset synchronizer (3 T) from its release, and the host after the same steps on its own clock. The host then reaches ``run`` 5 H after the core's ``wait`` and 1 H after its own, and ``host_rx_ready`` follows 1 H later.
+
+The host driver can therefore wait for ``host_rx_ready`` after a reset with a time-out of 0.5 us, which covers every case at the nominal clocks.
+
 Test
 ----
 

@@ -162,6 +162,8 @@ A closing result enters its lane's two-entry queue at edge ``t + 1`` for a closi
 Host link
 ---------
 
+Each direction of the link moves one 32-bit word at every host edge where its valid and ready are both 1. The slice offers a word on ``host_tx_data`` with ``host_tx_valid`` at 1, and once offered, the word stays, with ``host_tx_valid`` at 1 and ``host_tx_data`` unchanged, at every host edge until the host takes it. Only a host reset withdraws an offered word, since it clears ``host_tx_valid`` at once. A core reset leaves an offered word in place. The slice takes ``host_rx_data`` at every host edge where ``host_rx_valid`` and ``host_rx_ready`` are both 1, and ``host_rx_ready`` can fall at any host edge without a word having been taken. The slice takes no word at an edge where ``host_rx_valid`` is 0, so it does not depend on the host holding its word, but a host should hold it in the same way.
+
 The link carries packets of 32-bit words in each direction. Every packet starts with a header:
 
 .. list-table::
@@ -345,9 +347,32 @@ Resets
 
 ``rst_n`` and ``host_rst_n`` are asserted asynchronously and released through synchronizers. In test mode the synchronizers are bypassed.
 
-A core reset alone (``rst_n`` low) clears every core register, stops the lanes, sets the carrier amplitudes to 0, and holds the DAC words at 0 with ``cnv_dac_valid``, ``tu_frame_mark`` and ``tu_lock`` low. Converter and timing-unit inputs are ignored. The tables keep their contents. After the reset the engine clears the loop state and the history memories before it takes a result (results taken before edge ``A + 515`` are discarded), and host reads of them return 0 until the clearing is done. On the host side, ``host_rx_ready`` falls at the second or third host edge after the core reset is asserted and stays 0 until both sides are out of reset and the link has been flushed. A request that was cut by the reset has its remaining words discarded. A response that was cut is padded to its stated length with words ``0x00000005``. Every request whose header was taken and whose response had not started gets a response of a header (the request's address, count 1) and the status word ``0x00000005``, after the padding of a cut response and before any later response.
+A core reset alone (``rst_n`` low) clears every core register, stops the lanes, sets the carrier amplitudes to 0, and holds the DAC words at 0 with ``cnv_dac_valid``, ``tu_frame_mark`` and ``tu_lock`` low. Converter and timing-unit inputs are ignored. The tables keep their contents. After the reset the engine clears the loop state and the history memories before it takes a result (results taken before edge ``A + 515`` are discarded), and host reads of them return 0 until the clearing is done. On the host side, ``host_rx_ready`` falls at the third host edge after the core reset is asserted, or at the fourth where the synchronizer takes the change one edge late, and stays 0 until both sides are out of reset and the link has been flushed. A request that was cut by the reset has its remaining words discarded. A response that was cut is padded to its stated length with words ``0x00000005``. Every request whose header was taken and whose response had not started gets a response of a header (the request's address, count 1) and the status word ``0x00000005``, after the padding of a cut response and before any later response.
 
 A host reset alone (``host_rst_n`` low) clears the host side of the link and the core-side parser, response generator and telemetry streamer, holds ``host_rx_ready`` and ``host_tx_valid`` at 0, and leaves every other core register, the lanes and the engine running. An access already issued to the core finishes, and a write word already held for the next frame start is carried out, without a response. Nothing else of a cut request is carried out, and requests taken before the host reset get no response.
+
+While both resets are asserted together, even for an instant, the link's handshake and FIFO pointers are reset as well. What each side's own reset does is then as above.
+
+After a reset, ``host_rx_ready`` is 1 again at a host edge no later than the deadline in the table below, which is the later of the times given for the case. ``T`` is the period of ``clk`` and ``H`` that of ``host_clk``. The deadlines hold when the link is running at the reset's assertion, that is, when both resets have been high and ``host_rx_ready`` has come back at least 100 ns before it. A reset of one side that is asserted after the other side's reset was released but before ``host_rx_ready`` came back starts no new case, and no deadline is given for it. The flush needs nothing from the host. ``host_rx_ready`` comes back whether or not ``host_tx_ready`` is 1, and the padding of a cut response and the reset-status responses are sent afterwards, as the host takes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Reset
+     - ``host_rx_ready`` is 1 again by the later of
+     - At 80 MHz and 50 MHz
+   * - core reset alone
+     - release + 4 T + 6 H, assertion + 5 T + 13 H
+     - release + 170 ns, assertion + 322.5 ns
+   * - host reset alone
+     - release + 6 H, assertion + 18 T + 11 H
+     - release + 120 ns, assertion + 445 ns
+   * - both asserted together
+     - earlier release + 6 T + 6 H, earlier release + 8 H, release of ``rst_n`` + 4 T + 6 H, release of ``host_rst_n`` + 6 H
+     - earlier release + 195 ns, release of ``rst_n`` + 170 ns, release of ``host_rst_n`` + 120 ns
+
+With both resets released at the same instant, ``host_rx_ready`` is thus 1 again within 195 ns, at the tenth host edge after the release at the latest. A reset held longer than the assertion term needs comes back by the release term alone. *Integration notes*, section Resets, derives the deadlines from the synchronizers and the handshake.
 
 Telemetry
 ---------
