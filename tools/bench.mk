@@ -28,3 +28,22 @@ tx-hold-bad:
 # two more stages behind the host reset synchronizer delay the return by two host cycles
 reset-return-bad:
 	$(call bench_bad,reset_return_bad,host_reset_sync_four_stages.patch,host_reset,host_rx_ready returned after the deadline)
+
+# Probe, not a check: the bench's reset runs on the design and on the reset_sync survivor, from five random
+# two-state starts each, with their returns of host_rx_ready compared.
+RETURN_RUNS = core_reset host_reset reset_overlap
+RETURN_SEEDS = 1 2 3 4 5
+
+.PHONY: reset-return-survivor
+reset-return-survivor:
+	rm -rf $(BENCH_DIR)/return_survivor && mkdir -p $(BENCH_DIR)/return_survivor/design $(BENCH_DIR)/return_survivor/mutant
+	cp -r $(BENCH_ROOT)/rtl $(BENCH_DIR)/return_survivor/design/
+	cp -r $(BENCH_ROOT)/rtl $(BENCH_DIR)/return_survivor/mutant/
+	patch --fuzz=0 -p1 -d $(BENCH_DIR)/return_survivor/mutant < $(BENCH_ROOT)/tests/cases/reset_sync_link_stuck.patch
+	cd $(BENCH_ROOT) && for side in design mutant; do for seed in $(RETURN_SEEDS); do for run in $(RETURN_RUNS); do \
+	  $(BENCH_SIM) --two-state=random:$$seed --two-state-module cpa_slice \
+	    $(addprefix $(BENCH_DIR)/return_survivor/$$side/,$(BENCH_RTL)) $(BENCH_FILES) --top cpa_slice_tb +test=$$run \
+	    > $(BENCH_DIR)/return_survivor/$$side/$$run.$$seed.log 2>&1 || exit 1; \
+	done; done; done
+	python3 $(BENCH_ROOT)/tests/cases/compare_reset_returns.py $(foreach seed,$(RETURN_SEEDS),$(foreach run,$(RETURN_RUNS),\
+	  $(BENCH_DIR)/return_survivor/design/$(run).$(seed).log $(BENCH_DIR)/return_survivor/mutant/$(run).$(seed).log))
