@@ -221,6 +221,46 @@ Second reading
      - bench ``table_freq``
      - passes (bench ``table_freq``)
 
+Release 1.0 reading
+-------------------
+
+A reading of release 1.0 against what a chip's host driver and a new user of the repository need added the cases T1 to T4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - T1
+     - The interface held ``host_rx_ready`` at 0 after a reset "until the link has been flushed" and gave no time for its return. A host driver then has no time-out to wait for, and no test could fail on a late return, so the mutant that holds the host side's link reset inactive survived.
+     - serious
+     - *Interface of cpa_slice*, section Resets, gives a deadline for a core reset alone, a host reset alone and both together, derived in *Integration notes*, section Resets, from the synchronizer stages with one edge of uncertainty for each crossing. The flush needs nothing from the host.
+     - bench return check at every reset release of every run, bench ``reset_overlap`` (36 overlapping resets at random clock phases), ``make reset-return-bad``
+     - passes (run mut-3, least slack 35.5 ns for a core reset, 21.0 ns for a host reset, 23.3 ns for both); the mutant still survives (weakness W3)
+   * - T2
+     - The interface said that ``host_rx_ready`` falls at the second or third host edge after a core reset is asserted. The synchronizer passes the reset at the second or third edge, and ``host_rx_ready`` falls one edge later.
+     - minor
+     - The text gives the third or fourth host edge, which the bench already allowed.
+     - bench ``core_reset``
+     - passes (run mut-3)
+   * - T3
+     - The link's valid and ready rule was not stated, and nothing checked that a word offered on ``host_tx`` stays until the host takes it.
+     - serious
+     - *Interface of cpa_slice*, section Host link, states the rule for both directions. Only a host reset withdraws an offered word, and a core reset leaves it in place.
+     - bench transfer check at every host edge of every run, ``make tx-hold-bad``
+     - passes (run mut-3)
+   * - T4
+     - ``make -j8 signoff`` in a clean clone started the floorplan, the DEF writer and the clock tree at once and failed within seconds, because the stage targets had no prerequisites between them.
+     - moderate
+     - Every stage target names the files and stages it reads, so that any ``-j`` runs the stages in the serial order.
+     - MAKEJ_RUN
+     - MAKEJ_STATE
+
 Known weaknesses
 ----------------
 
@@ -240,8 +280,8 @@ The verification and layout work found the following weaknesses. None is fixed i
      - Four mutants survive because no input at the ports can show them: bit 9 of the negated term in ``cordic_gain`` is always 0 (the mutant is equivalent, and the prover ran out of time), the port-1 read of the loop state memory gives the same word at either clock edge, a lane queue's second entry written as its only entry is taken reaches only the head of an empty queue, and the parser's first-word flag of a write held while the link is clear reaches only the response registers of a write that gets no response. The specification's RTL freeze section states these paths as findings against the frozen RTL.
      - mutation runs full-3, mut-1 and mut-2, each survivor applied by hand and simulated in every bench run with the port outputs compared cycle by cycle
    * - W3
-     - The fifth surviving mutant holds the host link reset inactive. That reset acts only while both resets are asserted together, and then the link comes back by itself one host cycle later. Of 756 overlapping-reset cases, 8 showed ``host_rx_ready`` rising one host cycle later and none a different word. The specification leaves that return time open, so no test can fail on it. The reset-release probe (run rst-1, ``make reset-release-probe``) cut a running link with both resets from a random start: where the two releases lay within 80 ns of each other, the mutant brought ``host_rx_ready`` back one host cycle later in 45 of 252 cases and one cycle earlier in 1, and where the core reset ended 200 ns or more before the host reset, design and mutant both took 5 host edges in all 240 cases. The difference thus lies only where the two releases meet within a few cycles, where in silicon the synchronizers decide the cycle, so a cycle-exact rule there would not be a physical one.
-     - 756 overlapping-reset simulations of the mutant against the design; probe rst-1 (492 cases)
+     - The fifth surviving mutant holds the host link reset inactive. That reset acts only while both resets are asserted together, and then the link comes back by itself, one host cycle later where the two releases meet within about 80 ns. The reset-release probe (run rst-1, ``make reset-release-probe``) cut a running link with both resets from a random start: where the two releases lay within 80 ns of each other, the mutant brought ``host_rx_ready`` back one host cycle later in 45 of 252 cases and one cycle earlier in 1, and where the core reset ended 200 ns or more before the host reset, design and mutant both took 5 host edges in all 240 cases. The interface now gives deadlines for that return (row T1), and each crossing in them counts the edge that a synchronizer can lose in silicon. The mutant's extra cycle lies inside that allowance, so it passes the deadlines and survives. In run rst-2 (``make reset-return-survivor``) the bench's three reset runs from five random starts gave 235 returns, equal in all but one start-up, where the mutant came back 20 ns later and 30.5 ns inside its deadline.
+     - 756 overlapping-reset simulations of the mutant against the design; probes rst-1 (492 cases) and rst-2 (235 returns); mutation run mut-3 with the return check
    * - W4
      - The reference model expects the first word of a write to be carried out when a host reset cuts that write while it is queued behind another request's last pending word, which the design does not do. No bench run makes this case.
      - found while writing the cut-write segments of ``core_reset`` and ``host_reset``
@@ -251,3 +291,9 @@ The verification and layout work found the following weaknesses. None is fixed i
    * - W6
      - The clock insertion delay on ``clk`` reaches 3.49 ns at the slow corner against the 3.5 ns limit, and the tree builder's result moved by up to 0.6 ns with its cell spacing. A slew aim of 0.22 ns took 0.16 ns off the builder's estimate but broke the 150 ps clock-pin slew at the typical corner, and an aim of 0.19 ns made the tree later, not earlier.
      - project clock report on route-7, builder runs cts-3 and cts-4
+   * - W7
+     - The deadlines count the edge that each synchronizer can lose, and zero-delay simulation never loses one. A design one host cycle slower than this one would still pass: with a third stage behind the host reset synchronizer the least slack of a host reset fell to 1.0 ns, and with one more edge from ``wait`` to ``run`` that of both resets to 3.25 ns. The bad case therefore adds two stages.
+     - found while choosing the bad case of ``make reset-return-bad``
+   * - W8
+     - Deadlines are given only for a reset asserted while the link runs. A reset of one side asserted after the other side's release but before ``host_rx_ready`` came back has none, and the bench fails on such a pattern rather than judging it. No bench run makes one.
+     - bench premise check in every run

@@ -16,3 +16,4 @@ clock tree spacing at the frozen outline (builder only),cts-3,cts,,,,,,
 frozen outline with strips and straps fixed and 500 um tree cells,route-7,detailed route,0.299,0.000,0.084,19,0,1028848
 clock tree variants for insertion margin on route-7's placement (builder only),cts-4,cts,,,,,,
 reset release with the host link reset held inactive against the design (probe),rst-1,simulation,,,,,,
+bench reset runs from five random starts with the host link reset held inactive against the design (probe),rst-2,simulation,,,,,,

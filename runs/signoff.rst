@@ -148,3 +148,24 @@ Run full-8 was the same from a clean clone of commit dc8f5fd, as one command. Ev
    SIGNOFF OPEN cpa_slice (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
 
 The DEF is byte for byte route-7's and every figure equals full-5's: setup slack 0.299 ns, hold slack 0.084 ns, power 120.35 mW. ``make signoff`` took 31 minutes at 8 jobs. It exited 0, since the sign-off command exits 0 on an open verdict as well; only ``SIGNOFF PASS`` is signed off.
+
+mut-3 and rst-2: the return deadlines and the transfer rule
+-----------------------------------------------------------
+
+The bench now checks at every reset release of every run that ``host_rx_ready`` comes back by the deadline that *Interface of cpa_slice*, section Resets, gives, and at every host edge that a word offered on ``host_tx`` stays until it is taken. The new run ``reset_overlap`` asserts both resets at one instant 36 times, at random picosecond times against both clocks, releases them in either order 0 to 300 ns apart (five at one instant) and reads ``ID`` after each return. Run mut-3 was ``signoff run --only lock,design,bench,mutants`` at commit 9ec9b23, with the lock compared. The bench passed its 12 runs in 20 s, and the mutants stayed at 25 of 30:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 20 s
+   OPEN  mutants      1 of 2 items passed, 294 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: survivor 29 (all): rtl/reset_sync.sv:10: u_host_if.u_link_host_reset.stage[1] stuck at 1 (Yosys's $aldff, pin Q, bit 1 of 2)
+
+The least slack to the deadlines in the bench runs was 35.5 ns after a core reset (``core_reset``), 21.0 ns after a host reset (``host_reset``) and 23.3 ns after both (``reset_overlap``). No run broke the deadlines' premise. Each new check failed once on a patched RTL: ``make tx-hold-bad`` reloads the offered word when a core reset cuts the link, and ``make reset-return-bad`` puts two more stages behind the host reset synchronizer.
+
+.. code-block:: text
+
+   host_tx word changed before it was taken at host edge 1407: offered 00000000, now valid 0 data 00000000
+   host_rx_ready returned after the deadline: case=B ta=9004.000 th=9644.000 deadline=9764.000 back=9783.000 (host edge 489), 19.000 ns late
+
+Survivor 29 passes the new check. Probe rst-2 (``make reset-return-survivor``, 22 s) ran ``core_reset``, ``host_reset`` and ``reset_overlap`` on the design and on that survivor from five random two-state starts. Of 235 returns, the survivor came back 20 ns later in one start-up (seed 2, in all three runs), with 30.5 ns to spare, and equal to the design in every other. Its held-open link reset delays the return only where the two releases lie within a few cycles of each other, and by no more than the edge that the deadlines allow each synchronizer to lose, so it remains open in signoff/pending with this fourth round.
