@@ -28,7 +28,7 @@ CHECKS_SIM = poppy sim --seed $(CHECKS_SEED) --threads $(CHECKS_THREADS) --build
 checks: scan-shift xprop compliance
 
 # scan shift through every chain of the layout's netlist
-$(CHECKS_DIR)/scan/cpa_slice.v: $(CHECKS_LAYOUT) $(CHECKS_ROOT)/tests/scan/write_netlist.tcl
+$(CHECKS_DIR)/scan/cpa_slice.v: $(CHECKS_LAYOUT) $(CHECKS_ROOT)/tests/scan/write_netlist.tcl $(SRAM_COPIES)
 	mkdir -p $(@D)
 	CHECKS_DESIGN=$(CHECKS_LAYOUT) CHECKS_LEFS="$(CHECKS_LEFS)" CHECKS_NETLIST=$@ \
 	  $(CHECKS_ROUTER) $(CHECKS_ROOT)/tests/scan/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
@@ -52,7 +52,7 @@ scan-shift-bad: $(CHECKS_DIR)/scan/cpa_slice.v
 	    test $$? -ne 0; } && grep -x '7 passed, 1 failed' shift_bad.log && grep '^chain 3: ' shift_bad.log
 
 # four states from X with both resets, on the RTL and on the synthesized netlist
-xprop:
+xprop: $(CHECKS_NETLIST)
 	mkdir -p $(CHECKS_DIR)/xprop
 	cd $(CHECKS_DIR)/xprop && { \
 	  $(CHECKS_SIM) $(addprefix $(CHECKS_ROOT)/,$(CHECKS_RTL)) $(CHECKS_ROOT)/tests/xprop/xprop_tb.sv --top xprop_tb > rtl.log 2>&1; \
@@ -72,7 +72,7 @@ xprop-bad:
 	  grep -x '6 passed, 1 failed' rtl.log && grep -E '^ +tu_frame_mark +[0-9]+ +[1-9]' rtl.log
 
 # reserved tracks, clock layers and padding
-compliance:
+compliance: $(CHECKS_LAYOUT) $(SRAM_COPIES)
 	mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/compliance.rpt
 	COMPLIANCE_DESIGN=$(CHECKS_LAYOUT) COMPLIANCE_LEFS="$(CHECKS_LEFS)" COMPLIANCE_REPORT=$(CHECKS_DIR)/compliance.rpt \
 	  $(CHECKS_ROUTER) $(CHECKS_ROOT)/scripts/compliance.tcl > $(CHECKS_DIR)/compliance.log 2>&1; \
@@ -81,7 +81,7 @@ compliance:
 
 # a copy of the placed DEF with a wire and a via on reserved tracks, met2 on the clk
 # trunk and one flop pushed against its neighbour: every rule must fail
-compliance-bad:
+compliance-bad: $(CHECKS_PLACED).def $(SRAM_COPIES)
 	rm -rf $(CHECKS_DIR)/compliance_bad && mkdir -p $(CHECKS_DIR)/compliance_bad
 	python3 $(CHECKS_ROOT)/tests/cases/check_compliance_bad.py $(CHECKS_PLACED).def $(CHECKS_DIR)/compliance_bad/bad.def \
 	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef

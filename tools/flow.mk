@@ -13,8 +13,10 @@ PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 # the router's own command that holds nets to a range of layers
 export NET_LAYERS_COMMAND = set_net_routing -layers
 
-# the synthesized netlist stands in for the flow's own synthesis
-FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
+# The synthesized netlist stands in for the flow's own synthesis. The flow's
+# make runs serially under any -j, because a stage can name several steps
+# that each read the database of the one before.
+FLOW_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(ROUTER) \
@@ -27,44 +29,67 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   flow-cts flow-grt flow-route flow-report flow-finish flow-stream-tech flow-gds flow-final flow-views flow-layout \
   clock-report clock-report-bad
 
-kit:
+FLOW_SCRIPTS_DIR = $(PROJECT_ROOT)/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+
+# run-time copies of the SRAM views
+SRAM_VIEWS = $(PROJECT_ROOT)/build/kit
+SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_COPIES = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro).lef $(SRAM_VIEWS)/$(macro)_TT_1p8V_25C.lib)
+SRAM_SOURCES = $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(macro).lef \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
+
+kit: $(SRAM_COPIES)
+
+$(SRAM_COPIES) &: $(PROJECT_ROOT)/scripts/kit_copies.py $(SRAM_SOURCES)
 	python3 $(PROJECT_ROOT)/scripts/kit_copies.py --out $(PROJECT_ROOT)/build/kit
 
-flow-import: kit
+# Each stage is made as its last database, from the one before it and the
+# project's scripts that it runs. The settings reach every stage through the
+# first.
+flow-import: $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SCRIPTS_DIR)/config.mk $(SRAM_COPIES)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) do-1_synth
 
-flow-floorplan:
+flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(addprefix $(FLOW_SCRIPTS_DIR)/,floorplan.tcl macros.tcl \
+  pins.tcl pin_order.txt scan_swap.tcl tapcell.tcl memory_rings.tcl pdn.tcl post_pdn.tcl power_stubs.tcl reserved_tracks.tcl)
 	$(FLOW_MAKE) do-floorplan
 
-flow-place:
+flow-place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(addprefix $(FLOW_SCRIPTS_DIR)/,post_global_place.tcl \
+  scan_stitch.tcl sram_pins.tcl padding.tcl post_detail_place.tcl)
 	$(FLOW_MAKE) do-place
 
 # sign-off and the picture read the placed layout as DEF
-flow-def:
-	cd $(FLOW_RESULTS) && $(ROUTER) -exit -no_init -threads $(FLOW_CORES) \
+flow-def: $(PLACED_DEF)
+
+$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS_DIR)/write_def.tcl
+	set -o pipefail; cd $(FLOW_RESULTS) && $(ROUTER) -exit -no_init -threads $(FLOW_CORES) \
 	  $(PROJECT_ROOT)/flow/write_def.tcl | tee $(FLOW_LOGS)/3_7_def.log
 
-PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
-SRAM_VIEWS = $(PROJECT_ROOT)/build/kit
 SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(wildcard $(SRAM_VIEWS)/*_TT_1p8V_25C.lib)
 FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
   $(wildcard $(SRAM_VIEWS)/*_TT_1p8V_25C.lib)
 
-flow-timing:
+flow-timing: $(FLOW_RESULTS)/3_place.odb $(SRAM_COPIES)
 	cd $(FLOW_RESULTS) && FLOW_SDC=$(FLOW_SDC) TIMING_LIBS="$(SLOW_LIBS)" \
 	  RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl $(ROUTER) -exit -no_init -threads $(FLOW_CORES) \
 	  $(PROJECT_ROOT)/flow/timing.tcl | tee $(FLOW_LOGS)/3_8_timing.log
 
-flow-picture:
+flow-picture: $(PLACED_DEF) $(SRAM_COPIES)
 	cd $(FLOW_RESULTS) && QT_QPA_PLATFORM=offscreen PICTURE=$(PROJECT_ROOT)/doc/images/placed.png PICTURE_RESOLUTION=5 \
 	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(SRAM_VIEWS)/*.lef)" \
 	  openroad -exit -no_init -threads $(FLOW_CORES) $(PROJECT_ROOT)/flow/picture.tcl
 
-flow-check:
+flow-check: $(FLOW_RESULTS)/3_place.odb
 	cd $(FLOW_RESULTS) && $(ROUTER) -exit -no_init -threads $(FLOW_CORES) \
 	  $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
@@ -74,20 +99,29 @@ flow-step:
 
 # the check must fail on a placed design with one fault of each kind, by its
 # own verdicts rather than by a crash
-flow-check-bad:
+flow-check-bad: $(FLOW_RESULTS)/3_place.odb
 	cd $(FLOW_RESULTS) && { CHECK_CASE=$(PROJECT_ROOT)/tests/cases/floorplan_bad.tcl \
 	  $(ROUTER) -exit -no_init -threads $(FLOW_CORES) $(PROJECT_ROOT)/scripts/check_floorplan.tcl \
 	  > $(FLOW_LOGS)/check_bad.log; test $$? -ne 0; } && \
 	  grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(FLOW_LOGS)/check_bad.log && \
 	  echo "bad case rejected with $$(grep -c '^FAIL' $(FLOW_LOGS)/check_bad.log) faults, see $(FLOW_LOGS)/check_bad.log"
 
-flow-cts:
+flow-cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(addprefix $(FLOW_SCRIPTS_DIR)/,pre_cts.tcl padding.tcl \
+  post_cts.tcl port_buffers.tcl flow.sdc)
 	$(FLOW_MAKE) do-cts
 
-flow-grt:
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(addprefix $(FLOW_SCRIPTS_DIR)/,pre_global_route.tcl padding.tcl \
+  clock_layers.tcl antennas.tcl)
 	$(FLOW_MAKE) do-5_1_grt
 
-flow-route:
+flow-route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(addprefix $(FLOW_SCRIPTS_DIR)/,pre_detail_route.tcl padding.tcl \
+  clock_layers.tcl clock_layers_eco.tcl)
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # timing of one stage in both modes at both corners, such as
@@ -96,7 +130,8 @@ flow-route:
 STAGE ?= final
 PARASITICS ?= $(FLOW_FINAL)
 STAGE_DB = $(if $(filter final,$(STAGE)),$(FLOW_FINAL)/cpa_slice.odb,$(FLOW_RESULTS)/$(STAGE).odb)
-flow-report:
+flow-report: $(STAGE_DB) $(if $(filter $(FLOW_FINAL),$(PARASITICS)),$(FLOW_FINAL)/cpa_slice_slow.spef $(FLOW_FINAL)/cpa_slice_fast.spef) \
+  $(SRAM_COPIES)
 	cd $(FLOW_RESULTS) && for mode in func shift; do \
 	  REPORT_DB=$(STAGE_DB) REPORT_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc REPORT_MODE=$$mode \
 	  REPORT_PARASITICS=$(PARASITICS) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
@@ -105,19 +140,29 @@ flow-report:
 	  grep '^timing ' $(FLOW_LOGS)/$(STAGE)_timing_$$mode.log; done
 
 # metal fill and the final database, netlist and DEF
-flow-finish:
+FINISHED = $(addprefix $(FLOW_RESULTS)/6_final.,odb def v sdc)
+flow-finish: $(FINISHED)
+
+$(FINISHED) &: $(FLOW_RESULTS)/5_route.odb $(FLOW_SCRIPTS_DIR)/fill.json
 	$(FLOW_MAKE) do-finish
 
 # KLayout's technology with the fill layers mapped, as a run-time copy
-flow-stream-tech:
+flow-stream-tech: $(SRAM_VIEWS)/sky130hd.lyt
+
+$(SRAM_VIEWS)/sky130hd.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(FLOW_SCRIPTS_DIR)/stream_tech.py
 	mkdir -p $(PROJECT_ROOT)/build/kit
 	python3 $(PROJECT_ROOT)/flow/stream_tech.py $(PLATFORM_DIR)/sky130hd.lyt $(PROJECT_ROOT)/build/kit/sky130hd.lyt
 
 # cells and SRAMs merged into one GDS
-flow-gds: flow-stream-tech
+flow-gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def $(SRAM_VIEWS)/sky130hd.lyt
 	$(FLOW_MAKE) do-gds
 
-flow-final: flow-finish flow-gds
+FINAL_FILES = $(addprefix $(FLOW_FINAL)/cpa_slice.,odb def v sdc gds)
+flow-final: $(FINAL_FILES)
+
+$(FINAL_FILES) &: $(FINISHED) $(FLOW_RESULTS)/6_final.gds $(FLOW_SCRIPTS_DIR)/gds_pins.py
 	mkdir -p $(FLOW_FINAL)
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_FINAL)/cpa_slice.odb
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_FINAL)/cpa_slice.def
@@ -130,10 +175,15 @@ flow-final: flow-finish flow-gds
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 VIEW_CORNERS = slow:ss_100C_1v60:max fast:ff_n40C_1v95:min typical:tt_025C_1v80:nom
+VIEW_FILES = $(addprefix $(FLOW_FINAL)/,views.sdc cpa_slice.lef \
+  $(foreach corner,slow fast typical,cpa_slice_$(corner).lib cpa_slice_$(corner).spef))
 # The models are written without the block's own OCV, as for any cell: the
 # chip's timing applies its derates to them. Derated here, their output arcs
 # carried none of it while their input checks did.
-flow-views:
+flow-views: $(VIEW_FILES)
+
+$(VIEW_FILES) &: $(FLOW_FINAL)/cpa_slice.odb $(PROJECT_ROOT)/constraints/func.sdc \
+  $(FLOW_SCRIPTS_DIR)/views.tcl $(FLOW_SCRIPTS_DIR)/abstract.tcl $(SRAM_COPIES)
 	grep -v -e set_driving_cell -e set_timing_derate $(PROJECT_ROOT)/constraints/func.sdc > $(FLOW_FINAL)/views.sdc
 	cd $(FLOW_FINAL) && for view in $(VIEW_CORNERS); do \
 	  corner=$${view%%:*}; rest=$${view#*:}; library=$${rest%%:*}; rules=$${rest#*:}; \
@@ -145,22 +195,19 @@ flow-views:
 	ls -l $(FLOW_FINAL)
 
 # the routed layout for the README
-flow-layout:
+flow-layout: $(FLOW_FINAL)/cpa_slice.def $(SRAM_COPIES)
 	cd $(FLOW_FINAL) && QT_QPA_PLATFORM=offscreen PICTURE=$(PROJECT_ROOT)/doc/images/layout.png PICTURE_RESOLUTION=4 \
 	  PICTURE_DEF=cpa_slice.def PICTURE_ROUTED=1 \
 	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(SRAM_VIEWS)/*.lef)" \
 	  openroad -exit -no_init -threads $(FLOW_CORES) $(PROJECT_ROOT)/flow/picture.tcl
 
 # project check of the tree at the slow corner, and its own test on a broken copy
-$(FLOW_FINAL)/cpa_slice_slow.spef: $(FLOW_FINAL)/cpa_slice.odb
-	$(MAKE) -f $(PROJECT_ROOT)/tools/flow.mk flow-views
-
-clock-report: $(FLOW_FINAL)/cpa_slice_slow.spef
+clock-report: $(FLOW_FINAL)/cpa_slice.odb $(FLOW_FINAL)/cpa_slice_slow.spef $(SRAM_COPIES)
 	$(ROUTER) -exit -no_init -threads $(FLOW_CORES) $(PROJECT_ROOT)/scripts/clock_report.tcl \
 	  > $(FLOW_LOGS)/clock_report.log; status=$$?; grep -E '^(PASS|FAIL)|passed' $(FLOW_LOGS)/clock_report.log; \
 	  test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(FLOW_LOGS)/clock_report.log
 
-clock-report-bad: $(FLOW_FINAL)/cpa_slice_slow.spef
+clock-report-bad: $(FLOW_FINAL)/cpa_slice.odb $(FLOW_FINAL)/cpa_slice_slow.spef $(SRAM_COPIES)
 	{ CLOCK_CASE=$(PROJECT_ROOT)/tests/cases/clock_report_bad.tcl $(ROUTER) -exit -no_init -threads $(FLOW_CORES) \
 	  $(PROJECT_ROOT)/scripts/clock_report.tcl > $(FLOW_LOGS)/clock_report_bad.log; test $$? -ne 0; } && \
 	  grep -Eq '^FAIL clk insertion' $(FLOW_LOGS)/clock_report_bad.log && \

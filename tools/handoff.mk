@@ -4,12 +4,13 @@ HANDOFF_VIEWS ?= $(HANDOFF_ROOT)/build/flow/final
 HANDOFF_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 HANDOFF_SRAMS = $(wildcard $(HANDOFF_ROOT)/build/kit/*_TT_1p8V_25C.lib)
 HANDOFF_CORNERS = slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
+HANDOFF_MODELS = $(foreach view,$(HANDOFF_CORNERS),cpa_slice_$(firstword $(subst :, ,$(view))))
 
 .PHONY: compare-views
 
 # The Liberty model of each corner against the routed layout and its SPEF.
 # Every corner runs, and the target fails if any of them fails.
-compare-views:
+compare-views: $(addprefix $(HANDOFF_VIEWS)/,cpa_slice.odb views.sdc $(HANDOFF_MODELS:=.lib) $(HANDOFF_MODELS:=.spef)) $(SRAM_COPIES)
 	test -n "$(HANDOFF_SRAMS)" || { echo "no SRAM views in build/kit: make kit"; exit 1; }
 	mkdir -p $(HANDOFF_DIR)
 	status=0; for view in $(HANDOFF_CORNERS); do corner=$${view%%:*}; library=$${view#*:}; \

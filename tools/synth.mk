@@ -7,16 +7,19 @@ SYN_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SYN_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SYN_KIT := $(foreach macro,$(SYN_MACROS),$(SYN_DIR)/kit/$(macro)_TT_1p8V_25C.lib)
 
+# the flow and the checks name the netlist by its full path, so the rule does too
+SYN_NETLIST := $(abspath $(SYN_DIR)/cpa_slice.v)
+
 .PHONY: synth equiv equiv-layout equiv-layout-bad check-cnv-ports check-cnv-ports-bad
 
-synth: $(SYN_DIR)/cpa_slice.v
+synth: $(SYN_NETLIST)
 
 # no cell meets the macros' 0.04 ns limit on address and mask pins, and the timer takes no limit on a pin from an SDC, so the copy carries 0.1 ns
 $(SYN_DIR)/kit/%_TT_1p8V_25C.lib: $(SYN_SRAM)/lib/%_TT_1p8V_25C.lib
 	mkdir -p $(@D)
 	sed 's/max_transition *: *0\.04 *;/max_transition : 0.1 ;/' $< > $@
 
-$(SYN_DIR)/cpa_slice.v: tools/synth.tcl constraints/func.sdc design.json $(SYN_RTL) $(SYN_EXTRA) $(SYN_KIT)
+$(SYN_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(SYN_RTL) $(SYN_EXTRA) $(SYN_KIT)
 	rm -rf $(SYN_DIR)/stages
 	gatesyn --run-record $(SYN_DIR)/run.json tools/synth.tcl $(SYN_DIR) $(SYN_LANES) $(SYN_RTL) $(SYN_EXTRA) > $(SYN_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYN_DIR)/synth.log; exit 1; }
@@ -29,7 +32,7 @@ SYN_COMMA := ,
 SYN_GOLDEN_X := awk '/^(x|undriven|full_case|parallel_case) / { found = 1 } END { print (found ? "dont_care" : "free") }'
 SYN_EQ_LIBERTY := '$(SYN_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib'$(foreach macro,$(SYN_MACROS),$(SYN_COMMA) 'in/$(macro)_TT_1p8V_25C.lib')
 
-equiv: $(SYN_DIR)/cpa_slice.v
+equiv: $(SYN_NETLIST)
 	rm -rf $(SYN_EQ) && mkdir -p $(SYN_EQ)/in
 	cp $(SYN_DIR)/cpa_slice.v $(SYN_EQ)/in/net.v
 	cp -r $(SYN_DIR)/stages $(SYN_EQ)/in/stages
@@ -56,13 +59,13 @@ define syn_eq_layout_job
 	sed -e "s|@LIBERTY@|$(SYN_EQ_LIBERTY)|" -e "s|@THREADS@|$(SYN_EQ_THREADS)|" tools/eqcheck/layout.yaml > $(1)/job.yaml
 endef
 
-equiv-layout: $(LAYOUT_NETLIST) $(SYN_DIR)/cpa_slice.v $(SYN_KIT)
+equiv-layout: $(abspath $(LAYOUT_NETLIST)) $(SYN_NETLIST) $(SYN_KIT)
 	$(call syn_eq_layout_job,$(SYN_EQ_LAYOUT))
 	python3 scripts/strip_scan_out.py $(LAYOUT_NETLIST) $(SYN_EQ_LAYOUT)/in/net.v
 	cd $(SYN_EQ_LAYOUT) && eqcheck --config job.yaml
 
 # the layout netlist with one NAND made a NOR must not pass, and the diagnosis must name that cell
-equiv-layout-bad: $(LAYOUT_NETLIST) $(SYN_DIR)/cpa_slice.v $(SYN_KIT)
+equiv-layout-bad: $(abspath $(LAYOUT_NETLIST)) $(SYN_NETLIST) $(SYN_KIT)
 	$(call syn_eq_layout_job,$(SYN_EQ_LAYOUT)_bad)
 	python3 scripts/strip_scan_out.py $(LAYOUT_NETLIST) $(SYN_EQ_LAYOUT)_bad/net.v
 	python3 tests/cases/check_equiv_swap_gate.py $(SYN_EQ_LAYOUT)_bad/net.v $(SYN_EQ_LAYOUT)_bad/in/net.v > $(SYN_EQ_LAYOUT)_bad/changed.txt
@@ -73,7 +76,7 @@ equiv-layout-bad: $(LAYOUT_NETLIST) $(SYN_DIR)/cpa_slice.v $(SYN_KIT)
 CNV_DESIGN ?= build/flow/final/cpa_slice.def
 CNV_SPEF ?= build/flow/final/cpa_slice_slow.spef
 
-check-cnv-ports: $(SYN_KIT)
+check-cnv-ports: $(SYN_KIT) $(abspath $(CNV_DESIGN) $(CNV_SPEF))
 	CNV_DESIGN=$(CNV_DESIGN) CNV_SPEF="$(CNV_SPEF)" CNV_KIT=$(SYN_DIR)/kit laypnr -exit -no_init -threads 4 scripts/check_cnv_ports.tcl
 
 # the kept bad case must fail, and for its own reason
