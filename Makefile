@@ -16,6 +16,14 @@ include scripts/handoff.mk
 
 .PHONY: ci-equiv-layout feed-points ci-feed check-feed check-feed-bad help model vectors check-vectors bench ci ci-signoff early floorplan-checks project-checks signoff handoff gds netlist lef liberty spef
 
+# Targets run one at a time, in the order of a serial run, whatever -j is
+# given. Each tool takes the threads that its own variable sets (FLOW_CORES,
+# SIGNOFF_CORES and the like), and side by side they would multiply.
+.NOTPARALLEL:
+
+# a failed step must not leave a file that a later run takes as up to date
+.DELETE_ON_ERROR:
+
 help:
 	@echo "make ci          the continuous-integration run (model, bench, synthesis, flow to placement, checks)"
 	@echo "make signoff     every level from a clean checkout to GDS, then the sign-off command and the project checks"
@@ -49,7 +57,7 @@ bench:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff-ci
 
-early: $(PLACED_DEF)
+early: $(PLACED_DEF) $(SRAM_COPIES)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES)
 
 floorplan-checks: flow-check flow-check-bad
@@ -59,7 +67,7 @@ project-checks: check-feed check-feed-bad checks scan-shift-bad xprop-bad compli
 CI_STEPS := model check-vectors ci-signoff synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks ci-feed checks ci-equiv-layout scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
 
 # in CI the placed netlist, with its scan chains, stands in for the routed one
-ci-equiv-layout:
+ci-equiv-layout: $(CHECKS_DIR)/scan/cpa_slice.v
 	$(MAKE) equiv-layout equiv-layout-bad LAYOUT_NETLIST=$(CHECKS_DIR)/scan/cpa_slice.v
 
 # the bad cases print their own failing counts, so the run closes with its own line
@@ -83,17 +91,17 @@ handoff: flow-final flow-views compare-views four-copies four-copies-bad complia
 # feed points of the drop analysis, from the layout's straps, which the
 # floorplan fixes, so CI compares them on the placed layout
 FEED_DEF ?= build/flow/final/cpa_slice.def
-feed-points:
+feed-points: $(abspath $(FEED_DEF))
 	$(PYTHON) scripts/feed_points.py $(FEED_DEF) -o signoff/cpa_slice.feed.toml
 
-check-feed:
+check-feed: $(abspath $(FEED_DEF))
 	$(PYTHON) scripts/feed_points.py $(FEED_DEF) --check signoff/cpa_slice.feed.toml
 
 # a committed file with one feed point gone must be refused
-ci-feed:
+ci-feed: $(PLACED_DEF)
 	$(MAKE) check-feed check-feed-bad FEED_DEF=$(PLACED_DEF)
 
-check-feed-bad:
+check-feed-bad: $(abspath $(FEED_DEF))
 	mkdir -p build/checks
 	sed '5d' signoff/cpa_slice.feed.toml > build/checks/feed_bad.toml
 	{ $(PYTHON) scripts/feed_points.py $(FEED_DEF) --check build/checks/feed_bad.toml > build/checks/feed_bad.log 2>&1; \

@@ -12,7 +12,7 @@ TRIAL = TRIAL_TECH_LEF=$(TRIAL_TECH) TRIAL_BLOCK_LEF=$(TRIAL_LEF) \
 .PHONY: four-copies four-copies-bad
 
 # four copies of the abstract on a test die
-four-copies:
+four-copies: $(TRIAL_LEF) $(TRIAL_BLOCK_DEF) $(SRAM_COPIES)
 	mkdir -p $(HANDOFF_DIR)
 	TRIAL_DEF=$(HANDOFF_DIR)/four_copies.def $(TRIAL) > $(HANDOFF_DIR)/four_copies.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$' $(HANDOFF_DIR)/four_copies.log; \
@@ -20,7 +20,7 @@ four-copies:
 
 # slice1 off the 3.68 um pitch must turn the grid check of slice1 from PASS to
 # FAIL and leave every other verdict as the plain trial gives it
-four-copies-bad:
+four-copies-bad: $(TRIAL_LEF) $(TRIAL_BLOCK_DEF) $(SRAM_COPIES)
 	mkdir -p $(HANDOFF_DIR)
 	$(TRIAL) > $(HANDOFF_DIR)/four_copies_plain.log 2>&1; \
 	  grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(HANDOFF_DIR)/four_copies_plain.log
