@@ -257,9 +257,9 @@ A reading of release 1.0 against what a chip's host driver and a new user of the
    * - T4
      - ``make -j8 signoff`` in a clean clone started the floorplan, the DEF writer and the clock tree at once and failed within seconds, because the stage targets had no prerequisites between them.
      - moderate
-     - Every stage target names the files and stages it reads, so that any ``-j`` runs the stages in the serial order.
-     - MAKEJ_RUN
-     - MAKEJ_STATE
+     - Every stage target is a file target that names the database, scripts and views it reads, so a stage can be made alone from a clean checkout and is skipped when its inputs are older. The top-level Makefile is marked not parallel, because every tool sets its own thread count and stages side by side would multiply them, and the flow's own steps run one at a time.
+     - run par-1, ``make -j8 signoff`` from a clean clone
+     - passes (run par-1: the same 67 commands in the same order as a serial run, DEF byte for byte route-7's, ``SIGNOFF OPEN`` with mutants open)
 
 Known weaknesses
 ----------------

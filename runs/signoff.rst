@@ -169,3 +169,19 @@ The least slack to the deadlines in the bench runs was 35.5 ns after a core rese
    host_rx_ready returned after the deadline: case=B ta=9004.000 th=9644.000 deadline=9764.000 back=9783.000 (host edge 489), 19.000 ns late
 
 Survivor 29 passes the new check. Probe rst-2 (``make reset-return-survivor``, 22 s) ran ``core_reset``, ``host_reset`` and ``reset_overlap`` on the design and on that survivor from five random two-state starts. Of 235 returns, the survivor came back 20 ns later in one start-up (seed 2, in all three runs), with 30.5 ns to spare, and equal to the design in every other. Its held-open link reset delays the return only where the two releases lie within a few cycles of each other, and by no more than the edge that the deadlines allow each synchronizer to lose, so it remains open in signoff/pending with this fourth round.
+
+par-1: parallel make
+--------------------
+
+``make -j8 signoff`` in a clean clone had started the floorplan, the DEF writer and the clock tree at once and failed within seconds. The stage targets were phony siblings with no prerequisites between them, and the routing target passed four of the flow's steps to one make call, which ran them side by side under ``-j``. The DEF writer also piped the router through ``tee``, so that a failing router returned 0 and left a partial DEF. Each stage is now a file target on its last output, with the database before it and the scripts it runs as prerequisites, the flow's own make runs with ``-j1``, the DEF writer keeps the router's exit status, and the top-level Makefile is marked not parallel, since every tool sets its own thread count (``FLOW_CORES``, ``SIGNOFF_CORES``) and stages side by side would multiply them.
+
+Run par-1 was ``make -j8 signoff`` in a clean clone of that change on commit 09e2eaf (the content of commits ec71043 and 7c7283a), with an empty build folder and no locked copy beside it. A serial run of the stage targets and the ``-j8`` run gave the same 67 top-level commands in the same order and the same synthesized netlist and DEF, byte for byte route-7's. It took 32 minutes and ended as full-8 did, with lock not applicable for want of the locked copy:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1173 s
+   PASS  drc          3 of 3 items passed, 1619 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN cpa_slice (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+
+Setup slack was 0.299 ns and hold slack 0.084 ns, as in full-8. ``make -j8 ci`` passed its 19 steps in 6 minutes 31 s on an earlier form of the change, and ``make -j8 handoff`` built and compared every view. ``-j`` now gives no speed-up, and each flow stage prints make's note that it forces ``-j1`` in the sub-make.
