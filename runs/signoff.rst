@@ -185,3 +185,28 @@ Run par-1 was ``make -j8 signoff`` in a clean clone of that change on commit 09e
    SIGNOFF OPEN cpa_slice (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
 
 Setup slack was 0.299 ns and hold slack 0.084 ns, as in full-8. ``make -j8 ci`` passed its 19 steps in 6 minutes 31 s on an earlier form of the change, and ``make -j8 handoff`` built and compared every view. ``-j`` now gives no speed-up, and each flow stage prints make's note that it forces ``-j1`` in the sub-make.
+
+full-9
+------
+
+Run full-9 was ``make signoff`` as one command from a clean clone of commit 16ddc59 with an empty build folder, the locked limits beside the clone so that lock compared them. It took 29 minutes. Synthesis and the flow rebuilt route-7 byte for byte, both equivalence steps passed, and every project check and its bad case passed: the feed points, scan shift through all eight chains, four states from X, the compliance report (0 faults in 67,081 reserved-track shapes, 1,017 clock nets and 38,420 cells), the converter ports (input setup +1.502 ns, hold +0.997 ns against the 3.5 ns virtual clock) and the clock report (``clk`` 3.257 to 3.488 ns, mean 3.364 ns; port registers 0.070 ns and 0.016 ns from the mean). The bench ran its 12 runs with the new checks, with least slack to the return deadlines of 35.5 ns after a core reset, 21.0 ns after a host reset and 23.252 ns after both. The sign-off command gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 17 s
+   PASS  slack        45 of 45 items passed, 232 s
+   PASS  ir           2 of 2 items passed, 840 s
+   PASS  gatesim      24 of 24 items passed, 1076 s
+   OPEN  mutants      1 of 2 items passed, 1170 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 1474 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN cpa_slice (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Every recorded figure equals full-8's (setup slack 0.299 ns, hold slack 0.084 ns, power 120.35 mW), so the record passed and nothing was recorded anew. Gate-level simulation now counts 24 items, for the twelfth bench run.
+
+rel-1.0.1
+---------
+
+Run rel-1.0.1 was ``signoff run signoff/cpa_slice.toml --release`` in full-9's clone, at the same commit and on the same build, in 26 minutes. It passed 29 checks with the lock compared and the record equal to its own figures, and failed on the mutants alone (25 of 30), since a release allows nothing open: ``SIGNOFF FAIL cpa_slice (not signed off): 29 passed; failed: mutants``. The drop analysis read 2.60% on ``vccd1`` (46.8 mV), as in full-8. runs/release-1.0.1.rst records the release.
