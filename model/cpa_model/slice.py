@@ -96,6 +96,29 @@ def clk_edge_at(time):
     return max(1, -(-time // CLK_PERIOD))
 
 
+def clk_after(time, count):
+    """The count-th rising edge of clk strictly after a time, in ps."""
+    return (time // CLK_PERIOD + count) * CLK_PERIOD
+
+
+def host_after(time, count):
+    """The count-th rising edge of host_clk strictly after a time, in ps."""
+    if time < HOST_OFFSET + HOST_PERIOD:
+        return HOST_OFFSET + count * HOST_PERIOD
+    return HOST_OFFSET + ((time - HOST_OFFSET) // HOST_PERIOD + count) * HOST_PERIOD
+
+
+def overlap_return(core_rise, host_rise):
+    """Host edge, in ps, at which host_rx_ready is 1 again after both resets were asserted together.
+
+    The nominal edge of Interface of cpa_slice, section Resets, for a simulator in which every synchronizer
+    takes a change at the first edge of its clock after it.
+    """
+    first = min(core_rise, host_rise)
+    return max(host_after(clk_after(first, 5), 5), host_after(clk_after(core_rise, 3), 5), host_after(host_rise, 5),
+               host_after(first, 7))
+
+
 def signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
@@ -385,17 +408,30 @@ class Slice:
         return self.stimulus.reset_times.get((side, low), slots)
 
     def blocked_spans(self):
+        core = [self.drive_times("core", low, release) for low, release in self.stimulus.core_resets]
+        host = [self.drive_times("host", low, release) for low, release in self.stimulus.host_resets]
+        # both resets asserted together: the return edge is known, and the first word is taken at the next edge
+        exact = {}
+        for core_fall, core_rise in core:
+            for host_fall, host_rise in host:
+                if core_fall < host_rise and host_fall < core_rise:
+                    take = overlap_return(core_rise, host_rise) + HOST_PERIOD
+                    exact[("core", core_fall)] = exact[("host", host_fall)] = take
         spans = []
-        for low, release in self.stimulus.core_resets:
-            fall, rise = self.drive_times("core", low, release)
+        for fall, rise in core:
             ready = FLUSH_READY if rise - fall < SHORT_RESET else CORE_READY
             # host_rx_ready falls through a synchronizer, so words are still taken at three host edges
             stop = host_time(host_edge_at(fall) + CORE_READY_EDGES) - 1
-            spans.append((stop, rise + CORE_READY - READY_MARGIN, rise + ready + READY_MARGIN))
-        for low, release in self.stimulus.host_resets:
-            fall, rise = self.drive_times("host", low, release)
+            if ("core", fall) in exact:
+                spans.append((stop, exact[("core", fall)], exact[("core", fall)]))
+            else:
+                spans.append((stop, rise + CORE_READY - READY_MARGIN, rise + ready + READY_MARGIN))
+        for fall, rise in host:
             ready = FLUSH_READY if rise - fall < SHORT_RESET else HOST_READY
-            spans.append((fall, rise + HOST_READY - READY_MARGIN, rise + ready + READY_MARGIN))
+            if ("host", fall) in exact:
+                spans.append((fall, exact[("host", fall)], exact[("host", fall)]))
+            else:
+                spans.append((fall, rise + HOST_READY - READY_MARGIN, rise + ready + READY_MARGIN))
         return sorted(spans)
 
     def host_reset_falls(self):
@@ -1134,13 +1170,20 @@ class Slice:
                                     % ("telemetry" if item.kind == "telemetry" else "response", clk_edge_at(time)),
                                     getattr(item.source, "line", None))
         quiet = []
+        host_spans = [self.drive_times("host", low, release) for low, release in self.stimulus.host_resets]
         for time, low, release in core_resets:
             busy = any(early[index][0] <= time + 2 * HOST_PERIOD and late[index][1] >= time - 2 * HOST_PERIOD
                        for index in early)
             # the reset answer of a request that the reset cuts may go out while the reset is still low
             busy = busy or any(packet.cut_time == time for packet in self.packets)
-            if not busy and low > 1:
-                quiet.append((low + 1, release - low))
+            fall, rise = self.drive_times("core", low, release)
+            first = low + 1
+            if not any(host_fall < rise and fall < host_rise for host_fall, host_rise in host_spans):
+                # alone, a core reset reaches host_rx_ready through a synchronizer and the link handshake, so
+                # host_rx_ready may still be high at the first four host edges after the reset falls
+                first = max(first, clk_edge_at(host_time(host_edge_at(fall) + CORE_READY_EDGES + 1)) + 1)
+            if not busy and low > 1 and first < release:
+                quiet.append((first, release - first))
         for time, low, release in host_resets[1:]:
             first = clk_edge_at(host_time(low)) + 1
             quiet.append((first, max(1, clk_edge_at(host_time(release)) - first)))
