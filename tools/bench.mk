@@ -7,7 +7,7 @@ BENCH_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 BENCH_SIM = poppy sim --seed 1 --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
   -nospecify -DFUNCTIONAL '-DUNIT_DELAY=\#1' $(BENCH_CELLS)/primitives.v $(BENCH_CELLS)/sky130_fd_sc_hd.v
 
-.PHONY: tx-hold-bad reset-return-bad
+.PHONY: tx-hold-bad reset-return-bad reset-edge-bad reset-edge-late-bad reset-edge-stage-bad reset-edge-early-bad
 
 # The bench runs from the root, where it finds its vectors, on a patched copy of rtl/.
 # It must end in BENCH FAIL with the given message; the simulator's exit code is 0 either way.
@@ -28,6 +28,20 @@ tx-hold-bad:
 # two more stages behind the host reset synchronizer delay the return by two host cycles
 reset-return-bad:
 	$(call bench_bad,reset_return_bad,host_reset_sync_four_stages.patch,host_reset,host_rx_ready returned after the deadline)
+
+# The return of host_rx_ready checked to its nominal edge: two more stages behind the host reset synchronizer
+# come two host edges late, one more stage one edge late (inside every deadline), and the core reset synchronizer
+# cut to one stage one edge early.
+reset-edge-bad: reset-edge-late-bad reset-edge-stage-bad reset-edge-early-bad
+
+reset-edge-late-bad:
+	$(call bench_bad,reset_edge_late_bad,host_reset_sync_four_stages.patch,host_reset,the nominal edge is .* (2 host edges late))
+
+reset-edge-stage-bad:
+	$(call bench_bad,reset_edge_stage_bad,host_reset_sync_three_stages.patch,host_reset,the nominal edge is .* (1 host edge late))
+
+reset-edge-early-bad:
+	$(call bench_bad,reset_edge_early_bad,core_reset_sync_one_stage.patch,core_reset,the nominal edge is .* (1 host edge early))
 
 # Probe, not a check: the bench's reset runs on the design and on the reset_sync survivor, from five random
 # two-state starts each, with their returns of host_rx_ready compared.
