@@ -261,6 +261,46 @@ A reading of release 1.0 against what a chip's host driver and a new user of the
      - run par-1, ``make -j8 signoff`` from a clean clone
      - passes (run par-1: the same 67 commands in the same order as a serial run, DEF byte for byte route-7's, ``SIGNOFF OPEN`` with mutants open)
 
+Release 1.0.2 reading
+---------------------
+
+A reading of release 1.0.1's return rule against what a zero-delay testbench can show added the cases T5 to T8. The nominal return edge was derived from the structure first and then checked at every reset release of every bench run; in none of the 120 returns of the twelve runs did the design and the derived edge disagree. T7 and T8 are faults that the derivation found in the project's own checking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - T5
+     - The interface gave the return of ``host_rx_ready`` after a reset only as a deadline for silicon, which counts an edge of uncertainty at each crossing. A zero-delay simulation never takes that edge, so the bench could not tell a return one host edge late from a correct one, and the mutant that holds the host side's link reset inactive, one host edge late after brief overlapping resets, survived four rounds of tests (weakness W3).
+     - serious
+     - *Interface of cpa_slice*, section Resets, gives the nominal return edge for every case, with the number of host edges by which silicon may be later, and *Integration notes*, section Resets, derives it. The bench checks each return to the edge, and run ``reset_overlap`` gained 40 brief overlaps (the first reset released 5 to 25 ns after both were asserted, the other within 80 ns, a read presented before the return) and 24 resets of one side alone.
+     - bench exact return check at every reset release of every run, ``make reset-edge-bad``
+     - passes (run m2: all returns on their nominal edge); the survivor is caught in ``reset_overlap``, 26 of 30 mutants
+   * - T6
+     - Weakness W7: a design one host cycle slower than this one passed every deadline, since the bad case had to add two stages behind the host reset synchronizer before the bench failed.
+     - moderate
+     - The exact check fails on one more stage (one host edge late) and on the core reset synchronizer cut to one stage (one edge early), as well as on two more stages.
+     - ``make reset-edge-bad``: ``reset-edge-stage-bad``, ``reset-edge-early-bad``, ``reset-edge-late-bad``
+     - passes (each bad case fails the check)
+   * - T7
+     - The bench took a return of ``host_rx_ready`` at the first host edge after the release at which it was 1. After a core reset alone shorter than about 40 ns, ``host_rx_ready`` had not yet fallen there, since the fall takes three host edges, and the bench would have judged a return that had not happened. No run had such a reset before this reading.
+     - moderate
+     - A return counts only after ``host_rx_ready`` was seen at 0 in the same reset.
+     - bench ``reset_overlap`` (core resets alone of 14 to 160 ns)
+     - passes
+   * - T8
+     - The reference model held ``host_rx_ready`` at 0 from the first ``clk`` edge of a core reset alone, where the interface lets it stay high for three or four host edges, and it placed a read presented during brief overlapping resets in no frame, since its return window was wider than a frame. The derivation also found that the step table of *Integration notes*, section Resets, counts 11 ``clk`` periods where the structure gives 10 for the core side's stop with an engine read in flight.
+     - minor
+     - The model starts a core reset's quiet window at the fifth host edge and takes the nominal return edge for overlapping resets. The step count stays in the deadline, which thus holds one ``clk`` period in hand, and the integration notes say so.
+     - ``make check-vectors`` (the other eleven scenarios give the same vectors as before), bench ``reset_overlap``
+     - passes
+
 Known weaknesses
 ----------------
 
@@ -280,7 +320,7 @@ The verification and layout work found the following weaknesses. None is fixed i
      - Four mutants survive because no input at the ports can show them: bit 9 of the negated term in ``cordic_gain`` is always 0 (the mutant is equivalent, and the prover ran out of time), the port-1 read of the loop state memory gives the same word at either clock edge, a lane queue's second entry written as its only entry is taken reaches only the head of an empty queue, and the parser's first-word flag of a write held while the link is clear reaches only the response registers of a write that gets no response. The specification's RTL freeze section states these paths as findings against the frozen RTL.
      - mutation runs full-3, mut-1 and mut-2, each survivor applied by hand and simulated in every bench run with the port outputs compared cycle by cycle
    * - W3
-     - The fifth surviving mutant holds the host link reset inactive. That reset acts only while both resets are asserted together, and then the link comes back by itself, one host cycle later where the two releases meet within about 80 ns. The reset-release probe (run rst-1, ``make reset-release-probe``) cut a running link with both resets from a random start: where the two releases lay within 80 ns of each other, the mutant brought ``host_rx_ready`` back one host cycle later in 45 of 252 cases and one cycle earlier in 1, and where the core reset ended 200 ns or more before the host reset, design and mutant both took 5 host edges in all 240 cases. The interface now gives deadlines for that return (row T1), and each crossing in them counts the edge that a synchronizer can lose in silicon. The mutant's extra cycle lies inside that allowance, so it passes the deadlines and survives. In run rst-2 (``make reset-return-survivor``) the bench's three reset runs from five random starts gave 235 returns, equal in all but one start-up, where the mutant came back 20 ns later and 30.5 ns inside its deadline.
+     - The fifth surviving mutant holds the host link reset inactive. That reset acts only while both resets are asserted together, and then the link comes back by itself, one host cycle later where the two releases meet within about 80 ns. The reset-release probe (run rst-1, ``make reset-release-probe``) cut a running link with both resets from a random start: where the two releases lay within 80 ns of each other, the mutant brought ``host_rx_ready`` back one host cycle later in 45 of 252 cases and one cycle earlier in 1, and where the core reset ended 200 ns or more before the host reset, design and mutant both took 5 host edges in all 240 cases. The interface now gives deadlines for that return (row T1), and each crossing in them counts the edge that a synchronizer can lose in silicon. The mutant's extra cycle lies inside that allowance, so it passed the deadlines and survived. In run rst-2 (``make reset-return-survivor``) the bench's three reset runs from five random starts gave 235 returns, equal in all but one start-up, where the mutant came back 20 ns later and 30.5 ns inside its deadline. The exact return check and the brief overlaps of row T5 catch it: in run m2 it failed ``reset_overlap``, where it came back one host edge late in 5 of the 40 brief overlaps from each of five random starts. This weakness is closed.
      - 756 overlapping-reset simulations of the mutant against the design; probes rst-1 (492 cases) and rst-2 (235 returns); mutation run mut-3 with the return check
    * - W4
      - The reference model expects the first word of a write to be carried out when a host reset cuts that write while it is queued behind another request's last pending word, which the design does not do. No bench run makes this case.
@@ -292,8 +332,8 @@ The verification and layout work found the following weaknesses. None is fixed i
      - The clock insertion delay on ``clk`` reaches 3.49 ns at the slow corner against the 3.5 ns limit, and the tree builder's result moved by up to 0.6 ns with its cell spacing. A slew aim of 0.22 ns took 0.16 ns off the builder's estimate but broke the 150 ps clock-pin slew at the typical corner, and an aim of 0.19 ns made the tree later, not earlier.
      - project clock report on route-7, builder runs cts-3 and cts-4
    * - W7
-     - The deadlines count the edge that each synchronizer can lose, and zero-delay simulation never loses one. A design one host cycle slower than this one would still pass: with a third stage behind the host reset synchronizer the least slack of a host reset fell to 1.0 ns, and with one more edge from ``wait`` to ``run`` that of both resets to 3.25 ns. The bad case therefore adds two stages.
-     - found while choosing the bad case of ``make reset-return-bad``
+     - The deadlines count the edge that each synchronizer can lose, and zero-delay simulation never loses one. A design one host cycle slower than this one would still pass them: with a third stage behind the host reset synchronizer the least slack of a host reset fell to 1.0 ns, and with one more edge from ``wait`` to ``run`` that of both resets to 3.25 ns. The bad case of the deadlines therefore adds two stages. The exact return check of row T6 fails on one more stage, so this weakness is closed for the bench; the deadlines themselves still allow it.
+     - found while choosing the bad case of ``make reset-return-bad``; closed by ``make reset-edge-stage-bad``
    * - W8
      - Deadlines are given only for a reset asserted while the link runs. A reset of one side asserted after the other side's release but before ``host_rx_ready`` came back has none, and the bench fails on such a pattern rather than judging it. No bench run makes one.
      - bench premise check in every run

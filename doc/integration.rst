@@ -323,6 +323,39 @@ With ``T`` the ``clk`` period and ``H`` the ``host_clk`` period, a core reset al
 
 The host driver can therefore wait for ``host_rx_ready`` after a reset with a time-out of 0.5 us, which covers every case at the nominal clocks.
 
+The nominal return edges in *Interface of cpa_slice*, section Resets, follow the same chains with every synchronizer taking a change at the first edge of its clock after it. Write C(t) for the first ``clk`` edge strictly after a time t, H(t) for the first host edge, and C\ :sup:`n`, H\ :sup:`n` for the n-th. Each step then takes a fixed number of edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Nominal edge
+   * - reset synchronizer output high after a release at t
+     - 2nd edge after t
+   * - a state that the other side changes at its edge e, seen by this side
+     - 2nd edge after e, acted on at the 3rd
+   * - ``clear`` to ``wait``, once the own reset is out and the other side is seen in ``clear`` or ``wait``
+     - the edge after both
+   * - ``wait`` to ``run``, after the other side reaches ``wait`` at its edge e
+     - 4th host edge after e (seen at the 2nd, seen twice at the 3rd)
+   * - ``host_rx_ready`` high after the host side reaches ``run``
+     - the next host edge
+   * - core side from stopping to ``stop`` with a register access in progress
+     - at most the 10th ``clk`` edge after the frame start at which the access began
+
+The register access bound counts an engine memory read, the longest: it waits up to four edges for slot 0 of the engine's grid, passes three memory and return stages, and then the executor takes the answer and hands on the result, one edge each. A table access ends at the fifth edge and a local register at the second.
+
+Both resets asserted together reset both handshakes to ``clear`` and both FIFO pointers. With r\ :sub:`c` and r\ :sub:`h` the releases of ``rst_n`` and ``host_rst_n`` and r\ :sub:`e` the earlier, the core side's link reset ends at C\ :sup:`2`\ (r\ :sub:`e`), it sees the host side's ``clear`` two edges later, and its own reset ends at C\ :sup:`2`\ (r\ :sub:`c`), so it reaches ``wait`` at the later of C\ :sup:`5`\ (r\ :sub:`e`) and C\ :sup:`3`\ (r\ :sub:`c`). The host side likewise reaches ``wait`` at the later of H\ :sup:`5`\ (r\ :sub:`e`) and H\ :sup:`3`\ (r\ :sub:`h`). The host side reaches ``run`` at the later of H\ :sup:`4` after the core side's ``wait`` and the host edge after its own, and ``host_rx_ready`` rises one host edge later. Together, it is the fifth host edge after the latest of C\ :sup:`5`\ (r\ :sub:`e`), C\ :sup:`3`\ (r\ :sub:`c`), r\ :sub:`h` and H\ :sup:`2`\ (r\ :sub:`e`). At 80 and 50 MHz the last term never sets the edge, since two host periods are shorter than five ``clk`` periods.
+
+A core reset alone, asserted at a, resets the executor, so the core side leaves ``run`` at C(a) with no access in progress. The host side sees the reset at H\ :sup:`2`\ (a): through the synchronized core reset where H(a) comes first, and otherwise through the core side's ``stop``, seen two host edges after C(a). ``host_rx_ready`` falls at H\ :sup:`3`\ (a), and the host side reaches ``stop`` at its stop edge S, the first host edge from H\ :sup:`3`\ (a) with ``host_rx_ready`` at 0 and no word taken at the edge before, and ``clear`` at H(S). The core side reaches ``clear`` at C\ :sup:`3`\ (S) and ``wait`` at the later of C\ :sup:`3`\ (H(S)) and C\ :sup:`3`\ (r\ :sub:`c`); the host side reaches ``wait`` at H\ :sup:`3`\ (C\ :sup:`3`\ (S)), which never sets the return. ``host_rx_ready`` is therefore 1 again at the fifth host edge after the later of C\ :sup:`3`\ (r\ :sub:`c`) and C\ :sup:`3`\ (H(S)).
+
+A host reset alone, asserted at a, resets the host port, so ``host_rx_ready`` falls at once, no word is in flight, and the host side reaches ``stop`` at H(a). The core side sees the reset at C\ :sup:`2`\ (a) and issues no access after that edge, so it reaches ``stop`` at C\ :sup:`3`\ (a), or later where an access is in progress, at its stop edge F, and ``clear`` at C(F). The host side sees that at H\ :sup:`2`\ (F) and reaches ``clear`` at H\ :sup:`3`\ (F); the core side sees the host side's ``clear`` and reaches ``wait`` at C\ :sup:`3`\ (H\ :sup:`3`\ (F)). The host side reaches ``wait`` at the later of H\ :sup:`3`\ (r\ :sub:`h`) and H\ :sup:`4`\ (F), and ``host_rx_ready`` is 1 again at the fifth host edge after the later of r\ :sub:`h` and C\ :sup:`3`\ (H\ :sup:`3`\ (F)).
+
+For the silicon column, the same chains were evaluated with one more edge at every crossing of an asynchronous change (each reset synchronizer, and each state seen by the other side, but not a state that has stood still since before the other side's reset ended) over every phase between the clocks in steps of 0.25 ns, by ``python3 scripts/return_edges.py``. The latest return comes at most 2 host edges after the nominal one for a core reset set by its release, 3 for one set by S, 1 for a host reset set by its release, 4 for one set by F, and 2 for both resets, and never after the deadline. For both resets released at one instant the nominal return is the seventh host edge after the release in 18.3% of the phases, the eighth in 80.0% and the ninth in 1.7%.
+
+The step table above counts 11 ``clk`` periods for the core side's way from stopping to ``stop`` with an engine read in flight, where the structure gives at most 10 edges after the frame start that began the read. The host reset's assertion deadline therefore holds one ``clk`` period in hand; it stays as given, as the bound for the chip.
+
 Test
 ----
 

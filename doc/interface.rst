@@ -374,6 +374,29 @@ After a reset, ``host_rx_ready`` is 1 again at a host edge no later than the dea
 
 With both resets released at the same instant, ``host_rx_ready`` is thus 1 again within 195 ns, at the tenth host edge after the release at the latest. A reset held longer than the assertion term needs comes back by the release term alone. *Integration notes*, section Resets, derives the deadlines from the synchronizers and the handshake.
 
+The return also has a nominal edge, given in the same form as the fall above. Where every synchronizer takes a change at the first edge of its clock after it, as in a zero-delay simulation, ``host_rx_ready`` is 1 again exactly at the fifth host edge after the latest of the times in the table below. Here an edge after a time is a rising edge strictly after it, and the second edge after a time is the edge after the first. In silicon a synchronizer may take a change one edge late, so the return may come up to the number of host edges in the last column later than the nominal edge, and always by the deadline above. The premise is that of the deadlines, and the terms hold at any clock periods; the counts in the last column are those at 80 MHz and 50 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Reset
+     - ``host_rx_ready`` is 1 again at the fifth host edge after the latest of
+     - Silicon, at most this many host edges later
+   * - core reset alone
+     - the third ``clk`` edge after the release of ``rst_n``; the third ``clk`` edge after the host edge that follows the host side's stop edge S
+     - 2 where the release sets the edge, 3 where S does
+   * - host reset alone
+     - the release of ``host_rst_n``; the third ``clk`` edge after the third host edge after the core side's stop edge F
+     - 1 where the release sets the edge, 4 where F does
+   * - both asserted together
+     - the release of ``host_rst_n``; the third ``clk`` edge after the release of ``rst_n``; the fifth ``clk`` edge and the second host edge after the earlier release
+     - 2
+
+S, for a core reset alone, is the first host edge, from the third after ``rst_n`` falls, at which ``host_rx_ready`` is 0 and no word was taken at the host edge before. On an idle link it is the fourth host edge after the fall. F, for a host reset alone, is the third ``clk`` edge after ``host_rst_n`` falls. Where a register access that started at a frame start no later than the second ``clk`` edge after the fall is still in progress there, F is the ``clk`` edge after that access ends, at most the tenth ``clk`` edge after that frame start. ``tu_frame_mark`` marks every frame start one ``clk`` edge later, and only a request that was taken and not yet answered can leave an access in progress.
+
+With both resets released at the same instant, the nominal edge is thus the fifth host edge after the fifth ``clk`` edge after the release, which is the seventh, eighth or ninth host edge after the release (in 18%, 80% and 2% of the phases between the clocks), and silicon may take it up to two host edges later. A reset held long enough comes back, nominally, at the fifth host edge after the release of ``host_rst_n`` for a host reset and at the fifth host edge after the third ``clk`` edge after the release of ``rst_n`` for a core reset. *Integration notes*, section Resets, derives the nominal edges, and the testbench checks each return against its nominal edge.
+
 Telemetry
 ---------
 
