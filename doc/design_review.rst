@@ -241,7 +241,7 @@ A reading of release 1.0 against what a chip's host driver and a new user of the
      - serious
      - *Interface of cpa_slice*, section Resets, gives a deadline for a core reset alone, a host reset alone and both together, derived in *Integration notes*, section Resets, from the synchronizer stages with one edge of uncertainty for each crossing. The flush needs nothing from the host.
      - bench return check at every reset release of every run, bench ``reset_overlap`` (36 overlapping resets at random clock phases), ``make reset-return-bad``
-     - passes (run mut-3, least slack 35.5 ns for a core reset, 21.0 ns for a host reset, 23.3 ns for both); the mutant still survives (weakness W3)
+     - passes (run mut-3, least slack 35.5 ns for a core reset, 21.0 ns for a host reset, 23.3 ns for both); the mutant survived (weakness W3) until row T5
    * - T2
      - The interface said that ``host_rx_ready`` falls at the second or third host edge after a core reset is asserted. The synchronizer passes the reset at the second or third edge, and ``host_rx_ready`` falls one edge later.
      - minor
@@ -281,7 +281,7 @@ A reading of release 1.0.1's return rule against what a zero-delay testbench can
      - serious
      - *Interface of cpa_slice*, section Resets, gives the nominal return edge for every case, with the number of host edges by which silicon may be later, and *Integration notes*, section Resets, derives it. The bench checks each return to the edge, and run ``reset_overlap`` gained 40 brief overlaps (the first reset released 5 to 25 ns after both were asserted, the other within 80 ns, a read presented before the return) and 24 resets of one side alone.
      - bench exact return check at every reset release of every run, ``make reset-edge-bad``
-     - passes (run m2: all returns on their nominal edge); the survivor is caught in ``reset_overlap``, 26 of 30 mutants
+     - passes (runs full-11 and rel-1.0.2: 120 of 120 returns on their nominal edge); the survivor is caught in ``reset_overlap``, 26 of 30 mutants
    * - T6
      - Weakness W7: a design one host cycle slower than this one passed every deadline, since the bad case had to add two stages behind the host reset synchronizer before the bench failed.
      - moderate

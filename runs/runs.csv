@@ -17,3 +17,6 @@ frozen outline with strips and straps fixed and 500 um tree cells,route-7,detail
 clock tree variants for insertion margin on route-7's placement (builder only),cts-4,cts,,,,,,
 reset release with the host link reset held inactive against the design (probe),rst-1,simulation,,,,,,
 bench reset runs from five random starts with the host link reset held inactive against the design (probe),rst-2,simulation,,,,,,
+sign-off bench and mutants with the exact return check and the brief overlaps (working tree),m1,simulation,,,,,,
+sign-off bench and mutants with the exact return check and all new reset cases (working tree of 3008cad),m2,simulation,,,,,,
+bench reset runs from five random starts with the host link reset held inactive against the design under the exact check (probe),rst-3,simulation,,,,,,

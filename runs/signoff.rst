@@ -210,3 +210,62 @@ rel-1.0.1
 ---------
 
 Run rel-1.0.1 was ``signoff run signoff/cpa_slice.toml --release`` in full-9's clone, at the same commit and on the same build, in 26 minutes. It passed 29 checks with the lock compared and the record equal to its own figures, and failed on the mutants alone (25 of 30), since a release allows nothing open: ``SIGNOFF FAIL cpa_slice (not signed off): 29 passed; failed: mutants``. The drop analysis read 2.60% on ``vccd1`` (46.8 mV), as in full-8. runs/release-1.0.1.rst records the release.
+
+m1, m2 and rst-3: the nominal return edge
+-----------------------------------------
+
+The bench now checks each return of ``host_rx_ready`` after a reset against its nominal edge (*Interface of cpa_slice*, section Resets), to the edge, beside the deadline. Run m1 was ``signoff run --only lock,design,bench,mutants,coverage`` on a working tree that had the exact check and the 40 brief overlaps of ``reset_overlap`` but not yet its 24 resets of one side alone; run m2 was the same on the tree that became commit 3008cad, which differs from m2's only in the wording of the failure message and in a term of the overlap rule that never sets the edge at 80 and 50 MHz. Both passed the bench, the lock and coverage, and both caught survivor 29, the host link reset held inactive, in ``reset_overlap``:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 23 s
+   FAIL  mutants      2 of 3 items passed, 216 s
+           fail pending/all: nothing fails under the pending row cpa_slice:mutants:all: remove the row
+
+That is 26 of the 30 drawn mutants caught (86.7%, bar 85%) and 19 of the 20 control mutants (95%, bar 70%), with one more control mutant proved equivalent and replaced. The only failure was the pending row, which no longer had anything under it and was removed. The survivors and their verdicts:
+
+* 11 (all), ``host_parser``: the first-word flag inverted while the link is clear reaches only the response registers of a write that gets no response (weakness W2).
+* 23 (all), ``cordic_gain``: bit 9 of the negated term is always 0, so the mutant is equivalent; the prover ran out of time (W2).
+* 24 (all), ``sram_256x32``: the state memory's port-1 clock inverted gives the same word at either edge (W2).
+* 26 (all), ``lane_queue``: a second entry written as the only entry is taken reaches only the head of an empty queue (W2).
+* 94 (control), ``engine``: ``~issue_fit`` stuck at 1 adds a port-0 read of the state memory to each FIT read, whose word no output uses, since a FIT read answers from the path port. Its draw passes with 19 of 20.
+* 29 (all), ``reset_sync``, the fifth survivor of the earlier runs: caught by the exact check in ``reset_overlap``.
+
+Probe rst-3 (``make reset-return-survivor`` at commit c70cf01, 25 s) ran the three reset runs on the design and on survivor 29 from five random two-state starts. Of 555 returns, the survivor came back one host edge (20 ns) later in 28 and never earlier: in the same 5 of the 40 brief overlaps from each start, each with the first release 13 to 21 ns after both resets were asserted, and in the start-up of one start. The design passed all 15 runs, and the survivor failed ``reset_overlap`` from every start.
+
+The exact check failed once on each of three patched RTLs (``make reset-edge-bad``): two more stages behind the host reset synchronizer, one more stage, which passes every deadline (weakness W7), and the core reset synchronizer cut to one stage.
+
+.. code-block:: text
+
+   host_rx_ready returned at 9783.000 ns, the nominal edge is 9743.000 ns (2 host edges late): case=B ta=9004.000 th=9644.000
+   host_rx_ready returned at 9763.000 ns, the nominal edge is 9743.000 ns (1 host edge late): case=B ta=9004.000 th=9644.000
+   host_rx_ready returned at 28403.000 ns, the nominal edge is 28423.000 ns (1 host edge early): case=A ta=28051.000 tc=28288.500
+
+full-10 and full-11
+-------------------
+
+Run full-10 was ``make signoff`` from a clean clone of commit c70cf01 beside the locked limits, before the interface and the review were written. It ended ``SIGNOFF PASS cpa_slice: 30 passed`` in 32 minutes. Its bench gave 120 returns in the twelve runs, every one on its nominal edge: 88 after both resets, 16 after a core reset alone and 16 after a host reset alone, with least slack to the deadlines of 23.252 ns, 35.5 ns and 21.0 ns.
+
+Run full-11 was ``make signoff`` as one command from a clean clone of commit a162167 with an empty build folder, the locked limits beside the clone so that lock compared them. It took 28 minutes. Synthesis and the flow rebuilt route-7 byte for byte (the DEF equals full-10's and the one rebuilt from commit 6b705af), both equivalence steps passed, and every project check and its bad case passed: the feed points, scan shift through all eight chains, four states from X, the compliance report, the converter ports (input setup +1.502 ns, hold +0.997 ns) and the clock report (``clk`` 3.257 to 3.488 ns, mean 3.364 ns; port registers 0.070 ns and 0.016 ns from the mean). The sign-off command gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 28 s
+   PASS  slack        45 of 45 items passed, 157 s
+   PASS  gatesim      24 of 24 items passed, 1031 s
+   PASS  ir           2 of 2 items passed, 1052 s
+   PASS  lvs          11 of 11 items passed, 1082 s
+   PASS  mutants      2 of 2 items passed, 1158 s
+   PASS  drc          3 of 3 items passed, 1394 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cpa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The mutants had the same five survivors as m1 and m2. Every recorded figure equals the record, so nothing was recorded anew. The release run rel-1.0.2 ran next in the same clone and emptied the sign-off command's report folder, so full-11's figures are those of its log above; rel-1.0.2 gives every figure again.
+
+rel-1.0.2
+---------
+
+Run rel-1.0.2 was ``signoff run signoff/cpa_slice.toml --release -j 8`` in full-11's clone, at commit a162167 and on the same build, in 26 minutes, with the lock compared. It passed all 30 checks that apply: ``SIGNOFF PASS cpa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults``. The record passed with 17 of 17 figures equal, so nothing needed ``--record``. Its bench gave 120 returns in the twelve runs, each on its nominal edge, with least slack to the deadlines of 23.252 ns after both resets, 35.5 ns after a core reset and 21.0 ns after a host reset; its mutants caught 26 of 30 (survivors 11, 23, 24 and 26, survivor 29 caught by ``reset_overlap``) and 19 of 20 control mutants (survivor 94). runs/release-1.0.2.rst records the release.
+
