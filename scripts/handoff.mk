@@ -34,3 +34,28 @@ four-copies-bad: $(TRIAL_LEF) $(TRIAL_BLOCK_DEF) $(SRAM_COPIES)
 	  test "$$(comm -23 four_copies_plain.verdicts four_copies_bad.verdicts)" = "PASS grid slice1" && \
 	  grep '^FAIL grid slice1 ' four_copies_bad.log && \
 	  echo "bad case rejected by the grid check of slice1 alone, see $(HANDOFF_DIR)/four_copies_bad.log"
+
+POWER_NETLIST ?= $(HANDOFF_ROOT)/build/flow/final/cpa_slice.v
+POWER_DEF ?= $(HANDOFF_ROOT)/build/flow/final/cpa_slice.def
+POWER_RUN ?= $(HANDOFF_ROOT)/build/signoff/cpa_slice
+POWER_LIMITS ?= $(HANDOFF_ROOT)/signoff/cpa_slice.limits.toml
+POWER_DIR ?= $(HANDOFF_ROOT)/build/power
+BREAKDOWN = $(PYTHON) $(HANDOFF_ROOT)/scripts/power_breakdown.py --report $(POWER_RUN)/report.json \
+  --netlist $(POWER_NETLIST) --def $(POWER_DEF) --limits $(POWER_LIMITS)
+
+.PHONY: power-breakdown power-breakdown-bad
+
+# power of the sign-off power run by group of cells
+power-breakdown:
+	mkdir -p $(POWER_DIR)
+	set -o pipefail; $(BREAKDOWN) --table $(POWER_RUN)/power/instances.tsv \
+	  --summary $(POWER_DIR)/breakdown.json 2>&1 | tee $(POWER_DIR)/breakdown.txt
+
+# a garbled line and one instance 1 mW higher must each fail, for that reason
+power-breakdown-bad: power-breakdown
+	$(PYTHON) $(HANDOFF_ROOT)/tests/cases/power_breakdown_bad.py $(POWER_RUN)/power/instances.tsv $(POWER_DIR)/bad
+	{ $(BREAKDOWN) --table $(POWER_DIR)/bad/garbled.tsv > $(POWER_DIR)/bad/garbled.log 2>&1; test $$? -eq 1; } && \
+	  grep -E '^FAIL .*garbled\.tsv: line 1000 is not parsed' $(POWER_DIR)/bad/garbled.log
+	{ $(BREAKDOWN) --table $(POWER_DIR)/bad/shifted.tsv > $(POWER_DIR)/bad/shifted.log 2>&1; test $$? -eq 1; } && \
+	  grep -E '^FAIL total .* differs from the report.s power_mw .* by \+1\.000 mW$$' $(POWER_DIR)/bad/shifted.log
+	@echo "both bad tables rejected, see $(POWER_DIR)/bad"
