@@ -59,3 +59,24 @@ power-breakdown-bad: power-breakdown
 	{ $(BREAKDOWN) --table $(POWER_DIR)/bad/shifted.tsv > $(POWER_DIR)/bad/shifted.log 2>&1; test $$? -eq 1; } && \
 	  grep -E '^FAIL total .* differs from the report.s power_mw .* by \+1\.000 mW$$' $(POWER_DIR)/bad/shifted.log
 	@echo "both bad tables rejected, see $(POWER_DIR)/bad"
+
+ABSTRACT_LEF ?= $(HANDOFF_ROOT)/build/flow/final/cpa_slice.lef
+ABSTRACT_REF ?= $(HANDOFF_ROOT)/tests/cases/lef_abstract_1.0.2.txt
+ABSTRACT = $(PYTHON) $(HANDOFF_ROOT)/scripts/lef_abstract.py
+
+.PHONY: lef-abstract lef-abstract-bad
+
+# the abstract's pins, openings and straps against release 1.0.2
+lef-abstract:
+	$(ABSTRACT) $(ABSTRACT_LEF) --check $(ABSTRACT_REF) -o $(HANDOFF_DIR)/lef_abstract.txt
+
+# clk moved by 0.005 um must fail, naming clk
+lef-abstract-bad: lef-abstract
+	$(PYTHON) $(HANDOFF_ROOT)/tests/cases/lef_abstract_bad.py $(ABSTRACT_LEF) $(HANDOFF_DIR)/lef_abstract_bad/cpa_slice.lef clk
+	{ $(ABSTRACT) $(HANDOFF_DIR)/lef_abstract_bad/cpa_slice.lef --check $(ABSTRACT_REF) \
+	  > $(HANDOFF_DIR)/lef_abstract_bad/check.log 2>&1; test $$? -eq 1; }; status=$$?; \
+	  cat $(HANDOFF_DIR)/lef_abstract_bad/check.log; test $$status -eq 0 && \
+	  grep -Eq '^FAIL .* differs from .* first at pin clk$$' $(HANDOFF_DIR)/lef_abstract_bad/check.log && \
+	  grep -Eq '^-pin clk INPUT SIGNAL met4 1669\.190 ' $(HANDOFF_DIR)/lef_abstract_bad/check.log && \
+	  grep -Eq '^\+pin clk INPUT SIGNAL met4 1669\.195 ' $(HANDOFF_DIR)/lef_abstract_bad/check.log
+	@echo "moved pin clk rejected, see $(HANDOFF_DIR)/lef_abstract_bad/check.log"
