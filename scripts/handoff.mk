@@ -35,12 +35,12 @@ four-copies-bad: $(TRIAL_LEF) $(TRIAL_BLOCK_DEF) $(SRAM_COPIES)
 	  grep '^FAIL grid slice1 ' four_copies_bad.log && \
 	  echo "bad case rejected by the grid check of slice1 alone, see $(HANDOFF_DIR)/four_copies_bad.log"
 
-POWER_NETLIST ?= $(HANDOFF_ROOT)/build/flow/final/cpa_slice.v
-POWER_DEF ?= $(HANDOFF_ROOT)/build/flow/final/cpa_slice.def
-POWER_RUN ?= $(HANDOFF_ROOT)/build/signoff/cpa_slice
-POWER_LIMITS ?= $(HANDOFF_ROOT)/signoff/cpa_slice.limits.toml
-POWER_DIR ?= $(HANDOFF_ROOT)/build/power
-BREAKDOWN = $(PYTHON) $(HANDOFF_ROOT)/scripts/power_breakdown.py --report $(POWER_RUN)/report.json \
+POWER_NETLIST ?= build/flow/final/cpa_slice.v
+POWER_DEF ?= build/flow/final/cpa_slice.def
+POWER_RUN ?= build/signoff/cpa_slice
+POWER_LIMITS ?= signoff/cpa_slice.limits.toml
+POWER_DIR ?= build/power
+BREAKDOWN = $(PYTHON) scripts/power_breakdown.py --report $(POWER_RUN)/report.json \
   --netlist $(POWER_NETLIST) --def $(POWER_DEF) --limits $(POWER_LIMITS)
 
 .PHONY: power-breakdown power-breakdown-bad
@@ -53,30 +53,31 @@ power-breakdown:
 
 # a garbled line and one instance 1 mW higher must each fail, for that reason
 power-breakdown-bad: power-breakdown
-	$(PYTHON) $(HANDOFF_ROOT)/tests/cases/power_breakdown_bad.py $(POWER_RUN)/power/instances.tsv $(POWER_DIR)/bad
+	$(PYTHON) tests/cases/power_breakdown_bad.py $(POWER_RUN)/power/instances.tsv $(POWER_DIR)/bad
 	{ $(BREAKDOWN) --table $(POWER_DIR)/bad/garbled.tsv > $(POWER_DIR)/bad/garbled.log 2>&1; test $$? -eq 1; } && \
 	  grep -E '^FAIL .*garbled\.tsv: line 1000 is not parsed' $(POWER_DIR)/bad/garbled.log
 	{ $(BREAKDOWN) --table $(POWER_DIR)/bad/shifted.tsv > $(POWER_DIR)/bad/shifted.log 2>&1; test $$? -eq 1; } && \
 	  grep -E '^FAIL total .* differs from the report.s power_mw .* by \+1\.000 mW$$' $(POWER_DIR)/bad/shifted.log
 	@echo "both bad tables rejected, see $(POWER_DIR)/bad"
 
-ABSTRACT_LEF ?= $(HANDOFF_ROOT)/build/flow/final/cpa_slice.lef
-ABSTRACT_REF ?= $(HANDOFF_ROOT)/tests/cases/lef_abstract_1.0.2.txt
-ABSTRACT = $(PYTHON) $(HANDOFF_ROOT)/scripts/lef_abstract.py
+ABSTRACT_LEF ?= build/flow/final/cpa_slice.lef
+ABSTRACT_REF ?= tests/cases/lef_abstract_1.0.2.txt
+ABSTRACT_DIR ?= build/handoff
+ABSTRACT = $(PYTHON) scripts/lef_abstract.py
 
 .PHONY: lef-abstract lef-abstract-bad
 
 # the abstract's pins, openings and straps against release 1.0.2
 lef-abstract:
-	$(ABSTRACT) $(ABSTRACT_LEF) --check $(ABSTRACT_REF) -o $(HANDOFF_DIR)/lef_abstract.txt
+	$(ABSTRACT) $(ABSTRACT_LEF) --check $(ABSTRACT_REF) -o $(ABSTRACT_DIR)/lef_abstract.txt
 
 # clk moved by 0.005 um must fail, naming clk
 lef-abstract-bad: lef-abstract
-	$(PYTHON) $(HANDOFF_ROOT)/tests/cases/lef_abstract_bad.py $(ABSTRACT_LEF) $(HANDOFF_DIR)/lef_abstract_bad/cpa_slice.lef clk
-	{ $(ABSTRACT) $(HANDOFF_DIR)/lef_abstract_bad/cpa_slice.lef --check $(ABSTRACT_REF) \
-	  > $(HANDOFF_DIR)/lef_abstract_bad/check.log 2>&1; test $$? -eq 1; }; status=$$?; \
-	  cat $(HANDOFF_DIR)/lef_abstract_bad/check.log; test $$status -eq 0 && \
-	  grep -Eq '^FAIL .* differs from .* first at pin clk$$' $(HANDOFF_DIR)/lef_abstract_bad/check.log && \
-	  grep -Eq '^-pin clk INPUT SIGNAL met4 1669\.190 ' $(HANDOFF_DIR)/lef_abstract_bad/check.log && \
-	  grep -Eq '^\+pin clk INPUT SIGNAL met4 1669\.195 ' $(HANDOFF_DIR)/lef_abstract_bad/check.log
-	@echo "moved pin clk rejected, see $(HANDOFF_DIR)/lef_abstract_bad/check.log"
+	$(PYTHON) tests/cases/lef_abstract_bad.py $(ABSTRACT_LEF) $(ABSTRACT_DIR)/lef_abstract_bad/cpa_slice.lef clk
+	{ $(ABSTRACT) $(ABSTRACT_DIR)/lef_abstract_bad/cpa_slice.lef --check $(ABSTRACT_REF) \
+	  > $(ABSTRACT_DIR)/lef_abstract_bad/check.log 2>&1; test $$? -eq 1; }; status=$$?; \
+	  cat $(ABSTRACT_DIR)/lef_abstract_bad/check.log; test $$status -eq 0 && \
+	  grep -Eq '^FAIL .* differs from .* first at pin clk$$' $(ABSTRACT_DIR)/lef_abstract_bad/check.log && \
+	  grep -Eq '^-pin clk INPUT SIGNAL met4 1669\.190 ' $(ABSTRACT_DIR)/lef_abstract_bad/check.log && \
+	  grep -Eq '^\+pin clk INPUT SIGNAL met4 1669\.195 ' $(ABSTRACT_DIR)/lef_abstract_bad/check.log
+	@echo "moved pin clk rejected, see $(ABSTRACT_DIR)/lef_abstract_bad/check.log"
