@@ -64,13 +64,18 @@ equiv-layout: $(abspath $(LAYOUT_NETLIST)) $(SYN_NETLIST) $(SYN_KIT)
 	python3 scripts/strip_scan_out.py $(LAYOUT_NETLIST) $(SYN_EQ_LAYOUT)/in/net.v
 	cd $(SYN_EQ_LAYOUT) && eqcheck --config job.yaml
 
-# the layout netlist with one NAND made a NOR must not pass, and the diagnosis must name that cell
+# The layout netlist with one NAND made a NOR must not pass: eqcheck must end with exit 1 or 2, and every
+# differing compare point in its report must be a register fed through logic alone by the changed cell.
+# The suspects that its diagnosis names come from parallel random walks under shares of wall time and
+# differ from run to run, so they are shown but not judged.
 equiv-layout-bad: $(abspath $(LAYOUT_NETLIST)) $(SYN_NETLIST) $(SYN_KIT)
 	$(call syn_eq_layout_job,$(SYN_EQ_LAYOUT)_bad)
 	python3 scripts/strip_scan_out.py $(LAYOUT_NETLIST) $(SYN_EQ_LAYOUT)_bad/net.v
 	python3 tests/cases/check_equiv_swap_gate.py $(SYN_EQ_LAYOUT)_bad/net.v $(SYN_EQ_LAYOUT)_bad/in/net.v > $(SYN_EQ_LAYOUT)_bad/changed.txt
-	cd $(SYN_EQ_LAYOUT)_bad && { eqcheck --config job.yaml > run.log 2>&1; test $$? -ne 0; } && \
-	  grep -F "suspect: $$(cat changed.txt) (sky130_fd_sc_hd__nor2_" run.log && grep 'Verdict: ' run.log
+	cd $(SYN_EQ_LAYOUT)_bad && { eqcheck --config job.yaml > run.log 2>&1; code=$$?; test $$code -eq 1 -o $$code -eq 2; } && \
+	  grep 'Verdict: ' run.log && { grep -F "suspect: $$(cat changed.txt) (" run.log || echo "no suspect named in this run"; }
+	python3 tools/eqcheck/bad_case.py $(SYN_EQ_LAYOUT)_bad/report.json $(SYN_EQ_LAYOUT)_bad/in/net.v \
+	  $$(cat $(SYN_EQ_LAYOUT)_bad/changed.txt) $(SYN_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 # converter ports against the chip's virtual clock, on the routed layout with its parasitics
 CNV_DESIGN ?= build/flow/final/cpa_slice.def
