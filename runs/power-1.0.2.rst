@@ -143,14 +143,14 @@ Instance names
 
 The power table writes each instance as the routed netlist names it, without the escape character. Registers keep their RTL path with the generate index in brackets and a suffix for the synthesized register type (``u_lane[0].u_lane.sum_i_ring[3][5]$_DFF_P_``), and a register's unit is the leading part of that path, one level deeper for the lanes' register files and the engine's carriers, loops and CORDIC. Clock gates keep their path as well (``u_lane[0].u_lane.u_registers.g_carrier[3].u_freq_gate.u_cell``), except the 28 copies made by the repair, which carry the path flattened with underscores behind a ``clone_N_`` prefix (``clone_1_u_engine_u_carriers_u_carrier_10__u_field_0__u_clock_gate_u_cell``) and are given the unit whose flattened path begins their name. Combinational cells keep only their top-level instance (``u_engine._16425_``), since synthesis flattened each unit. Repair cells (``rebuffer``, ``hold``, ``remap``, ``port_buffer``, ``load_slew``, ``max_cap``, ``sram_pin_buffer``, ``antbuf``) and tree cells (``clkbuf_leaf_N_clk``, ``clkbuf_N_N__f_clk``) have names of their own with no path. Fill, tap and antenna diode cells are in the DEF only, so the script reads the DEF's components for them.
 
-Against the statement of work
------------------------------
+Against the planning figures
+----------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Statement (mW)
+     - Planning figure (mW)
      - pw-1.0.2, traced (mW)
      - pw-1.0.2, by cell name (mW)
    * - registers
@@ -186,9 +186,9 @@ Against the statement of work
      - 2,767 registers, 9.91
      -
 
-The statement's combinational and clock figures are reproduced when the clock tree is taken as the cells of type ``clkbuf``, ``clkinv`` and ``clkdlybuf``. The tree builder also used plain ``buf`` and ``inv`` cells: 1,814 of them sit on the two trees and draw 15.17 mW, of which 14.30 mW is in the 1,161 ``buf`` cells. Another 1,159 cells of the clock types are hold and repair buffers on data paths and draw 0.26 mW. Tracing moves 14.91 mW from the combinational group to the clock tree, and the traced split is the one that gating can reduce.
+The planning figures for combinational cells and clock buffers are reproduced when the clock tree is taken as the cells of type ``clkbuf``, ``clkinv`` and ``clkdlybuf``. The tree builder also used plain ``buf`` and ``inv`` cells: 1,814 of them sit on the two trees and draw 15.17 mW, of which 14.30 mW is in the 1,161 ``buf`` cells. Another 1,159 cells of the clock types are hold and repair buffers on data paths and draw 0.26 mW. Tracing moves 14.91 mW from the combinational group to the clock tree, and the traced split is the one that gating can reduce.
 
-The statement's ungated split could not be reproduced from the netlist. The CORDIC agrees exactly, but its total is 609 registers and 1.9 mW lower than the trace, with 1,300 fewer registers in the lanes and 691 more elsewhere. Every register that the trace calls ungated reaches ``clk`` or ``host_clk`` through buffers and inverters alone, so the 609 are not behind a clock gate in route-7. Release 1.1 should take its targets from the traced figures.
+The planning split of the ungated registers could not be reproduced from the netlist. The CORDIC agrees exactly, but its total is 609 registers and 1.9 mW lower than the trace, with 1,300 fewer registers in the lanes and 691 more elsewhere. Every register that the trace calls ungated reaches ``clk`` or ``host_clk`` through buffers and inverters alone, so the 609 are not behind a clock gate in route-7. Release 1.1 should take its targets from the traced figures.
 
 Checks of the script
 --------------------
