@@ -301,6 +301,64 @@ A reading of release 1.0.1's return rule against what a zero-delay testbench can
      - ``make check-vectors`` (the other eleven scenarios give the same vectors as before), bench ``reset_overlap``
      - passes
 
+Release 1.1 reading
+-------------------
+
+Release 1.1 gates the clocks of registers that the workload loads in few cycles, to take the workload's power 15% below release 1.0.2's. A reading of that plan against the mutant check, the power breakdown of release 1.0.2 and the lanes' rings added the cases P1 to P7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - P1
+     - A mutant that holds a new clock gate open changes no output. If the prover leaves it undecided it survives, and the main draw has no margin (26 of 30 against a bar of 26).
+     - serious
+     - Each gated register is read only where the ungated valid bit of its own stage qualifies it, within the same module, so that the prover can show such a mutant harmless and replace it.
+     - mutant runs on the first complete RTL of the change and at sign-off
+     - open
+   * - P2
+     - A 15% cut needs 18.05 mW. The rings and the CORDIC alone give at most about 14 mW at D = 16, so a plan of those two misses.
+     - serious
+     - All four measures are taken (lane files, CORDIC by occupancy, grouped gates, the tree rebuilt around the gates), and the target is a goal on ``power_mw`` that fails when missed.
+     - power breakdown of each layout, goal ``power_mw`` at most 102.2 mW
+     - open
+   * - P3
+     - A phase clear written only to the entry of the current carrier would leave 15 of 16 carriers unclear.
+     - moderate
+     - The clear acts where the carrier's phase is read, in that carrier's cycle of the cleared frame, as the ring did, so every carrier is cleared in the frame of the strobe.
+     - bench ``phase_decim`` on the RTL and both netlists, lockstep comparison
+     - open
+   * - P4
+     - A CORDIC valid bit behind its own stage's gate repeats or drops operations.
+     - moderate
+     - Valid bits are ungated and reset, and each stage's data registers are gated by the valid bit of the operation entering that stage.
+     - bench ``workload`` and ``d16_all``, lockstep comparison
+     - open
+   * - P5
+     - Nothing compared release 1.1 with release 1.0.2 at every port in every cycle, since the bench compares words only where they are valid. In ``shift`` mode the chains change.
+     - moderate
+     - A lockstep simulation runs both RTL versions on the inputs of all twelve bench runs and compares every output port at every edge of both clocks. The integration notes give the new chains and say that scan patterns of release 1.0.2 no longer apply.
+     - ``make lockstep``, ``make lockstep-bad``, *Integration notes*, section Scan
+     - open
+   * - P6
+     - A data enable in front of an ungated register saves nothing, though it reads as a power measure.
+     - minor
+     - Only clock gates count as measures, and the breakdown counts gated and ungated registers by unit from the routed netlist.
+     - ``make power-breakdown``
+     - open
+   * - P7
+     - The lane files add about 128 registers per lane, and the scan chains grow.
+     - minor
+     - The chains are stitched again by location and their lengths are stated.
+     - scan shift check
+     - open
+
 Known weaknesses
 ----------------
 

@@ -416,3 +416,97 @@ At freeze the routed layout of run route-5 reads 48.06% utilization in the 2,691
 
 Four paths of the frozen RTL change no output. They are bit 9 of the negated term in ``cordic_gain``, which is always 0, the port-1 clock of the loop state memory, whose read gives the same word at either clock edge, the second entry that a lane queue writes when a result arrives as its only entry is taken, which reaches only the head of an empty queue, and the parser's first-word flag while the link is held clear, which reaches only the response registers of a write that gets no response.
 
+
+Power of release 1.1
+--------------------
+
+Release 1.1 lifts the RTL freeze for one purpose, to take the power of the bench workload 15% below release 1.0.2's 120.35 mW, to at most 102.2 mW. The workload runs both lanes at D = 16 with streaming on, which is the engine's busiest case (four CORDIC operations per result, and the CORDIC occupied in half of all cycles). The outline, the macro placement, the pins and their order, the supply straps and the reserved tracks stay as released, and so does every output port in every cycle in ``func`` mode. Only clock gates count as power measures, since a data enable in front of a register that is clocked every cycle saves nothing.
+
+Release 1.0.2 draws its power as follows (run pw-1.0.2, the power breakdown of route-7). A register counts as gated when its clock pin reaches a clock gate through buffers and inverters alone, and the clock tree is every buffer and inverter on the way from a clock port to the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Power (mW)
+   * - registers clocked every cycle
+     - 10,174
+     - 38.68
+   * - registers behind a clock gate
+     - 9,892
+     - 2.05
+   * - clock tree of ``clk``
+     - 2,990
+     - 25.91
+   * - clock tree of ``host_clk``
+     - 158
+     - 0.45
+   * - clock gates
+     - 338
+     - 0.78
+   * - combinational cells
+     - 54,338
+     - 12.56
+   * - SRAMs (Liberty 23.93 mW and the fixed charge of 16 mW)
+     - 6
+     - 39.93
+   * - total
+     - 
+     - 120.35
+
+The SRAMs are read every cycle by the lanes and carry a fixed charge, so the 18.15 mW must come from the 80.4 mW of logic and its clock tree. An ungated register draws 3.8 uW on average and a gated one 0.2 uW, and the ``clk`` tree adds about 2.5 uW for every register that it clocks each cycle, since most of its power is in the leaf buffers. The ungated registers lie in these units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Ungated registers
+     - Power (mW)
+   * - each lane's phase and accumulator rings
+     - 1,504
+     - 5.55
+   * - each lane's pipeline, flag rings and result queue
+     - 1,201
+     - 4.83
+   * - CORDIC and gain correction
+     - 1,933
+     - 7.77
+   * - loop arithmetic and loop registers
+     - 1,025
+     - 3.75
+   * - engine ports and carrier loop words
+     - 797
+     - 2.92
+   * - host interface
+     - 822
+     - 2.76
+   * - converter and timing interfaces, frame sequencer, lane register ports
+     - 187
+     - 0.73
+
+Four measures are taken, in order of gain. The gains are estimates from the figures above, with 3.8 uW and 2.5 uW of register and tree power for each register taken off the every-cycle clock, and are measured again on each layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Registers taken off the every-cycle clock
+     - Estimated gain (mW)
+     - Cost
+   * - each lane's phase and accumulator rings become files with one entry per carrier, written in the carrier's cycle behind its own clock gate and read one cycle ahead into a register
+     - 3,008
+     - 14
+     - 32 gates and up to 320 read registers, clocked every cycle, and a 16-way read multiplexer for each tap (about 3 mW together)
+   * - the CORDIC's 16 iterations and the gain correction are clocked by occupancy, each stage's data registers gated by the valid bit of the operation entering the stage
+     - 1,933 (in half of all cycles)
+     - 5
+     - 20 valid bits, clocked every cycle, and one gate for each stage
+   * - registers that hold data over several cycles or matter only on a valid cycle are gated in groups of at least 8 bits: the lanes' result queues, the loop arithmetic stages, the engine ports, the parser, the executor and the register map
+     - about 1,000
+     - 4
+     - one gate for each group
+   * - the clock tree is rebuilt around the new gates, each gate placed beside its registers
+     - 
+     - included above
+     - the gates' own branches

@@ -143,3 +143,8 @@ reason = "test_mode bypasses every reset synchronizer, so the tester drives the 
 [[goal]]
 figure = "clock_latency_ns"
 max = 3.5
+
+# release 1.1: 15% below release 1.0.2's 120.35 mW on the bench workload (specification, Power of release 1.1)
+[[goal]]
+figure = "power_mw"
+max = 102.2
