@@ -4,7 +4,7 @@ LOCKSTEP_REFERENCE := $(sort $(wildcard $(BENCH_ROOT)/tests/cases/release-1.0.2/
 LOCKSTEP_PLUSARGS := $(shell cd $(BENCH_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 LOCKSTEP_ELAB = poppy elab -nospecify -DFUNCTIONAL '-DUNIT_DELAY=\#1' $(BENCH_CELLS)/primitives.v $(BENCH_CELLS)/sky130_fd_sc_hd.v
 
-.PHONY: lockstep lockstep-reference
+.PHONY: lockstep lockstep-reference lockstep-bad lockstep-reference-bad
 
 # The copy of release 1.0.2 must be what its generator writes, and must elaborate without the
 # current RTL, so that no instantiation it missed falls through to a module of the current RTL.
@@ -46,3 +46,30 @@ endef
 
 lockstep: lockstep-reference
 	$(call lockstep_runs,current,$(BENCH_ROOT),$(LOCKSTEP_PLUSARGS),0)
+
+# Bad cases: a word on host_tx_data changed while host_tx_valid is 0, which the held bench
+# passes because it reads the data only with its valid, must stop the lockstep with the port
+# named. A hand edit of the release 1.0.2 copy that undoes one rename must be refused by its
+# check, and must not elaborate without the current RTL.
+LOCKSTEP_BAD_RUN = +test=host_reset
+
+lockstep-bad: lockstep-reference lockstep-reference-bad
+	rm -rf $(LOCKSTEP_DIR)/bad && mkdir -p $(LOCKSTEP_DIR)/bad
+	cp -r $(BENCH_ROOT)/rtl $(LOCKSTEP_DIR)/bad/
+	patch --fuzz=0 -p1 -d $(LOCKSTEP_DIR)/bad < $(BENCH_ROOT)/tests/cases/lockstep_tx_data_cleared_idle.patch
+	$(call lockstep_runs,bad/run,$(LOCKSTEP_DIR)/bad,$(LOCKSTEP_BAD_RUN),1)
+	grep -q '^LOCKSTEP compared [0-9]* clk edges and [0-9]* host_clk edges, [1-9][0-9]* differences' $(LOCKSTEP_DIR)/bad/run/*.log
+	grep -m 1 'LOCKSTEP difference on host_tx_data ' $(LOCKSTEP_DIR)/bad/run/*.log
+
+lockstep-reference-bad:
+	rm -rf $(LOCKSTEP_DIR)/reference_bad && mkdir -p $(LOCKSTEP_DIR)/reference_bad
+	cp -r $(BENCH_ROOT)/tests/cases/release-1.0.2 $(LOCKSTEP_DIR)/reference_bad/
+	patch --fuzz=0 -p1 -d $(LOCKSTEP_DIR)/reference_bad < $(BENCH_ROOT)/tests/cases/lockstep_reference_edited.patch
+	{ python3 $(BENCH_ROOT)/scripts/reference_rtl.py --check --folder $(LOCKSTEP_DIR)/reference_bad/release-1.0.2 \
+	    > $(LOCKSTEP_DIR)/reference_bad/check.log 2>&1; test $$? -eq 1; } \
+	  && grep 'differs: .*/lane.sv' $(LOCKSTEP_DIR)/reference_bad/check.log \
+	  || { cat $(LOCKSTEP_DIR)/reference_bad/check.log; exit 1; }
+	cd $(BENCH_ROOT) && { ! $(LOCKSTEP_ELAB) $(LOCKSTEP_DIR)/reference_bad/release-1.0.2/*.sv tb/models/*.v --top r102_cpa_slice \
+	    > $(LOCKSTEP_DIR)/reference_bad/elab.log 2>&1; } \
+	  && grep -m 1 'lane_products' $(LOCKSTEP_DIR)/reference_bad/elab.log \
+	  || { grep -v 'warning:' $(LOCKSTEP_DIR)/reference_bad/elab.log | tail -20; exit 1; }
