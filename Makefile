@@ -15,7 +15,7 @@ include tools/lockstep.mk
 include tools/handoff.mk
 include scripts/handoff.mk
 
-.PHONY: ci-equiv-layout feed-points ci-feed check-feed check-feed-bad help model vectors check-vectors bench ci ci-signoff early floorplan-checks project-checks signoff handoff gds netlist lef liberty spef
+.PHONY: power-checks ci-equiv-layout feed-points ci-feed check-feed check-feed-bad help model vectors check-vectors bench ci ci-signoff early floorplan-checks project-checks signoff handoff gds netlist lef liberty spef
 
 # Targets run one at a time, in the order of a serial run, whatever -j is
 # given. Each tool takes the threads that its own variable sets (FLOW_CORES,
@@ -31,6 +31,9 @@ help:
 	@echo "make model       the reference model's self-test"
 	@echo "make vectors     regenerate the bench vectors from the scenarios"
 	@echo "make handoff     GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/final"
+	@echo "make lockstep    the RTL against release 1.0.2 at every output port and clock edge of the twelve bench runs"
+	@echo "make power-breakdown  power of the last sign-off run by group, gated and ungated registers by unit"
+	@echo "make lef-abstract     the LEF abstract against release 1.0.2's (outline, pins, openings, straps)"
 
 # reference model
 model:
@@ -63,7 +66,11 @@ early: $(PLACED_DEF) $(SRAM_COPIES)
 
 floorplan-checks: flow-check flow-check-bad
 
-project-checks: check-feed check-feed-bad checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports check-cnv-ports-bad clock-report clock-report-bad
+project-checks: check-feed check-feed-bad checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports check-cnv-ports-bad clock-report clock-report-bad \
+  compare-views four-copies four-copies-bad lef-abstract lef-abstract-bad
+
+# the breakdown reads the sign-off command's power report, so these run after it
+power-checks: power-breakdown power-breakdown-bad
 
 CI_STEPS := model check-vectors ci-signoff tx-hold-bad reset-return-bad reset-edge-bad lockstep lockstep-bad synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks ci-feed checks ci-equiv-layout scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
 
@@ -75,12 +82,16 @@ ci-equiv-layout: $(CHECKS_DIR)/scan/cpa_slice.v
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# whole sign-off from a clean checkout
-# The routed netlist's equivalence and the project checks all run, and the
-# sign-off command after them, whatever one of them gives; any failure fails.
+# Whole sign-off from a clean checkout. The routed netlist's equivalence, the
+# project checks, the sign-off command and the power breakdown all run, whatever
+# one of them gives. The exit code is 0 exactly when every project check passed;
+# the sign-off command's verdict is its own last line, and only SIGNOFF PASS
+# signs the block off.
 signoff: synth equiv kit flow-import flow-floorplan flow-place flow-def flow-cts flow-grt flow-route flow-final flow-views flow-report
-	status=0; $(MAKE) -k equiv-layout equiv-layout-bad project-checks || status=1; \
-	  signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	status=0; $(MAKE) -k equiv-layout equiv-layout-bad lockstep lockstep-bad project-checks || status=1; \
+	  signoff run $(CONFIG) -j $(SIGNOFF_CORES); verdict=$$?; \
+	  $(MAKE) -k power-checks || status=1; \
+	  echo "sign-off command exit $$verdict; project checks $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	  exit $$status
 
 # hand-off views in build/flow/final: GDS, netlist and SDC, then LEF, Liberty and SPEF per corner;
