@@ -63,7 +63,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(addprefix $(FLOW_
 
 flow-place: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(addprefix $(FLOW_SCRIPTS_DIR)/,post_global_place.tcl \
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(addprefix $(FLOW_SCRIPTS_DIR)/,post_global_place.tcl gate_placement.tcl \
   scan_stitch.tcl sram_pins.tcl padding.tcl post_detail_place.tcl)
 	$(FLOW_MAKE) do-place
 
