@@ -1,5 +1,8 @@
 module cordic (
   input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               issue,
   input  logic               vectoring,
   input  logic signed [23:0] x,
   input  logic signed [23:0] y,
@@ -14,7 +17,32 @@ module cordic (
     20'd652, 20'd326, 20'd163, 20'd81, 20'd41, 20'd20, 20'd10, 20'd5
   };
 
-  // pre-rotation into the right half plane, ahead of the issue register
+  // occupancy: stage 0 is the operand register, 1 to 16 the iterations, 17 to 19 the angle delay
+  logic [19:0] occupied;
+  logic [19:0] entering;
+  logic [19:0] stage_clk;
+
+  assign entering = {occupied[18:0], issue};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupied <= '0;
+    end else begin
+      occupied <= entering;
+    end
+  end
+
+  // a stage is clocked only at the edge where an operation enters it
+  for (genvar k = 0; k < 20; k++) begin : u_stage_gate
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entering[k]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[k])
+    );
+  end
+
+  // pre-rotation into the right half plane, ahead of the operand register
   logic               flip;
   logic signed [27:0] start_x;
   logic signed [27:0] start_y;
@@ -33,17 +61,30 @@ module cordic (
     end
   end
 
-  logic        [16:0]       stage_vectoring;
-  logic signed [16:0][27:0] stage_x;
-  logic signed [16:0][27:0] stage_y;
-  logic        [16:0][19:0] stage_z;
+  logic        [15:0]       stage_vectoring;
+  logic signed [15:0][27:0] stage_x;
+  logic signed [15:0][27:0] stage_y;
+  logic        [15:0][19:0] stage_z;
+  logic signed [15:0][27:0] next_x;
+  logic signed [15:0][27:0] next_y;
+  logic        [15:0][19:0] next_z;
 
-  always_ff @(posedge clk) begin
-    stage_vectoring[0] <= vectoring;
-    stage_x[0]         <= flip ? -start_x : start_x;
-    stage_y[0]         <= flip ? -start_y : start_y;
-    stage_z[0]         <= start_z;
+  logic               operand_vectoring;
+  logic signed [27:0] operand_x;
+  logic signed [27:0] operand_y;
+  logic        [19:0] operand_z;
+
+  always_ff @(posedge stage_clk[0]) begin
+    operand_vectoring <= vectoring;
+    operand_x         <= flip ? -start_x : start_x;
+    operand_y         <= flip ? -start_y : start_y;
+    operand_z         <= start_z;
   end
+
+  assign stage_vectoring[0] = operand_vectoring;
+  assign stage_x[0]         = operand_x;
+  assign stage_y[0]         = operand_y;
+  assign stage_z[0]         = operand_z;
 
   // iterations
   for (genvar i = 0; i < 16; i++) begin : u_iteration
@@ -51,39 +92,78 @@ module cordic (
       .SHIFT      (i),
       .ARCTANGENT (ARCTANGENT[i])
     ) u_stage (
-      .clk           (clk),
-      .vectoring_in  (stage_vectoring[i]),
-      .x_in          (stage_x[i]),
-      .y_in          (stage_y[i]),
-      .z_in          (stage_z[i]),
-      .vectoring_out (stage_vectoring[i + 1]),
-      .x_out         (stage_x[i + 1]),
-      .y_out         (stage_y[i + 1]),
-      .z_out         (stage_z[i + 1])
+      .vectoring (stage_vectoring[i]),
+      .x         (stage_x[i]),
+      .y         (stage_y[i]),
+      .z         (stage_z[i]),
+      .x_next    (next_x[i]),
+      .y_next    (next_y[i]),
+      .z_next    (next_z[i])
     );
   end
 
-  // gain correction and angle rounding, three cycles
-  logic [2:0][15:0] angle_delay;
+  for (genvar i = 1; i < 16; i++) begin : u_stage
+    logic               vectoring_held;
+    logic signed [27:0] x_held;
+    logic signed [27:0] y_held;
+    logic        [19:0] z_held;
 
+    always_ff @(posedge stage_clk[i]) begin
+      vectoring_held <= stage_vectoring[i - 1];
+      x_held         <= next_x[i - 1];
+      y_held         <= next_y[i - 1];
+      z_held         <= next_z[i - 1];
+    end
+
+    assign stage_vectoring[i] = vectoring_held;
+    assign stage_x[i]         = x_held;
+    assign stage_y[i]         = y_held;
+    assign stage_z[i]         = z_held;
+  end
+
+  logic [19:0] final_z;
+
+  always_ff @(posedge stage_clk[16]) begin
+    final_z <= next_z[15];
+  end
+
+  // gain correction, which also holds the last iteration's x and y
   cordic_gain u_gain_x (
     .clk       (clk),
-    .value_in  (stage_x[16]),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .enter     (occupied[15]),
+    .value_in  (next_x[15]),
     .value_out (x_result)
   );
 
   cordic_gain u_gain_y (
     .clk       (clk),
-    .value_in  (stage_y[16]),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .enter     (occupied[15]),
+    .value_in  (next_y[15]),
     .value_out (y_result)
   );
 
-  always_ff @(posedge clk) begin
-    angle_delay[0] <= 16'((stage_z[16] + 20'd8) >> 4);
-    angle_delay[1] <= angle_delay[0];
-    angle_delay[2] <= angle_delay[1];
+  // angle rounding and delay, three cycles to match the gain
+  logic [15:0] angle_rounded;
+  logic [15:0] angle_delayed;
+  logic [15:0] angle_final;
+
+  always_ff @(posedge stage_clk[17]) begin
+    angle_rounded <= 16'((final_z + 20'd8) >> 4);
   end
 
-  assign angle_result = angle_delay[2];
+  always_ff @(posedge stage_clk[18]) begin
+    angle_delayed <= angle_rounded;
+  end
+
+  always_ff @(posedge stage_clk[19]) begin
+    angle_final <= angle_delayed;
+  end
+
+  // results read 0 between operations, so that the gated stages cannot be seen outside
+  assign angle_result = occupied[19] ? angle_final : '0;
 
 endmodule

@@ -2,15 +2,13 @@ module cordic_stage #(
   parameter int SHIFT = 0,
   parameter logic [19:0] ARCTANGENT = 20'd0
 ) (
-  input  logic               clk,
-  input  logic               vectoring_in,
-  input  logic signed [27:0] x_in,
-  input  logic signed [27:0] y_in,
-  input  logic        [19:0] z_in,
-  output logic               vectoring_out,
-  output logic signed [27:0] x_out,
-  output logic signed [27:0] y_out,
-  output logic        [19:0] z_out
+  input  logic               vectoring,
+  input  logic signed [27:0] x,
+  input  logic signed [27:0] y,
+  input  logic        [19:0] z,
+  output logic signed [27:0] x_next,
+  output logic signed [27:0] y_next,
+  output logic        [19:0] z_next
 );
 
   logic               clockwise;
@@ -18,20 +16,19 @@ module cordic_stage #(
   logic signed [27:0] y_shifted;
 
   // rotation follows the sign of z, vectoring drives y to zero
-  assign clockwise = vectoring_in ? y_in[27] : ~z_in[19];
-  assign x_shifted = x_in >>> SHIFT;
-  assign y_shifted = y_in >>> SHIFT;
+  assign clockwise = vectoring ? y[27] : ~z[19];
+  assign x_shifted = x >>> SHIFT;
+  assign y_shifted = y >>> SHIFT;
 
-  always_ff @(posedge clk) begin
-    vectoring_out <= vectoring_in;
+  always_comb begin
     if (clockwise) begin
-      x_out <= x_in - y_shifted;
-      y_out <= y_in + x_shifted;
-      z_out <= z_in - ARCTANGENT;
+      x_next = x - y_shifted;
+      y_next = y + x_shifted;
+      z_next = z - ARCTANGENT;
     end else begin
-      x_out <= x_in + y_shifted;
-      y_out <= y_in - x_shifted;
-      z_out <= z_in + ARCTANGENT;
+      x_next = x + y_shifted;
+      y_next = y - x_shifted;
+      z_next = z + ARCTANGENT;
     end
   end
 

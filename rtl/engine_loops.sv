@@ -518,8 +518,16 @@ module engine_loops #(
     endcase
   end
 
+  // an operation is issued only for a live result: A at index 0, D at 2, B at 4 and C at 9
+  logic cordic_issue;
+
+  assign cordic_issue = (at[3] & live[0]) | (at[0] & live[2]) | (at[4] & live[4]) | (at[1] & live[9]);
+
   cordic u_cordic (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .issue        (cordic_issue),
     .vectoring    (cordic_vectoring),
     .x            (cordic_x),
     .y            (cordic_y),
