@@ -80,6 +80,24 @@ module engine_loops #(
     end
   end
 
+  // loads of each slot, clock gated
+  logic [4:0] slot_clk;
+
+  for (genvar k = 0; k < 5; k++) begin : u_slot_gate
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (at[k]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[k])
+    );
+  end
+
+  // registers with a reset keep their gates open while it is asserted, because a reset that is low
+  // from the start has no falling edge and clears them only at a clock edge
+  logic resetting;
+
+  assign resetting = ~rst_n;
+
   function automatic logic signed [15:0] saturate16(input logic signed [27:0] value);
     if (value > 28'sd32767) begin
       return 16'sh7FFF;
@@ -142,11 +160,9 @@ module engine_loops #(
   logic signed [23:0] sum_i;
   logic signed [23:0] sum_q;
 
-  always_ff @(posedge clk) begin
-    if (at[0]) begin
-      sum_i <= take_i;
-      sum_q <= take_q;
-    end
+  always_ff @(posedge slot_clk[0]) begin
+    sum_i <= take_i;
+    sum_q <= take_q;
   end
 
   logic [1:0][15:0] ref_phase;
@@ -288,17 +304,16 @@ module engine_loops #(
   assign sample_change_i = 17'(signed'(sample[0][31:16])) - 17'(signed'(state_read_data[31:16]));
   assign sample_change_q = 17'(signed'(sample[0][15:0])) - 17'(signed'(state_read_data[15:0]));
 
-  always_ff @(posedge clk) begin
-    if (at[4]) begin
-      previous_step_i <= state_read_data[31:16];
-      previous_step_q <= state_read_data[15:0];
-      step_sum        <= 18'(signed'(state_read_data[31:16])) + 18'(signed'(state_read_data[15:0]));
-    end
-    if (at[0]) begin
-      change_i          <= 18'(sample_change_i);
-      change_sum        <= 18'(sample_change_i) - 18'(sample_change_q);
-      change_difference <= -18'(sample_change_i) - 18'(sample_change_q);
-    end
+  always_ff @(posedge slot_clk[4]) begin
+    previous_step_i <= state_read_data[31:16];
+    previous_step_q <= state_read_data[15:0];
+    step_sum        <= 18'(signed'(state_read_data[31:16])) + 18'(signed'(state_read_data[15:0]));
+  end
+
+  always_ff @(posedge slot_clk[0]) begin
+    change_i          <= 18'(sample_change_i);
+    change_sum        <= 18'(sample_change_i) - 18'(sample_change_q);
+    change_difference <= -18'(sample_change_i) - 18'(sample_change_q);
   end
 
   // carrier phase words
@@ -374,8 +389,16 @@ module engine_loops #(
     endcase
   end
 
+  // Gauss products at slots 1 to 3 of index 1, path products at slots 4 and 0 of index 7
+  logic multiplier_issue;
+
+  assign multiplier_issue = ((at[1] | at[2] | at[3]) & live[1]) | ((at[4] | at[0]) & live[7]);
+
   engine_multiplier u_multiplier (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .issue   (multiplier_issue),
     .a       (multiplier_a),
     .b       (multiplier_b),
     .product (product)
@@ -402,19 +425,20 @@ module engine_loops #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (at[4]) begin
-      gauss_first <= product[33:0];
-    end
-    if (at[0]) begin
-      response_q <= gauss_first + product[33:0];
-    end
-    if (at[1]) begin
-      response_i <= gauss_first - product[33:0];
-    end
-    if (at[2]) begin
-      entry_shift <= leading;
-    end
+  always_ff @(posedge slot_clk[4]) begin
+    gauss_first <= product[33:0];
+  end
+
+  always_ff @(posedge slot_clk[0]) begin
+    response_q <= gauss_first + product[33:0];
+  end
+
+  always_ff @(posedge slot_clk[1]) begin
+    response_i <= gauss_first - product[33:0];
+  end
+
+  always_ff @(posedge slot_clk[2]) begin
+    entry_shift <= leading;
   end
 
   assign entry_i = 12'(response_i >>> entry_shift);
@@ -457,10 +481,31 @@ module engine_loops #(
   assign beta_freq   = at[1] ? freq[0] : freq[7];
   assign tau_product = tau_low + {tau_high[23:0], 8'd0};
 
-  always_ff @(posedge clk) begin
-    tau_low       <= tau * {24'd0, beta_freq[7:0]};
-    tau_high      <= tau * {24'd0, beta_freq[15:8]};
-    alpha_used    <= alpha;
+  // beta is read at slots 3 and 4 only, so its two stages load at the two edges before
+  logic product_clk;
+  logic beta_clk;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (at[1] | at[2]),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  clock_gate u_beta_gate (
+    .clk         (clk),
+    .enable      (at[2] | at[3]),
+    .test_enable (scan_en),
+    .gated_clk   (beta_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    tau_low    <= tau * {24'd0, beta_freq[7:0]};
+    tau_high   <= tau * {24'd0, beta_freq[15:8]};
+    alpha_used <= alpha;
+  end
+
+  always_ff @(posedge beta_clk) begin
     negative_beta <= tau_product[31:16] - alpha_used;
   end
 
@@ -482,11 +527,9 @@ module engine_loops #(
   assign current_i = 28'(cordic_x_result) - 28'(signed'({nuller[4][31:16], 6'd0}));
   assign current_q = 28'(cordic_y_result) - 28'(signed'({nuller[4][15:0], 6'd0}));
 
-  always_ff @(posedge clk) begin
-    if (at[3]) begin
-      current_saturated_i <= saturate24(current_i);
-      current_saturated_q <= saturate24(current_q);
-    end
+  always_ff @(posedge slot_clk[3]) begin
+    current_saturated_i <= saturate24(current_i);
+    current_saturated_q <= saturate24(current_q);
   end
 
   always_comb begin
@@ -579,15 +622,17 @@ module engine_loops #(
   assign error_now  = path_angle + negative_beta;
   assign rounding   = 40'sd1 <<< (5'd11 + 5'(fit_shift));
 
+  always_ff @(posedge slot_clk[0]) begin
+    path_amplitude <= cordic_x_result;
+    path_angle     <= cordic_angle_result;
+  end
+
+  always_ff @(posedge slot_clk[2]) begin
+    fit_a <= path_fit_a;
+    fit_b <= path_fit_b;
+  end
+
   always_ff @(posedge clk) begin
-    if (at[0]) begin
-      path_amplitude <= cordic_x_result;
-      path_angle     <= cordic_angle_result;
-    end
-    if (at[2]) begin
-      fit_a <= path_fit_a;
-      fit_b <= path_fit_b;
-    end
     if (at[3]) begin
       delay_held[0] <= clean[7] & (path_amplitude < 26'(delay_floor[7]));
       delay_held[1] <= delay_held[0];
@@ -595,9 +640,10 @@ module engine_loops #(
         fit_shift <= delay_shift[7];
       end
     end
-    if (at[4]) begin
-      path_error <= error_now;
-    end
+  end
+
+  always_ff @(posedge slot_clk[4]) begin
+    path_error <= error_now;
   end
 
   // the pass sums read this flag at slot 2, ahead of its first update out of reset
@@ -609,27 +655,52 @@ module engine_loops #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // pass sums, and the fit terms taken from them at slot 3
+  logic fit_update;
+  logic pass_clk;
+  logic fit_clk;
+
+  assign fit_update = at[4] & live[8] & last[8];
+
+  clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (((at[2] | at[3]) & contributes) | fit_update | resetting),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  clock_gate u_fit_gate (
+    .clk         (clk),
+    .enable      (at[3] | resetting),
+    .test_enable (scan_en),
+    .gated_clk   (fit_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_sum_a <= '0;
       pass_sum_b <= '0;
-      alpha_sum  <= '0;
-      tau_step   <= '0;
     end else begin
       if (at[2] && contributes) begin
         pass_sum_b <= pass_sum_b + 40'(signed'(product[31:0]));
       end
-      if (at[3]) begin
-        if (contributes) begin
-          pass_sum_a <= pass_sum_a + 40'(signed'(product[31:0]));
-        end
-        alpha_sum <= pass_sum_a + (contributes ? 40'(signed'(product[31:0])) : 40'sd0) + rounding;
-        tau_step  <= 32'((pass_sum_b + rounding) >>> (5'd12 + 5'(fit_shift)));
+      if (at[3] && contributes) begin
+        pass_sum_a <= pass_sum_a + 40'(signed'(product[31:0]));
       end
-      if (at[4] && live[8] && last[8]) begin
+      if (fit_update) begin
         pass_sum_a <= '0;
         pass_sum_b <= '0;
       end
+    end
+  end
+
+  always_ff @(posedge fit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alpha_sum <= '0;
+      tau_step  <= '0;
+    end else begin
+      alpha_sum <= pass_sum_a + (contributes ? 40'(signed'(product[31:0])) : 40'sd0) + rounding;
+      tau_step  <= 32'((pass_sum_b + rounding) >>> (5'd12 + 5'(fit_shift)));
     end
   end
 
@@ -640,19 +711,28 @@ module engine_loops #(
   assign alpha_step = alpha_sum >>> (5'd12 + 5'(fit_shift));
   assign tau_sum    = 33'(signed'(tau)) + 33'(tau_step);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic alpha_tau_clk;
+
+  clock_gate u_alpha_tau_gate (
+    .clk         (clk),
+    .enable      (alpha_write | tau_write | fit_update | resetting),
+    .test_enable (scan_en),
+    .gated_clk   (alpha_tau_clk)
+  );
+
+  always_ff @(posedge alpha_tau_clk or negedge rst_n) begin
     if (!rst_n) begin
       alpha <= '0;
       tau   <= '0;
     end else begin
       if (alpha_write) begin
         alpha <= write_data[15:0];
-      end else if (at[4] && live[8] && last[8]) begin
+      end else if (fit_update) begin
         alpha <= alpha + alpha_step[15:0];
       end
       if (tau_write) begin
         tau <= write_data;
-      end else if (at[4] && live[8] && last[8]) begin
+      end else if (fit_update) begin
         if (tau_sum > 33'sh0_7FFF_FFFF) begin
           tau <= 32'h7FFF_FFFF;
         end else if (tau_sum < -33'sh0_8000_0000) begin
@@ -671,21 +751,20 @@ module engine_loops #(
   logic               nuller_held;
   logic               phase_held;
 
-  always_ff @(posedge clk) begin
-    if (at[4]) begin
-      nuller_held    <= clean[8] & (cordic_x_result < 26'(nuller_floor[8]));
-      phase_held     <= clean[8] & ((cordic_x_result < 26'(phase_floor[8]))
-                                    | (residual_size > 28'(unsigned'(cordic_x_result))));
-      step_final     <= (cordic_x_result < 26'(nuller_floor[8])) ? 32'd0 : step_raw;
-      amplitude_word <= (cordic_x_result[25:22] != 4'd0) ? 16'hFFFF : cordic_x_result[21:6];
-      phase_error    <= cordic_angle_result - reference_sum[7];
-    end
-    if (at[0]) begin
-      if (clean[8] && phase_on[8] && !phase_held) begin
-        theta_new <= theta[7] - 16'(round_shift(28'(signed'(phase_error)), phase_shift[8]));
-      end else begin
-        theta_new <= theta[7];
-      end
+  always_ff @(posedge slot_clk[4]) begin
+    nuller_held    <= clean[8] & (cordic_x_result < 26'(nuller_floor[8]));
+    phase_held     <= clean[8] & ((cordic_x_result < 26'(phase_floor[8]))
+                                  | (residual_size > 28'(unsigned'(cordic_x_result))));
+    step_final     <= (cordic_x_result < 26'(nuller_floor[8])) ? 32'd0 : step_raw;
+    amplitude_word <= (cordic_x_result[25:22] != 4'd0) ? 16'hFFFF : cordic_x_result[21:6];
+    phase_error    <= cordic_angle_result - reference_sum[7];
+  end
+
+  always_ff @(posedge slot_clk[0]) begin
+    if (clean[8] && phase_on[8] && !phase_held) begin
+      theta_new <= theta[7] - 16'(round_shift(28'(signed'(phase_error)), phase_shift[8]));
+    end else begin
+      theta_new <= theta[7];
     end
   end
 
@@ -741,10 +820,8 @@ module engine_loops #(
   end
 
   // telemetry words of every taken result
-  always_ff @(posedge clk) begin
-    if (at[4]) begin
-      measured_psi <= cordic_angle_result;
-    end
+  always_ff @(posedge slot_clk[4]) begin
+    measured_psi <= cordic_angle_result;
   end
 
   assign flags = {3'd0, delay_held[1], phase_held, nuller_held, flagged[9]};
@@ -761,34 +838,72 @@ module engine_loops #(
   // lane updates
   logic [31:0] carrier_amplitude;
 
-  always_ff @(posedge clk) begin
-    if (at[1]) begin
-      carrier_amplitude <= {saturate16(28'(cordic_x_result)), saturate16(28'(cordic_y_result))};
-    end
+  always_ff @(posedge slot_clk[1]) begin
+    carrier_amplitude <= {saturate16(28'(cordic_x_result)), saturate16(28'(cordic_y_result))};
   end
+
+  logic        step_load;
+  logic        amplitude_load;
+  logic        step_clk;
+  logic        amplitude_clk;
+  logic [3:0]  step_carrier_held;
+  logic [31:0] step_held;
+  logic [3:0]  amplitude_carrier_held;
+  logic [31:0] amplitude_held;
+
+  assign step_load      = at[2] & write_live;
+  assign amplitude_load = at[1] & live[14] & clean[14];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      nuller_step_valid     <= '0;
-      nuller_step_carrier   <= '0;
-      nuller_step           <= '0;
-      carrier_write_valid   <= '0;
-      carrier_write_carrier <= '0;
-      carrier_write         <= '0;
+      nuller_step_valid   <= '0;
+      carrier_write_valid <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        nuller_step_valid[lane]   <= at[2] & write_live & (carrier[9][5:4] == 2'(lane));
-        carrier_write_valid[lane] <= at[1] & live[14] & clean[14] & (carrier[14][5:4] == 2'(lane));
-      end
-      if (at[2] && write_live) begin
-        nuller_step_carrier <= carrier[9][3:0];
-        nuller_step         <= step_final;
-      end
-      if (at[1] && live[14] && clean[14]) begin
-        carrier_write_carrier <= carrier[14][3:0];
-        carrier_write         <= carrier_amplitude;
+        nuller_step_valid[lane]   <= step_load & (carrier[9][5:4] == 2'(lane));
+        carrier_write_valid[lane] <= amplitude_load & (carrier[14][5:4] == 2'(lane));
       end
     end
   end
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_load | resetting),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  clock_gate u_amplitude_gate (
+    .clk         (clk),
+    .enable      (amplitude_load | resetting),
+    .test_enable (scan_en),
+    .gated_clk   (amplitude_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_carrier_held <= '0;
+      step_held         <= '0;
+    end else begin
+      step_carrier_held <= carrier[9][3:0];
+      step_held         <= step_final;
+    end
+  end
+
+  always_ff @(posedge amplitude_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      amplitude_carrier_held <= '0;
+      amplitude_held         <= '0;
+    end else begin
+      amplitude_carrier_held <= carrier[14][3:0];
+      amplitude_held         <= carrier_amplitude;
+    end
+  end
+
+  // the lanes see the words only with their valid, and 0 otherwise
+  assign nuller_step_carrier   = (|nuller_step_valid) ? step_carrier_held : '0;
+  assign nuller_step           = (|nuller_step_valid) ? step_held : '0;
+  assign carrier_write_carrier = (|carrier_write_valid) ? amplitude_carrier_held : '0;
+  assign carrier_write         = (|carrier_write_valid) ? amplitude_held : '0;
 
 endmodule
