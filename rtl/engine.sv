@@ -408,20 +408,27 @@ module engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request) begin
-      pending_write   <= request_write;
-      pending_history <= request_history;
-      pending_lane    <= request_lane;
-      pending_address <= request_address;
-      pending_data    <= request_data;
-      pending_mask    <= request_mask;
-      pending_format  <= request_format;
-      pending_control <= request_control;
-      pending_carrier <= request_carrier;
-      pending_word    <= request_word;
-      pending_raw     <= request_raw;
-    end
+  logic pending_clk;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (request),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_write   <= request_write;
+    pending_history <= request_history;
+    pending_lane    <= request_lane;
+    pending_address <= request_address;
+    pending_data    <= request_data;
+    pending_mask    <= request_mask;
+    pending_format  <= request_format;
+    pending_control <= request_control;
+    pending_carrier <= request_carrier;
+    pending_word    <= request_word;
+    pending_raw     <= request_raw;
   end
 
   // clearing of the loop state, history and telemetry memories
@@ -491,18 +498,53 @@ module engine #(
   logic [7:0]  state_addr1;
   logic [31:0] state_dout1;
   logic [31:0] state_host_data;
+  logic        state_access;
+  logic [1:0]  state_selected;
 
+  assign state_access = state_clear_write | issue_state | loop_state_write;
+
+  // the macro's outputs change only after a cycle in which it was selected
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_csb0 <= 1'b1;
-      state_csb1 <= 1'b1;
+      state_csb0     <= 1'b1;
+      state_csb1     <= 1'b1;
+      state_selected <= '0;
     end else begin
-      state_csb0 <= ~(state_clear_write | issue_state | loop_state_write);
-      state_csb1 <= ~loop_state_read;
+      state_csb0     <= ~state_access;
+      state_csb1     <= ~loop_state_read;
+      state_selected <= {~state_csb1, ~state_csb0};
     end
   end
 
-  always_ff @(posedge clk) begin
+  // port registers load only for an access, read data only as it returns
+  logic state_write_clk;
+  logic state_read_clk;
+  logic [1:0] state_return_clk;
+
+  clock_gate u_state_write_gate (
+    .clk         (clk),
+    .enable      (state_access),
+    .test_enable (scan_en),
+    .gated_clk   (state_write_clk)
+  );
+
+  clock_gate u_state_read_gate (
+    .clk         (clk),
+    .enable      (loop_state_read),
+    .test_enable (scan_en),
+    .gated_clk   (state_read_clk)
+  );
+
+  for (genvar port = 0; port < 2; port++) begin : u_state_return
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (state_selected[port]),
+      .test_enable (scan_en),
+      .gated_clk   (state_return_clk[port])
+    );
+  end
+
+  always_ff @(posedge state_write_clk) begin
     if (state_clear_write) begin
       state_web0   <= 1'b0;
       state_wmask0 <= state_clear_mask;
@@ -519,9 +561,18 @@ module engine #(
       state_addr0  <= loop_state_write_address;
       state_din0   <= loop_state_write_data;
     end
-    state_addr1     <= loop_state_read_address;
-    state_read_data <= state_dout1;
+  end
+
+  always_ff @(posedge state_read_clk) begin
+    state_addr1 <= loop_state_read_address;
+  end
+
+  always_ff @(posedge state_return_clk[0]) begin
     state_host_data <= state_dout0;
+  end
+
+  always_ff @(posedge state_return_clk[1]) begin
+    state_read_data <= state_dout1;
   end
 
   sram_256x32 u_state (
@@ -553,36 +604,76 @@ module engine #(
   assign history_csb1  = '1;
   assign history_addr1 = '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      history_csb0 <= '1;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        history_csb0[lane] <= ~(history_clear
-                                | (issue & issue_history & issue_lane == 2'(lane))
-                                | ((loop_history_read | loop_history_write) & loop_history_lane == 2'(lane)));
-      end
+  logic [LANES-1:0]       history_access;
+  logic [LANES-1:0]       history_selected;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      history_access[lane] = history_clear
+                             | (issue & issue_history & issue_lane == 2'(lane))
+                             | ((loop_history_read | loop_history_write) & loop_history_lane == 2'(lane));
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      history_wmask0[lane] <= 4'b1111;
-      if (history_clear) begin
-        history_web0[lane]  <= 1'b0;
-        history_addr0[lane] <= clear_count[8:0];
-        history_din0[lane]  <= '0;
-      end else if (issue) begin
-        history_web0[lane]  <= 1'b1;
-        history_addr0[lane] <= issue_address;
-        history_din0[lane]  <= '0;
-      end else begin
-        history_web0[lane]  <= ~loop_history_write;
-        history_addr0[lane] <= loop_history_address;
-        history_din0[lane]  <= loop_history_write_data;
-      end
-      history_read_data[lane] <= history_dout0[lane];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_csb0     <= '1;
+      history_selected <= '0;
+    end else begin
+      history_csb0     <= ~history_access;
+      history_selected <= ~history_csb0;
     end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : u_history_port
+    logic        port_clk;
+    logic        return_clk;
+    logic        web;
+    logic [3:0]  wmask;
+    logic [8:0]  address;
+    logic [31:0] data;
+    logic [31:0] read_data;
+
+    clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (history_access[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (port_clk)
+    );
+
+    clock_gate u_return_gate (
+      .clk         (clk),
+      .enable      (history_selected[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (return_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      wmask <= 4'b1111;
+      if (history_clear) begin
+        web     <= 1'b0;
+        address <= clear_count[8:0];
+        data    <= '0;
+      end else if (issue) begin
+        web     <= 1'b1;
+        address <= issue_address;
+        data    <= '0;
+      end else begin
+        web     <= ~loop_history_write;
+        address <= loop_history_address;
+        data    <= loop_history_write_data;
+      end
+    end
+
+    always_ff @(posedge return_clk) begin
+      read_data <= history_dout0[lane];
+    end
+
+    assign history_web0[lane]      = web;
+    assign history_wmask0[lane]    = wmask;
+    assign history_addr0[lane]     = address;
+    assign history_din0[lane]      = data;
+    assign history_read_data[lane] = read_data;
   end
 
   sram_512x32 u_hist [LANES-1:0] (
@@ -635,15 +726,22 @@ module engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      return_history <= issue_history;
-      return_lane    <= LANE_BITS'(issue_lane);
-      return_mask    <= issue_visible;
-      return_format  <= issue_direct ? request_format : pending_format;
-      return_control <= issue_direct ? request_control : pending_control;
-      return_fit     <= (issue_direct ? request_word : pending_word) == 2'd0 ? path_fit_a : path_fit_b;
-    end
+  logic return_clk;
+
+  clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    return_history <= issue_history;
+    return_lane    <= LANE_BITS'(issue_lane);
+    return_mask    <= issue_visible;
+    return_format  <= issue_direct ? request_format : pending_format;
+    return_control <= issue_direct ? request_control : pending_control;
+    return_fit     <= (issue_direct ? request_word : pending_word) == 2'd0 ? path_fit_a : path_fit_b;
   end
 
   assign return_word = (return_history ? history_read_data[return_lane] : state_host_data) & return_mask;
@@ -749,8 +847,11 @@ module engine #(
   logic [31:0] telemetry_dout1;
   logic [1:0]  telemetry_read_stage;
   logic        telemetry_engine_write;
+  logic        telemetry_access;
+  logic [31:0] telemetry_word;
 
   assign telemetry_engine_write = ~fill_dropped & (loop_telemetry_write | frame_header | frame_complete);
+  assign telemetry_access       = telemetry_clear | telemetry_engine_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -759,14 +860,39 @@ module engine #(
       telemetry_read_stage <= '0;
       telemetry_read_valid <= 1'b0;
     end else begin
-      telemetry_csb0       <= ~(telemetry_clear | telemetry_engine_write);
+      telemetry_csb0       <= ~telemetry_access;
       telemetry_csb1       <= ~telemetry_read;
       telemetry_read_stage <= {telemetry_read_stage[0], telemetry_read};
       telemetry_read_valid <= telemetry_read_stage[1];
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic telemetry_write_clk;
+  logic telemetry_read_clk;
+  logic telemetry_return_clk;
+
+  clock_gate u_telemetry_write_gate (
+    .clk         (clk),
+    .enable      (telemetry_access),
+    .test_enable (scan_en),
+    .gated_clk   (telemetry_write_clk)
+  );
+
+  clock_gate u_telemetry_read_gate (
+    .clk         (clk),
+    .enable      (telemetry_read),
+    .test_enable (scan_en),
+    .gated_clk   (telemetry_read_clk)
+  );
+
+  clock_gate u_telemetry_return_gate (
+    .clk         (clk),
+    .enable      (telemetry_read_stage[1]),
+    .test_enable (scan_en),
+    .gated_clk   (telemetry_return_clk)
+  );
+
+  always_ff @(posedge telemetry_write_clk) begin
     telemetry_web0 <= 1'b0;
     if (telemetry_clear) begin
       telemetry_addr0 <= clear_count[7:0];
@@ -781,9 +907,18 @@ module engine #(
       telemetry_addr0 <= {fill_half, loop_telemetry_word};
       telemetry_din0  <= loop_telemetry_write_data;
     end
-    telemetry_addr1     <= telemetry_read_addr;
-    telemetry_read_data <= telemetry_dout1;
   end
+
+  always_ff @(posedge telemetry_read_clk) begin
+    telemetry_addr1 <= telemetry_read_addr;
+  end
+
+  always_ff @(posedge telemetry_return_clk) begin
+    telemetry_word <= telemetry_dout1;
+  end
+
+  // the streamer sees the word only with its valid, and 0 otherwise
+  assign telemetry_read_data = telemetry_read_valid ? telemetry_word : '0;
 
   sram_256x32 u_telem (
     .clk    (clk),
