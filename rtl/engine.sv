@@ -764,30 +764,52 @@ module engine #(
     end
   end
 
+  logic        answer_immediate;
+  logic        answer;
+  logic        answer_clk;
+  logic [31:0] answer_data;
+  logic [3:0]  answer_status;
+
+  assign answer_immediate = access_immediate | (access_memory & reg_write);
+  assign answer           = answer_immediate | return_stage[2];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_ack    <= 1'b0;
-      reg_rdata  <= '0;
-      reg_status <= '0;
+      reg_ack <= 1'b0;
     end else begin
-      reg_ack    <= 1'b0;
-      reg_rdata  <= '0;
-      reg_status <= '0;
-      if (access_immediate || (access_memory && reg_write)) begin
-        reg_ack    <= 1'b1;
-        reg_rdata  <= immediate_data;
-        reg_status <= access_refused ? 4'd1 : 4'd0;
-      end else if (return_stage[2]) begin
-        reg_ack <= 1'b1;
-        case (return_format)
-          FORMAT_CONTROL: reg_rdata <= {14'd0, return_control, return_word[15:0]};
-          FORMAT_THETA:   reg_rdata <= {16'd0, return_word[31:16]};
-          FORMAT_FIT:     reg_rdata <= 32'(signed'(return_fit));
-          default:        reg_rdata <= return_word;
-        endcase
-      end
+      reg_ack <= answer;
     end
   end
+
+  // the gate is held open in reset, because a reset that is low from the start has no falling edge
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_data   <= '0;
+      answer_status <= '0;
+    end else if (answer_immediate) begin
+      answer_data   <= immediate_data;
+      answer_status <= access_refused ? 4'd1 : 4'd0;
+    end else begin
+      answer_status <= '0;
+      case (return_format)
+        FORMAT_CONTROL: answer_data <= {14'd0, return_control, return_word[15:0]};
+        FORMAT_THETA:   answer_data <= {16'd0, return_word[31:16]};
+        FORMAT_FIT:     answer_data <= 32'(signed'(return_fit));
+        default:        answer_data <= return_word;
+      endcase
+    end
+  end
+
+  // the answer reads 0 outside its acknowledge cycle
+  assign reg_rdata  = reg_ack ? answer_data : '0;
+  assign reg_status = reg_ack ? answer_status : '0;
 
   // telemetry frames, ping-pong between the two halves
   logic        telemetry_clear;
