@@ -268,6 +268,7 @@ module cpa_slice #(
     .core_rst_n           (core_rst_n),
     .host_clk             (host_clk),
     .host_rst_n           (host_rst_n),
+    .scan_en              (scan_en),
     .test_mode            (test_mode),
     .host_rx_data         (host_rx_data),
     .host_rx_valid        (host_rx_valid),

@@ -3,6 +3,7 @@ module host_executor #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  clear,
   input  logic                  enable,
   input  logic                  frame_start,
@@ -68,6 +69,10 @@ module host_executor #(
   logic [3:0]  status_any;
   logic [5:0]  words_done_next;
   logic        refused_next;
+  logic        result_next;
+  logic        request_load;
+  logic        result_clk;
+  logic        request_clk;
 
   // units that are not addressed hold their answer at zero
   always_comb begin
@@ -95,42 +100,60 @@ module host_executor #(
   assign reg_wdata    = item_data;
   assign local_strobe = issue & item_local;
 
+  // a local access answers at once, a port access at its acknowledge
+  assign result_next  = issue ? item_local : waiting & ack_any;
+  assign request_load = ~clear & issue & item_first;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (~clear & result_next),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_data <= issue ? local_rdata : rdata_any;
+  end
+
+  always_ff @(posedge request_clk) begin
+    request_address <= item_request_address;
+    request_length  <= item_length;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting         <= 1'b0;
       result_valid    <= 1'b0;
-      result_data     <= '0;
       result_refused  <= 1'b0;
       access_read     <= 1'b0;
       access_last     <= 1'b0;
       access_orphan   <= 1'b0;
-      request_address <= '0;
-      request_length  <= '0;
       words_done      <= '0;
       request_refused <= 1'b0;
     end else if (clear) begin
       waiting      <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      result_valid <= 1'b0;
+      result_valid <= result_next;
       if (issue) begin
-        waiting      <= ~item_local;
-        result_valid <= item_local;
-        result_data  <= local_rdata;
+        waiting        <= ~item_local;
         result_refused <= local_refused;
-        access_read  <= ~item_write;
-        access_last  <= item_last;
-        access_orphan <= item_orphan;
+        access_read    <= ~item_write;
+        access_last    <= item_last;
+        access_orphan  <= item_orphan;
         if (item_first) begin
-          request_address <= item_request_address;
-          request_length  <= item_length;
           words_done      <= '0;
           request_refused <= 1'b0;
         end
       end else if (waiting && ack_any) begin
         waiting        <= 1'b0;
-        result_valid   <= 1'b1;
-        result_data    <= rdata_any;
         result_refused <= status_any != DONE;
       end
       if (result_valid) begin
@@ -145,7 +168,7 @@ module host_executor #(
   assign refused_next    = request_refused | result_refused;
 
   assign buffer_write = result_valid & access_read & ~access_orphan & enable;
-  assign buffer_data  = result_refused ? '0 : result_data;
+  assign buffer_data  = result_valid & ~result_refused ? result_data : '0;
 
   always_comb begin
     descriptor_push       = enable & (error_take | (result_valid & access_last & ~access_orphan));

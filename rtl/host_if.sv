@@ -6,6 +6,7 @@ module host_if #(
   input  logic                  core_rst_n,
   input  logic                  host_clk,
   input  logic                  host_rst_n,
+  input  logic                  scan_en,
   input  logic                  test_mode,
 
   input  logic [31:0]           host_rx_data,
@@ -281,6 +282,7 @@ module host_if #(
   ) u_parser (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .clear                (core_clear),
     .enable               (core_enable),
     .request_data         (request_data),
@@ -307,6 +309,7 @@ module host_if #(
   ) u_executor (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .clear                 (core_clear),
     .enable                (core_enable),
     .frame_start           (frame_start),
@@ -350,6 +353,7 @@ module host_if #(
   ) u_registers (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .local_strobe      (local_strobe),
     .local_write       (item_write),
     .local_index       (item_address[3:0]),

@@ -4,6 +4,7 @@ module host_parser #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               clear,
   input  logic               enable,
 
@@ -65,6 +66,25 @@ module host_parser #(
   logic        read_in_range;
   logic        local_address;
 
+  logic        header_take;
+  logic        address_load;
+  logic        check_load;
+  logic        item_next;
+  logic        item_load;
+  logic        header_clk;
+  logic        address_clk;
+  logic        check_clk;
+  logic        item_clk;
+
+  logic [11:0] held_address;
+  logic [31:0] held_data;
+  logic [11:0] held_request_address;
+  logic [5:0]  held_length;
+  logic [3:0]  held_code;
+  logic        held_local;
+  logic        held_first;
+  logic        held_last;
+
   // mapped regions: globals, carriers, loop state, then one table and one history per lane
   function automatic logic [3:0] region(input logic [12:0] word_address);
     if (word_address[12]) begin
@@ -124,18 +144,108 @@ module host_parser #(
     end
   end
 
-  // header and length checks
+  // register loads
+  assign header_take = enable & ~clear & (state == HEADER) & word_ready & ~item_valid
+                     & (request_data[31:24] == SYNC);
+
+  always_comb begin
+    case (state)
+      WRITE_WORDS:       item_next = word_ready;
+      READ_WORDS, ERROR: item_next = 1'b1;
+      CHECK:             item_next = ~read_length_bad & read_in_range;
+      default:           item_next = 1'b0;
+    endcase
+  end
+
+  assign item_load    = enable & ~clear & ~item_take & ~item_valid & item_next;
+  assign address_load = enable & ~clear & ((state == DECODE) | (~item_valid & item_next & (state != ERROR)));
+  assign check_load   = enable & ~clear & ((state == DECODE) | ((state == LENGTH) & word_ready)
+                      | ((state == CHECK) & (read_length_bad | ~read_in_range)));
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_take),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_load),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (check_load),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  clock_gate u_item_gate (
+    .clk         (clk),
+    .enable      (item_load),
+    .test_enable (scan_en),
+    .gated_clk   (item_clk)
+  );
+
+  // header fields
+  always_ff @(posedge header_clk) begin
+    opcode          <= request_data[23:20];
+    count           <= request_data[19:12];
+    request_address <= request_data[11:0];
+  end
+
+  // next word address
+  always_ff @(posedge address_clk) begin
+    address <= state == DECODE ? request_address : address + 12'd1;
+  end
+
+  // read length and error code, each loaded in its own states
+  always_ff @(posedge check_clk) begin
+    case (state)
+      DECODE: begin
+        length <= '0;
+        if (opcode == WRITE) begin
+          if (write_length_bad) begin
+            code <= BAD_LENGTH;
+          end else if (!write_in_range) begin
+            code <= OUT_OF_RANGE;
+          end
+        end else if (opcode == READ) begin
+          if (count != 8'd1) begin
+            code <= BAD_LENGTH;
+          end else if (word_ready) begin
+            length <= request_data[5:0];
+          end
+        end else begin
+          code <= UNKNOWN_OPCODE;
+        end
+      end
+      LENGTH: begin
+        if (word_ready) begin
+          length <= request_data[5:0];
+        end
+      end
+      CHECK: begin
+        if (read_length_bad) begin
+          code <= BAD_LENGTH;
+        end else if (!read_in_range) begin
+          code <= OUT_OF_RANGE;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // command state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state           <= HEADER;
-      opcode          <= '0;
-      count           <= '0;
-      request_address <= '0;
-      length          <= '0;
-      remaining       <= '0;
-      address         <= '0;
-      first           <= 1'b0;
-      code            <= '0;
+      state     <= HEADER;
+      remaining <= '0;
+      first     <= 1'b0;
     end else if (clear) begin
       state     <= HEADER;
       remaining <= '0;
@@ -144,59 +254,41 @@ module host_parser #(
       case (state)
         HEADER: begin
           if (word_ready && !item_valid && request_data[31:24] == SYNC) begin
-            opcode          <= request_data[23:20];
-            count           <= request_data[19:12];
-            request_address <= request_data[11:0];
-            state           <= DECODE;
+            state <= DECODE;
           end
         end
         DECODE: begin
           remaining <= count;
-          address   <= request_address;
           first     <= 1'b1;
-          length    <= '0;
           if (opcode == WRITE) begin
-            if (write_length_bad) begin
-              code  <= BAD_LENGTH;
-              state <= ERROR;
-            end else if (!write_in_range) begin
-              code  <= OUT_OF_RANGE;
+            if (write_length_bad || !write_in_range) begin
               state <= ERROR;
             end else begin
               state <= WRITE_WORDS;
             end
           end else if (opcode == READ) begin
             if (count != 8'd1) begin
-              code  <= BAD_LENGTH;
               state <= ERROR;
             end else if (word_ready) begin
-              length    <= request_data[5:0];
               remaining <= '0;
               state     <= CHECK;
             end else begin
               state <= LENGTH;
             end
           end else begin
-            code  <= UNKNOWN_OPCODE;
             state <= ERROR;
           end
         end
         LENGTH: begin
           if (word_ready) begin
-            length    <= request_data[5:0];
             remaining <= '0;
             state     <= CHECK;
           end
         end
         CHECK: begin
-          if (read_length_bad) begin
-            code  <= BAD_LENGTH;
-            state <= ERROR;
-          end else if (!read_in_range) begin
-            code  <= OUT_OF_RANGE;
+          if (read_length_bad || !read_in_range) begin
             state <= ERROR;
           end else if (!item_valid) begin
-            address   <= address + 12'd1;
             remaining <= {2'b00, length} - 8'd1;
             first     <= 1'b0;
             state     <= length == 6'd1 ? HEADER : READ_WORDS;
@@ -204,7 +296,6 @@ module host_parser #(
         end
         WRITE_WORDS, READ_WORDS: begin
           if (!item_valid && (state == READ_WORDS || word_ready)) begin
-            address   <= address + 12'd1;
             remaining <= remaining - 8'd1;
             first     <= 1'b0;
             if (remaining == 8'd1) begin
@@ -232,18 +323,10 @@ module host_parser #(
   // one access or error at a time for the executor
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      item_valid           <= 1'b0;
-      item_error           <= 1'b0;
-      item_code            <= '0;
-      item_write           <= 1'b0;
-      item_local           <= 1'b0;
-      item_address         <= '0;
-      item_data            <= '0;
-      item_first           <= 1'b0;
-      item_last            <= 1'b0;
-      item_request_address <= '0;
-      item_length          <= '0;
-      item_orphan          <= 1'b0;
+      item_valid  <= 1'b0;
+      item_error  <= 1'b0;
+      item_write  <= 1'b0;
+      item_orphan <= 1'b0;
     end else if (item_take) begin
       item_valid <= 1'b0;
     end else if (clear) begin
@@ -251,42 +334,46 @@ module host_parser #(
       item_valid  <= item_valid & item_write & ~item_error;
       item_orphan <= 1'b1;
     end else if (enable && !item_valid) begin
-      item_orphan          <= 1'b0;
-      item_request_address <= request_address;
-      item_length          <= length;
-      item_address         <= address;
-      item_local           <= local_address;
-      item_first           <= first;
-      item_last            <= remaining == 8'd1;
-      item_code            <= code;
-      item_data            <= request_data;
+      item_orphan <= 1'b0;
+      item_valid  <= item_next;
       case (state)
         WRITE_WORDS: begin
-          item_valid <= word_ready;
           item_error <= 1'b0;
           item_write <= 1'b1;
         end
-        READ_WORDS: begin
-          item_valid <= 1'b1;
+        READ_WORDS, CHECK: begin
           item_error <= 1'b0;
           item_write <= 1'b0;
-        end
-        CHECK: begin
-          item_valid <= ~read_length_bad & read_in_range;
-          item_error <= 1'b0;
-          item_write <= 1'b0;
-          item_last  <= length == 6'd1;
         end
         ERROR: begin
-          item_valid <= 1'b1;
           item_error <= 1'b1;
           item_write <= 1'b0;
         end
         default: begin
-          item_valid <= 1'b0;
         end
       endcase
     end
   end
+
+  always_ff @(posedge item_clk) begin
+    held_request_address <= request_address;
+    held_length          <= length;
+    held_address         <= address;
+    held_local           <= local_address;
+    held_first           <= first;
+    held_last            <= state == CHECK ? length == 6'd1 : remaining == 8'd1;
+    held_code            <= code;
+    held_data            <= request_data;
+  end
+
+  // the held fields are shown only with item_valid, so that the loads in other cycles stay inside
+  assign item_request_address = item_valid ? held_request_address : '0;
+  assign item_length          = item_valid ? held_length : '0;
+  assign item_address         = item_valid ? held_address : '0;
+  assign item_local           = item_valid & held_local;
+  assign item_first           = item_valid & held_first;
+  assign item_last            = item_valid & held_last;
+  assign item_code            = item_valid ? held_code : '0;
+  assign item_data            = item_valid ? held_data : '0;
 
 endmodule

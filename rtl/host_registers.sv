@@ -3,6 +3,7 @@ module host_registers #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             local_strobe,
   input  logic             local_write,
@@ -45,6 +46,15 @@ module host_registers #(
   logic        write_strobe;
   logic        decimation_valid;
   logic [3:0]  sticky_set;
+  logic        resetting;
+  logic        nuller_load;
+  logic        phase_load;
+  logic        delay_load;
+  logic        drop_count;
+  logic        nuller_clk;
+  logic        phase_clk;
+  logic        delay_clk;
+  logic        drops_clk;
 
   assign write_strobe     = local_strobe & local_write;
   assign decimation_valid = local_wdata[3:0] >= 4'd4 && local_wdata[3:0] <= 4'd8;
@@ -84,9 +94,6 @@ module host_registers #(
       lane_run      <= '0;
       stream_enable <= 1'b0;
       decimation    <= 4'd4;
-      nuller_loop   <= '0;
-      phase_loop    <= '0;
-      delay_loop    <= '0;
     end else if (write_strobe) begin
       case (local_index)
         CONTROL: begin
@@ -98,12 +105,62 @@ module host_registers #(
             decimation <= local_wdata[3:0];
           end
         end
-        NULLER:  nuller_loop <= local_wdata & LOOP_BITS;
-        PHASE:   phase_loop  <= local_wdata & LOOP_BITS;
-        DELAY:   delay_loop  <= local_wdata & LOOP_BITS;
         default: begin
         end
       endcase
+    end
+  end
+
+  // loop controls, one gate each
+  // every gate here is open in reset, since a reset that starts low has no falling edge and
+  // clears a register only at a clock edge
+  assign resetting   = ~rst_n;
+  assign nuller_load = write_strobe & (local_index == NULLER);
+  assign phase_load  = write_strobe & (local_index == PHASE);
+  assign delay_load  = write_strobe & (local_index == DELAY);
+
+  clock_gate u_nuller_gate (
+    .clk         (clk),
+    .enable      (nuller_load | resetting),
+    .test_enable (scan_en),
+    .gated_clk   (nuller_clk)
+  );
+
+  clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (phase_load | resetting),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (delay_load | resetting),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  always_ff @(posedge nuller_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nuller_loop <= '0;
+    end else begin
+      nuller_loop <= local_wdata & LOOP_BITS;
+    end
+  end
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_loop <= '0;
+    end else begin
+      phase_loop <= local_wdata & LOOP_BITS;
+    end
+  end
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_loop <= '0;
+    end else begin
+      delay_loop <= local_wdata & LOOP_BITS;
     end
   end
 
@@ -121,10 +178,20 @@ module host_registers #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // sync drop counter, saturating
+  assign drop_count = sync_drop & (sync_drops != 16'hFFFF);
+
+  clock_gate u_drops_gate (
+    .clk         (clk),
+    .enable      (drop_count | resetting),
+    .test_enable (scan_en),
+    .gated_clk   (drops_clk)
+  );
+
+  always_ff @(posedge drops_clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_drops <= '0;
-    end else if (sync_drop && sync_drops != 16'hFFFF) begin
+    end else begin
       sync_drops <= sync_drops + 16'd1;
     end
   end
