@@ -380,6 +380,7 @@ module host_if #(
   ) u_response (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .test_enable           (test_mode),
     .clear                 (core_clear),
     .enable                (core_enable),

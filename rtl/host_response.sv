@@ -3,6 +3,7 @@ module host_response #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               test_enable,
   input  logic               clear,
   input  logic               enable,
@@ -94,13 +95,31 @@ module host_response #(
   assign telemetry_grant = start_telemetry;
   assign ahead_at_push   = telemetry_waiting - {1'b0, start_telemetry};
 
-  always_ff @(posedge clk) begin
-    if (descriptor_push) begin
-      queue_address[queue_write_pointer[QUEUE_LOG2-1:0]]    <= descriptor_address;
-      queue_data_count[queue_write_pointer[QUEUE_LOG2-1:0]] <= descriptor_data_count;
-      queue_words[queue_write_pointer[QUEUE_LOG2-1:0]]      <= descriptor_words;
-      queue_code[queue_write_pointer[QUEUE_LOG2-1:0]]       <= descriptor_code;
+  for (genvar entry = 0; entry < QUEUE_WORDS; entry++) begin : g_queue_entry
+    logic        entry_clk;
+    logic [11:0] address;
+    logic [5:0]  data_count;
+    logic [5:0]  words;
+    logic [3:0]  code;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (descriptor_push & (queue_write_pointer[QUEUE_LOG2-1:0] == entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      address    <= descriptor_address;
+      data_count <= descriptor_data_count;
+      words      <= descriptor_words;
+      code       <= descriptor_code;
     end
+
+    assign queue_address[entry]    = address;
+    assign queue_data_count[entry] = data_count;
+    assign queue_words[entry]      = words;
+    assign queue_code[entry]       = code;
   end
 
   for (genvar row = 0; row < BUFFER_WORDS; row++) begin : g_buffer_row
