@@ -3,6 +3,7 @@ module cnv_if #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [15:0]            cnv_adc_data,
   input  logic                   cnv_adc_valid,
   output logic [15:0]            cnv_carrier_data,
@@ -24,6 +25,8 @@ module cnv_if #(
 
   logic signed [TOTAL_WIDTH-1:0] carrier_total;
   logic signed [TOTAL_WIDTH-1:0] nuller_total;
+  logic                          sample_take;
+  logic                          sample_clk;
 
   function automatic logic [15:0] saturate(input logic signed [TOTAL_WIDTH-1:0] value);
     if (value > LARGEST) begin
@@ -47,10 +50,21 @@ module cnv_if #(
   end
 
   // sample held for the whole frame
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the gate is open in reset, which acts only at a clock edge if it starts low, and the register
+  // keeps its enable, so a gate held open still loads nothing between frames
+  assign sample_take = frame_start & ~frame_flywheel;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_take | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_sample <= '0;
-    end else if (frame_start && !frame_flywheel) begin
+    end else if (sample_take) begin
       frame_sample <= adc_sample;
     end
   end

@@ -117,6 +117,7 @@ module cpa_slice #(
   ) u_cnv_if (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .cnv_adc_data     (cnv_adc_data),
     .cnv_adc_valid    (cnv_adc_valid),
     .cnv_carrier_data (cnv_carrier_data),
@@ -135,6 +136,7 @@ module cpa_slice #(
   tu_if u_tu_if (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .tu_ref_phase        (tu_ref_phase),
     .tu_phase_clear      (tu_phase_clear),
     .tu_frame_mark       (tu_frame_mark),

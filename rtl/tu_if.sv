@@ -1,6 +1,7 @@
 module tu_if (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [15:0] tu_ref_phase,
   input  logic        tu_phase_clear,
   output logic        tu_frame_mark,
@@ -15,6 +16,8 @@ module tu_if (
 
   logic [15:0] ref_sample;
   logic        started;
+  logic        phase_take;
+  logic        phase_clk;
 
   // pin registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -28,10 +31,20 @@ module tu_if (
   end
 
   // reference phase of the frame
-  always_ff @(posedge clk or negedge rst_n) begin
+  // open in reset, and the enable is kept so that a gate held open loads nothing between frames
+  assign phase_take = frame_start & ~frame_flywheel;
+
+  clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (phase_take | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_phase <= '0;
-    end else if (frame_start && !frame_flywheel) begin
+    end else if (phase_take) begin
       ref_phase <= ref_sample;
     end
   end
