@@ -21,6 +21,7 @@
     "rtl/lane_registers.sv",
     "rtl/lane_products.sv",
     "rtl/lane_queue.sv",
+    "rtl/lane_carrier_file.sv",
     "rtl/lane.sv",
     "rtl/cordic_stage.sv",
     "rtl/cordic_gain.sv",

@@ -208,7 +208,7 @@ module lane #(
     end
   end
 
-  // table macro, read every cycle by the ring and by the host while stopped
+  // table macro, read every cycle by the carriers and by the host while stopped
   logic        table_select_n;
   logic        table_write_n;
   logic [8:0]  table_address;
@@ -236,8 +236,23 @@ module lane #(
     .dout1  (table_spare)
   );
 
+  // phase file, written at edge t+1 and read for the head at edge t-1
+  logic [31:0] phase_read;
+  logic [31:0] phase_next;
+
+  lane_carrier_file #(
+    .WIDTH (32),
+    .READS (1)
+  ) u_phase_file (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .write_carrier (address_carrier),
+    .write_data    (phase_next),
+    .read_carrier  (head_carrier + 4'd1),
+    .read_data     (phase_read)
+  );
+
   // address stage, edge t of the slot
-  logic [31:0] phase_ring [15];
   logic [31:0] phase_head;
   logic [1:0]  address_quadrant;
   logic        address_first;
@@ -260,7 +275,7 @@ module lane #(
         table_data    <= reg_wdata;
       end else begin
         table_write_n <= 1'b1;
-        table_address <= slot_clear ? 9'd0 : phase_ring[0][29:21];
+        table_address <= slot_clear ? 9'd0 : phase_read[29:21];
       end
     end
   end
@@ -284,8 +299,8 @@ module lane #(
   end
 
   always_ff @(posedge clk) begin
-    address_quadrant <= slot_clear ? 2'd0 : phase_ring[0][31:30];
-    phase_head       <= slot_clear ? 32'd0 : phase_ring[0];
+    address_quadrant <= slot_clear ? 2'd0 : phase_read[31:30];
+    phase_head       <= slot_clear ? 32'd0 : phase_read;
   end
 
   // decimation window
@@ -306,21 +321,43 @@ module lane #(
   assign window_mask = {window_shift >= 3'd4, window_shift >= 3'd3, window_shift >= 3'd2, window_shift >= 3'd1, 4'hF};
   assign slot_close  = run & ((window_count & window_mask) == (8'(address_carrier) << window_shift));
 
-  // accumulator rings, head at edge t+5 and result tap at edge t+1
-  logic [31:0] sum_i_ring [16];
-  logic [31:0] sum_q_ring [16];
+  // accumulator file, written at edge t+5 and read for the accumulation at edge t+4 and for
+  // the result at edge t
+  logic [3:0]  term_carrier;
+  logic [31:0] sum_i_next;
+  logic [31:0] sum_q_next;
+  logic [31:0] sum_i_head;
+  logic [31:0] sum_q_head;
+  logic [31:0] sum_i_window;
+  logic [31:0] sum_q_window;
+
+  assign term_carrier = head_carrier - 4'd5;
+
+  lane_carrier_file #(
+    .WIDTH (64),
+    .READS (2)
+  ) u_sum_file (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .write_carrier (term_carrier),
+    .write_data    ({sum_i_next, sum_q_next}),
+    .read_carrier  ({term_carrier + 4'd1, head_carrier}),
+    .read_data     ({sum_i_head, sum_q_head, sum_i_window, sum_q_window})
+  );
+
+  // flag rings, head at edge t+5 and result tap at edge t+1
   logic [15:0] partial_ring;
   logic [15:0] disturbed_ring;
   logic [15:0] freq_ring;
 
-  // results are formed at edge t+1, when the closing window is complete in the ring
+  // results are formed at edge t+1, when the closing window is complete in the file
   logic [RESULT_WIDTH-1:0] result_next;
   logic [RESULT_WIDTH-1:0] result_head;
   logic [23:0]             window_i;
   logic [23:0]             window_q;
 
-  assign window_i = 24'($signed(sum_i_ring[4]) >>> ({1'b0, window_shift} + 4'd4));
-  assign window_q = 24'($signed(sum_q_ring[4]) >>> ({1'b0, window_shift} + 4'd4));
+  assign window_i = 24'($signed(sum_i_window) >>> ({1'b0, window_shift} + 4'd4));
+  assign window_q = 24'($signed(sum_q_window) >>> ({1'b0, window_shift} + 4'd4));
 
   assign result_next = {address_carrier,
                         window_i,
@@ -360,12 +397,7 @@ module lane #(
   slot_flags_t  read_flags;
   frame_flags_t read_frame;
 
-  always_ff @(posedge clk) begin
-    for (int position = 0; position < 14; position++) begin
-      phase_ring[position] <= phase_ring[position + 1];
-    end
-    phase_ring[14] <= run ? phase_head + slot_freq : 32'd0;
-  end
+  assign phase_next = run ? phase_head + slot_freq : 32'd0;
 
   always_ff @(posedge clk) begin
     read_quadrant  <= address_quadrant;
@@ -442,20 +474,16 @@ module lane #(
   end
 
   // window accumulation, edge t+5
-  always_ff @(posedge clk) begin
-    for (int position = 0; position < 15; position++) begin
-      sum_i_ring[position] <= sum_i_ring[position + 1];
-      sum_q_ring[position] <= sum_q_ring[position + 1];
-    end
+  always_comb begin
     if (!term_flags.run) begin
-      sum_i_ring[15] <= 32'd0;
-      sum_q_ring[15] <= 32'd0;
+      sum_i_next = 32'd0;
+      sum_q_next = 32'd0;
     end else if (term_flags.close) begin
-      sum_i_ring[15] <= 32'($signed(demod_i));
-      sum_q_ring[15] <= 32'($signed(demod_q));
+      sum_i_next = 32'($signed(demod_i));
+      sum_q_next = 32'($signed(demod_q));
     end else begin
-      sum_i_ring[15] <= sum_i_ring[0] + 32'($signed(demod_i));
-      sum_q_ring[15] <= sum_q_ring[0] + 32'($signed(demod_q));
+      sum_i_next = sum_i_head + 32'($signed(demod_i));
+      sum_q_next = sum_q_head + 32'($signed(demod_q));
     end
   end
 
