@@ -373,6 +373,7 @@ module lane #(
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (slot_close),
     .push_data (result_next),
     .ready     (result_ready),
