@@ -236,6 +236,25 @@ module lane #(
     .dout1  (table_spare)
   );
 
+  // table write data, loaded at each host access
+  // the gate is held open in reset, because a reset that is low from the start has no falling edge
+  logic table_data_clk;
+
+  clock_gate u_table_data_gate (
+    .clk         (clk),
+    .enable      (table_accept | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (table_data_clk)
+  );
+
+  always_ff @(posedge table_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_data <= '0;
+    end else begin
+      table_data <= reg_wdata;
+    end
+  end
+
   // phase file, written at edge t+1 and read for the head at edge t-1
   logic [31:0] phase_read;
   logic [31:0] phase_next;
@@ -266,13 +285,11 @@ module lane #(
       table_select_n <= 1'b1;
       table_write_n  <= 1'b1;
       table_address  <= '0;
-      table_data     <= '0;
     end else begin
       table_select_n <= 1'b0;
       if (table_accept) begin
         table_write_n <= ~reg_write;
         table_address <= reg_addr[8:0];
-        table_data    <= reg_wdata;
       end else begin
         table_write_n <= 1'b1;
         table_address <= slot_clear ? 9'd0 : phase_read[29:21];

@@ -136,11 +136,20 @@ module lane_registers (
   end
 
   // loop enables seen in CARRIER_CONTROL writes
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic control_clk;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_write | resetting),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       nuller_enable <= '0;
       phase_enable  <= '0;
-    end else if (control_write) begin
+    end else begin
       nuller_enable[write_carrier] <= write_data[16];
       phase_enable[write_carrier]  <= write_data[17];
     end
