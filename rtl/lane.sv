@@ -578,7 +578,6 @@ module lane #(
       table_wait    <= '0;
       table_reading <= 1'b0;
       reg_ack       <= 1'b0;
-      reg_rdata     <= '0;
       reg_status    <= '0;
     end else begin
       table_wait <= {table_wait[1:0], table_accept};
@@ -586,23 +585,39 @@ module lane #(
         table_reading <= ~reg_write;
       end
       reg_ack    <= 1'b0;
-      reg_rdata  <= '0;
       reg_status <= '0;
       if (register_answered) begin
         reg_ack    <= 1'b1;
         reg_status <= {3'd0, register_refused};
-        if (!reg_write) begin
-          reg_rdata <= register_value;
-        end
       end else if (reg_strobe && table_region && run) begin
         reg_ack    <= 1'b1;
         reg_status <= 4'd1;
       end else if (table_wait[2]) begin
         reg_ack <= 1'b1;
-        if (table_reading) begin
-          reg_rdata <= table_word;
-        end
       end
+    end
+  end
+
+  // read data is nonzero only in an acknowledged cycle, so its gate opens at an answer and in
+  // the cycle after, which clears it
+  logic answer_clk;
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (register_answered | table_wait[2] | reg_ack | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else if (register_answered) begin
+      reg_rdata <= reg_write ? 32'd0 : register_value;
+    end else if (table_wait[2] && table_reading) begin
+      reg_rdata <= table_word;
+    end else begin
+      reg_rdata <= '0;
     end
   end
 
