@@ -10,12 +10,6 @@ module lane_carrier_file #(
   output logic [READS-1:0][WIDTH-1:0] read_data
 );
 
-  function automatic logic [3:0] place(input logic [3:0] carrier);
-    return {carrier[0], carrier[1], carrier[2], carrier[3]};
-  endfunction
-
-  // entries are held in bit-reversed carrier order, so that the first level of each read mux
-  // switches once in eight cycles as the carriers step by one
   logic [15:0][WIDTH-1:0] entry;
 
   // one entry written per cycle
@@ -25,7 +19,7 @@ module lane_carrier_file #(
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (place(write_carrier) == 4'(index)),
+      .enable      (write_carrier == 4'(index)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -40,7 +34,7 @@ module lane_carrier_file #(
   // read one cycle ahead of use
   always_ff @(posedge clk) begin
     for (int port = 0; port < READS; port++) begin
-      read_data[port] <= entry[place(read_carrier[port])];
+      read_data[port] <= entry[read_carrier[port]];
     end
   end
 
