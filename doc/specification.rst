@@ -16,7 +16,7 @@ A frame is 16 cycles of ``clk`` and carries one converter sample, so the convert
    * - Unit
      - Function
    * - ``lane`` (one per lane)
-     - per-carrier frequency words and amplitudes, circulating phase and I/Q rings, table read, quadrant folding, six 16x16 products, lane sums, staggered decimation, two-entry result queue
+     - per-carrier frequency words and amplitudes, per-carrier phase and I/Q files, table read, quadrant folding, six 16x16 products, lane sums, staggered decimation, two-entry result queue
    * - ``frame_seq``
      - frame counter, strobe alignment and flywheel, window counter, lock
    * - ``cnv_if``
@@ -510,3 +510,69 @@ Four measures are taken, in order of gain. The gains are estimates from the figu
      - 
      - included above
      - the gates' own branches
+
+Every new gate is an instance of ``clock_gate`` with ``scan_en`` on its test pin, so that every register shifts in ``shift`` mode. Valid and state bits stay ungated and keep their resets. A gated register whose value leaves its module is qualified there by the valid bit of its own stage (it reads 0 outside its valid cycle), or holds its release 1.0.2 value in every cycle, so that a gate held open changes no output. Where a gated register has a reset, its gate is also open while the reset is asserted. The new gates are open in these cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gate
+     - Bits
+     - Open in
+   * - each lane, phase file
+     - ``u_phase_file.g_entry[c].u_gate``, 16
+     - 32 each
+     - one cycle in 16, the edge after carrier c's address stage, where its phase is written
+   * - each lane, accumulator file
+     - ``u_sum_file.g_entry[c].u_gate``, 16
+     - 64 each (I and Q)
+     - one cycle in 16, the edge at which carrier c's window sums are written
+   * - each lane, result queue
+     - ``u_queue.u_data_gate``, ``u_queue.u_second_gate``
+     - 118 each
+     - a push into an empty queue and every pop (about 2 cycles in 16 at D = 16), and a push that finds one result waiting
+   * - each lane, loop enables, table write data, register answer
+     - ``u_registers.u_control_gate``, ``u_table_data_gate``, ``u_answer_gate``
+     - 32 each
+     - a carrier control write, a host table access while the lane is stopped, a register answer and the cycle after
+   * - CORDIC
+     - ``u_stage_gate[k].u_clock_gate``, 20 (operand register, 16 iterations, 3 angle delays)
+     - 20 to 76
+     - the edge at which an operation enters stage k, about half of all cycles in the workload
+   * - CORDIC gain correction, x and y
+     - ``u_gain_x``, ``u_gain_y``, 4 stage gates each
+     - 28 to 92
+     - the edge at which an operation enters the stage
+   * - shared multiplier
+     - 3 stage gates (operands, partial products, product)
+     - 36, 55, 36
+     - the edge at which a product enters the stage
+   * - loop arithmetic
+     - 5 slot gates, path-phase terms, ``negative_beta``, pass sums, fit terms, ALPHA and TAU, nuller step and carrier words
+     - 8 to 160
+     - one slot in five for each slot gate and the fit terms, two slots in five for the path-phase terms and ``negative_beta``, slots 2 and 3 of a contributing result for the pass sums, a write of ALPHA or TAU and each fit update, slot 1 or 2 of a live result for the step and carrier words
+   * - engine memory ports and answers
+     - 11 gates on the state, history and telemetry ports and the register answer
+     - 9 to 64
+     - a cycle with an access to that port, the cycle after a read for its read data, a host register access for the pending request and the answer
+   * - parser
+     - header, address, check and item gates
+     - 24, 12, 10, 69
+     - a header word taken, the decode cycle and each item, a check cycle, the cycle an item is formed
+   * - executor
+     - result and request gates
+     - 32, 18
+     - a local access issued or a port access acknowledged, the first access of a request
+   * - register map
+     - NULLER, PHASE and DELAY words, dropped-header count
+     - 32, 32, 32, 16
+     - a host write to the register, a dropped header word below saturation
+   * - response queue
+     - ``g_queue_entry[k].u_gate``, 8
+     - 28 each
+     - a descriptor pushed into entry k
+   * - converter and timing interfaces
+     - frame sample, reference phase
+     - 16 each
+     - the frame start of a strobe
