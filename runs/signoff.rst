@@ -269,3 +269,12 @@ rel-1.0.2
 
 Run rel-1.0.2 was ``signoff run signoff/cpa_slice.toml --release -j 8`` in full-11's clone, at commit a162167 and on the same build, in 26 minutes, with the lock compared. It passed all 30 checks that apply: ``SIGNOFF PASS cpa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults``. The record passed with 17 of 17 figures equal, so nothing needed ``--record``. Its bench gave 120 returns in the twelve runs, each on its nominal edge, with least slack to the deadlines of 23.252 ns after both resets, 35.5 ns after a core reset and 21.0 ns after a host reset; its mutants caught 26 of 30 (survivors 11, 23, 24 and 26, survivor 29 caught by ``reset_overlap``) and 19 of 20 control mutants (survivor 94). runs/release-1.0.2.rst records the release.
 
+
+eqbad-1: the layout proof's bad case
+------------------------------------
+
+A clean ``make -j8 signoff`` of commit ff4b495 ended ``SIGNOFF PASS cpa_slice: 30 passed`` with every figure of the README, but ``make`` exited 1: the bad case of the routed netlist's proof (one NAND of the routed netlist made a NOR) ended INCONCLUSIVE (exit 2) with 73 differing compare points and no suspect named, so its search for the changed cell in the diagnosis failed. Run eqbad-1 repeated that job on route-7's netlists, at commit ff4b495, seven times: alone on eight threads, twice side by side beside ten busy processes, on one and on two processors (``taskset``), with the checker's progress printed (``EQCHECK_VERBOSE=1``), and through ``make equiv-layout-bad`` beside other work. Four more runs tried other settings: a budget of steps in place of wall time (two runs), a pairing of registers by name with a single sweep of the points, and mode strict.
+
+Every run of the job ended INCONCLUSIVE with exit 2 and the same 73 differing points, and the first 16 that the report lists were the same. The diagnosis differed with the processors: 42 golden registers stayed unknown on eight, 287 on one or two. The checker's progress shows why its suspects can differ. After the proof fails, it chases the difference with one random walk for each thread, each timed from its own start and with its own share of the budget ("chase 6 (dir 0) at 7.02s: apart at step 269"), and takes whatever the walks have found when the shares end. On a loaded machine the walks get less done in the same time, so which suspects they reach, if any, depends on the load and the scheduler. In the seven runs the changed cell was named first each time, so the missing suspect of the ``make -j8 signoff`` run was not reproduced. A budget of steps (10^6 and 10^8) ended every run early with 7,745 or 7,998 points undecided, the pairing by name with one sweep ended in 3 s with the same 73 points, and mode strict ended on the tree builder's 28 clock gate copies, which have no partner.
+
+The bad case now judges what the checker gives every time. It must end with exit 1 or 2, at least one compare point must differ, and every differing point in its report must be a register whose data input the changed cell reaches through logic alone, with no more points than such registers. The suspects are still printed when the checker names them, but not judged. On route-7 the changed cell feeds exactly the 73 registers that differ. The judge failed as it must on the report edited to read EQUIVALENT (``FAIL the changed netlist gave EQUIVALENT (exit 0)``) and on the fan-out of an unrelated NAND in a lane (``FAIL 73 compare points differ, more than the 16 registers that u_lane[0].u_lane._12036_ feeds``). ``make signoff`` now exits 0 exactly when every project check passed, and the sign-off command's verdict stands in its own last line.
