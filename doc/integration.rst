@@ -377,6 +377,26 @@ Test
 
 The block has eight scan chains of mux-D flops. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the ``clk`` flops and are balanced in length, and chain 7 holds the ``host_clk`` flops. No chain mixes clocks. ``scan_en`` opens every clock gate. ``test_mode`` bypasses the reset synchronizers, so the reset pins reach the flops' asynchronous inputs directly, and the tester must hold both resets still while it shifts. ``test_mode`` must be 0 in functional mode.
 
+The chains are stitched by location after the first global placement, in the order in which the stitching walks the placed flops, so their order and lengths follow the layout. Release 1.1 has 403 more ``clk`` flops than release 1.0.2 (the lanes' read registers, the CORDIC's valid bits and the engine's new flags), and every chain was stitched again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Release 1.0.2
+     - Release 1.1
+   * - 0 to 6
+     - ``clk``
+     - 2,744 flops each (19,208)
+     - 2,801 or 2,802 flops (19,611: 2,802 in chains 1, 3, 5 and 6)
+   * - 7
+     - ``host_clk``
+     - 858 flops
+     - 858 flops, stitched again
+
+Scan patterns made for release 1.0.2 no longer apply to release 1.1 and must be generated again from its routed netlist. The flop at each chain's end is given in the flow's placement log (message FLW-0954).
+
 Liberty models against the layout
 ----------------------------------
 
