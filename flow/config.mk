@@ -99,7 +99,14 @@ export TNS_END_PERCENT = 100
 # builder, with 400 um between cells, took the estimate from 4.0 to 2.9 ns.
 # On the frozen outline 400 um gave 3.9 ns again, with 19 levels, and 500 um
 # gave 3.3 ns with 15 (300 and 600 um gave 3.7 and 3.6).
-export CTS_ARGS = -max_skew 0.15 -apply_ndr none -distance_between_buffers 500 -clone_clock_gates
+# Release 1.1 gates half of all registers. At 500 um the builder put a
+# clkinv_4 and a clkinv_8 on the root's one-way trunk (1.1 ns for three levels,
+# against 0.4 ns before) and estimated 3.70 to 3.85 ns. A clkbuf_16 at the root
+# made the trunk strong (3.72 ns), and with fewer repeaters on the long trunk
+# wires 700 um gave 3.15 to 3.27 ns (550 to 900 um gave 3.80, 3.44, 3.47, 3.56
+# and 3.70 ns, run cts-6).
+export CTS_ARGS = -max_skew 0.15 -apply_ndr none -distance_between_buffers 700 -clone_clock_gates \
+  -root_buf sky130_fd_sc_hd__clkbuf_16
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export SKIP_CTS_REPAIR_TIMING = 1
