@@ -61,3 +61,16 @@ reset-return-survivor:
 	done; done; done
 	python3 $(BENCH_ROOT)/tests/cases/compare_reset_returns.py $(foreach seed,$(RETURN_SEEDS),$(foreach run,$(RETURN_RUNS),\
 	  $(BENCH_DIR)/return_survivor/design/$(run).$(seed).log $(BENCH_DIR)/return_survivor/mutant/$(run).$(seed).log))
+
+# Runs of the held bench that the sign-off command cannot take, since it takes at most twelve.
+# count_borrow shows two mutants of release 1.1 that the twelve runs miss (run m4).
+EXTRA_RUNS = count_borrow
+
+.PHONY: extra-runs
+extra-runs:
+	mkdir -p $(BENCH_DIR)/extra
+	cd $(BENCH_ROOT) && for run in $(EXTRA_RUNS); do \
+	  $(BENCH_SIM) $(BENCH_RTL) $(BENCH_FILES) --top cpa_slice_tb +test=$$run > $(BENCH_DIR)/extra/$$run.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $(BENCH_DIR)/extra/$$run.log || ! grep -q '^BENCH PASS' $(BENCH_DIR)/extra/$$run.log; then \
+	    grep -v 'warning:' $(BENCH_DIR)/extra/$$run.log | tail -20; echo "$$run: FAIL"; exit 1; fi; \
+	  echo "$$run: BENCH PASS"; done
