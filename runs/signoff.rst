@@ -278,3 +278,34 @@ A clean ``make -j8 signoff`` of commit ff4b495 ended ``SIGNOFF PASS cpa_slice: 3
 Every run of the job ended INCONCLUSIVE with exit 2 and the same 73 differing points, and the first 16 that the report lists were the same. The diagnosis differed with the processors: 42 golden registers stayed unknown on eight, 287 on one or two. The checker's progress shows why its suspects can differ. After the proof fails, it chases the difference with one random walk for each thread, each timed from its own start and with its own share of the budget ("chase 6 (dir 0) at 7.02s: apart at step 269"), and takes whatever the walks have found when the shares end. On a loaded machine the walks get less done in the same time, so which suspects they reach, if any, depends on the load and the scheduler. In the seven runs the changed cell was named first each time, so the missing suspect of the ``make -j8 signoff`` run was not reproduced. A budget of steps (10^6 and 10^8) ended every run early with 7,745 or 7,998 points undecided, the pairing by name with one sweep ended in 3 s with the same 73 points, and mode strict ended on the tree builder's 28 clock gate copies, which have no partner.
 
 The bad case now judges what the checker gives every time. It must end with exit 1 or 2, at least one compare point must differ, and every differing point in its report must be a register whose data input the changed cell reaches through logic alone, with no more points than such registers. The suspects are still printed when the checker names them, but not judged. On route-7 the changed cell feeds exactly the 73 registers that differ. The judge failed as it must on the report edited to read EQUIVALENT (``FAIL the changed netlist gave EQUIVALENT (exit 0)``) and on the fan-out of an unrelated NAND in a lane (``FAIL 73 compare points differ, more than the 16 registers that u_lane[0].u_lane._12036_ feeds``). ``make signoff`` now exits 0 exactly when every project check passed, and the sign-off command's verdict stands in its own last line.
+
+m3 and m4: mutants on release 1.1's RTL
+---------------------------------------
+
+Run m3 was ``signoff run --only lock,design,bench,mutants,coverage`` on the first complete RTL of release 1.1 (commit 01a4d36, the lane files, the CORDIC by occupancy, the engine's and the host side's gates together), before any layout. Lock, design, bench and coverage passed, and the lockstep comparison with release 1.0.2 passed all twelve runs with no difference at any port. The draw changed with the RTL's text:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 244 s
+           note: survivor 15 (all): rtl/host_parser.sv:271: u_host_if.u_parser.count[6] stuck at 0 in 'state <= ERROR;', in the logic of u_host_if.u_parser.remaining (Yosys's $mux, pin B, bit 6 of 8)
+           note: survivor 25 (all): rtl/lane_carrier_file.sv:27: u_lane[1].u_lane.u_phase_file.g_entry[8].entry_value[12] inverted (Yosys's $dff, pin Q, bit 12 of 32)
+           note: survivor 27 (all): rtl/sram_256x32.sv:16: u_engine.u_loops.u_cordic.u_gain_x.u_stage_gate[0].u_clock_gate.clk inverted at pin clk1 of u_engine.u_state.u_macro
+           note: survivor 28 (all): rtl/tu_if.sv:35: u_lane[0].u_lane.frame_flywheel stuck at 0 in '~frame_flywheel', in the logic of u_tu_if.phase_take
+           note: survivor 93 (control): rtl/engine.sv:388: '~issue_fit' stuck at 1 in 'issue & ~issue_history & ~issue_fit', in the logic of u_engine.issue_state
+
+That is 26 of 30 (86.7%, bar 85%) and 19 of 20 control mutants (95%, bar 70%), with one more control mutant proved equivalent and replaced. No mutant that holds one of the new clock gates open was drawn. The verdicts:
+
+* 15: a port can show it. No bench run sends a read or write header with a word count of 64 or more. Scenario ``count_borrow`` sends a read header with a count of 64 and a write header with a count of 128, each followed by its words, and reads ``SYNC_DROPS`` and ``STATUS`` after each: the design answers 0, the mutant takes the words for headers and counts sync drops.
+* 25: a port can show it. The flip of bit 12 of one carrier's phase reaches the table address (bits 29:21) only when a carry or borrow crosses bits 20:12. Scenario ``count_borrow`` gives carrier 8 of lane 1 a frequency word of 0xFFFFF000, so that its phase borrows across those bits every frame, and loads only table words 0 and 511: the design reads word 511 (DAC word 0x4018), the mutant word 0 (0x3fe6).
+* 27: no port can show it. Port 1 of the loop state memory takes address and select from registers that change at the rising edge of ``clk``, so latching them at the falling edge gives the same values, and the word read is taken at a rising edge after either. This is the survivor of release 1.0.2 (weakness W2), on a net that now has the name of a gate's clock input.
+* 28: no port can show it. The reference phase register also loads in flywheel frames. It then differs from the design's only until the next strobe frame reloads both, every result that closes in a flywheel frame is marked disturbed, and the engine uses the reference phase of clean results alone; the telemetry of a disturbed result carries no reference phase. The condition was in release 1.0.2 too, and was not drawn there.
+* 93: no port can show it. A read of FIT_A or FIT_B also reads the loop state memory in slot 0, which no loop write and no clearing write uses, and the word read goes only to a register that every later use reloads first (release 1.0.2's control survivor 94).
+
+Run m4 was the same command in a working tree with ``count_borrow`` added as a thirteenth run of the bench. Both targeted survivors were caught by it, ``test=count_borrow`` (28 of 30 and 19 of 20), and the run passed the bench in 0.07 s, the lockstep comparison with no difference and the vector check. But the design check refused the bench:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed
+           fail bench/runs: 13 runs (at most 12)
+
+The sign-off command takes at most twelve bench runs, the twelve runs are held as released, and an extra bench does not count at a release, so ``count_borrow`` stays in tests/cases with its vectors but is not in design.json, and the mutant check of release 1.1 counts survivors 15 and 25 as survivors. Both bars are met without it.
