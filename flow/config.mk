@@ -104,7 +104,10 @@ export TNS_END_PERCENT = 100
 # against 0.4 ns before) and estimated 3.70 to 3.85 ns. A clkbuf_16 at the root
 # made the trunk strong (3.72 ns), and with fewer repeaters on the long trunk
 # wires 700 um gave 3.15 to 3.27 ns (550 to 900 um gave 3.80, 3.44, 3.47, 3.56
-# and 3.70 ns, run cts-6).
+# and 3.70 ns, run cts-6). Routed, its latest register came 3.49 to 3.50 ns
+# late. Double width and spacing on the clock nets took that to 3.43 to 3.48 ns,
+# but their wider wires could not reach some pins on met3 and met4 and broke the
+# clock-layer rule (1 to 94 nets, run cts-7), so the nets keep no rule.
 export CTS_ARGS = -max_skew 0.15 -apply_ndr none -distance_between_buffers 700 -clone_clock_gates \
   -root_buf sky130_fd_sc_hd__clkbuf_16
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl

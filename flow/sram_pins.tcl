@@ -50,6 +50,8 @@ foreach inst [$block getInsts] {
     set buffer [insert_buffer -load_pins [get_pins "[$inst getName]/$pin"] -buffer_cell $::env(SRAM_PIN_BUFFER) \
       -location $location -buffer_name sram_pin_buffer -net_name sram_pin_net]
     set_dont_touch $buffer
+    # timing repair after the tree otherwise buffers the net between the buffer and the pin
+    set_dont_touch [get_nets -of_objects [get_pins "[$inst getName]/$pin"]]
     incr buffered
   }
 }
