@@ -20,3 +20,16 @@ bench reset runs from five random starts with the host link reset held inactive 
 sign-off bench and mutants with the exact return check and the brief overlaps (working tree),m1,simulation,,,,,,
 sign-off bench and mutants with the exact return check and all new reset cases (working tree of 3008cad),m2,simulation,,,,,,
 bench reset runs from five random starts with the host link reset held inactive against the design under the exact check (probe),rst-3,simulation,,,,,,
+power of release 1.0.2's layout (route-7) by group,pw-1.0.2,power,,,,,,
+clock gates placed beside their registers on release 1.0.2's netlist,cts-5,final,0.228,0.000,0.076,,,
+mutants on release 1.1's first complete RTL,m3,simulation,,,,,,
+mutants with count_borrow as a thirteenth bench run (refused by the design check),m4,simulation,,,,,,
+release 1.1 with release 1.0.2's clock tree settings (clk insertion 4.065 ns),route-8a,final,0.991,0.000,0.040,,0,
+power of route-8a,pw-1.1a,power,,,,,,
+release 1.1 tree at 700 um between cells with a clkbuf_16 root (builder trials),cts-6,cts,,,,,,
+release 1.1 with the cts-6 tree (clk insertion 3.502 ns),route-8b,final,0.642,0.000,0.041,28,0,
+clock net rules on the cts-6 tree (full and half),cts-7,final,,,,,,
+release 1.1 with the clock net rule on every level (clk insertion 3.449 ns),route-8c,final,0.691,0.000,0.078,,0,
+release 1.1 with the rule on every level and strayed nets rerouted without it (3.466 ns),route-8d,final,0.695,0.000,0.084,,0,
+release 1.1 with the rule on half of the levels (3.483 ns),route-8e,final,0.669,0.000,0.044,,0,
+release 1.1 with no clock net rule and the SRAM pin nets held (3.489 ns),route-8f,final,0.977,0.000,0.045,23,0,1064903
