@@ -321,43 +321,43 @@ Release 1.1 gates the clocks of registers that the workload loads in few cycles,
      - serious
      - Each gated register is read only where the ungated valid bit of its own stage qualifies it, within the same module, so that the prover can show such a mutant harmless and replace it.
      - mutant runs on the first complete RTL of the change and at sign-off
-     - open
+     - passes (runs m3 and rec-1.1: 26 of 30 and 19 of 20; no mutant holding a new gate open was drawn)
    * - P2
      - A 15% cut needs 18.05 mW. The rings and the CORDIC alone give at most about 14 mW at D = 16, so a plan of those two misses.
      - serious
      - All four measures are taken (lane files, CORDIC by occupancy, grouped gates, the tree rebuilt around the gates), and the target is a goal on ``power_mw`` that fails when missed.
      - power breakdown of each layout, goal ``power_mw`` at most 102.2 mW
-     - open
+     - passes (run rec-1.1: 91.07 mW, 24.3% below release 1.0.2)
    * - P3
      - A phase clear written only to the entry of the current carrier would leave 15 of 16 carriers unclear.
      - moderate
      - The clear acts where the carrier's phase is read, in that carrier's cycle of the cleared frame, as the ring did, so every carrier is cleared in the frame of the strobe.
      - bench ``phase_decim`` on the RTL and both netlists, lockstep comparison
-     - open
+     - passes (run rec-1.1 bench and gate-level runs, ``make lockstep``)
    * - P4
      - A CORDIC valid bit behind its own stage's gate repeats or drops operations.
      - moderate
      - Valid bits are ungated and reset, and each stage's data registers are gated by the valid bit of the operation entering that stage.
      - bench ``workload`` and ``d16_all``, lockstep comparison
-     - open
+     - passes (run rec-1.1 bench and gate-level runs, ``make lockstep``)
    * - P5
      - Nothing compared release 1.1 with release 1.0.2 at every port in every cycle, since the bench compares words only where they are valid. In ``shift`` mode the chains change.
      - moderate
      - A lockstep simulation runs both RTL versions on the inputs of all twelve bench runs and compares every output port at every edge of both clocks. The integration notes give the new chains and say that scan patterns of release 1.0.2 no longer apply.
-     - ``make lockstep``, ``make lockstep-bad``, *Integration notes*, section Scan
-     - open
+     - ``make lockstep``, ``make lockstep-bad``, *Integration notes*, section Test
+     - passes (12 of 12 runs with no difference; the bad case changes ``host_tx_data`` while no word is offered and fails)
    * - P6
      - A data enable in front of an ungated register saves nothing, though it reads as a power measure.
      - minor
      - Only clock gates count as measures, and the breakdown counts gated and ungated registers by unit from the routed netlist.
      - ``make power-breakdown``
-     - open
+     - passes (runs pw-1.0.2 and rec-1.1: 10,174 and 2,880 registers clocked every cycle)
    * - P7
      - The lane files add about 128 registers per lane, and the scan chains grow.
      - minor
      - The chains are stitched again by location and their lengths are stated.
      - scan shift check
-     - open
+     - passes (route-8f: chains of 2,801 or 2,802 and 858 flops, every bit shifted)
 
 Known weaknesses
 ----------------
@@ -387,8 +387,8 @@ The verification and layout work found the following weaknesses. None is fixed i
      - The router's timer degrades slew along a long resistive wire about half as much as sign-off's, and its extraction gives about a quarter less wire capacitance. On a 424 um tie net it read 0.109 ns where sign-off read 0.390 ns. Slew on long nets is judged by sign-off alone.
      - route-6 rebuilt, each timer on each set of parasitics (run record route-7)
    * - W6
-     - The clock insertion delay on ``clk`` reaches 3.49 ns at the slow corner against the 3.5 ns limit, and the tree builder's result moved by up to 0.6 ns with its cell spacing. A slew aim of 0.22 ns took 0.16 ns off the builder's estimate but broke the 150 ps clock-pin slew at the typical corner, and an aim of 0.19 ns made the tree later, not earlier.
-     - project clock report on route-7, builder runs cts-3 and cts-4
+     - The clock insertion delay on ``clk`` reaches 3.49 ns at the slow corner against the 3.5 ns limit, in release 1.0.2 (route-7) and in release 1.1 (route-8f), where 100 ps of margin was aimed at. The tree builder's result moved by up to 0.6 ns with its cell spacing on release 1.0.2's netlist and by up to 2.9 ns on release 1.1's. A slew aim of 0.22 ns took 0.16 ns off the builder's estimate but broke the 150 ps clock-pin slew at the typical corner. Placing each clock gate beside its registers gave release 1.0.2's netlist 116 ps of margin (run cts-5). On release 1.1, rules of double width and spacing on the clock nets gave up to 76 ps more, but their wires could not reach some pins on met3 and met4 and broke the clock-layer rule.
+     - project clock report on route-7 and route-8f, builder runs cts-3, cts-4 and cts-6, routed trials cts-5 and cts-7
    * - W7
      - The deadlines count the edge that each synchronizer can lose, and zero-delay simulation never loses one. A design one host cycle slower than this one would still pass them: with a third stage behind the host reset synchronizer the least slack of a host reset fell to 1.0 ns, and with one more edge from ``wait`` to ``run`` that of both resets to 3.25 ns. The bad case of the deadlines therefore adds two stages. The exact return check of row T6 fails on one more stage, so this weakness is closed for the bench; the deadlines themselves still allow it.
      - found while choosing the bad case of ``make reset-return-bad``; closed by ``make reset-edge-stage-bad``
