@@ -309,3 +309,23 @@ Run m4 was the same command in a working tree with ``count_borrow`` added as a t
            fail bench/runs: 13 runs (at most 12)
 
 The sign-off command takes at most twelve bench runs, the twelve runs are held as released, and an extra bench does not count at a release, so ``count_borrow`` stays in tests/cases with its vectors but is not in design.json, and the mutant check of release 1.1 counts survivors 15 and 25 as survivors. Both bars are met without it.
+
+rec-1.1, full-12 and rel-1.1: release 1.1
+------------------------------------------
+
+Run rec-1.1 was ``signoff run signoff/cpa_slice.toml --record -j 8`` in the working build of route-8f, at the content of commit 6c1f6cc, with the lock compared. It ended ``SIGNOFF PASS cpa_slice: 29 passed`` and wrote the 15 recorded figures that moved (power 91.07 mW, setup +1.188 ns, hold +0.086 ns among them) into runs/signoff.csv, which commit 6c1f6cc holds.
+
+Run full-12 was ``make -j8 signoff`` as one command from a clean clone of commit 6c1f6cc beside the locked limits, with an empty build folder, in 35 minutes. It rebuilt route-8f byte for byte (its DEF equals the working build's), and the sign-off command ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS cpa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   sign-off command exit 0; project checks FAILED
+
+Two project checks failed, so ``make`` exited with an error. The Liberty comparison found four port arcs on which the models are optimistic by more than its 10 ps: the latest clock-to-output of ``host_tx_data[30]`` and ``host_tx_valid`` comes 57 and 59 ps earlier in the slow model than in the layout (32 and 34 ps typical, 21 and 22 ps fast), where release 1.0.2's models held every port within 9 ps. The cause was not found in this release, and the check stays failed. The bad case of the power breakdown shifted a CORDIC register that release 1.1 no longer has, and failed before the breakdown ran. It now shifts the first register of the table, and ``make power-breakdown-bad`` on rec-1.1's table rejected both bad tables. Every other project check and bad case passed: the layout proof (the bad case with 14 differing points, all behind the changed cell), the lockstep comparison (12 of 12 runs, no difference, and its bad cases), the feed points, scan shift through all eight chains, four states, compliance (0, 0, 0), the converter ports, the clock report, the four-copy trial and its bad case, the LEF abstract against release 1.0.2's and its bad case, and the power breakdown (91.065 mW, equal to the report).
+
+The layout proof's bad case was run three times under that load (in full-12 and twice beside it, with 14, 11 and 8 differing points, all among the 48 registers behind the changed cell ``remap10263``, which the diagnosis named each time). Run once more alone on the idle machine after full-12 and rel-1.1 had ended, it gave exit 2 with 14 differing points, all behind ``remap10263``, and passed the judge. The number of differing points itself moves between runs on this netlist (8 to 14), which the judge allows.
+
+Run rel-1.1 was ``signoff run signoff/cpa_slice.toml --release -j 6`` at commit 6c1f6cc on the working build of route-8f, in 34 minutes, with the lock compared. It ended ``SIGNOFF PASS cpa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with the record passing 17 of 17 figures and the goals 6 of 6 (power 91.07 mW against at most 102.2 mW, ``clk`` latency 3.37 ns against 3.5 ns).
+
+CI on a clean clone of commit 13a78f3 with an empty HOME ended ``ci: 25 passed, 0 failed`` in 8 minutes 46 seconds, beside full-12 and rel-1.1.
