@@ -395,3 +395,7 @@ The verification and layout work found the following weaknesses. None is fixed i
    * - W8
      - Deadlines are given only for a reset asserted while the link runs. A reset of one side asserted after the other side's release but before ``host_rx_ready`` came back has none, and the bench fails on such a pattern rather than judging it. No bench run makes one.
      - bench premise check in every run
+
+   * - W9
+     - Release 1.1's Liberty models give the latest clock-to-output of ``host_tx_data[30]`` and ``host_tx_valid`` up to 59 ps earlier than the routed layout at the slow corner (32 to 34 ps typical, 21 to 22 ps fast), where release 1.0.2's held every port within 9 ps, so a chip timed on them would see those outputs too early. The cause was not found, and the item stands in the pending list.
+     - Liberty comparison in run full-12

@@ -50,7 +50,7 @@ The specification's Size section breaks the count down by unit and function (run
 
 Closed: the interface and loop specifications, the bit-exact reference model, the RTL at two lanes with release 1.1's clock gating, the self-checking testbench with twelve runs that pass on the RTL and on both netlists from random starts (with the link's transfer rule checked at every host edge and the return of `host_rx_ready` checked at every reset release against its deadline and its nominal edge), the lockstep comparison of every output port at every clock edge with release 1.0.2's RTL, coverage, the mutants (26 of 30, control logic 19 of 20, runs m3 and rec-1.1), constraints for the `func` and `shift` modes, synthesis with its equivalence proof, the routed netlist's equivalence to the RTL in two steps, the floorplan at the frozen outline, the routed and filled GDS, scan shift through all eight chains, and the hand-off views: LEF abstract (equal to release 1.0.2's), Liberty per corner, netlist, SPEF and SDC, with the Liberty comparison, the four-copy trial and its bad case. The power breakdown gives every layout's power by group (`make power-breakdown`). Every review finding, rows P1 to P7 of release 1.1 among them, and the known weaknesses are in `doc/design_review.rst`.
 
-Open: the Liberty comparison fails on four arcs of two ports (`host_tx_data[30]`, `host_tx_valid`), whose models are optimistic by up to 59 ps at the slow corner (run full-12); the cause was not found, so `make signoff` exits with an error. The clock insertion delay meets its 3.5 ns limit with 11 ps to spare, not the 100 ps aimed at (weakness W6): the tree builder's result moved by up to 2.9 ns with its cell spacing (run cts-6), and rules on the clock nets that gave up to 76 ps more broke the clock-layer rule (run cts-7). The routed utilization reads 48.02% against the plan's 46%. Of the five mutants that survive, two (a header count of 64 or more, and a flipped phase bit of one carrier) are caught by scenario `count_borrow`, which `make extra-runs` runs in CI, but the sign-off command takes at most twelve bench runs and the twelve are held, so it does not count there (run m4). The other three change no output that any input reaches (weakness W2). The return deadlines still allow a design one host cycle slower than this one (weakness W7). Scan patterns made for release 1.0.2 no longer apply (*Integration notes*, section Test).
+Open: the Liberty comparison fails on four arcs of two ports (`host_tx_data[30]`, `host_tx_valid`), whose models are optimistic by up to 59 ps at the slow corner (run full-12); the cause was not found, the item stands in `signoff/pending` and as weakness W9, and `make signoff` exits with an error. The clock insertion delay meets its 3.5 ns limit with 11 ps to spare, not the 100 ps aimed at (weakness W6): the tree builder's result moved by up to 2.9 ns with its cell spacing (run cts-6), and rules on the clock nets that gave up to 76 ps more broke the clock-layer rule (run cts-7). The routed utilization reads 48.02% against the plan's 46%. Of the five mutants that survive, two (a header count of 64 or more, and a flipped phase bit of one carrier) are caught by scenario `count_borrow`, which `make extra-runs` runs in CI, but the sign-off command takes at most twelve bench runs and the twelve are held, so it does not count there (run m4). The other three change no output that any input reaches (weakness W2). The return deadlines still allow a design one host cycle slower than this one (weakness W7). Scan patterns made for release 1.0.2 no longer apply (*Integration notes*, section Test).
 
 ## Use
 
