@@ -1,5 +1,9 @@
 # Sign-off wants a buffer at every switching port, with no logic on the port's
 # net. Ports without one get a buffer at their pin, kept from later repairs.
+# An output must be driven by the port buffer itself: the Liberty model takes
+# the last cell's delay from its table at the external load alone, so a weak
+# repair buffer some way from the pin (a buf_1 30 um off, on two host_tx
+# ports) made the model's latest clock-to-output up to 59 ps early.
 set block [ord::get_db_block]
 set buffered 0
 foreach bterm [$block getBTerms] {
@@ -19,7 +23,10 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$logic == 0 && [llength $iterms] == 1} {
-    continue
+    if {[$bterm getIoType] ne "OUTPUT"
+        || [[[[lindex $iterms 0] getInst] getMaster] getName] eq $::env(PORT_BUFFER)} {
+      continue
+    }
   }
   lassign [$bterm getFirstPinLocation] found x y
   set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
