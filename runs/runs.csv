@@ -33,3 +33,6 @@ release 1.1 with the clock net rule on every level (clk insertion 3.449 ns),rout
 release 1.1 with the rule on every level and strayed nets rerouted without it (3.466 ns),route-8d,final,0.695,0.000,0.084,,0,
 release 1.1 with the rule on half of the levels (3.483 ns),route-8e,final,0.669,0.000,0.044,,0,
 release 1.1 with no clock net rule and the SRAM pin nets held (3.489 ns),route-8f,final,0.977,0.000,0.045,23,0,1064903
+release 1.1 with every output driven by its port buffer (clk insertion 3.501 ns),route-9a,final,0.832,0.000,0.071,43,0,
+tree builder trials on route-9a's placement (wire scaling, cell lists, clustering),cts-8,final,,,,,,
+release 1.1 with the clock tree ECO (clk insertion 3.436 ns),route-9b,final,0.832,0.000,0.071,43,0,1065776

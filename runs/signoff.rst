@@ -329,3 +329,20 @@ The layout proof's bad case was run three times under that load (in full-12 and 
 Run rel-1.1 was ``signoff run signoff/cpa_slice.toml --release -j 6`` at commit 6c1f6cc on the working build of route-8f, in 34 minutes, with the lock compared. It ended ``SIGNOFF PASS cpa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with the record passing 17 of 17 figures and the goals 6 of 6 (power 91.07 mW against at most 102.2 mW, ``clk`` latency 3.37 ns against 3.5 ns).
 
 CI on a clean clone of commit 13a78f3 with an empty HOME ended ``ci: 25 passed, 0 failed`` in 8 minutes 46 seconds, beside full-12 and rel-1.1.
+
+Release 1.1 on route-9b (full-13)
+---------------------------------
+
+Route-9b is route-8f with every output driven by its port buffer at the pin and with the clock tree ECO (runs/route-9.rst). Run full-13 was ``make -j8 signoff CONFIG="signoff/cpa_slice.toml --record"`` in the working build, at the content of commit 84f2472, in 32 minutes. It rebuilt the flow from the tree on, and every project check passed, the Liberty comparison among them (548 port arcs, none optimistic at any corner), so ``make`` exited 0. The sign-off command ended:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 301 s
+   PASS  clocks       16 of 16 items passed, 457 s
+   PASS  power        4 of 4 items passed, 927 s
+   PASS  mutants      2 of 2 items passed, 1550 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cpa_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and wrote the figures that moved into runs/signoff.csv: setup +1.059 ns, hold +0.049 ns (``host_tx_data[30]``'s own enable loop, ff), power 91.07 mW, 1,029,470 um2 of cells. The mutants stayed at 26 of 30 and 19 of 20, the ``clk`` latency that sign-off reads at 3.354 ns, and the drop at 2.60%. The project clock report read 3.129 to 3.436 ns.
