@@ -387,8 +387,8 @@ The verification and layout work found the following weaknesses. None is fixed i
      - The router's timer degrades slew along a long resistive wire about half as much as sign-off's, and its extraction gives about a quarter less wire capacitance. On a 424 um tie net it read 0.109 ns where sign-off read 0.390 ns. Slew on long nets is judged by sign-off alone.
      - route-6 rebuilt, each timer on each set of parasitics (run record route-7)
    * - W6
-     - The clock insertion delay on ``clk`` reaches 3.49 ns at the slow corner against the 3.5 ns limit, in release 1.0.2 (route-7) and in release 1.1 (route-8f), where 100 ps of margin was aimed at. The tree builder's result moved by up to 0.6 ns with its cell spacing on release 1.0.2's netlist and by up to 2.9 ns on release 1.1's. A slew aim of 0.22 ns took 0.16 ns off the builder's estimate but broke the 150 ps clock-pin slew at the typical corner. Placing each clock gate beside its registers gave release 1.0.2's netlist 116 ps of margin (run cts-5). On release 1.1, rules of double width and spacing on the clock nets gave up to 76 ps more, but their wires could not reach some pins on met3 and met4 and broke the clock-layer rule.
-     - project clock report on route-7 and route-8f, builder runs cts-3, cts-4 and cts-6, routed trials cts-5 and cts-7
+     - The clock insertion delay on ``clk`` reached 3.49 ns at the slow corner against the 3.5 ns limit in release 1.0.2 (route-7) and in release 1.1's route-8f, and 3.501 ns, over the limit, once the port buffers of route-9a moved the routing, where 100 ps of margin was aimed at. Routed, the tree's registers come 0 to 290 ps later than the builder's estimate, the most behind the weak cells that pad free branches, and a second routing of the same tree moved the latest register by 68 ps (trial cts-8b). The builder's result moved by up to 2.9 ns with its cell spacing (cts-6) and by up to 2 ns with wire scaling, cell lists or clustering (cts-8), and rules on the clock nets broke the clock-layer rule (cts-7). The clock tree ECO on the routed database now resizes the cells on the latest registers' paths and brings the latest register to 3.436 ns (route-9b, run full-13): 64 ps of margin, not 100. The next latest registers sit behind clock gates whose paths hold no cell that a larger size speeds without slowing a sibling, and a sign-off whose routing moved by as much as cts-8b did would use up the margin.
+     - project clock report on route-7, route-8f, route-9a and route-9b, builder runs cts-3, cts-4 and cts-6, routed trials cts-5, cts-7 and cts-8
    * - W7
      - The deadlines count the edge that each synchronizer can lose, and zero-delay simulation never loses one. A design one host cycle slower than this one would still pass them: with a third stage behind the host reset synchronizer the least slack of a host reset fell to 1.0 ns, and with one more edge from ``wait`` to ``run`` that of both resets to 3.25 ns. The bad case of the deadlines therefore adds two stages. The exact return check of row T6 fails on one more stage, so this weakness is closed for the bench; the deadlines themselves still allow it.
      - found while choosing the bad case of ``make reset-return-bad``; closed by ``make reset-edge-stage-bad``
@@ -397,5 +397,5 @@ The verification and layout work found the following weaknesses. None is fixed i
      - bench premise check in every run
 
    * - W9
-     - Release 1.1's Liberty models give the latest clock-to-output of ``host_tx_data[30]`` and ``host_tx_valid`` up to 59 ps earlier than the routed layout at the slow corner (32 to 34 ps typical, 21 to 22 ps fast), where release 1.0.2's held every port within 9 ps, so a chip timed on them would see those outputs too early. The cause was not found, and the item stands in the pending list.
-     - Liberty comparison in run full-12
+     - Release 1.1's Liberty models gave the latest clock-to-output of ``host_tx_data[30]`` and ``host_tx_valid`` up to 59 ps earlier than the routed layout at the slow corner (run full-12). Cause: of the function outputs these two alone were driven by a repair buf_1 about 30 um from the pin, and a timing model takes the last cell's delay at the external load alone, leaving out that wire. Every output whose single driver is not the port buffer now gets one at its pin (route-9a), and the comparison finds no optimistic arc at any corner (run full-13). ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[6]`` are still driven from 1,030 to 1,300 um away; they switch in ``shift`` mode only, which the models do not describe.
+     - Liberty comparison in runs full-12 and full-13

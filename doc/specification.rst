@@ -577,4 +577,4 @@ Every new gate is an instance of ``clock_gate`` with ``scan_en`` on its test pin
      - 16 each
      - the frame start of a strobe
 
-Release 1.1 synthesizes to 68,150 cells, of which 20,469 are registers and 17,589 of those sit behind a clock gate, against 66,134 and 20,066 for release 1.0.2. In the same outline its routed layout (route-8f) reads 48.02% utilization (1,064,903 um2 of cells over 2,217,755 um2 of core outside the macros), against the plan's 46% and release 1.0.2's 46.39%. The workload draws 91.07 mW (run rec-1.1), 29.28 mW below release 1.0.2. Registers clocked every cycle fell from 38.68 to 11.40 mW and the ``clk`` tree from 25.91 to 17.26 mW, while gated registers, clock gates and logic rose by 6.45 mW together.
+Release 1.1 synthesizes to 68,150 cells, of which 20,469 are registers and 17,589 of those sit behind a clock gate, against 66,134 and 20,066 for release 1.0.2. In the same outline its routed layout (route-9b) reads 48.06% utilization (1,065,776 um2 of cells over 2,217,755 um2 of core outside the macros; route-8f 48.02%), against the plan's 46% and release 1.0.2's 46.39%. The workload draws 91.07 mW (runs rec-1.1 on route-8f and full-13 on route-9b), 29.28 mW below release 1.0.2. Registers clocked every cycle fell from 38.68 to 11.40 mW and the ``clk`` tree from 25.91 to 17.26 mW, while gated registers, clock gates and logic rose by 6.45 mW together.
