@@ -543,6 +543,8 @@ The models' clock tree arcs against the layout's register clock arrivals, both n
 
 ``make compare-views`` repeats the comparison for each corner and fails while any arc is optimistic. It writes a log per corner and a table per port to build/handoff, or to the folder that ``HANDOFF_DIR`` names.
 
+Release 1.1's models compare the same way on its layout route-9b (run full-13): none of the 548 port arcs is optimistic at any corner, and model minus layout lies between -0.012 and +0.004 ns at the slow corner, -0.006 and +0.002 ns at the typical one and -0.004 and 0.000 ns at the fast one. Every function output is driven by a buf_4 port buffer 10 to 15 um from its pin. On release 1.1's first layout (route-8f, run full-12) two ``host_tx`` outputs were driven by a buf_1 some 30 um away, and their models came up to 59 ps early at the slow corner, since a model leaves out the wire between the last cell and the pin (*Design review*, weakness W9).
+
 Four-copy trial
 ---------------
 
