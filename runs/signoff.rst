@@ -346,3 +346,19 @@ Route-9b is route-8f with every output driven by its port buffer at the pin and 
    SIGNOFF PASS cpa_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 and wrote the figures that moved into runs/signoff.csv: setup +1.059 ns, hold +0.049 ns (``host_tx_data[30]``'s own enable loop, ff), power 91.07 mW, 1,029,470 um2 of cells. The mutants stayed at 26 of 30 and 19 of 20, the ``clk`` latency that sign-off reads at 3.354 ns, and the drop at 2.60%. The project clock report read 3.129 to 3.436 ns.
+
+Run full-14 was ``make -j8 signoff`` as one command from a clean clone of commit aff2a8f beside the locked limits, with an empty build folder, in 42 minutes. It rebuilt route-9b byte for byte (its DEF equals full-13's), every project check and bad case passed, and ``make`` exited 0:
+
+.. code-block:: text
+
+   PASS INCONCLUSIVE (exit 2): 14 compare points differ, the 14 listed all in the fan-out of remap10273 (48 registers)
+   lockstep: 12 passed, 0 failed, 34.6 s
+   PASS clk insertion 19611 registers, mean 3.307 ns, 3.129 to 3.436 ns, limit 3.5 ns
+   548 port arcs compared, 0 optimistic in the model, 0 worst paths through an SRAM, 0 problems   (each corner)
+   PASS build/flow/final/cpa_slice.lef equals tests/cases/lef_abstract_1.0.2.txt (2031 lines)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cpa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS total 91.067 mW matches the report's power_mw within 0.01 mW
+   sign-off command exit 0; project checks passed
+
+Run rel-1.1b was ``signoff run signoff/cpa_slice.toml --release -j 6`` at commit aff2a8f on the working build of route-9b, beside full-14, in 39 minutes, with the lock compared. It ended ``SIGNOFF PASS cpa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with the record passing 17 of 17 figures and the goals 6 of 6 (power 91.07 mW against at most 102.2 mW, ``clk`` latency 3.354 ns against 3.5 ns), setup +1.059 ns and hold +0.049 ns.
