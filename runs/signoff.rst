@@ -362,3 +362,5 @@ Run full-14 was ``make -j8 signoff`` as one command from a clean clone of commit
    sign-off command exit 0; project checks passed
 
 Run rel-1.1b was ``signoff run signoff/cpa_slice.toml --release -j 6`` at commit aff2a8f on the working build of route-9b, beside full-14, in 39 minutes, with the lock compared. It ended ``SIGNOFF PASS cpa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with the record passing 17 of 17 figures and the goals 6 of 6 (power 91.07 mW against at most 102.2 mW, ``clk`` latency 3.354 ns against 3.5 ns), setup +1.059 ns and hold +0.049 ns.
+
+CI on a clean clone of commit aa9efed with an empty HOME ended ``ci: 25 passed, 0 failed`` in 8 minutes 15 seconds.
