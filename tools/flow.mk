@@ -209,15 +209,31 @@ flow-layout: $(FLOW_FINAL)/cpa_slice.def $(SRAM_COPIES)
 	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(SRAM_VIEWS)/*.lef)" \
 	  openroad -exit -no_init -threads $(FLOW_CORES) $(PROJECT_ROOT)/flow/picture.tcl
 
-# project check of the tree at the slow corner, and its own test on a broken copy
+# project check of the tree at the slow corner, and its own tests on broken copies
+CLOCK_REPORT = PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) -exit -no_init -threads $(FLOW_CORES) \
+  $(PROJECT_ROOT)/scripts/clock_report.tcl
+CLOCK_CASES = $(PROJECT_ROOT)/tests/cases
+
 clock-report: $(FLOW_FINAL)/cpa_slice.odb $(FLOW_FINAL)/cpa_slice_slow.spef $(SRAM_COPIES)
-	$(ROUTER) -exit -no_init -threads $(FLOW_CORES) $(PROJECT_ROOT)/scripts/clock_report.tcl \
-	  > $(FLOW_LOGS)/clock_report.log; status=$$?; grep -E '^(PASS|FAIL)|passed' $(FLOW_LOGS)/clock_report.log; \
+	$(CLOCK_REPORT) > $(FLOW_LOGS)/clock_report.log; status=$$?; \
+	  grep -E '^(PASS|FAIL|TARGET)|passed' $(FLOW_LOGS)/clock_report.log; \
 	  test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(FLOW_LOGS)/clock_report.log
 
+# The region tables are read on the release layout with the chain below the
+# clk port renamed into a top tree and tap, so that each table's own faults
+# are the only ones and a good region is seen to pass beside them.
 clock-report-bad: $(FLOW_FINAL)/cpa_slice.odb $(FLOW_FINAL)/cpa_slice_slow.spef $(SRAM_COPIES)
-	{ CLOCK_CASE=$(PROJECT_ROOT)/tests/cases/clock_report_bad.tcl $(ROUTER) -exit -no_init -threads $(FLOW_CORES) \
-	  $(PROJECT_ROOT)/scripts/clock_report.tcl > $(FLOW_LOGS)/clock_report_bad.log; test $$? -ne 0; } && \
+	{ CLOCK_CASE=$(CLOCK_CASES)/clock_report_bad.tcl $(CLOCK_REPORT) > $(FLOW_LOGS)/clock_report_bad.log; test $$? -ne 0; } && \
 	  grep -Eq '^FAIL clk insertion' $(FLOW_LOGS)/clock_report_bad.log && \
 	  grep -Eq '^FAIL clk port registers' $(FLOW_LOGS)/clock_report_bad.log && \
-	  echo "bad case rejected, see $(FLOW_LOGS)/clock_report_bad.log"
+	{ CLOCK_CASE=$(CLOCK_CASES)/clock_regions_taps.tcl CLOCK_REGIONS=$(CLOCK_CASES)/clock_regions_bad_line.txt \
+	  $(CLOCK_REPORT) > $(FLOW_LOGS)/clock_report_bad_line.log; test $$? -ne 0; } && \
+	  grep -Eq '^FAIL clk region table line 5 unparsed' $(FLOW_LOGS)/clock_report_bad_line.log && \
+	  grep -Eq '^[1-9][0-9]* passed, 1 failed$$' $(FLOW_LOGS)/clock_report_bad_line.log && \
+	{ CLOCK_CASE=$(CLOCK_CASES)/clock_regions_spare.tcl CLOCK_REGIONS=$(CLOCK_CASES)/clock_regions_bad_tap.txt \
+	  $(CLOCK_REPORT) > $(FLOW_LOGS)/clock_report_bad_tap.log; test $$? -ne 0; } && \
+	  grep -Eq '^PASS clk region core ' $(FLOW_LOGS)/clock_report_bad_tap.log && \
+	  grep -Eq '^FAIL clk region spare clk_tap_spare drives no register' $(FLOW_LOGS)/clock_report_bad_tap.log && \
+	  grep -Eq '^FAIL clk region ghost no tap cell clk_tap_ghost' $(FLOW_LOGS)/clock_report_bad_tap.log && \
+	  grep -Eq '^[1-9][0-9]* passed, 2 failed$$' $(FLOW_LOGS)/clock_report_bad_tap.log && \
+	  echo "bad cases rejected, see $(FLOW_LOGS)/clock_report_bad*.log"
