@@ -3,7 +3,9 @@
 # An output must be driven by the port buffer itself: the Liberty model takes
 # the last cell's delay from its table at the external load alone, so a weak
 # repair buffer some way from the pin (a buf_1 30 um off, on two host_tx
-# ports) made the model's latest clock-to-output up to 59 ps early.
+# ports) made the model's latest clock-to-output up to 59 ps early. A repair
+# that sized a far scan_out buffer to the port buffer's own cell left that
+# port without one, so the port buffer must also stand at the pin.
 set block [ord::get_db_block]
 set buffered 0
 foreach bterm [$block getBTerms] {
@@ -22,13 +24,16 @@ foreach bterm [$block getBTerms] {
       incr logic
     }
   }
+  lassign [$bterm getFirstPinLocation] found x y
   if {$logic == 0 && [llength $iterms] == 1} {
+    set driver [[lindex $iterms 0] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double([$block getDbUnitsPerMicron])}]
     if {[$bterm getIoType] ne "OUTPUT"
-        || [[[[lindex $iterms 0] getInst] getMaster] getName] eq $::env(PORT_BUFFER)} {
+        || ([[$driver getMaster] getName] eq $::env(PORT_BUFFER) && $distance <= $::env(PORT_BUFFER_REACH))} {
       continue
     }
   }
-  lassign [$bterm getFirstPinLocation] found x y
   set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
   if {[$bterm getIoType] eq "INPUT"} {
     set buffer [insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell $::env(PORT_BUFFER) \
