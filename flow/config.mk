@@ -90,27 +90,29 @@ export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT = 100
 
 # clock tree
-# The builder spends skew on timing unless it is bounded. Clock nets keep no
-# non-default rule, since repair after the tree can stop on one. At the
-# default spacing the repeaters between branch points took the slow-corner
-# insertion delay to 3.9 ns, and 300 um between cells brought it to 2.9 ns.
-# The branches behind the clock gates were then the latest, and every free
-# branch was padded to them: gates sized up before the tree and copied by the
-# builder, with 400 um between cells, took the estimate from 4.0 to 2.9 ns.
-# On the frozen outline 400 um gave 3.9 ns again, with 19 levels, and 500 um
-# gave 3.3 ns with 15 (300 and 600 um gave 3.7 and 3.6).
-# Release 1.1 gates half of all registers. At 500 um the builder put a
-# clkinv_4 and a clkinv_8 on the root's one-way trunk (1.1 ns for three levels,
-# against 0.4 ns before) and estimated 3.70 to 3.85 ns. A clkbuf_16 at the root
-# made the trunk strong (3.72 ns), and with fewer repeaters on the long trunk
-# wires 700 um gave 3.15 to 3.27 ns (550 to 900 um gave 3.80, 3.44, 3.47, 3.56
-# and 3.70 ns, run cts-6). Routed, its latest register came 3.49 to 3.50 ns
-# late. Double width and spacing on the clock nets took that to 3.43 to 3.48 ns,
-# but their wider wires could not reach some pins on met3 and met4 and broke the
-# clock-layer rule (1 to 94 nets, run cts-7), so the nets keep no rule.
-export CTS_ARGS = -max_skew 0.15 -apply_ndr none -distance_between_buffers 700 -clone_clock_gates \
-  -root_buf sky130_fd_sc_hd__clkbuf_16
+# The top of the clk tree is designed (clock_top.tcl): the sinks fall into 24
+# tap regions between the macro rows, an inverter tree with six inverters on
+# every path runs from the pin to one tap cell a region, and each gate gets a
+# copy for every cluster of at most CLOCK_GATE_FANOUT registers of a region,
+# which it drives without a tree. The builder then builds the trees behind the
+# host_clk gates, and next the taps' and host_clk's own, so that each gate
+# counts with its branch. Last, the top cells are sized until the regions'
+# mean latencies meet (clock_taps.tcl). Release 1.1's single tree, 700 um
+# between cells from a clkbuf_16 root, put its latest register at 3.436 ns
+# (route-9b). Double width and spacing on the clock nets could not reach some
+# pins on met3 and met4 and broke the clock-layer rule (run cts-7), so the
+# nets keep no rule.
+export CTS_ARGS = -max_skew 0.15 -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CLOCK_REGION_SINKS = 1200
+export CLOCK_GATE_GROUP = 8
+export CLOCK_GATE_FANOUT = 24
+# clock wire in the top tree's sizing, pF per um, and the load above which a
+# branch takes clkinv_16
+export CLOCK_TOP_WIRE_CAP = 0.00014
+export CLOCK_TOP_STRONG_LOAD = 0.08
+export CLOCK_FEED_BUFFER = sky130_fd_sc_hd__clkbuf_4
+export CLOCK_TAP_STEPS = 80
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl

@@ -16,6 +16,7 @@ foreach port $::env(CLOCK_PORTS) {
   }
 }
 
+source $::env(FLOW_SCRIPTS)/clock_taps.tcl
 source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 
 # The builder's gate copies and the repairs left a third of the clock gates at

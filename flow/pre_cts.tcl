@@ -10,3 +10,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 962 "$upsized clock gates sized to $::env(CLOCK_GATE_CELL)"
+
+source $::env(FLOW_SCRIPTS)/clock_top.tcl
