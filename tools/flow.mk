@@ -108,8 +108,8 @@ flow-check-bad: $(FLOW_RESULTS)/3_place.odb
 
 flow-cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(addprefix $(FLOW_SCRIPTS_DIR)/,pre_cts.tcl padding.tcl \
-  post_cts.tcl port_buffers.tcl flow.sdc)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(addprefix $(FLOW_SCRIPTS_DIR)/,pre_cts.tcl clock_top.tcl padding.tcl \
+  post_cts.tcl clock_taps.tcl port_buffers.tcl flow.sdc)
 	$(FLOW_MAKE) do-cts
 
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
