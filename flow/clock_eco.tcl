@@ -98,9 +98,17 @@ foreach family {
   }
 }
 
+# cells resized so far: name, routed master and new master
+set swaps [dict create]
+proc record_swap {name from to} {
+  if {[dict exists $::swaps $name]} {
+    set from [lindex [dict get $::swaps $name] 0]
+  }
+  dict set ::swaps $name [list $from $to]
+}
+
 lassign [latest] start start_pin
 utl::info FLW 930 "clk latest register [format %.3f $start] ns ([get_full_name $start_pin]), target $target ns"
-set swaps {}
 for {set round 1} {$round <= $rounds} {incr round} {
   lassign [latest] value pin
   if {$value <= $target} {
@@ -127,12 +135,131 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   set master [get_property $best ref_name]
   replace_cell $best [dict get $larger $master]
-  lappend swaps [get_full_name $best] $master [dict get $larger $master]
+  record_swap [get_full_name $best] $master [dict get $larger $master]
   utl::info FLW 933 "[get_full_name $best] $master to [dict get $larger $master]: latest [format %.3f $best_value] ns"
 }
 
+# region balance
+# The taps were sized on estimated wires, and routed, the regions' mean
+# latencies part again by their own wires. The top cells are sized once more,
+# on the extracted wires: the latest region is brought in first, and the
+# others are then sized toward it.
 set block [ord::get_db_block]
-if {[llength $swaps] == 0} {
+set ladder {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinvlp_4}
+proc region_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    set output ""
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        set output [$pin getNet]
+      }
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match *dlclkp* [[$inst getMaster] getName]]} {
+      lappend pins [get_pins "[$inst getName]/CLK"]
+    } elseif {$output ne "" && [[$iterm getMTerm] getName] in {A CLK}} {
+      lappend pins {*}[region_pins $output]
+    }
+  }
+  return $pins
+}
+set leaf [dict create]
+set top_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clk_tap_(.+)$} $name - region]} {
+    set pins [region_pins [[$inst findITerm Y] getNet]]
+    set sum 0
+    foreach pin $pins {
+      set sum [expr {$sum + [latency $pin]}]
+    }
+    dict set leaf $region [list [get_pins $name/Y] [expr {$sum / [llength $pins] - [latency [get_pins $name/Y]]}]]
+  }
+  if {[string match clk_top_* $name] || [string match clk_tap_* $name]} {
+    lappend top_cells $name
+  }
+}
+proc region_means {} {
+  set means {}
+  dict for {region item} $::leaf {
+    lassign $item pin leaf_latency
+    lappend means [expr {[latency $pin] + $leaf_latency}]
+  }
+  return $means
+}
+proc deviation {target} {
+  set sum 0
+  foreach mean [region_means] {
+    set sum [expr {$sum + ($mean - $target) ** 2}]
+  }
+  return $sum
+}
+if {[dict size $leaf] > 0} {
+  set means [region_means]
+  set latest_mean [tcl::mathfunc::max {*}$means]
+  set current [deviation $latest_mean]
+  set worst $latest_mean
+  utl::info FLW 927 [format "regions' mean latency %.3f to %.3f ns, deviation %.4f ns2" \
+    [tcl::mathfunc::min {*}$means] $latest_mean $current]
+  foreach name $top_cells {
+    [$block findInst $name] setDoNotTouch 0
+  }
+  set phase earlier
+  for {set step 0} {$step < $::env(CLOCK_ECO_BALANCE_STEPS)} {incr step} {
+    set best ""
+    set best_worst $worst
+    set best_cost $current
+    foreach name $top_cells {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      set index [lsearch $ladder $master]
+      foreach next [list [lindex $ladder [expr {$index - 1}]] [lindex $ladder [expr {$index + 1}]]] {
+        if {$index < 0 || $next eq "" || $next eq $master} {
+          continue
+        }
+        replace_cell $cell $next
+        set trial [deviation $latest_mean]
+        set trial_worst [tcl::mathfunc::max {*}[region_means]]
+        replace_cell $cell $master
+        if {$phase eq "earlier" ? $trial_worst < $best_worst - 0.001 :
+            $trial_worst <= $latest_mean + 0.002 && $trial < $best_cost - 1e-5} {
+          set best [list $name $master $next]
+          set best_worst $trial_worst
+          set best_cost $trial
+        }
+      }
+    }
+    if {$best eq ""} {
+      if {$phase eq "even"} {
+        break
+      }
+      set phase even
+      set latest_mean $worst
+      set current [deviation $latest_mean]
+      continue
+    }
+    lassign $best name master next
+    replace_cell [get_cells $name] $next
+    record_swap $name $master $next
+    set worst $best_worst
+    set current $best_cost
+  }
+  foreach name $top_cells {
+    [$block findInst $name] setDoNotTouch 1
+  }
+  set means [region_means]
+  utl::info FLW 928 [format "%d balance steps: regions' mean latency %.3f to %.3f ns, deviation %.4f ns2" $step \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $current]
+}
+
+if {[dict size $swaps] == 0} {
   utl::info FLW 934 "clock ECO: no change"
   utl::info FLW 939 "clock ECO done"
   exit
@@ -141,8 +268,9 @@ if {[llength $swaps] == 0} {
 # Back to the routed cells, then the changes as an ECO: the cells are resized
 # in the database, legalized with the rest held, and every net on a resized or
 # moved cell is routed again.
-foreach {name small big} $swaps {
-  replace_cell [get_cells $name] $small
+dict for {name change} $swaps {
+  [$block findInst $name] setDoNotTouch 0
+  replace_cell [get_cells $name] [lindex $change 0]
 }
 set places [dict create]
 foreach inst [$block getInsts] {
@@ -151,8 +279,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(FLOW_SCRIPTS)/pre_global_route.tcl
 global_route -start_incremental
-foreach {name small big} $swaps {
-  replace_cell [get_cells $name] $big
+dict for {name change} $swaps {
+  replace_cell [get_cells $name] [lindex $change 1]
+  [$block findInst $name] setPlacementStatus PLACED
 }
 detailed_placement
 set touched [dict create]
@@ -163,8 +292,12 @@ foreach inst [$block getInsts] {
   }
   dict set touched $name 1
 }
-foreach {name small big} $swaps {
+dict for {name change} $swaps {
   dict set touched $name 1
+  if {[string match clk_top_* $name] || [string match clk_tap_* $name]} {
+    [$block findInst $name] setPlacementStatus FIRM
+    [$block findInst $name] setDoNotTouch 1
+  }
 }
 set nets [dict create]
 foreach name [dict keys $touched] {
@@ -180,7 +313,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 935 "[expr {[llength $swaps] / 3}] tree cells resized, [dict size $touched] cells resized or moved, [dict size $nets] nets routed again"
+utl::info FLW 935 "[dict size $swaps] tree cells resized, [dict size $touched] cells resized or moved, [dict size $nets] nets routed again"
 global_route -end_incremental
 source $::env(FLOW_SCRIPTS)/clock_layers.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_clock_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]

@@ -1,8 +1,7 @@
 # tap arrivals from the leaf trees
 # Each region's mean register latency is its tap's arrival plus the leaf
-# tree's own latency. The top cells are sized one step at a time, where that
-# brings the regions closest to the latest region's mean without making it
-# later, so that each tap arrives at that mean minus its leaf latency.
+# tree's own latency. The top cells are sized one step at a time, so that each
+# tap arrives at the latest region's mean minus its own leaf latency.
 global tap_cells leaf_latency
 set block [ord::get_db_block]
 estimate_parasitics -placement
@@ -79,17 +78,16 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
-set means {}
-foreach region [array names tap_cells] {
-  lappend means [expr {[tap_arrival $region] + $leaf_latency($region)}]
-}
-set target [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
-lassign [cost $target] current
-utl::info FLW 957 [format "regions' mean latency to %.3f ns, target %.3f ns, deviation %.4f ns2 before sizing" $latest $target $current]
+# The latest region is brought in first, as far as upsizing on its path
+# goes, and the others are then sized toward it.
+lassign [cost $latest] current worst
+utl::info FLW 957 [format "regions' mean latency to %.3f ns, deviation %.4f ns2 before sizing" $latest $current]
+set phase earlier
 set steps 0
 while {$steps < $::env(CLOCK_TAP_STEPS)} {
   set best ""
   set best_cost $current
+  set best_worst $worst
   foreach inst $top_cells {
     set master [$inst getMaster]
     set index [lsearch $sizes [$master getName]]
@@ -99,20 +97,29 @@ while {$steps < $::env(CLOCK_TAP_STEPS)} {
         continue
       }
       $inst swapMaster [[ord::get_db] findMaster $next]
-      lassign [cost $target] trial worst
+      lassign [cost $latest] trial trial_worst
       $inst swapMaster $master
-      if {$worst <= $latest + 0.002 && $trial < $best_cost - 1e-5} {
+      if {$phase eq "earlier" ? $trial_worst < $best_worst - 0.001 :
+          $trial_worst <= $latest + 0.002 && $trial < $best_cost - 1e-5} {
         set best [list $inst $next]
         set best_cost $trial
+        set best_worst $trial_worst
       }
     }
   }
   if {$best eq ""} {
-    break
+    if {$phase eq "even"} {
+      break
+    }
+    set phase even
+    set latest $worst
+    lassign [cost $latest] current worst
+    continue
   }
   lassign $best inst next
-  [lindex $best 0] swapMaster [[ord::get_db] findMaster $next]
+  $inst swapMaster [[ord::get_db] findMaster $next]
   set current $best_cost
+  set worst $best_worst
   incr steps
 }
 

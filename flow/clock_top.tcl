@@ -1,5 +1,5 @@
 # designed top of the clk tree
-global block dbu direct_nets zones nodes regions cells taps positions
+global block dbu span zones nodes regions cells taps positions
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -285,12 +285,12 @@ proc region_of {x y} {
 }
 
 # gate copies
-# Each gate gets a copy for every cluster of its registers, at most a fanout
-# apart and none across a region, and drives them without a tree, so that a
-# gated branch costs one gate delay. A region's group of fewer than a few
-# registers joins the gate's nearest cluster.
+# Each gate gets a copy for every cluster of its registers, of at most a
+# fanout and a span and none across a region. A region's group of fewer than a
+# few registers joins the gate's nearest cluster.
 set group_minimum $::env(CLOCK_GATE_GROUP)
 set fanout $::env(CLOCK_GATE_FANOUT)
+set span [units $::env(CLOCK_GATE_SPAN)]
 
 proc centroid {iterms} {
   set sum_x 0
@@ -303,14 +303,23 @@ proc centroid {iterms} {
   return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
-proc clusters {iterms limit} {
-  if {[llength $iterms] <= $limit} {
-    return [list $iterms]
-  }
+proc cluster_load {iterms} {
   set xs [lmap iterm $iterms {lindex [location $iterm] 0}]
   set ys [lmap iterm $iterms {lindex [location $iterm] 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set wire [expr {1.5 * [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]}]
+  return [expr {[llength $iterms] * 0.0018 + $wire * $::env(CLOCK_TOP_WIRE_CAP)}]
+}
+
+proc clusters {iterms limit} {
+  set xs [lmap iterm $iterms {lindex [location $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [location $iterm] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= 1 || ([llength $iterms] <= $limit && $width + $height <= $::span)} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -command [list apply {{axis a b} {
     expr {[lindex [location $a] $axis] - [lindex [location $b] $axis]}}} $axis] $iterms]
   set half [expr {[llength $sorted] / 2}]
@@ -319,8 +328,11 @@ proc clusters {iterms limit} {
 }
 
 set copies 0
+set buffers 0
+set direct_load $::env(CLOCK_GATE_DIRECT_LOAD)
+set buffer_load $::env(CLOCK_GATE_BUFFER_LOAD)
+set buffer_master [[ord::get_db] findMaster $::env(CLOCK_GATE_BUFFER)]
 set region_gates [dict create]
-set direct_nets {}
 foreach gate $gates {
   set groups [dict create]
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -383,12 +395,44 @@ foreach gate $gates {
       $copy setLocation $x $y
       $copy setPlacementStatus PLACED
       dict lappend region_gates $region $copy
-      lappend direct_nets [$net getName]
       incr index
+
+      # A gate holds the clock slew limit only on a small load, so a larger
+      # cluster is driven through buffers beside the gate, each with a share
+      # of the registers that it drives within the limit.
+      set load [cluster_load $cluster]
+      if {$load > $direct_load} {
+        set parts [expr {int(ceil($load / $buffer_load))}]
+        set size [expr {int(ceil([llength $cluster] / double($parts)))}]
+        [$copy findITerm GCLK] disconnect
+        set gate_net [odb::dbNet_create $block "clknet_gate_$buffers"]
+        $gate_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $gate_net
+        set part 0
+        foreach share [clusters $cluster $size] {
+          set buffer [odb::dbInst_create $block $buffer_master "clkbuf_gate_${buffers}_$part"]
+          [$buffer findITerm A] connect $gate_net
+          if {$part == 0} {
+            set share_net $net
+          } else {
+            set share_net [odb::dbNet_create $block "[$net getName]_$part"]
+            foreach iterm $share {
+              $iterm disconnect
+              $iterm connect $share_net
+            }
+          }
+          [$buffer findITerm X] connect $share_net
+          lassign [centroid $share] share_x share_y
+          $buffer setLocation $share_x $share_y
+          $buffer setPlacementStatus PLACED
+          incr part
+        }
+        incr buffers
+      }
     }
   }
 }
-utl::info FLW 946 "$copies clock gate copies, [llength $direct_nets] gates drive their registers directly"
+utl::info FLW 946 "$copies clock gate copies, $buffers of all gates drive their registers through a buffer"
 
 # cells of the top tree
 # Sizes go from the taps up: the larger inverter where the branch wire and
@@ -436,7 +480,7 @@ proc new_cell {name master x y} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block "clknet_$name"]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return [list $inst $net]
@@ -529,7 +573,7 @@ foreach iterm $macro_pins {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_FEED_BUFFER)] "clk_feed_$feeds"]
     $buffer setLocation [expr {min(max($x, $x1), $x2)}] [expr {min(max($y, $y1), $y2)}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "clk_feed_$feeds"]
+    set net [odb::dbNet_create $block "clknet_feed_$feeds"]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     $iterm connect $net
@@ -587,11 +631,14 @@ utl::info FLW 952 [format "top tree alone: pin to tap inputs %.3f to %.3f ns (%s
 # balancing, so the nets behind the host_clk gates get their trees first and
 # the tap nets next, where each gate counts with what lies behind it.
 set gated_nets {}
-foreach inst [$block getInsts] {
-  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
-    set net_name [[[$inst findITerm GCLK] getNet] getName]
-    if {$net_name ni $direct_nets} {
-      lappend gated_nets $net_name
+foreach port $::env(CLOCK_PORTS) {
+  if {$port eq "clk"} {
+    continue
+  }
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match *dlclkp* [[$inst getMaster] getName]]} {
+      lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
   }
 }

@@ -91,27 +91,37 @@ export TNS_END_PERCENT = 100
 
 # clock tree
 # The top of the clk tree is designed (clock_top.tcl): the sinks fall into 24
-# tap regions between the macro rows, an inverter tree with six inverters on
-# every path runs from the pin to one tap cell a region, and each gate gets a
-# copy for every cluster of at most CLOCK_GATE_FANOUT registers of a region,
-# which it drives without a tree. The builder then builds the trees behind the
-# host_clk gates, and next the taps' and host_clk's own, so that each gate
-# counts with its branch. Last, the top cells are sized until the regions'
-# mean latencies meet (clock_taps.tcl). Release 1.1's single tree, 700 um
-# between cells from a clkbuf_16 root, put its latest register at 3.436 ns
-# (route-9b). Double width and spacing on the clock nets could not reach some
-# pins on met3 and met4 and broke the clock-layer rule (run cts-7), so the
-# nets keep no rule.
+# tap regions between the macro rows, and an inverter tree with six inverters
+# on every path runs from the pin to one tap cell a region. Each gate gets a
+# copy for every cluster of its registers in a region and drives it through
+# clkbuf_16 cells, one for each share that it holds within the clock slew
+# limit, with no tree of the builder's: behind gates the builder put one
+# inverter at each register (17,150 of them, 109.5 mW in trial cts-9g). The
+# builder then builds the trees behind the host_clk gates, and next the taps'
+# and host_clk's own, so that each gate counts with its branch. Last, the top
+# cells are sized until the regions' mean latencies meet (clock_taps.tcl), and
+# once more on the routed layout (clock_eco.tcl). Release 1.1's single tree,
+# 700 um between cells from a clkbuf_16 root, put its latest register at
+# 3.436 ns (route-9b). Double width and spacing on the clock nets could not
+# reach some pins on met3 and met4 and broke the clock-layer rule (run cts-7),
+# so the nets keep no rule.
 export CTS_ARGS = -max_skew 0.15 -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export CLOCK_REGION_SINKS = 1200
 export CLOCK_GATE_GROUP = 8
-export CLOCK_GATE_FANOUT = 24
+export CLOCK_GATE_FANOUT = 64
+# half perimeter of a gate's cluster, um
+export CLOCK_GATE_SPAN = 400
+# loads, pF: what a gate drives itself, and a buffer, within the 150 ps clock
+# slew limit at the typical corner
+export CLOCK_GATE_DIRECT_LOAD = 0.02
+export CLOCK_GATE_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_GATE_BUFFER_LOAD = 0.075
 # clock wire in the top tree's sizing, pF per um, and the load above which a
 # branch takes clkinv_16
 export CLOCK_TOP_WIRE_CAP = 0.00014
 export CLOCK_TOP_STRONG_LOAD = 0.08
-export CLOCK_FEED_BUFFER = sky130_fd_sc_hd__clkbuf_4
+export CLOCK_FEED_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TAP_STEPS = 80
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export SKIP_CTS_REPAIR_TIMING = 1
