@@ -124,12 +124,13 @@ flow-route: $(FLOW_RESULTS)/5_route.odb
 # latest registers' paths and routes their nets again, in place on 5_route.odb.
 CLOCK_ECO_TARGET = 3.40
 CLOCK_ECO_ROUNDS = 40
+CLOCK_ECO_BALANCE_STEPS = 40
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SDC) $(addprefix $(FLOW_SCRIPTS_DIR)/,pre_detail_route.tcl padding.tcl \
   clock_layers.tcl clock_layers_eco.tcl clock_eco.tcl pre_global_route.tcl)
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	CLOCK_ECO_SDC=$(FLOW_SDC) CLOCK_ECO_RULES=$(RC_RULES).max.calibre CLOCK_ECO_TARGET=$(CLOCK_ECO_TARGET) \
-	  CLOCK_ECO_ROUNDS=$(CLOCK_ECO_ROUNDS) $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS_DIR)/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_eco
+	  CLOCK_ECO_ROUNDS=$(CLOCK_ECO_ROUNDS) CLOCK_ECO_BALANCE_STEPS=$(CLOCK_ECO_BALANCE_STEPS) $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS_DIR)/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_eco
 	grep -q 'FLW-0939' $(FLOW_LOGS)/5_4_clock_eco.log
 
 # timing of one stage in both modes at both corners, such as
