@@ -333,6 +333,7 @@ set direct_load $::env(CLOCK_GATE_DIRECT_LOAD)
 set buffer_load $::env(CLOCK_GATE_BUFFER_LOAD)
 set buffer_master [[ord::get_db] findMaster $::env(CLOCK_GATE_BUFFER)]
 set region_gates [dict create]
+set gate_registers [dict create]
 foreach gate $gates {
   set groups [dict create]
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -395,6 +396,7 @@ foreach gate $gates {
       $copy setLocation $x $y
       $copy setPlacementStatus PLACED
       dict lappend region_gates $region $copy
+      dict set gate_registers [$copy getName] [llength $cluster]
       incr index
 
       # A gate holds the clock slew limit only on a small load, so a larger
@@ -532,12 +534,7 @@ dict for {region copies_here} $region_gates {
     set iterm [$copy findITerm CLK]
     $iterm disconnect
     $iterm connect [tap_net $region]
-    foreach load [[[$copy findITerm GCLK] getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        dict incr region_sinks $region
-      }
-    }
-    dict incr region_sinks $region
+    dict incr region_sinks $region [expr {[dict get $gate_registers [$copy getName]] + 1}]
   }
 }
 
