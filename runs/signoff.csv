@@ -1,16 +1,16 @@
 name,figure,value
 cpa_slice,bench_carrier_samples_per_cycle,2
 cpa_slice,bench_dac_latency_cycles,25
-cpa_slice,cell_area_um2,1.02947e+06
+cpa_slice,cell_area_um2,1.03467e+06
 cpa_slice,core_area_um2,3.73733e+06
 cpa_slice,die_area_um2,3.79991e+06
-cpa_slice,excepted_endpoints,20268
+cpa_slice,excepted_endpoints,20118
 cpa_slice,exceptions,16
-cpa_slice,hold_slack_ns,0.048565
+cpa_slice,hold_slack_ns,0.061397
 cpa_slice,max_delays_ns,12.5
 cpa_slice,period_ns,12.5
-cpa_slice,power_mw,91.0672
-cpa_slice,setup_slack_ns,1.05895
+cpa_slice,power_mw,91.233
+cpa_slice,setup_slack_ns,0.762955
 cpa_slice,synth_cells,68144
-cpa_slice,timed_endpoints,96373
-cpa_slice,wire_length_um,4.05279e+06
+cpa_slice,timed_endpoints,96513
+cpa_slice,wire_length_um,4.03522e+06
