@@ -359,6 +359,52 @@ Release 1.1 gates the clocks of registers that the workload loads in few cycles,
      - scan shift check
      - passes (route-8f: chains of 2,801 or 2,802 and 858 flops, every bit shifted)
 
+Release 1.2 reading
+-------------------
+
+Release 1.2 designs the top of the ``clk`` tree (*Specification of cpa_slice*, section Clock tree of release 1.2). A reading of the first plan for it against route-9b's tree and the builder trials cts-6 to cts-8 added the cases C1 to C5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - C1
+     - Six clkbuf_16 stages from the pin to a tap cost about 2.3 ns at the slow corner, and with the tap cell and the leaf levels below a large gate the latest register lands at 3.6 to 4.0 ns, over the limit.
+     - serious
+     - One inverter for each branch, clkinv_16 or clkinv_8 by load, an even count on every path (six), and a budget of 1.5 ns from the pin to the tap inputs, read on the top tree alone before any leaf tree is built.
+     - the tree stage's reading of the top tree, and the clock report's latest register
+     - passes (route-10: tap inputs 1.170 to 1.421 ns on the top alone, latest register 3.001 ns)
+   * - C2
+     - Every net against the clock-layer rule in run cts-7 lay above the leaf level, so a wider rule on the top nets fails compliance.
+     - serious
+     - The top nets keep the default width and spacing and are held to met3 and met4 like every net above the leaf level. They are routed with the rest of the design, not ahead of the leaf trees.
+     - compliance report on every layout
+     - passes for the rule (route-10: 0 nets off the clock layers); routing the top nets first is not done
+   * - C3
+     - Equal taps leave the regions 0.37 to 0.47 ns apart (a small gate against a 537-register gate), enough to put the converter port registers outside the 0.25 ns skew limit and hold at the fast corner into repair.
+     - serious
+     - Each gate is copied for each cluster of its registers in a region, and each tap gets the latest region's mean less its own leaf latency, by sizing the top cells on the built trees and again on the routed layout.
+     - clock report: spread, port registers, regions
+     - port registers pass (route-10: 0.145 ns from the mean); the spread target of 0.30 ns is missed (0.343 ns)
+   * - C4
+     - Banning every cell below size 4 everywhere (cts-8d) cost 0.58 ns.
+     - moderate
+     - No cell below size 4 in the top tree only, and the builder's cell list unchanged in the leaf trees. No one-region trial with a ban was run, since no ban was proposed.
+     - clock report: top tree cells
+     - passes (route-10: top cells clkinv_4 to clkinv_16)
+   * - C5
+     - The corner macros' port-1 clock pins lie about 450 um outside the channel, 20,084 sinks need at least 17 regions, and the channel is 496.8 um high.
+     - moderate
+     - 24 regions of 731 to 944 registers; each corner macro's port-1 pin, whose port has its chip select tied off, is fed by a clkbuf_16 from the nearest region and left out of the balancing.
+     - clock report by region, sign-off timing
+     - passes (route-10: no register under no tap, every region clocks registers)
+
 Known weaknesses
 ----------------
 
@@ -387,8 +433,8 @@ The verification and layout work found the following weaknesses. None is fixed i
      - The router's timer degrades slew along a long resistive wire about half as much as sign-off's, and its extraction gives about a quarter less wire capacitance. On a 424 um tie net it read 0.109 ns where sign-off read 0.390 ns. Slew on long nets is judged by sign-off alone.
      - route-6 rebuilt, each timer on each set of parasitics (run record route-7)
    * - W6
-     - The clock insertion delay on ``clk`` reached 3.49 ns at the slow corner against the 3.5 ns limit in release 1.0.2 (route-7) and in release 1.1's route-8f, and 3.501 ns, over the limit, once the port buffers of route-9a moved the routing, where 100 ps of margin was aimed at. Routed, the tree's registers come 0 to 290 ps later than the builder's estimate, the most behind the weak cells that pad free branches, and a second routing of the same tree moved the latest register by 68 ps (trial cts-8b). The builder's result moved by up to 2.9 ns with its cell spacing (cts-6) and by up to 2 ns with wire scaling, cell lists or clustering (cts-8), and rules on the clock nets broke the clock-layer rule (cts-7). The clock tree ECO on the routed database now resizes the cells on the latest registers' paths and brings the latest register to 3.436 ns (route-9b, run full-13): 64 ps of margin, not 100. The next latest registers sit behind clock gates whose paths hold no cell that a larger size speeds without slowing a sibling, and a sign-off whose routing moved by as much as cts-8b did would use up the margin.
-     - project clock report on route-7, route-8f, route-9a and route-9b, builder runs cts-3, cts-4 and cts-6, routed trials cts-5, cts-7 and cts-8
+     - The clock insertion delay on ``clk`` reached 3.49 ns at the slow corner against the 3.5 ns limit in release 1.0.2 (route-7) and in release 1.1's route-8f, and 3.501 ns, over the limit, once the port buffers of route-9a moved the routing, where 100 ps of margin was aimed at. Routed, the tree's registers come 0 to 290 ps later than the builder's estimate, the most behind the weak cells that pad free branches, and a second routing of the same tree moved the latest register by 68 ps (trial cts-8b). The builder's result moved by up to 2.9 ns with its cell spacing (cts-6) and by up to 2 ns with wire scaling, cell lists or clustering (cts-8), and rules on the clock nets broke the clock-layer rule (cts-7). The clock tree ECO on the routed database now resizes the cells on the latest registers' paths and brings the latest register to 3.436 ns (route-9b, run full-13): 64 ps of margin, not 100. The next latest registers sit behind clock gates whose paths hold no cell that a larger size speeds without slowing a sibling, and a sign-off whose routing moved by as much as cts-8b did would use up the margin. Release 1.2's designed top puts the latest register at 3.001 ns (route-10), 499 ps inside the limit. Its registers still come up to 0.276 ns later routed than estimated, which the spread target does not absorb (C3).
+     - project clock report on route-7, route-8f, route-9a, route-9b and route-10, builder runs cts-3, cts-4 and cts-6, routed trials cts-5, cts-7, cts-8 and cts-9
    * - W7
      - The deadlines count the edge that each synchronizer can lose, and zero-delay simulation never loses one. A design one host cycle slower than this one would still pass them: with a third stage behind the host reset synchronizer the least slack of a host reset fell to 1.0 ns, and with one more edge from ``wait`` to ``run`` that of both resets to 3.25 ns. The bad case of the deadlines therefore adds two stages. The exact return check of row T6 fails on one more stage, so this weakness is closed for the bench; the deadlines themselves still allow it.
      - found while choosing the bad case of ``make reset-return-bad``; closed by ``make reset-edge-stage-bad``
@@ -397,5 +443,5 @@ The verification and layout work found the following weaknesses. None is fixed i
      - bench premise check in every run
 
    * - W9
-     - Release 1.1's Liberty models gave the latest clock-to-output of ``host_tx_data[30]`` and ``host_tx_valid`` up to 59 ps earlier than the routed layout at the slow corner (run full-12). Cause: of the function outputs these two alone were driven by a repair buf_1 about 30 um from the pin, and a timing model takes the last cell's delay at the external load alone, leaving out that wire. Every output whose single driver is not the port buffer now gets one at its pin (route-9a), and the comparison finds no optimistic arc at any corner (run full-13). ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[6]`` are still driven from 1,030 to 1,300 um away; they switch in ``shift`` mode only, which the models do not describe.
-     - Liberty comparison in runs full-12 and full-13
+     - Release 1.1's Liberty models gave the latest clock-to-output of ``host_tx_data[30]`` and ``host_tx_valid`` up to 59 ps earlier than the routed layout at the slow corner (run full-12). Cause: of the function outputs these two alone were driven by a repair buf_1 about 30 um from the pin, and a timing model takes the last cell's delay at the external load alone, leaving out that wire. Every output whose single driver is not the port buffer now gets one at its pin (route-9a), and the comparison finds no optimistic arc at any corner (run full-13). ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[6]`` are still driven from 1,030 to 1,300 um away; they switch in ``shift`` mode only, which the models do not describe. In release 1.2 the port-buffer step also takes a port buffer more than 30 um from its pin as missing, since a repair had sized those far buffers to the port buffer's own cell, and every output, these three included, is driven by a port buffer at its pin (route-10).
+     - Liberty comparison in runs full-12 and full-13, port drivers of route-10

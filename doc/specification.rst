@@ -578,3 +578,127 @@ Every new gate is an instance of ``clock_gate`` with ``scan_en`` on its test pin
      - the frame start of a strobe
 
 Release 1.1 synthesizes to 68,150 cells, of which 20,469 are registers and 17,589 of those sit behind a clock gate, against 66,134 and 20,066 for release 1.0.2. In the same outline its routed layout (route-9b) reads 48.06% utilization (1,065,776 um2 of cells over 2,217,755 um2 of core outside the macros; route-8f 48.02%), against the plan's 46% and release 1.0.2's 46.39%. The workload draws 91.07 mW (runs rec-1.1 on route-8f and full-13 on route-9b), 29.28 mW below release 1.0.2. Registers clocked every cycle fell from 38.68 to 11.40 mW and the ``clk`` tree from 25.91 to 17.26 mW, while gated registers, clock gates and logic rose by 6.45 mW together.
+
+Clock tree of release 1.2
+-------------------------
+
+Release 1.2 designs the top of the ``clk`` tree from the floorplan and the placed sinks and leaves only the trees inside each region to the builder. The RTL, the synthesized netlist, the outline, the macro placement, the pins and their order, the supply straps, the reserved tracks and the LEF abstract stay as released, and every output port in every cycle stays equal to release 1.1's.
+
+Release 1.1's tree was the builder's from the south pin, 12 to 15 cells deep. Its registers arrive 3.129 to 3.436 ns after the clock edge at the slow corner (mean 3.307 ns, spread 0.307 ns), and the routed arrival of every register is up to 0.275 ns later than the builder's placement estimate (clock report of route-9b, rebuilt in run full-15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells from the pin
+     - Registers
+     - Estimated mean (ns)
+     - Routed mean (ns)
+     - Routed minus estimated, min / mean / max (ns)
+   * - 12
+     - 966
+     - 3.171
+     - 3.311
+     - +0.043 / +0.140 / +0.275
+   * - 13
+     - 10,326
+     - 3.171
+     - 3.304
+     - -0.018 / +0.133 / +0.267
+   * - 14
+     - 8,313
+     - 3.188
+     - 3.310
+     - -0.016 / +0.122 / +0.265
+   * - 15
+     - 6
+     - 3.227
+     - 3.271
+     - +0.044
+
+Regions
+~~~~~~~
+
+The logic lies in a cross between the macros: the channel between the two macro rows (y = 442.40 to 932.30 um, the top of the south row to the bottom of the telemetry macro), and the north and south gaps between the inner macros of each row (x = 1,261.53 to 2,041.95 um). These three zones are found from the macros' placed boxes. Every placed ``clk`` register lies in one of them. The 19,611 registers and the 12 SRAM clock pins are split into 24 tap regions of 731 to 944 registers. Each zone is halved along its longer side until no region is expected to hold more than 1,200 sinks, which gives 16 regions in the channel (eight columns of two) and four in each gap. Each cut lies at the median of the registers between its halves, within a quarter of the box of the middle, and no region reaches across a macro row. The region table of each layout lists the regions' boxes, sink counts and tap points.
+
+Each clock gate gets a copy for every cluster of its registers inside a region, of at most 64 registers and 400 um of half perimeter (778 gates from 429). A region that holds fewer than 8 of a gate's registers gives them to the gate's nearest cluster, so 745 registers take their clock from a neighbouring region. A gate drives its cluster directly where the load is under 0.02 pF, and otherwise through clkbuf_16 cells, one for each share of about 0.075 pF, since a gate's own output holds the 150 ps clock slew limit at the typical corner only below about 0.04 pF. The builder builds no tree behind a ``clk`` gate: on such small nets it placed one inverter at each register (trial cts-9g).
+
+The port-1 clock pins of hist0, hist1, table0 and table1 carry no read, since each of these ports has its chip select tied off. Each is fed by a clkbuf_16 at the edge of the nearest channel region, through the side strip, and is left out of the balancing. The port-1 pins of the state and telemetry memories carry timed reads and are ordinary sinks of the south0 and north1 regions.
+
+Top tree
+~~~~~~~~
+
+The trunk starts with a clkinv_16 at the ``clk`` pin (x = 1,669.34 um) and runs north on met4 through the south gap to the centre of the cross (1,651.74, 687.35 um). From there one branch goes to each zone. In the channel the tree follows the halving as an H-tree: 271 um west to the channel's centre, then branches of 687 and 344 um, and last a node with four branches of 294 um to the taps. In each gap, two repeaters on the 464 um branch from the centre bring the path to the same count, and the gap's centre feeds its four taps directly (305 um). Every node holds one inverter for each branch that leaves it, so every path from the pin to a tap cell passes exactly five inverters, and the tap cell, a sixth, drives the region. No cell is smaller than size 4. The cells are placed by coordinates computed from the floorplan and the regions and then held, and the top nets keep the default width and spacing on met3 and met4.
+
+The top tree is timed alone, before any leaf tree is built, with placement estimates at the slow corner. Its budget from the pin to a tap cell's input is 1.5 ns. The taps' inputs arrive 1.170 to 1.421 ns after the edge.
+
+Leaf trees and balancing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The builder builds one tree for each tap net, in which each gate counts as a sink with the delay behind it, and ``host_clk``'s tree stays local to the north gap as before. The regions' leaf trees then differ by up to 0.4 ns. Each region's leaf latency (mean register latency minus its tap's arrival) is read on the built trees, and the top cells are sized one step at a time, first so that the latest region comes in as far as its own path allows, then so that every other tap arrives at that region's mean minus its own leaf latency. On the routed layout the clock tree ECO repeats this balancing on the extracted wires, after its step on the latest register's path.
+
+Budgets
+~~~~~~~
+
+At the slow corner the latest ``clk`` register must arrive within 3.20 ns (3.5 ns is the limit of the statement of work), all registers within 0.30 ns of each other, and the registers on port paths within 0.25 ns of the mean. The routed arrival of each register should lie within 0.1 ns of the placement estimate that the tree was built on.
+
+A smaller insertion delay L moves the port budgets that count from the tree. A converter input path has 0.525 + L - t_setup, which shrinks by as much as L falls, and a converter output path 7.525 - L, which grows by as much. Registers of different regions see each other's offset as skew on their paths, so hold between regions is read at the fast corner on every layout. The SRAM clock pins are sinks of their regions, and a read's data, launched at the macro pin's arrival after the falling edge, is captured at the registers' own arrival within the spread.
+
+Route-10 meets these as follows (run full-17, slow corner unless named).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target or limit
+     - Release 1.1 (route-9b)
+     - Release 1.2 (route-10)
+   * - latest ``clk`` register
+     - 3.20 ns
+     - 3.436 ns
+     - 3.001 ns
+   * - spread of the ``clk`` registers
+     - 0.30 ns
+     - 0.307 ns
+     - 0.343 ns
+   * - port registers from the mean
+     - 0.25 ns
+     - 0.078 ns
+     - 0.145 ns
+   * - routed minus estimated, every register
+     - within 0.1 ns
+     - -0.018 to +0.275 ns
+     - +0.004 to +0.276 ns
+   * - pin to tap inputs, top tree alone
+     - 1.5 ns
+     -
+     - 1.170 to 1.421 ns
+   * - pin to tap outputs, routed
+     -
+     -
+     - 1.614 to 1.980 ns
+   * - sign-off's ``clk`` latency
+     -
+     - 3.354 ns
+     - 2.876 ns
+   * - converter input setup, worst (``cnv_adc_valid``)
+     - 0 ns
+     - +1.67 ns
+     - +1.13 ns
+   * - converter input hold, worst
+     - 0 ns
+     - +0.96 ns
+     - +1.41 ns
+   * - converter output setup, worst
+     - 0 ns
+     -
+     - +3.15 ns
+   * - hold, fast corner
+     - 0 ns
+     - +0.049 ns
+     - +0.061 ns
+   * - SRAM clock pins
+     -
+     - 3.011 to 3.331 ns
+     - 2.653 to 2.962 ns
+
+The spread and the routed arrival against the estimate miss their targets. The regions' means lie 0.23 ns apart, and each region spans 0.04 to 0.25 ns between the branches of different gates, and the routed arrival is later than the estimate by an amount that changes with each net's route (*Design review*, row C3, and runs/route-10.rst).
