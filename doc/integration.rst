@@ -227,6 +227,8 @@ Clocks and timing
 
 The chip retimes the converter interface across the die. It should time the converter ports against a virtual clock with 3.5 ns of latency, as the block's own check does. Against that clock an input arrives 3.5 + 8.1 = 11.6 ns after the clock edge. In route-7 at the slow corner the converter ports meet this with 1.502 ns of setup slack (worst ``cnv_adc_data[13]``) and 0.997 ns of hold slack (worst ``cnv_adc_valid``).
 
+Release 1.2 builds the ``clk`` tree from a designed top (*Specification of cpa_slice*, section Clock tree of release 1.2), and the block's clock arrives earlier than in release 1.1. In route-10 (run full-17) the ``clk`` registers arrive 2.658 to 3.001 ns after the edge at the pin (mean 2.824 ns, port registers within 0.145 ns of it) and the ``host_clk`` registers 1.841 to 2.048 ns, against 3.129 to 3.436 ns and 1.851 to 1.989 ns in route-9b. The Liberty models carry the new latencies. A chip that balanced its tree to release 1.1's models must balance it again to these. Against the virtual clock with 3.5 ns of latency the converter ports meet their budgets with 1.13 ns of input setup slack (worst ``cnv_adc_valid``), 1.41 ns of input hold slack and 3.15 ns of output setup slack, against +1.67 and +0.96 ns of input setup and hold in route-9b.
+
 Paths through the SRAMs are timed on their typical view with a 10% derate, so every internal slack of the block is an estimate.
 
 Port budgets
@@ -544,6 +546,8 @@ The models' clock tree arcs against the layout's register clock arrivals, both n
 ``make compare-views`` repeats the comparison for each corner and fails while any arc is optimistic. It writes a log per corner and a table per port to build/handoff, or to the folder that ``HANDOFF_DIR`` names.
 
 Release 1.1's models compare the same way on its layout route-9b (run full-13): none of the 548 port arcs is optimistic at any corner, and model minus layout lies between -0.012 and +0.004 ns at the slow corner, -0.006 and +0.002 ns at the typical one and -0.004 and 0.000 ns at the fast one. Every function output is driven by a buf_4 port buffer 10 to 15 um from its pin. On release 1.1's first layout (route-8f, run full-12) two ``host_tx`` outputs were driven by a buf_1 some 30 um away, and their models came up to 59 ps early at the slow corner, since a model leaves out the wire between the last cell and the pin (*Design review*, weakness W9).
+
+Release 1.2's models compare the same way on route-10 (run full-17): none of the 548 port arcs is optimistic at any corner, and model minus layout lies between -0.012 and 0.000 ns at the slow corner, -0.007 and +0.001 ns at the typical one and -0.003 and +0.001 ns at the fast one. The models' ``clk`` tree arcs give 2.420 to 2.767 ns at the slow corner (layout 2.424 to 2.767 ns), 1.330 to 1.526 ns typical and 0.884 to 1.021 ns fast, and ``host_clk``'s 1.717 to 1.924, 0.911 to 1.039 and 0.603 to 0.699 ns, each within 5 ps of the layout. Every output, ``scan_out[0]`` to ``scan_out[7]`` included, is driven by a buf_4 port buffer within 15 um of its pin. The scan chains are release 1.1's: route-10 starts from the same placement, whose DEF is equal byte for byte.
 
 Four-copy trial
 ---------------
