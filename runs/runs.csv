@@ -36,3 +36,5 @@ release 1.1 with no clock net rule and the SRAM pin nets held (3.489 ns),route-8
 release 1.1 with every output driven by its port buffer (clk insertion 3.501 ns),route-9a,final,0.832,0.000,0.071,43,0,
 tree builder trials on route-9a's placement (wire scaling, cell lists, clustering),cts-8,final,,,,,,
 release 1.1 with the clock tree ECO (clk insertion 3.436 ns),route-9b,final,0.832,0.000,0.071,43,0,1065776
+designed clk top trials on route-9b's placement (regions, gate copies, balancing),cts-9,final,,,,,,
+release 1.2 with the designed clk top (clk latest register 3.001 ns),route-10,final,0.481,0.000,0.056,24,0,1070976
