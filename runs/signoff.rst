@@ -1,7 +1,7 @@
 Whole sign-off runs
 ===================
 
-Nine whole runs of the sign-off command were made, each on the layout of the run named beside it, with ``signoff run signoff/cpa_slice.toml`` at 6 or 8 jobs. The design is not signed off.
+The first whole runs of the sign-off command are listed below, each on the layout of the run named beside it, with ``signoff run signoff/cpa_slice.toml`` at 6 or 8 jobs. Later runs have sections of their own, and the last section gives the release's verdict.
 
 .. list-table::
    :header-rows: 1
@@ -364,3 +364,55 @@ Run full-14 was ``make -j8 signoff`` as one command from a clean clone of commit
 Run rel-1.1b was ``signoff run signoff/cpa_slice.toml --release -j 6`` at commit aff2a8f on the working build of route-9b, beside full-14, in 39 minutes, with the lock compared. It ended ``SIGNOFF PASS cpa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with the record passing 17 of 17 figures and the goals 6 of 6 (power 91.07 mW against at most 102.2 mW, ``clk`` latency 3.354 ns against 3.5 ns), setup +1.059 ns and hold +0.049 ns.
 
 CI on a clean clone of commit aa9efed with an empty HOME ended ``ci: 25 passed, 0 failed`` in 8 minutes 15 seconds.
+
+Release 1.1 on a new machine (full-15)
+--------------------------------------
+
+Run full-15 was ``make -j8 signoff`` in an empty build folder at commit 0fbea2e, on a machine that had built nothing before. It rebuilt route-9b (its clock ECO log again ends at 3.436 ns), every project check passed, and the sign-off command ended ``SIGNOFF PASS cpa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults`` with the workload at 91.067 mW. Its placement and synthesized netlist are the starting point of release 1.2 (``3_place.def`` md5 15cbe958, ``cpa_slice.v`` md5 537e4973).
+
+Release 1.2, first designed tree (full-16)
+------------------------------------------
+
+Run full-16 was ``make -j8 signoff CONFIG="signoff/cpa_slice.toml --record"`` in the working build on trial cts-9c (runs/route-10.rst). It failed, and its record was not kept:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed
+           fail ss_100C_1v60: 42 of 81167 loaded nets have no or partial parasitics (unrouted or open?): clk_feed_0, ...
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/tt_025C_1v80: 442.4 ps (at most 150), u_engine.u_loops.step_final[3]$_DFF_P_/CLK; 14549 of 20469 pins over
+   ERROR gatesim      12 of 13 items passed
+           error final/build: ... ERROR: Cannot add cell `\clk_feed_0' because a signal with the same name was already created ...
+   SIGNOFF FAIL cpa_slice (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, clocks, goals
+
+The top tree's cells and their output nets had the same names, which the netlist reader refuses, and the clock gates that drove up to 24 registers directly broke the 150 ps clock slew limit at the typical corner. Both are fixed in route-10. The project clock report, the converter port check, the Liberty comparison and the rule report passed on it.
+
+Release 1.2 on route-10 (full-17)
+---------------------------------
+
+Run full-17 was ``make -j8 signoff CONFIG="signoff/cpa_slice.toml --record"`` in the working build, at the content of commit ae7a836, in 32 minutes. It rebuilt the flow from synthesis (the netlist and placement equal full-15's byte for byte), and every project check and bad case passed, so ``make`` exited 0:
+
+.. code-block:: text
+
+   PASS INCONCLUSIVE (exit 2): 16 compare points differ, the 16 listed all in the fan-out of u_cnv_if._314_ (16 registers)
+   lockstep: 12 passed, 0 failed, 26.7 s
+   PASS cnv_ports: 17 inputs met setup and hold, 33 outputs met setup, against the virtual clock
+   PASS clk insertion 19611 registers, mean 2.824 ns, 2.658 to 3.001 ns, limit 3.5 ns
+   PASS clk port registers 69 registers, farthest 0.145 ns from the mean (u_cnv_if.cnv_nuller_data[12]$_DFFE_PN0P_/CLK), bound 0.250 ns
+   TARGET clk_latest_register 3.001 3.200 met
+   TARGET clk_spread 0.343 0.300 missed
+   TARGET clk_routed_minus_estimated 0.276 0.100 missed
+   548 port arcs compared, 0 optimistic in the model, 0 worst paths through an SRAM, 0 problems   (each corner)
+   clock layers            1505 of 1505 nets       0  pass
+   PASS build/flow/final/cpa_slice.lef equals tests/cases/lef_abstract_1.0.2.txt (2031 lines)
+   PASS  slack        45 of 45 items passed, 243 s
+   PASS  clocks       16 of 16 items passed, 360 s
+   PASS  power        4 of 4 items passed, 968 s
+   PASS  mutants      2 of 2 items passed, 1568 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cpa_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS total 91.233 mW matches the report's power_mw within 0.01 mW
+   sign-off command exit 0; project checks passed
+
+The figures that moved went into runs/signoff.csv (commit 278b4bc): setup +0.763 ns (``func``, ss), hold +0.061 ns (ff), 91.233 mW, 1,034,675 um2 of cells. The ``clk`` latency that sign-off reads fell from 3.354 to 2.876 ns and the worst clock slew at a register is 137 ps against 150 ps. The mutants stayed at 26 of 30 and 19 of 20, the drop at 2.60%.
