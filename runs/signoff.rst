@@ -431,4 +431,4 @@ Run full-18 was ``make -j8 signoff`` as one command from a clean clone of commit
 
 Run rel-1.2 was ``signoff run signoff/cpa_slice.toml --release -j 8`` at commit 278b4bc on the working build of route-10, beside full-18, in 33 minutes, with the lock compared. It ended ``SIGNOFF PASS cpa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with the record passing 17 of 17 figures and the goals 6 of 6 (power 91.23 mW against at most 102.2 mW, ``clk`` latency 2.876 ns against 3.5 ns), setup +0.763 ns and hold +0.061 ns. Release 1.2 is signed off at commit 278b4bc.
 
-CI on a clean clone of commit f2e60aa (the flow of 278b4bc before its record) with an empty HOME ended ``ci: 25 passed, 0 failed`` in 7 minutes 21 seconds.
+CI on a clean clone of commit f2e60aa (the flow of 278b4bc before its record) with an empty HOME ended ``ci: 25 passed, 0 failed`` in 7 minutes 21 seconds, and on a clean clone of 0a8c466, with release 1.2's records and README, in 7 minutes 32 seconds.
