@@ -289,9 +289,11 @@ Resets
 
 Each clock has its own reset, ``rst_n`` on the south edge and ``host_rst_n`` on the north edge. Both are active low. They may be asserted at any time and in any order, with no relation to either clock, and each is released through a two-stage synchronizer on its own clock. The constraints bound each reset port to 12.5 ns at its synchronizers and check no hold, since the synchronizers take a release at any phase.
 
+The input rules of *Interface of cpa_slice*, section Resets, come from the reset pins and the reset logic. The resets drive the asynchronous reset pins of sky130_fd_sc_hd dfrtp and sdfrtp cells, whose pulse-width limit at the slow corner is 0.372 ns at a 10 ps input slew and grows with the slew. On route-10 at the slow corner (run inrule-1), ``rst_n`` reaches the reset pins of its synchronizer in 1.37 to 1.39 ns and the first stage of the link reset in 1.72 to 2.18 ns. ``host_rst_n`` reaches its synchronizer in 0.30 to 0.55 ns and the link reset in 0.81 to 1.31 ns. The link reset is asserted while both resets are low, so a change of ``rst_n`` can reach it up to 1.4 ns (2.18 - 0.81 ns) after a change of ``host_rst_n`` made at the same instant. Two changes 5.0 ns apart therefore reach the link reset in their own order and at least 3.6 ns apart, and a pulse of 5.0 ns is more than ten times the pulse-width limit at a small slew. Two assertions at the same instant reach the link reset as one assertion, and two releases as one release. A release of ``rst_n`` at the instant ``host_rst_n`` is asserted would leave the link reset low for 0.41 to 1.37 ns, near the limit, so the link reset of either side might act or not. The rules exclude a release and an assertion at one instant for that reason. Keeping one reset high for 5.0 ns between two pulses gives the link reset's own pulses the same width.
+
 The host link crosses between the clocks only through two Gray-pointer FIFOs, with a two-stage synchronizer on every pointer bit, and through a handshake between the two sides. The FIFO pointers and the handshake are reset only while both resets are asserted. A reset of one side alone is carried across by the handshake. A core reset holds ``host_rx_ready`` at 0 until both sides are out of reset and the link has been flushed, and a host reset leaves the lanes and the engine running. What each reset does at the ports is given in *Interface of cpa_slice*, section Resets.
 
-Each side of the link has a handshake state, ``run``, ``stop``, ``clear`` or ``wait``, held in a Gray code and passed to the other side through a two-stage synchronizer, together with that side's reset. A side in ``run`` stops when its own reset or the other side's reset is seen, or the other side is seen stopping, and leaves ``run`` at a word boundary. The host side's boundary comes once ``host_rx_ready`` is 0 and no word is in flight. The core side's boundary comes once the register access in progress has finished. A side in ``stop`` moves to ``clear`` once the other side is seen out of ``run``, and in ``clear`` the FIFO pointers are emptied. A side moves from ``clear`` to ``wait`` when its own reset is released and the other side is seen in ``clear`` or ``wait``, and from ``wait`` to ``run`` once the other side has been seen out of ``clear`` at two edges in a row. ``host_rx_ready`` rises at the host edge after the host side reaches ``run``.
+Each side of the link has a handshake state, ``run``, ``stop``, ``clear`` or ``wait``, held in a Gray code and passed to the other side through a two-stage synchronizer, together with that side's reset. A side in ``run`` stops when its own reset or the other side's reset is seen, or the other side is seen stopping, and leaves ``run`` at a word boundary. The host side's boundary comes once ``host_rx_ready`` is 0 and no word is in flight. The core side's boundary comes once the register access in progress has finished. A side in ``stop`` moves to ``clear`` once the other side is seen out of ``run``, and in ``clear`` the FIFO pointers are emptied. A side moves from ``clear`` to ``wait`` when its own reset is released and the other side is seen in ``clear`` or ``wait``. From ``wait`` it goes back to ``clear`` on its own reset or when it sees the other side in ``stop``, so that neither side runs while the other is being reset, and otherwise on to ``run`` once the other side has been seen out of ``clear`` at two edges in a row. ``host_rx_ready`` rises at the host edge after the host side reaches ``run``.
 
 The return deadlines of ``host_rx_ready`` in *Interface of cpa_slice*, section Resets, add up the following steps along the longest chain of each case. A synchronizer takes a change at the first or, when the edge comes too close, the second edge of its clock after it, so every crossing counts one edge of uncertainty.
 
@@ -323,6 +325,37 @@ The return deadlines of ``host_rx_ready`` in *Interface of cpa_slice*, section R
 
 With ``T`` the ``clk`` period and ``H`` the ``host_clk`` period, a core reset alone gives two chains. Released late, the core's synchronizer (3 T), the core's step to ``wait`` (T), the host seeing it and reaching ``run`` (5 H) and ``host_rx_ready`` (H) add to release + 4 T + 6 H. Released early, the chain runs from the assertion: the core leaves ``run`` at its first edge (T), the host sees it (3 H) and reaches ``stop`` (3 H) and ``clear`` (H), the core sees that (4 T), and the host then needs 6 H, which adds to assertion + 5 T + 13 H. A host reset alone gives release + 6 H for the host's synchronizer (3 H), its step to ``wait`` (H), ``run`` (H) and ``host_rx_ready`` (H). Released early, its chain is the host's ``stop`` (H), the core seeing it (3 T) and finishing an access (11 T), the host seeing the core's ``stop`` (4 H), the core seeing the host's ``clear`` (4 T), and the host's 6 H, that is, assertion + 18 T + 11 H. When both resets are asserted together, the handshake restarts from ``clear`` on both sides, and the deadline is set by the side that reaches ``wait`` last: the core after its link synchronizer (3 T) and 3 T more to see the host's ``clear`` from the earlier release, or T after its own reset synchronizer (3 T) from its release, and the host after the same steps on its own clock. The host then reaches ``run`` 5 H after the core's ``wait`` and 1 H after its own, and ``host_rx_ready`` follows 1 H later.
 
+A core reset asserted at a while the link flushes, after a release of the same sequence, can find the host side in ``wait`` with a view of the core side in ``wait`` or ``run``, which the core side leaves at its first edge after a. That view is up to two host edges old, and the host side runs once it has seen the core side out of ``clear`` at two edges in a row, so it can still reach ``run`` up to two host edges after the core side went back to ``clear``. It then sees the ``clear`` and stops as from a running link. The core reset's assertion chain therefore starts up to 2 H later, and the flush term is assertion + 5 T + 15 H. The core side can run in the same way on a state of the host side that the host side has already left, so the two sides may pass ``stop``, ``clear`` and ``wait`` once more before both run. A host reset in the flush needs no term of its own, because the host side's own reset takes it out of ``run`` or ``wait`` at its next edge, whatever it has seen of the core side.
+
+Run seq-1 (``python3 tests/cases/reset_flush_sweep.py --second 6000 10000 20000 30000 50000 100000``) stepped 63,936 two-reset sequences through the reference model at 80 and 50 MHz: a first reset of either side of 10, 60 or 200 ns, and a second of either side of 6 to 100 ns asserted 5 to 300 ns after the first release in 1 ns steps, at three phases of the clocks. Of the 30,816 sequences clear of the clock edges, 14,892 had the second reset asserted before the return.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Second reset, before the return
+     - Sequences
+     - Latest return after its own rows
+     - Least slack to the deadline
+   * - core reset after a core reset
+     - 3,996
+     - 23.75 ns (85 after)
+     - 16.25 ns
+   * - core reset after a host reset
+     - 3,450
+     - 21.25 ns (121 after)
+     - 18.75 ns
+   * - host reset after a core reset
+     - 3,996
+     - none after
+     - 147.0 ns
+   * - host reset after a host reset
+     - 3,450
+     - none after
+     - 67.0 ns
+
+The 15,924 second resets that came after the return started a sequence of their own and kept at least 88.75 ns of slack to its deadline. The sweep covered 80 and 50 MHz only. At other clock periods, that a core reset in the flush costs at most one more round of the handshake, within 2 H, rests on the argument above and not on a sweep.
+
 The host driver can therefore wait for ``host_rx_ready`` after a reset with a time-out of 0.5 us, which covers every case at the nominal clocks.
 
 The nominal return edges in *Interface of cpa_slice*, section Resets, follow the same chains with every synchronizer taking a change at the first edge of its clock after it. Write C(t) for the first ``clk`` edge strictly after a time t, H(t) for the first host edge, and C\ :sup:`n`, H\ :sup:`n` for the n-th. Each step then takes a fixed number of edges:
@@ -344,9 +377,9 @@ The nominal return edges in *Interface of cpa_slice*, section Resets, follow the
    * - ``host_rx_ready`` high after the host side reaches ``run``
      - the next host edge
    * - core side from stopping to ``stop`` with a register access in progress
-     - at most the 10th ``clk`` edge after the frame start at which the access began
+     - two edges after the answer reaches the executor, at most the 10th ``clk`` edge after the frame start at which the access began
 
-The register access bound counts an engine memory read, the longest: it waits up to four edges for slot 0 of the engine's grid, passes three memory and return stages, and then the executor takes the answer and hands on the result, one edge each. A table access ends at the fifth edge and a local register at the second.
+The core side's stop edge F follows from the time at which the answer of an access issued at the frame start E reaches the executor, which takes it at that edge and hands the result on at the next. A global register other than ``ALPHA``, ``TAU`` and ``TELEMETRY_DROPS`` answers at E, so the core side stops at E + 2. Those three, a lane's ``FREQ``, ``NULLER`` and ``AMPLITUDE``, any write to the engine and a refused table word of a running lane answer at E + 1 (stop at E + 3). A table word of a stopped lane comes back through the lane's table port at E + 4 (stop at E + 6). An engine memory read waits for its slot R, one to five edges after E, passes three memory and return stages and answers at R + 3 (stop at R + 5, at E + 10 at the latest). Run seq-3 took the core side's stop edge from the RTL for 40 accesses covering every row of the interface's table, each with the host reset asserted 4 ns and 16.5 ns before E (E one and two ``clk`` edges after the assertion), and found all 80 on the model's edge, the engine reads in all five slots.
 
 Both resets asserted together reset both handshakes to ``clear`` and both FIFO pointers. With r\ :sub:`c` and r\ :sub:`h` the releases of ``rst_n`` and ``host_rst_n`` and r\ :sub:`e` the earlier, the core side's link reset ends at C\ :sup:`2`\ (r\ :sub:`e`), it sees the host side's ``clear`` two edges later, and its own reset ends at C\ :sup:`2`\ (r\ :sub:`c`), so it reaches ``wait`` at the later of C\ :sup:`5`\ (r\ :sub:`e`) and C\ :sup:`3`\ (r\ :sub:`c`). The host side likewise reaches ``wait`` at the later of H\ :sup:`5`\ (r\ :sub:`e`) and H\ :sup:`3`\ (r\ :sub:`h`). The host side reaches ``run`` at the later of H\ :sup:`4` after the core side's ``wait`` and the host edge after its own, and ``host_rx_ready`` rises one host edge later. Together, it is the fifth host edge after the latest of C\ :sup:`5`\ (r\ :sub:`e`), C\ :sup:`3`\ (r\ :sub:`c`), r\ :sub:`h` and H\ :sup:`2`\ (r\ :sub:`e`). At 80 and 50 MHz the last term never sets the edge, since two host periods are shorter than five ``clk`` periods.
 
@@ -354,7 +387,9 @@ A core reset alone, asserted at a, resets the executor, so the core side leaves 
 
 A host reset alone, asserted at a, resets the host port, so ``host_rx_ready`` falls at once, no word is in flight, and the host side reaches ``stop`` at H(a). The core side sees the reset at C\ :sup:`2`\ (a) and issues no access after that edge, so it reaches ``stop`` at C\ :sup:`3`\ (a), or later where an access is in progress, at its stop edge F, and ``clear`` at C(F). The host side sees that at H\ :sup:`2`\ (F) and reaches ``clear`` at H\ :sup:`3`\ (F); the core side sees the host side's ``clear`` and reaches ``wait`` at C\ :sup:`3`\ (H\ :sup:`3`\ (F)). The host side reaches ``wait`` at the later of H\ :sup:`3`\ (r\ :sub:`h`) and H\ :sup:`4`\ (F), and ``host_rx_ready`` is 1 again at the fifth host edge after the later of r\ :sub:`h` and C\ :sup:`3`\ (H\ :sup:`3`\ (F)).
 
-For the silicon column, the same chains were evaluated with one more edge at every crossing of an asynchronous change (each reset synchronizer, and each state seen by the other side, but not a state that has stood still since before the other side's reset ended) over every phase between the clocks in steps of 0.25 ns, by ``python3 scripts/return_edges.py``. The latest return comes at most 2 host edges after the nominal one for a core reset set by its release, 3 for one set by S, 1 for a host reset set by its release, 4 for one set by F, and 2 for both resets, and never after the deadline. For both resets released at one instant the nominal return is the seventh host edge after the release in 18.3% of the phases, the eighth in 80.0% and the ninth in 1.7%.
+Any other sequence, such as a second reset in the flush, a reset of one side after the other side's release or a reset close to a return, has no closed form. Its nominal edge is the one that both handshakes give when they are stepped edge by edge with these rules and first-edge synchronizers, as the reference model does. Run seq-2, the twelve bench runs on the RTL with the handshake of release 1.3, the three reset runs also from five random start states, judged 1,296 returns in each start (core_reset 395, host_reset 377, reset_overlap 524), every one on the model's edge and by its deadline. They hold 1,000 drawn sequences, none outside the input rules, and 48 directed core resets in the flush of a core reset or a host reset at the sweep's latest spacings and phases. The directed ones returned up to 23.75 ns after the terms of their own rows and at least 16.25 ns inside the flush term. The 82 drawn sequences with a flush term returned at least 24.48 ns inside the terms of their own rows.
+
+For the silicon column, the same chains were evaluated with one more edge at every crossing of an asynchronous change (each reset synchronizer, and each state seen by the other side, but not a state that has stood still since before the other side's reset ended) over every phase between the clocks in steps of 0.25 ns, by ``python3 scripts/return_edges.py``. The latest return comes at most 2 host edges after the nominal one for a core reset set by its release, 3 for one set by S, 1 for a host reset set by its release, 4 for one set by F, and 2 for both resets, and never after the deadline. For both resets released at one instant the nominal return is the seventh host edge after the release in 18.3% of the phases, the eighth in 80.0% and the ninth in 1.7%. This evaluation covers the three cases of the closed forms only.
 
 The step table above counts 11 ``clk`` periods for the core side's way from stopping to ``stop`` with an engine read in flight, where the structure gives at most 10 edges after the frame start that began the read. The host reset's assertion deadline therefore holds one ``clk`` period in hand; it stays as given, as the bound for the chip.
 

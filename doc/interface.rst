@@ -347,13 +347,29 @@ Resets
 
 ``rst_n`` and ``host_rst_n`` are asserted asynchronously and released through synchronizers. In test mode the synchronizers are bypassed.
 
-A core reset alone (``rst_n`` low) clears every core register, stops the lanes, sets the carrier amplitudes to 0, and holds the DAC words at 0 with ``cnv_dac_valid``, ``tu_frame_mark`` and ``tu_lock`` low. Converter and timing-unit inputs are ignored. The tables keep their contents. After the reset the engine clears the loop state and the history memories before it takes a result (results taken before edge ``A + 515`` are discarded), and host reads of them return 0 until the clearing is done. On the host side, ``host_rx_ready`` falls at the third host edge after the core reset is asserted, or at the fourth where the synchronizer takes the change one edge late, and stays 0 until both sides are out of reset and the link has been flushed. A request that was cut by the reset has its remaining words discarded. A response that was cut is padded to its stated length with words ``0x00000005``. Every request whose header was taken and whose response had not started gets a response of a header (the request's address, count 1) and the status word ``0x00000005``, after the padding of a cut response and before any later response.
+Each reset must stay low for at least 5.0 ns once asserted, and high for at least 5.0 ns before it is asserted again. A change of one reset and a change of the other must lie at the same instant or at least 5.0 ns apart, and two changes at the same instant must both be assertions or both be releases. *Integration notes*, section Resets, derives these rules. The reference model refuses a sequence of resets that breaks them, and the testbench then fails the run.
 
-A host reset alone (``host_rst_n`` low) clears the host side of the link and the core-side parser, response generator and telemetry streamer, holds ``host_rx_ready`` and ``host_tx_valid`` at 0, and leaves every other core register, the lanes and the engine running. An access already issued to the core finishes, and a write word already held for the next frame start is carried out, without a response. Nothing else of a cut request is carried out, and requests taken before the host reset get no response.
+A core reset alone (``rst_n`` low) clears every core register, stops the lanes, sets the carrier amplitudes to 0, and holds the DAC words at 0 with ``cnv_dac_valid``, ``tu_frame_mark`` and ``tu_lock`` low. These outputs stay at 0 until the core leaves reset at edge ``A``, also after a reset that falls and rises between two edges. Converter and timing-unit inputs are ignored. The tables keep their contents. After the reset the engine counts its passes from 0 again, and it clears the loop state and the history memories before it takes a result (results taken before edge ``A + 515`` are discarded). Host reads of them return 0 until the clearing is done.
+
+A host reset alone (``host_rst_n`` low) clears the host side of the link and the core-side parser, response generator and telemetry streamer, and leaves every other core register, the lanes and the engine running. ``host_rx_ready`` and ``host_tx_valid`` are 0 from the assertion up to the second host edge after the release, so no word is taken or offered while the host side is in reset.
 
 While both resets are asserted together, even for an instant, the link's handshake and FIFO pointers are reset as well. What each side's own reset does is then as above.
 
-After a reset, ``host_rx_ready`` is 1 again at a host edge no later than the deadline in the table below, which is the later of the times given for the case. ``T`` is the period of ``clk`` and ``H`` that of ``host_clk``. The deadlines hold when the link is running at the reset's assertion, that is, when both resets have been high and ``host_rx_ready`` has come back at least 100 ns before it. A reset of one side that is asserted after the other side's reset was released but before ``host_rx_ready`` came back starts no new case, and no deadline is given for it. The flush needs nothing from the host. ``host_rx_ready`` comes back whether or not ``host_tx_ready`` is 1, and the padding of a cut response and the reset-status responses are sent afterwards, as the host takes them.
+On the host side, ``host_rx_ready`` falls at once for a host reset. For a core reset it falls at the third host edge after the assertion, or at the fourth where the synchronizer takes the change one edge late. Up to the second host edge after the assertion the host side has not yet seen the reset, so ``host_rx_ready`` can still be 1 there. In either case it stays 0 until both sides are out of reset and the link has been flushed. The flush needs nothing from the host. ``host_rx_ready`` comes back whether or not ``host_tx_ready`` is 1, and the padding of a cut response and the reset-status responses are sent afterwards, as the host takes them.
+
+Requests and responses at a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset ends every request in progress on the core side. A request that was cut by the reset has its remaining words discarded. A response that was cut is padded to its stated length with words ``0x00000005``, and a telemetry packet that was cut is padded the same way to its ``2 + 32 * LANES`` words. Every request whose header was taken before ``host_rx_ready`` fell for the reset, and whose response had not started, then gets a response of a header (the request's address, count 1) and the status word ``0x00000005``, in request order and before any later response. Status ``0x00000005`` is given to no other request. A word already offered on ``host_tx`` stays offered until the host takes it, also while the host holds ``host_tx_ready`` low, and the padding follows it.
+
+A host reset withdraws the packet in progress on ``host_tx``, since ``host_tx_valid`` falls at once. A telemetry frame stays in its half of the telemetry memory until its last word has been sent, so a withdrawn telemetry packet is sent again whole, from its header, after ``host_rx_ready`` has returned, unless a core reset comes first. Requests taken before the host reset get no response. The core side sees the reset at the second ``clk`` edge after the assertion and issues no access after that edge. An access issued at a frame start up to that edge finishes, and a write word that the core holds there for the next frame start is carried out at that frame start, without a response. Nothing else of a request taken before the reset is carried out, even where a later request's words are all in the FIFO already. After the reset the slice takes the next word as the header of a new request, so the host presents a cut request again from its header.
+
+Return of host_rx_ready
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset sequence starts with the assertion of either reset while no sequence is open, and ends at the return, the first host edge after the last release at which ``host_rx_ready`` is 1 again, having been 0 in the sequence. Every reset asserted before the return belongs to the sequence. From its fall, ``host_rx_ready`` rises once in a sequence, at the return. The one exception is a core reset asserted within two host edges before a return, which the host side has not seen yet. ``host_rx_ready`` then rises, falls again at the third host edge after that assertion and returns after its release, and a request taken at the early rise can get status ``0x00000005``.
+
+The return comes no later than the deadline of the sequence, the latest of the terms in the table below over the sequence's resets. A reset that is never low together with a reset of the other side takes the terms of its own row. Each pair of a core reset and a host reset that are low together takes the terms of the row of both. A core reset asserted at or after a release of the same sequence, while the link flushes, also takes the flush term, since the host side can still run once on the waiting state of the core side that it saw before the assertion. ``T`` is the period of ``clk`` and ``H`` that of ``host_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -371,10 +387,15 @@ After a reset, ``host_rx_ready`` is 1 again at a host edge no later than the dea
    * - both asserted together
      - earlier release + 6 T + 6 H, earlier release + 8 H, release of ``rst_n`` + 4 T + 6 H, release of ``host_rst_n`` + 6 H
      - earlier release + 195 ns, release of ``rst_n`` + 170 ns, release of ``host_rst_n`` + 120 ns
+   * - core reset asserted in the flush (flush term)
+     - assertion + 5 T + 15 H
+     - assertion + 362.5 ns
 
 With both resets released at the same instant, ``host_rx_ready`` is thus 1 again within 195 ns, at the tenth host edge after the release at the latest. A reset held longer than the assertion term needs comes back by the release term alone. *Integration notes*, section Resets, derives the deadlines from the synchronizers and the handshake.
 
-The return also has a nominal edge, given in the same form as the fall above. Where every synchronizer takes a change at the first edge of its clock after it, as in a zero-delay simulation, ``host_rx_ready`` is 1 again exactly at the fifth host edge after the latest of the times in the table below. Here an edge after a time is a rising edge strictly after it, and the second edge after a time is the edge after the first. In silicon a synchronizer may take a change one edge late, so the return may come up to the number of host edges in the last column later than the nominal edge, and always by the deadline above. The premise is that of the deadlines, and the terms hold at any clock periods; the counts in the last column are those at 80 MHz and 50 MHz.
+The return also has a nominal edge. Where every synchronizer takes a change at the first edge of its clock after it, as in a zero-delay simulation, the return comes exactly at the host edge that the handshake gives when it is stepped edge by edge (*Integration notes*, section Resets), which the reference model does for every sequence. In silicon a synchronizer may take a change one edge late, so the return may come later than the nominal edge, and always by the deadline above.
+
+For a sequence of one core reset, one host reset, or one of each asserted together, that starts while the link runs (both resets high and ``host_rx_ready`` back at least 100 ns before the first assertion), the nominal edge has a closed form. It is the fifth host edge after the latest of the times in the table below. Here an edge after a time is a rising edge strictly after it, and the second edge after a time is the edge after the first. The terms hold at any clock periods, and the counts in the last column are those at 80 MHz and 50 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -393,9 +414,26 @@ The return also has a nominal edge, given in the same form as the fall above. Wh
      - the release of ``host_rst_n``; the third ``clk`` edge after the release of ``rst_n``; the fifth ``clk`` edge and the second host edge after the earlier release
      - 2
 
-S, for a core reset alone, is the first host edge, from the third after ``rst_n`` falls, at which ``host_rx_ready`` is 0 and no word was taken at the host edge before. On an idle link it is the fourth host edge after the fall. F, for a host reset alone, is the third ``clk`` edge after ``host_rst_n`` falls. Where a register access that started at a frame start no later than the second ``clk`` edge after the fall is still in progress there, F is the ``clk`` edge after that access ends, at most the tenth ``clk`` edge after that frame start. ``tu_frame_mark`` marks every frame start one ``clk`` edge later, and only a request that was taken and not yet answered can leave an access in progress.
+S, for a core reset alone, is the first host edge, from the third after ``rst_n`` falls, at which ``host_rx_ready`` is 0 and no word was taken at the host edge before. On an idle link it is the fourth host edge after the fall.
 
-With both resets released at the same instant, the nominal edge is thus the fifth host edge after the fifth ``clk`` edge after the release, which is the seventh, eighth or ninth host edge after the release (in 18%, 80% and 2% of the phases between the clocks), and silicon may take it up to two host edges later. A reset held long enough comes back, nominally, at the fifth host edge after the release of ``host_rst_n`` for a host reset and at the fifth host edge after the third ``clk`` edge after the release of ``rst_n`` for a core reset. *Integration notes*, section Resets, derives the nominal edges, and the testbench checks each return against its nominal edge.
+F, for a host reset alone, is the third ``clk`` edge after ``host_rst_n`` falls, or later where a register access is still in progress there. An access issued at a frame start ``E`` no later than the second ``clk`` edge after the fall stops the core side at the edge in the table below, and F is the later of the two. ``R`` is the engine's slot of section Host link, the first edge after ``E`` with ``(R - A) mod 5 = 1``. ``tu_frame_mark`` marks every frame start one ``clk`` edge later, and only a request that was taken and not yet answered can leave an access in progress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Access issued at the frame start ``E``, read or write
+     - Core side stops at
+   * - a global register other than ``ALPHA``, ``TAU`` and ``TELEMETRY_DROPS``: ``ID``, ``CONTROL``, ``DECIMATION``, ``STATUS``, the three loop registers, ``SYNC_DROPS``, ``FRAME``
+     - ``E + 2``
+   * - ``ALPHA``, ``TAU``, ``TELEMETRY_DROPS``; a lane's ``FREQ``, ``NULLER`` or ``AMPLITUDE``; a write of ``CARRIER``, ``CARRIER_CONTROL``, ``FIT_A``, ``FIT_B``, ``THETA``, the loop state or the history; a table word of a running lane (refused)
+     - ``E + 3``
+   * - a table word of a stopped lane
+     - ``E + 6``
+   * - a read of ``CARRIER``, ``CARRIER_CONTROL``, ``FIT_A``, ``FIT_B``, ``THETA``, the loop state or the history
+     - ``R + 5``, from ``E + 6`` to ``E + 10``
+
+With both resets released at the same instant, the nominal edge is thus the fifth host edge after the fifth ``clk`` edge after the release, which is the seventh, eighth or ninth host edge after the release (in 18%, 80% and 2% of the phases between the clocks), and silicon may take it up to two host edges later. A reset held long enough comes back, nominally, at the fifth host edge after the release of ``host_rst_n`` for a host reset and at the fifth host edge after the third ``clk`` edge after the release of ``rst_n`` for a core reset. The testbench checks every return against its nominal edge and its deadline.
 
 Telemetry
 ---------
