@@ -7,16 +7,21 @@ BENCH_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 BENCH_SIM = poppy sim --seed 1 --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
   -nospecify -DFUNCTIONAL '-DUNIT_DELAY=\#1' $(BENCH_CELLS)/primitives.v $(BENCH_CELLS)/sky130_fd_sc_hd.v
 
-.PHONY: tx-hold-bad reset-return-bad reset-edge-bad reset-edge-late-bad reset-edge-stage-bad reset-edge-early-bad
+.PHONY: tx-hold-bad reset-return-bad reset-edge-bad reset-edge-late-bad reset-edge-stage-bad reset-edge-early-bad \
+  reset-handshake-bad reset-sequence-stage-bad rx-in-reset-bad reset-rise-bad reset-status-bad tx-in-reset-bad \
+  reset-draws-bad
 
-# The bench runs from the root, where it finds its vectors, on a patched copy of rtl/.
+# the RTL that the bad cases patch
+BENCH_BAD_RTL ?= $(BENCH_ROOT)/rtl
+
+# The bench runs from the root, where it finds its vectors, on a patched copy of the RTL.
 # It must end in BENCH FAIL with the given message; the simulator's exit code is 0 either way.
 define bench_bad
-	rm -rf $(BENCH_DIR)/$(1) && mkdir -p $(BENCH_DIR)/$(1)
-	cp -r $(BENCH_ROOT)/rtl $(BENCH_DIR)/$(1)/
+	rm -rf $(BENCH_DIR)/$(1) && mkdir -p $(BENCH_DIR)/$(1)/rtl
+	cp $(BENCH_BAD_RTL)/*.sv $(BENCH_DIR)/$(1)/rtl/
 	patch --fuzz=0 -p1 -d $(BENCH_DIR)/$(1) < $(BENCH_ROOT)/tests/cases/$(2)
 	cd $(BENCH_ROOT) && { $(BENCH_SIM) $(addprefix $(BENCH_DIR)/$(1)/,$(BENCH_RTL)) $(BENCH_FILES) \
-	  --top cpa_slice_tb +test=$(3) > $(BENCH_DIR)/$(1)/sim.log 2>&1; \
+	  --top cpa_slice_tb +test=$(3) $(5) > $(BENCH_DIR)/$(1)/sim.log 2>&1; \
 	  grep -q '^BENCH FAIL' $(BENCH_DIR)/$(1)/sim.log && grep -m 1 '$(4)' $(BENCH_DIR)/$(1)/sim.log; } \
 	  || { grep -v 'warning:' $(BENCH_DIR)/$(1)/sim.log | tail -20; exit 1; }
 endef
@@ -34,6 +39,14 @@ reset-return-bad:
 # cut to one stage one edge early.
 reset-edge-bad: reset-edge-late-bad reset-edge-stage-bad reset-edge-early-bad
 
+# The checks of release 1.3 on every reset sequence, each seen to fail: the return at the model's edge, one rise
+# after the last release, reset status only for requests cut by a core reset, no port active in reset, no DAC word
+# while the core reset synchronizer holds, and the model's refusal of a sequence outside the input rules. They need
+# release 1.3's bench, model and handshake, so they run with BENCH_ROOT at the ECO's patched copy.
+.PHONY: reset-sequence-bad dac-sync-hold-bad
+reset-sequence-bad: reset-handshake-bad reset-sequence-stage-bad reset-rise-bad reset-status-bad rx-in-reset-bad \
+  tx-in-reset-bad reset-draws-bad dac-sync-hold-bad
+
 reset-edge-late-bad:
 	$(call bench_bad,reset_edge_late_bad,host_reset_sync_four_stages.patch,host_reset,the nominal edge is .* (2 host edges late))
 
@@ -42,6 +55,58 @@ reset-edge-stage-bad:
 
 reset-edge-early-bad:
 	$(call bench_bad,reset_edge_early_bad,core_reset_sync_one_stage.patch,core_reset,the nominal edge is .* (1 host edge early))
+
+# Release 1.2's handshake, whose waiting side goes on to run after its own reset (case R1): a return of
+# host_rx_ready judged against the model's edge must fail.
+reset-handshake-bad:
+	$(call bench_bad,reset_handshake_bad,host_link_state_wait_undone.patch,core_reset,returned at .* the model.s edge is)
+
+# One more stage behind the host side's link reset synchronizer: a sequence with both resets low
+# must come back later than the model's edge.
+reset-sequence-stage-bad:
+	$(call bench_bad,reset_sequence_stage_bad,link_host_reset_three_stages.patch,reset_overlap,the model.s edge is .* late)
+
+# host_rx_ready reset only at the next host edge, so a short host reset between two edges leaves it high:
+# a word offered then would be taken while the host side is in reset.
+rx-in-reset-bad:
+	$(call bench_bad,rx_in_reset_bad,host_port_ready_synchronous_reset.patch,host_reset,while the host side is in reset)
+
+# A host side that stops only for its own reset and goes from wait to run at once: after overlapping resets
+# it runs while the core reset is still low, and host_rx_ready rises before the last release.
+reset-rise-bad:
+	$(call bench_bad,reset_rise_bad,host_link_state_runs_unseen.patch,reset_overlap,rose at .* before the last release,+error_limit=100000)
+
+# A waiting side that goes on to run without seeing the other side settle: a request taken at its early
+# return is cut by the core side's flush and answered with reset status.
+reset-status-bad:
+	$(call bench_bad,reset_status_bad,host_link_state_wait_unchecked.patch,reset_overlap,reset status for the request to .* whose header was taken after,+error_limit=100000)
+
+# host_tx_valid reset only at the next host edge, so a short host reset between two edges leaves it high.
+tx-in-reset-bad:
+	$(call bench_bad,tx_in_reset_bad,host_port_tx_synchronous_reset.patch,host_reset,host_tx_valid high at host edge .* while the host side is in reset)
+
+# A bad case with a scenario of its own, tests/cases/$(2).txt, whose vectors the model writes into the case's
+# folder; $(3) patches the RTL where it is given.
+define bench_bad_scenario
+	rm -rf $(BENCH_DIR)/$(1) && mkdir -p $(BENCH_DIR)/$(1)/rtl
+	cp $(BENCH_BAD_RTL)/*.sv $(BENCH_DIR)/$(1)/rtl/
+	$(if $(3),patch --fuzz=0 -p1 -d $(BENCH_DIR)/$(1) < $(BENCH_ROOT)/tests/cases/$(3))
+	cd $(BENCH_ROOT) && PYTHONPATH=$(BENCH_ROOT)/model python3 -m cpa_model.vectors tests/cases/$(2).txt \
+	  -o $(BENCH_DIR)/$(1)/$(2).hex
+	cd $(BENCH_ROOT) && { $(BENCH_SIM) $(addprefix $(BENCH_DIR)/$(1)/,$(BENCH_RTL)) $(BENCH_FILES) \
+	  --top cpa_slice_tb +test=$(2) +vectors=$(BENCH_DIR)/$(1)/ > $(BENCH_DIR)/$(1)/sim.log 2>&1; \
+	  grep -q '^BENCH FAIL' $(BENCH_DIR)/$(1)/sim.log && grep -m 1 '$(4)' $(BENCH_DIR)/$(1)/sim.log; } \
+	  || { grep -v 'warning:' $(BENCH_DIR)/$(1)/sim.log | tail -20; exit 1; }
+endef
+
+# A sequence outside the input rules of the resets: the model refuses it, and the bench must fail the run.
+reset-draws-bad:
+	$(call bench_bad_scenario,reset_draws_bad,reset_draw_refused,,the model refused 1 of)
+
+# The converter output registers reset only at the next clk edge: a core reset of 5 ns between two edges leaves
+# the last DAC words on the outputs while the core reset synchronizer still holds.
+dac-sync-hold-bad:
+	$(call bench_bad_scenario,dac_sync_hold_bad,dac_reset_between_edges,cnv_output_synchronous_reset.patch,DAC outputs not held at 0 while the core reset synchronizer holds)
 
 # Probe, not a check: the bench's reset runs on the design and on the reset_sync survivor, from five random
 # two-state starts each, with their returns of host_rx_ready compared.
@@ -63,7 +128,8 @@ reset-return-survivor:
 	  $(BENCH_DIR)/return_survivor/design/$(run).$(seed).log $(BENCH_DIR)/return_survivor/mutant/$(run).$(seed).log))
 
 # Runs of the held bench that the sign-off command cannot take, since it takes at most twelve.
-# count_borrow shows two mutants of release 1.1 that the twelve runs miss (run m4).
+# count_borrow shows two mutants of release 1.1 that the twelve runs miss (run m4). Release 1.3's
+# bench runs its cases inside packets, so the ECO's copy has none.
 EXTRA_RUNS = count_borrow
 
 .PHONY: extra-runs
