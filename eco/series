@@ -1,0 +1,2 @@
+rtl-host-link-wait.patch
+tb-vector-folder.patch
