@@ -14,6 +14,7 @@ include tools/bench.mk
 include tools/lockstep.mk
 include tools/handoff.mk
 include scripts/handoff.mk
+include tools/eco.mk
 
 .PHONY: power-checks ci-equiv-layout feed-points ci-feed check-feed check-feed-bad help model vectors check-vectors bench ci ci-signoff early floorplan-checks project-checks signoff handoff gds netlist lef liberty spef
 
