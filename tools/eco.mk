@@ -193,7 +193,7 @@ eco-equiv-layout: $(ECO_FINAL)/cpa_slice.v $(ECO_NETLIST)
 	$(MAKE) --no-print-directory equiv-layout equiv-layout-bad LAYOUT_NETLIST=$(ECO_FINAL)/cpa_slice.v \
 	  SYN_DIR=$(ECO_SYN_DIR) SYN_RTL="$(ECO_RTL)"
 
-eco-checks: eco
+eco-checks: eco $(FINAL_FILES)
 	status=0; for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
 	  echo "ECO project checks $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; exit $$status
 
@@ -202,7 +202,7 @@ eco-checks: eco
 # when every project check passed; the verdict is the command's own last line.
 ECO_CONFIG = signoff/cpa_slice_eco.toml
 
-eco-signoff: eco
+eco-signoff: eco $(FINAL_FILES)
 	status=0; $(MAKE) -k --no-print-directory eco-src-bad eco-changes-bad eco-checks || status=1; \
 	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES); verdict=$$?; \
 	  echo "ECO sign-off command exit $$verdict; ECO project checks $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
