@@ -14,3 +14,18 @@ cpa_slice,setup_slack_ns,0.762955
 cpa_slice,synth_cells,68144
 cpa_slice,timed_endpoints,96513
 cpa_slice,wire_length_um,4.03522e+06
+cpa_slice_eco,bench_carrier_samples_per_cycle,2
+cpa_slice_eco,bench_dac_latency_cycles,25
+cpa_slice_eco,cell_area_um2,1.03483e+06
+cpa_slice_eco,core_area_um2,3.73733e+06
+cpa_slice_eco,die_area_um2,3.79991e+06
+cpa_slice_eco,excepted_endpoints,20124
+cpa_slice_eco,exceptions,16
+cpa_slice_eco,hold_slack_ns,0.061584
+cpa_slice_eco,max_delays_ns,12.5
+cpa_slice_eco,period_ns,12.5
+cpa_slice_eco,power_mw,91.2355
+cpa_slice_eco,setup_slack_ns,0.762956
+cpa_slice_eco,synth_cells,67933
+cpa_slice_eco,timed_endpoints,96515
+cpa_slice_eco,wire_length_um,4.03865e+06
