@@ -36,12 +36,12 @@ while {[gets $file line] >= 0} {
       }
     }
     register { lappend registers [lrange $fields 1 end] }
-    default { utl::error FLW 940 "unparsed line in $::env(ECO_CONES): $line" }
+    default { utl::error FLW 1100 "unparsed line in $::env(ECO_CONES): $line" }
   }
 }
 close $file
 if {[llength $registers] == 0} {
-  utl::error FLW 941 "$::env(ECO_CONES) names no register"
+  utl::error FLW 1101 "$::env(ECO_CONES) names no register"
 }
 
 set places [dict create]
@@ -145,19 +145,19 @@ proc resolve {reference} {
   if {$kind eq "@port"} {
     set port [$block findBTerm $name]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-      utl::error FLW 943 "no port $name"
+      utl::error FLW 1103 "no port $name"
     }
     return [$port getNet]
   }
   if {$kind eq "@pin"} {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
-      utl::error FLW 944 "no net on $name/$pin"
+      utl::error FLW 1104 "no net on $name/$pin"
     }
     return [[$inst findITerm $pin] getNet]
   }
   if {![dict exists $::driver_of $kind]} {
-    utl::error FLW 942 "no cell drives $kind in $::env(ECO_CONES)"
+    utl::error FLW 1102 "no cell drives $kind in $::env(ECO_CONES)"
   }
   return [build [dict get $::driver_of $kind]]
 }
@@ -180,7 +180,7 @@ proc build {name} {
   }
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
-    utl::error FLW 945 "no cell $master_name for $name"
+    utl::error FLW 1105 "no cell $master_name for $name"
   }
   set inst [odb::dbInst_create $block $master $name]
   dict set ::added $name $inst
@@ -204,17 +204,17 @@ foreach register $registers {
   lassign $register name pin new_net
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
-    utl::error FLW 946 "no register $name with pin $pin"
+    utl::error FLW 1106 "no register $name with pin $pin"
   }
   set net [resolve [list $new_net]]
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
-  utl::info FLW 947 "$name/$pin from [$old getName] to [$net getName] ([[$inst getMaster] getName])"
+  utl::info FLW 1107 "$name/$pin from [$old getName] to [$net getName] ([[$inst getMaster] getName])"
   lappend dead $old
 }
-utl::info FLW 948 "[dict size $::cone_master] cone cells: [dict size $::added] built, $::reused found in the layout"
+utl::info FLW 1108 "[dict size $::cone_master] cone cells: [dict size $::added] built, $::reused found in the layout"
 
 # unloaded gates
 # Antenna diodes load nothing, so they go with their net. Registers, macros and
@@ -262,7 +262,7 @@ while {[llength $dead] > 0} {
   set kept 0
   foreach inst $drivers {
     if {![removable $inst]} {
-      utl::warn FLW 949 "[$inst getName] ([[$inst getMaster] getName]) drives nothing now, and stays"
+      utl::warn FLW 1109 "[$inst getName] ([[$inst getMaster] getName]) drives nothing now, and stays"
       set kept 1
       continue
     }
@@ -282,7 +282,7 @@ while {[llength $dead] > 0} {
   }
 }
 foreach cell [lsort $removed] {
-  utl::info FLW 950 "removed $cell"
+  utl::info FLW 1110 "removed $cell"
 }
 
 # New cells start at the mean of their drivers and loads. Ports and the loads
@@ -333,7 +333,7 @@ proc place_new {insts} {
   }
   foreach inst $insts {
     if {[$inst getPlacementStatus] ne "PLACED"} {
-      utl::error FLW 951 "[$inst getName] connects to no placed cell"
+      utl::error FLW 1111 "[$inst getName] connects to no placed cell"
     }
   }
 }
@@ -410,7 +410,7 @@ proc retap {insts} {
       }
     }
   }
-  utl::info FLW 955 "$moved inputs of new cells taken from a nearer net of their signal"
+  utl::info FLW 1115 "$moved inputs of new cells taken from a nearer net of their signal"
 }
 place_new [new_insts]
 retap [new_insts]
@@ -465,7 +465,7 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 952 "[llength $repairs] cells added, [llength $removed] removed, $moved moved, [dict size $touched] nets routed again"
+utl::info FLW 1112 "[llength $repairs] cells added, [llength $removed] removed, $moved moved, [dict size $touched] nets routed again"
 
 # routing of the changed nets
 global_route -end_incremental
@@ -476,7 +476,7 @@ set round 0
 while {[check_antennas] > 0} {
   incr round
   if {$round > $::env(ECO_ANTENNA_ROUNDS)} {
-    utl::error FLW 953 "antenna violations remain after $::env(ECO_ANTENNA_ROUNDS) repairs"
+    utl::error FLW 1113 "antenna violations remain after $::env(ECO_ANTENNA_ROUNDS) repairs"
   }
   repair_antennas
   detailed_route {*}$route_args
@@ -486,7 +486,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 if {![design_is_routed]} {
-  utl::error FLW 954 "the ECO left unrouted nets"
+  utl::error FLW 1114 "the ECO left unrouted nets"
 }
 write_db $results/5_route.odb
-utl::info FLW 959 "ECO done"
+utl::info FLW 1119 "ECO done"
