@@ -109,8 +109,8 @@ $(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_CONES) $(addprefix
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	ECO_BASE_DB=$(FLOW_RESULTS)/5_route.odb ECO_SDC=$(FLOW_SDC) ECO_CONES=$(ECO_CONES) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	  $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	grep -q 'FLW-0959' $(ECO_LOGS)/5_5_eco.log
-	grep -E 'FLW-09(47|48|52)' $(ECO_LOGS)/5_5_eco.log
+	grep -q 'FLW-1119' $(ECO_LOGS)/5_5_eco.log
+	grep -E 'FLW-11(07|08|12)' $(ECO_LOGS)/5_5_eco.log
 
 ECO_FINISHED = $(addprefix $(ECO_RESULTS)/6_final.,odb def v sdc)
 
