@@ -1,2 +1,3 @@
 rtl-host-link-wait.patch
 tb-vector-folder.patch
+bench-reset-sequences.patch

@@ -9,6 +9,7 @@ def main():
     parser = argparse.ArgumentParser(description="point a patched copy's design.json at the copy, from the project root")
     parser.add_argument("copy", help="the patched copy, relative to the project root (build/eco/src)")
     parser.add_argument("--define", default="VECTOR_FOLDER", help="the bench's define that names the vector folder")
+    parser.add_argument("-o", "--output", required=True, help="the design description to write, outside the copy")
     args = parser.parse_args()
 
     copy = Path(args.copy)
@@ -56,8 +57,8 @@ def main():
     if missing:
         print(f"FAIL {path}: no file {', '.join(missing)}")
         return 1
-    path.write_text(json.dumps(design, indent=2) + "\n")
-    print(f"{path}: {len(design['files'])} design files and {len(bench.get('files', []))} bench files, vectors from {folders[0]}")
+    Path(args.output).write_text(json.dumps(design, indent=2) + "\n")
+    print(f"{args.output}: {len(design['files'])} design files and {len(bench.get('files', []))} bench files, vectors from {folders[0]}")
     return 0
 
 

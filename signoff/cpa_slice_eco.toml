@@ -1,5 +1,5 @@
 include = ["signoff/cpa_slice_eco.limits.toml", "signoff/cpa_slice.feed.toml"]
-design = "build/eco/src/design.json"
+design = "build/eco/design.json"
 
 [files]
 synth = "build/eco/syn/cpa_slice.v"
