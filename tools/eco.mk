@@ -5,16 +5,20 @@ ECO_SRC ?= $(ECO_DIR)/src
 ECO_COPIED = rtl tb model tests design.json
 ECO_SOURCES := $(shell cd $(ECO_ROOT) && find rtl tb model tests -type f -not -path '*/__pycache__/*') design.json
 ECO_PATCHES := $(addprefix $(dir $(ECO_SERIES)),$(shell sed -e 's/\#.*//' $(ECO_SERIES) 2>/dev/null))
-ECO_RTL = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+ECO_DESIGN ?= $(ECO_DIR)/design.json
+ECO_RTL = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
 .PHONY: eco-src eco-src-bad eco-synth
 
 # patched copy
 # Every patch of the series must apply exactly, so a patch written against
 # another version of a file stops the copy rather than landing a line off.
-eco-src: $(ECO_SRC)/design.json
+eco-src: $(ECO_DESIGN)
 
-$(ECO_SRC)/design.json: $(ECO_SERIES) $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
+# The copy's bench vectors are what its own model gives for its scenarios. The copy
+# keeps its own design.json for the bench's make rules, which run inside it; the
+# sign-off command reads the one beside it, whose paths start at the project root.
+$(ECO_DESIGN): $(ECO_SERIES) $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	sed -e 's/#.*//' $(ECO_SERIES) | while read name; do \
@@ -23,13 +27,17 @@ $(ECO_SRC)/design.json: $(ECO_SERIES) $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_
 	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(dir $(ECO_SERIES))$$name || exit 1; \
 	done
 	test -z "$$(find $(ECO_SRC) -name '*.rej' -o -name '*.orig')"
-	python3 scripts/eco_design.py $(ECO_SRC)
+	cd $(ECO_SRC) && ls tests/cases/*.scn | xargs -P 4 -I {} sh -c \
+	  'PYTHONPATH=model python3 -m cpa_model.vectors {} -o $$(dirname {})/$$(basename {} .scn).hex > /dev/null 2>&1 \
+	   || { echo "vectors failed: {}"; exit 255; }'
+	python3 scripts/eco_design.py $(ECO_SRC) -o $@
 
 # a patch one context line away from its file must stop the copy
 eco-src-bad:
-	{ $(MAKE) --no-print-directory eco-src ECO_SRC=$(ECO_DIR)/src_bad ECO_SERIES=tests/cases/eco_series_bad \
-	  > $(ECO_DIR)/src_bad.log 2>&1; test $$? -ne 0; } && \
-	  grep -E '^Hunk #1 FAILED at [0-9]+' $(ECO_DIR)/src_bad.log && test ! -f $(ECO_DIR)/src_bad/design.json && \
+	rm -f $(ECO_DIR)/src_bad.json
+	{ $(MAKE) --no-print-directory eco-src ECO_SRC=$(ECO_DIR)/src_bad ECO_DESIGN=$(ECO_DIR)/src_bad.json \
+	  ECO_SERIES=tests/cases/eco_series_bad > $(ECO_DIR)/src_bad.log 2>&1; test $$? -ne 0; } && \
+	  grep -E '^Hunk #1 FAILED at [0-9]+' $(ECO_DIR)/src_bad.log && test ! -f $(ECO_DIR)/src_bad.json && \
 	  echo "bad series refused, see $(ECO_DIR)/src_bad.log"
 
 # synthesis of the patched copy, with the base's script and settings
@@ -40,7 +48,7 @@ eco-synth: $(ECO_NETLIST)
 
 # the inner run names the same netlist through synth.mk, which then makes it
 ifneq ($(abspath $(SYN_DIR)),$(abspath $(ECO_SYN_DIR)))
-$(ECO_NETLIST): $(ECO_SRC)/design.json tools/synth.tcl constraints/func.sdc
+$(ECO_NETLIST): $(ECO_DESIGN) tools/synth.tcl constraints/func.sdc
 	$(MAKE) --no-print-directory synth SYN_DIR=$(ECO_SYN_DIR) SYN_RTL="$(ECO_RTL)"
 endif
 
@@ -207,3 +215,26 @@ eco-signoff: eco $(FINAL_FILES)
 	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES); verdict=$$?; \
 	  echo "ECO sign-off command exit $$verdict; ECO project checks $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	  exit $$status
+
+# the power breakdown of the ECO's sign-off run
+eco-power-checks:
+	$(MAKE) --no-print-directory power-checks POWER_NETLIST=$(ECO_FINAL)/cpa_slice.v POWER_DEF=$(ECO_FINAL)/cpa_slice.def \
+	  POWER_RUN=build/signoff/cpa_slice_eco POWER_LIMITS=signoff/cpa_slice_eco.limits.toml POWER_DIR=$(ECO_DIR)/power
+
+# release 1.3's bench on the patched copy: the model's self-test, the sign-off command's bench, mutant and
+# coverage groups, the bench's bad cases inside the copy, and the lockstep of the copy's RTL with release 1.0.2
+# on release 1.2's held bench and vectors
+.PHONY: eco-model eco-ci-signoff eco-bench-bad eco-lockstep eco-power-checks
+
+eco-model: $(ECO_DESIGN)
+	cd $(ECO_SRC) && PYTHONPATH=model $(PYTHON) -m cpa_model.selftest
+
+eco-ci-signoff: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff-eco-ci
+
+eco-bench-bad: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory -f tools/bench.mk BENCH_ROOT=$(abspath $(ECO_SRC)) \
+	  tx-hold-bad reset-return-bad reset-edge-bad reset-sequence-bad
+
+eco-lockstep: $(ECO_DESIGN) lockstep-reference
+	$(call lockstep_runs,eco,$(abspath $(ECO_SRC)),$(LOCKSTEP_PLUSARGS),0)
