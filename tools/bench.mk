@@ -140,3 +140,25 @@ extra-runs:
 	  if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $(BENCH_DIR)/extra/$$run.log || ! grep -q '^BENCH PASS' $(BENCH_DIR)/extra/$$run.log; then \
 	    grep -v 'warning:' $(BENCH_DIR)/extra/$$run.log | tail -20; echo "$$run: FAIL"; exit 1; fi; \
 	  echo "$$run: BENCH PASS"; done
+
+# The review's case R1 (a long core reset, then a short host reset while the host side waits, then a read of ID)
+# from five random start states: release 1.2's handshake must answer the read with reset status in every start,
+# and release 1.3's must pass in every start. Like the sequence checks, it runs in the ECO's patched copy.
+R1_SEEDS = 1 2 3 4 5
+
+.PHONY: r1-case
+r1-case:
+	rm -rf $(BENCH_DIR)/r1_case && mkdir -p $(BENCH_DIR)/r1_case/fixed/rtl $(BENCH_DIR)/r1_case/release-1.2/rtl
+	cp $(BENCH_BAD_RTL)/*.sv $(BENCH_DIR)/r1_case/fixed/rtl/
+	cp $(BENCH_BAD_RTL)/*.sv $(BENCH_DIR)/r1_case/release-1.2/rtl/
+	patch --fuzz=0 -p1 -d $(BENCH_DIR)/r1_case/release-1.2 < $(BENCH_ROOT)/tests/cases/host_link_state_wait_undone.patch
+	cd $(BENCH_ROOT) && PYTHONPATH=$(BENCH_ROOT)/model python3 -m cpa_model.vectors tests/cases/release-1.3/r1.scn \
+	  -o $(BENCH_DIR)/r1_case/r1.hex
+	cd $(BENCH_ROOT) && for side in fixed release-1.2; do for seed in $(R1_SEEDS); do \
+	  log=$(BENCH_DIR)/r1_case/$$side.$$seed.log; \
+	  $(BENCH_SIM) --two-state=random:$$seed --two-state-module cpa_slice $(addprefix $(BENCH_DIR)/r1_case/$$side/,$(BENCH_RTL)) \
+	    $(BENCH_FILES) --top cpa_slice_tb +test=r1 +vectors=$(BENCH_DIR)/r1_case/ > $$log 2>&1; \
+	  if [ $$side = fixed ]; then grep -q '^BENCH PASS' $$log || { grep -v 'warning:' $$log | tail -20; exit 1; }; \
+	  else grep -q '^BENCH FAIL' $$log && grep -q 'reset status for the request to 000' $$log || { grep -v 'warning:' $$log | tail -20; exit 1; }; fi; \
+	  echo "r1 $$side start $$seed: $$(grep -m 1 -E '^(BENCH|ERROR.*returned)' $$log)"; \
+	done; done

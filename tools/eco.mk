@@ -234,7 +234,7 @@ eco-ci-signoff: $(ECO_DESIGN)
 
 eco-bench-bad: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory -f tools/bench.mk BENCH_ROOT=$(abspath $(ECO_SRC)) \
-	  tx-hold-bad reset-return-bad reset-edge-bad reset-sequence-bad
+	  tx-hold-bad reset-return-bad reset-edge-bad reset-sequence-bad r1-case
 
 eco-lockstep: $(ECO_DESIGN) lockstep-reference
 	$(call lockstep_runs,eco,$(abspath $(ECO_SRC)),$(LOCKSTEP_PLUSARGS),0)
