@@ -405,6 +405,52 @@ Release 1.2 designs the top of the ``clk`` tree (*Specification of cpa_slice*, s
      - clock report by region, sign-off timing
      - passes (route-10: no register under no tap, every region clocks registers)
 
+Release 1.3 reading
+-------------------
+
+Release 1.3 gives every reset sequence of the host link an outcome (*Interface of cpa_slice*, section Resets) and fixes the handshake as an ECO on route-10 (*Specification of cpa_slice*, section Release 1.3). A reading of its plan against the link's RTL, the model and the testbench added the cases R1 to R5. R1 and R2 were traced by hand through the handshake, the synchronizers and the reset cells' figures before any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - After a long core reset (``rst_n`` released at 1,017 ns), ``host_rst_n`` is low from 1,089.5 to 1,097 ns. The host side is in ``wait``, which ignores its own reset, and goes to ``run`` at 1,123 ns, while the core side sees the host reset, stops at 1,125 ns and stays in ``clear``. ``host_rx_ready`` is 1 at 1,143 ns, a read of ``ID`` is taken with both resets high, the link flushes again and the read is answered with status ``0x00000005``.
+     - serious
+     - A side in ``wait`` goes back to ``clear`` on its own reset or when it sees the other side in ``stop``. The return terms are derived from the fixed handshake, and the interface states that ``host_rx_ready`` rises once after the last release and that status 5 answers only requests taken before a core reset.
+     - bench run of the sequence from random starts, failing on release 1.2's handshake; the reset runs' single-rise and status checks
+     - passes (run rf-1: the R1 sequence fails release 1.2's handshake from six starts, with status 5 on the read, and passes the fixed one; ``make eco-bench-bad`` fails release 1.2's handshake)
+   * - R2
+     - With ``rst_n`` released at 1,005.000 ns, ``host_rst_n`` falling at 1,004.995 ns (a 5 ps overlap) resets the link and returns by 1,143 ns, while falling at 1,005.005 ns returns at 1,323 ns. Silicon cannot tell the two apart, since the reset pins of dfrtp_1 need 0.372 ns at the slow corner, so the overlap case can come back 123 ns after its deadline.
+     - serious
+     - The interface states input rules: a minimum pulse width of each reset, and a minimum overlap or gap wherever one reset changes near a change of the other. The runs draw overlaps and gaps only at or above that minimum.
+     - the reset runs' draw rule, the input rules derived in the integration notes
+     - passes (runs seq-1 and seq-2: 1,000 drawn sequences, none refused; ``reset-draws-bad`` refuses releases 2 ns apart)
+   * - R3
+     - The model refuses a reset inside a telemetry packet (about 48% of random instants at D = 16 with streaming) and a held word within 20 ns of its fetch, and the bench has only a range for F with a request open, failing in 9 of 16 frame phases. 1,000 judged sequences with traffic could only be reached by drawing those cases away.
+     - serious
+     - The interface gives the outcome of a cut telemetry packet and F exactly for each access kind, the model refuses nothing, and each reset run prints its refused draws.
+     - model self-tests of the new cases, the reset runs' refused-draw count
+     - passes (37 model self-tests; 0 refused draws in every reset run)
+   * - R4
+     - Fixing ``rtl/`` in place makes ``make signoff`` synthesize the base from the new RTL, so route-10 can no longer be rebuilt, and the base fails the ``rtl`` and ``equiv`` checks against a layout older than its RTL. The frozen placement check fails on every removed gate if only the new cells are excepted, and a register copied from the resynthesized netlist, which has no scan, drops out of its chain.
+     - serious
+     - The change is an ECO. The RTL, testbench and model changes are patches in ``eco/`` applied to a copy, the base is unchanged, a scripted stage edits route-10's routed database, and the ECO has its own sign-off configuration whose ``[frozen]`` table lists the removed gates. Scan flops are kept and only their D cones replaced.
+     - the ECO configuration's sign-off (frozen, equiv, rtl and every other check), the base's sign-off rebuilding route-10
+     - passes (ECO: 35 cells added, 10 removed, none moved, frozen 7 of 7; route-10 rebuilt byte for byte in runs full-19 and full-20)
+   * - R5
+     - The lockstep comparison takes its runs from the design description and passes only with no difference. Once the reset runs carry the new sequences and R1 is fixed, releases 1.0.2 and 1.3 differ at ``host_rx_ready``, and ``make lockstep`` fails.
+     - moderate
+     - The lockstep stays on release 1.2's twelve vector files, unchanged, which hold no sequence outside the old premise. The new sequences are judged by the bench alone.
+     - ``make lockstep`` and its bad case, on the base and on the patched copy
+     - passes (``make eco-lockstep``: 12 of 12 runs, no difference)
+
 Known weaknesses
 ----------------
 
@@ -427,8 +473,8 @@ The verification and layout work found the following weaknesses. None is fixed i
      - The fifth surviving mutant holds the host link reset inactive. That reset acts only while both resets are asserted together, and then the link comes back by itself, one host cycle later where the two releases meet within about 80 ns. The reset-release probe (run rst-1, ``make reset-release-probe``) cut a running link with both resets from a random start: where the two releases lay within 80 ns of each other, the mutant brought ``host_rx_ready`` back one host cycle later in 45 of 252 cases and one cycle earlier in 1, and where the core reset ended 200 ns or more before the host reset, design and mutant both took 5 host edges in all 240 cases. The interface now gives deadlines for that return (row T1), and each crossing in them counts the edge that a synchronizer can lose in silicon. The mutant's extra cycle lies inside that allowance, so it passed the deadlines and survived. In run rst-2 (``make reset-return-survivor``) the bench's three reset runs from five random starts gave 235 returns, equal in all but one start-up, where the mutant came back 20 ns later and 30.5 ns inside its deadline. The exact return check and the brief overlaps of row T5 catch it: in run m2 it failed ``reset_overlap``, where it came back one host edge late in 5 of the 40 brief overlaps from each of five random starts. This weakness is closed.
      - 756 overlapping-reset simulations of the mutant against the design; probes rst-1 (492 cases) and rst-2 (235 returns); mutation run mut-3 with the return check
    * - W4
-     - The reference model expects the first word of a write to be carried out when a host reset cuts that write while it is queued behind another request's last pending word, which the design does not do. No bench run makes this case.
-     - found while writing the cut-write segments of ``core_reset`` and ``host_reset``
+     - The reference model expected the first word of a write to be carried out when a host reset cuts that write while it is queued behind another request's last pending word, which the design does not do. Release 1.3's model follows the design and the interface's host reset paragraph, and the case is drawn in the reset runs. This weakness is closed.
+     - found while writing the cut-write segments of ``core_reset`` and ``host_reset``; run rf-1 (release 1.2's model fails the case on either RTL), 52 drawn cases in the reset runs of seq-2
    * - W5
      - The router's timer degrades slew along a long resistive wire about half as much as sign-off's, and its extraction gives about a quarter less wire capacitance. On a 424 um tie net it read 0.109 ns where sign-off read 0.390 ns. Slew on long nets is judged by sign-off alone.
      - route-6 rebuilt, each timer on each set of parasitics (run record route-7)
@@ -439,9 +485,18 @@ The verification and layout work found the following weaknesses. None is fixed i
      - The deadlines count the edge that each synchronizer can lose, and zero-delay simulation never loses one. A design one host cycle slower than this one would still pass them: with a third stage behind the host reset synchronizer the least slack of a host reset fell to 1.0 ns, and with one more edge from ``wait`` to ``run`` that of both resets to 3.25 ns. The bad case of the deadlines therefore adds two stages. The exact return check of row T6 fails on one more stage, so this weakness is closed for the bench; the deadlines themselves still allow it.
      - found while choosing the bad case of ``make reset-return-bad``; closed by ``make reset-edge-stage-bad``
    * - W8
-     - Deadlines are given only for a reset asserted while the link runs. A reset of one side asserted after the other side's release but before ``host_rx_ready`` came back has none, and the bench fails on such a pattern rather than judging it. No bench run makes one.
-     - bench premise check in every run
+     - Deadlines were given only for a reset asserted while the link runs, and the bench failed any other pattern rather than judging it. Release 1.3's interface gives every sequence within the input rules its outcome, and the bench judges every sequence that it makes. This weakness is closed.
+     - runs seq-1 and seq-2 (1,296 returns judged in each of six starts, 0 refused)
 
    * - W9
      - Release 1.1's Liberty models gave the latest clock-to-output of ``host_tx_data[30]`` and ``host_tx_valid`` up to 59 ps earlier than the routed layout at the slow corner (run full-12). Cause: of the function outputs these two alone were driven by a repair buf_1 about 30 um from the pin, and a timing model takes the last cell's delay at the external load alone, leaving out that wire. Every output whose single driver is not the port buffer now gets one at its pin (route-9a), and the comparison finds no optimistic arc at any corner (run full-13). ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[6]`` are still driven from 1,030 to 1,300 um away; they switch in ``shift`` mode only, which the models do not describe. In release 1.2 the port-buffer step also takes a port buffer more than 30 um from its pin as missing, since a repair had sized those far buffers to the port buffer's own cell, and every output, these three included, is driven by a port buffer at its pin (route-10).
      - Liberty comparison in runs full-12 and full-13, port drivers of route-10
+   * - W10
+     - A core reset asserted while an earlier reset's flush is in progress can cost one more round of the handshake, since each side acts on the other's state two edges late and can run on a ``wait`` that the other side has already left. The deadline gains the flush term for it. The bound of one extra round was swept at 80 and 50 MHz only (run seq-1, 16.25 ns of least slack); at other clock periods it rests on the argument in *Integration notes*, section Resets. A handshake that acknowledges each return to ``clear`` would remove the extra round, and was not built.
+     - model sweep seq-1, directed cases in seq-2
+   * - W11
+     - A core reset asserted within two host edges before a return is not yet seen by the host side, so ``host_rx_ready`` rises, falls at the third host edge after the assertion and returns after the release. A request taken at that rise can get status ``0x00000005``. The interface states the case, and the bench allows exactly that rise.
+     - found while writing the single-rise check; drawn in the reset runs of seq-2
+   * - W12
+     - The core side's stop edge F for each access kind was taken from the RTL by a probe (run seq-3, 80 stop edges equal to the model's), which is not a standing check. The bench judges F only through the return edges that it sets.
+     - run seq-3

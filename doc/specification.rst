@@ -702,3 +702,54 @@ Route-10 meets these as follows (run full-17, slow corner unless named).
      - 2.653 to 2.962 ns
 
 The spread and the routed arrival against the estimate miss their targets. The regions' means lie 0.23 ns apart, and each region spans 0.04 to 0.25 ns between the branches of different gates, and the routed arrival is later than the estimate by an amount that changes with each net's route (*Design review*, row C3, and runs/route-10.rst).
+
+Release 1.3
+-----------
+
+Release 1.3 gives every sequence of the two resets an outcome at the host link and fixes a fault of the link's handshake that one such sequence shows. The outcomes are in *Interface of cpa_slice*, section Resets, and derived in *Integration notes*, section Resets. The fix is made as an ECO on route-10, so that release 1.2's RTL, scripts and layout stay as they are and are rebuilt unchanged.
+
+Handshake
+~~~~~~~~~
+
+Release 1.2's handshake let a side in ``wait`` ignore its own reset. After a long core reset, a short host reset while the host side waited left the host side to go on to ``run`` while the core side stopped on that reset and stayed in ``clear``. ``host_rx_ready`` rose, a request was taken with both resets high, the link flushed again and the request was answered with status ``0x00000005`` (*Design review*, row R1). In release 1.3 a side in ``wait`` goes back to ``clear`` on its own reset, or when it sees the other side in ``stop``, which the other side enters only when it leaves ``run`` for a reset. Every other transition is release 1.2's, so a reset asserted while the link runs returns exactly as before, and the lockstep comparison with release 1.0.2 on release 1.2's twelve bench runs stays equal.
+
+A core reset asserted while an earlier reset's flush is still in progress can cost one more round of the handshake, since the host side acts on the core side's state two host edges late and can reach ``run`` on a ``wait`` that the core side has already left. The deadline of such a reset counts two more host periods (*Interface of cpa_slice*, section Resets).
+
+ECO
+~~~
+
+The changed RTL, testbench, model and bench scenarios are patches in ``eco/``, listed in order in ``eco/series``. ``make eco`` applies them with no fuzz to a copy of the sources in ``build/eco/src``, synthesizes the copy with the base's script and settings, and proves with the equivalence checker that only the four handshake state registers named in ``eco/registers`` changed their next state: the two netlists differ at exactly those registers, and are equal once their data pins are cut. A script on route-10's routed database (``flow/eco.tcl``) then copies the fan-in cones of those registers from the new netlist. Each cone cell that already exists in the layout on the same signals is reused, the scan flops stay and only their data pins are moved to the new cones, the gates left without a load are removed, the new cells are placed with every other cell locked, and only the changed nets are routed. Fill, antenna repair, the GDS and the hand-off views follow as in the base flow.
+
+The ECO adds 35 cells (32 of the cones, one slew buffer and two hold buffers on the new nets), removes 10, and moves or resizes none, and the router rewires 155 nets. The scan chains, the clock tree and every other placed cell stay as route-10 has them.
+
+The ECO has its own sign-off configuration, ``signoff/cpa_slice_eco.toml``, with the block's limits. Its ``[frozen]`` table starts from route-10's DEF and keeps ports, pins, pin order, outline, placement and clock tree, with the removed gates listed. Its targets, beside every limit of the block, are the latest ``clk`` register and hold at the fast corner within 10 ps of route-10's (3.001 ns and +0.061 ns) and the workload's power within 0.1 mW of 91.23 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Route-10
+     - Route-10 with the ECO
+   * - latest ``clk`` register, slow corner
+     - within 10 ps of route-10
+     - 3.001 ns
+     - 3.003 ns
+   * - hold, fast corner
+     - within 10 ps of route-10
+     - +0.061 ns
+     - +0.062 ns
+   * - setup, slow corner
+     - 0 ns
+     - +0.763 ns
+     - +0.763 ns
+   * - power of the workload
+     - within 0.1 mW of 91.23 mW
+     - 91.233 mW
+     - 91.236 mW
+   * - cells added, removed, moved
+     - frozen except the removed gates
+     -
+     - 35, 10, 0
+
+The figures of route-10 come from run full-19 and those of the ECO from run full-20.
