@@ -38,3 +38,4 @@ tree builder trials on route-9a's placement (wire scaling, cell lists, clusterin
 release 1.1 with the clock tree ECO (clk insertion 3.436 ns),route-9b,final,0.832,0.000,0.071,43,0,1065776
 designed clk top trials on route-9b's placement (regions, gate copies, balancing),cts-9,final,,,,,,
 release 1.2 with the designed clk top (clk latest register 3.001 ns),route-10,final,0.481,0.000,0.056,24,0,1070976
+release 1.3: route-10 with the handshake ECO (35 cells added, 10 removed, none moved),eco-1,final,0.481,0.000,0.057,,0,1071128

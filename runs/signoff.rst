@@ -432,3 +432,30 @@ Run full-18 was ``make -j8 signoff`` as one command from a clean clone of commit
 Run rel-1.2 was ``signoff run signoff/cpa_slice.toml --release -j 8`` at commit 278b4bc on the working build of route-10, beside full-18, in 33 minutes, with the lock compared. It ended ``SIGNOFF PASS cpa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with the record passing 17 of 17 figures and the goals 6 of 6 (power 91.23 mW against at most 102.2 mW, ``clk`` latency 2.876 ns against 3.5 ns), setup +0.763 ns and hold +0.061 ns. Release 1.2 is signed off at commit 278b4bc.
 
 CI on a clean clone of commit f2e60aa (the flow of 278b4bc before its record) with an empty HOME ended ``ci: 25 passed, 0 failed`` in 7 minutes 21 seconds, and on a clean clone of 0a8c466, with release 1.2's records and README, in 7 minutes 32 seconds.
+
+Release 1.3
+-----------
+
+Run full-19 was ``make -j8 signoff`` in the working build on a new machine, at the content of commit c960de9 (release 1.2 with the ECO's locked limits added), in 39 minutes. It rebuilt route-10 byte for byte (DEF md5 f3b12623, equal to rel-1.2's build), ended ``SIGNOFF PASS cpa_slice: 30 passed`` with 91.233 mW and a bench of 44 s, and every project check passed.
+
+Run eco-ci-1 was ``make eco-ci-signoff`` on the patched copy of commit 67261e4: bench 16 of 16 with 48 s of runs, mutants 28 of 30 (control 19 of 20, survivors 27, 28 and 93), coverage passing, ``SIGNOFF PARTIAL`` as ``--only`` gives.
+
+Run rel-1.3 was ``signoff run signoff/cpa_slice_eco.toml --release -j 7`` at commit 67261e4 in the working build, on route-10 with the ECO, with the lock compared, in 41 minutes:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 96 s
+   PASS  frozen       7 of 7 items passed, 647 s
+           note: placement: frozen.except allows 10 changes
+   PASS  lvs          11 of 11 items passed, 1448 s
+   PASS  gatesim      24 of 24 items passed, 2356 s
+   PASS  mutants      2 of 2 items passed, 2421 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cpa_slice_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures: setup +0.763 ns (``func``, ss), hold +0.0616 ns (ff), ``clk`` latency 2.877 ns, 91.236 mW, DRC and router violations 0, 35 cells added, 10 removed, 0 resized, 0 moved, 155 nets rerouted, mutants 93.3% and control 95%, line and branch coverage 99.5% and 97.5%, 45.9 s of bench runs on the RTL.
+
+Run full-20 was ``make -j8 signoff`` as one command from a clean clone of commit 67261e4 beside the locked limits, with an empty build folder, in 93 minutes. It rebuilt route-10 byte for byte and ended ``SIGNOFF PASS cpa_slice: 30 passed``, built the ECO on it and ended ``SIGNOFF PASS cpa_slice_eco: 31 passed; not applicable: rebuilt, levels, faults``, and every project check of both, the copy's bench bad cases and lockstep among them, passed (``sign-off command exit 0; project checks passed``, ``make`` exit 0). Release 1.3 is signed off at commit 67261e4.
+
+CI on a clean clone of commit b4e87ee with an empty HOME ended ``ci: 33 passed, 0 failed`` in 15 minutes 43 seconds, the copy's sign-off bench, mutants and register proof included.
