@@ -63,9 +63,9 @@ The specification's Size section breaks the count down by unit and function (run
 
 ## Status
 
-Closed: the interface and loop specifications, the bit-exact reference model, the RTL at two lanes with release 1.1's clock gating, the self-checking testbench with twelve runs that pass on the RTL and on both netlists from random starts (with the link's transfer rule checked at every host edge and the return of `host_rx_ready` checked at every reset release against its deadline and its nominal edge), the lockstep comparison of every output port at every clock edge with release 1.0.2's RTL, coverage, the mutants (26 of 30, control logic 19 of 20), constraints for the `func` and `shift` modes, synthesis with its equivalence proof, the routed netlist's equivalence to the RTL in two steps, the floorplan at the frozen outline, release 1.2's designed `clk` tree (regions, gate copies, top tree, balancing on the built trees and on the routed layout), the routed and filled GDS, scan shift through all eight chains, and the hand-off views: LEF abstract (equal to release 1.0.2's), Liberty per corner, netlist, SPEF and SDC, with the Liberty comparison (no optimistic arc at any corner), the four-copy trial and its bad case. Every output is driven by its port buffer at the pin (weakness W9 closed). The latest `clk` register has 499 ps of margin to the 3.5 ns limit (weakness W6 closed in margin). The clock report gives the latency by tree level and region, the top tree, the spread and each register's routed against estimated arrival, and fails on its bad inputs. The power breakdown gives every layout's power by group (`make power-breakdown`). Release 1.3 gives every reset sequence within the input rules its outcome, the model refuses none, the bench judges every sequence that it makes (1,000 drawn and 48 directed) with each new check seen to fail on its bad case, the review's case R1 is shown on release 1.2's handshake and fixed, and the fix is an ECO on route-10 with its own sign-off, frozen check and project checks, while `make signoff` still rebuilds route-10 byte for byte (weaknesses W4 and W8 closed). Every review finding, rows R1 to R5 of release 1.3 among them, and the known weaknesses are in `doc/design_review.rst`.
+Closed: the interface and loop specifications, the bit-exact reference model, the RTL at two lanes with release 1.1's clock gating, the self-checking testbench with twelve runs that pass on the RTL and on both netlists from random starts (with the link's transfer rule checked at every host edge and the return of `host_rx_ready` checked at every reset release against its deadline and its nominal edge), the lockstep comparison of every output port at every clock edge with release 1.0.2's RTL, coverage, the mutants (release 1.2's bench 26 of 30, release 1.3's 28 of 30, control logic 19 of 20), constraints for the `func` and `shift` modes, synthesis with its equivalence proof, the routed netlist's equivalence to the RTL in two steps, the floorplan at the frozen outline, release 1.2's designed `clk` tree (regions, gate copies, top tree, balancing on the built trees and on the routed layout), the routed and filled GDS, scan shift through all eight chains, and the hand-off views: LEF abstract (equal to release 1.0.2's), Liberty per corner, netlist, SPEF and SDC, with the Liberty comparison (no optimistic arc at any corner), the four-copy trial and its bad case. Every output is driven by its port buffer at the pin (weakness W9 closed). The latest `clk` register has 499 ps of margin to the 3.5 ns limit (weakness W6 closed in margin). The clock report gives the latency by tree level and region, the top tree, the spread and each register's routed against estimated arrival, and fails on its bad inputs. The power breakdown gives every layout's power by group (`make power-breakdown`). Release 1.3 gives every reset sequence within the input rules its outcome, the model refuses none, the bench judges every sequence that it makes (1,000 drawn and 48 directed) with each new check seen to fail on its bad case, the review's case R1 is shown on release 1.2's handshake and fixed, and the fix is an ECO on route-10 with its own sign-off, frozen check and project checks, while `make signoff` still rebuilds route-10 byte for byte (weaknesses W4 and W8 closed). Every review finding, rows R1 to R5 of release 1.3 among them, and the known weaknesses are in `doc/design_review.rst`.
 
-Open: three of release 1.2's clock targets are missed, on route-10 and equally with the ECO, after three or more attempts each (`runs/route-10.rst`, trials cts-9a to cts-9o). The spread of the `clk` registers is 0.343 ns against 0.30 ns: the regions' means lie 0.23 ns apart and each region spans up to 0.25 ns between the branches of different gates. The routed arrival of each register is 0.004 to 0.276 ns later than its placement estimate, against 0.1 ns; scaling the estimate to the extraction narrowed the mean but not the spread of that difference. The `clk` tree draws 17.43 mW and the workload 91.23 mW, 0.16 mW over release 1.1's figures that release 1.2 was to keep (the 102.2 mW goal holds); the layout with fewer gate copies that met both had a spread of 0.493 ns. The top nets are routed with the rest of the design, not ahead of the leaf trees (row C2). The routed utilization reads 48.29% against the plan's 46%. The three mutants that survive release 1.3's bench change no output that any input reaches (weakness W2); `count_borrow`'s two are now caught inside the counted run `packets`. A core reset asserted while an earlier reset's flush is in progress can cost one more round of the handshake, which the flush term of the deadlines allows; that one round is the most was swept at 80 and 50 MHz only (weakness W10). A core reset within two host edges before a return lets `host_rx_ready` rise once before it falls for that reset (W11). The core side's stop edge F for each access kind rests on a probe of the RTL, not a standing check (W12). The return deadlines still allow a design one host cycle slower than this one (weakness W7). Scan patterns made for release 1.0.2 no longer apply (*Integration notes*, section Test). The chip must balance its clock tree to release 1.2's Liberty models, whose `clk` latency is about 0.5 ns shorter than release 1.1's (*Integration notes*, section Clocks and timing).
+Open: three of release 1.2's clock targets are missed, on route-10 and equally with the ECO, after three or more attempts each (`runs/route-10.rst`, trials cts-9a to cts-9o). The spread of the `clk` registers is 0.343 ns on route-10 (0.345 ns with the ECO) against 0.30 ns: the regions' means lie 0.23 ns apart and each region spans up to 0.25 ns between the branches of different gates. The routed arrival of each register is up to 0.276 ns (0.270 ns with the ECO) later than its placement estimate, against 0.1 ns; scaling the estimate to the extraction narrowed the mean but not the spread of that difference. The `clk` tree draws 17.43 mW and the workload 91.23 mW, 0.16 mW over release 1.1's figures that release 1.2 was to keep (the 102.2 mW goal holds); the layout with fewer gate copies that met both had a spread of 0.493 ns. The top nets are routed with the rest of the design, not ahead of the leaf trees (row C2). The routed utilization reads 48.29% against the plan's 46%. The three mutants that survive release 1.3's bench change no output that any input reaches (weakness W2); `count_borrow`'s two are now caught inside the counted run `packets`. A core reset asserted while an earlier reset's flush is in progress can cost one more round of the handshake, which the flush term of the deadlines allows; that one round is the most was swept at 80 and 50 MHz only (weakness W10). A core reset within two host edges before a return lets `host_rx_ready` rise once before it falls for that reset (W11). The core side's stop edge F for each access kind rests on a probe of the RTL, not a standing check (W12). The return deadlines still allow a design one host cycle slower than this one (weakness W7). Scan patterns made for release 1.0.2 no longer apply (*Integration notes*, section Test). The chip must balance its clock tree to release 1.2's Liberty models, whose `clk` latency is about 0.5 ns shorter than release 1.1's (*Integration notes*, section Clocks and timing).
 
 ## Use
 
