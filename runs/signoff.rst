@@ -458,4 +458,4 @@ Its figures: setup +0.763 ns (``func``, ss), hold +0.0616 ns (ff), ``clk`` laten
 
 Run full-20 was ``make -j8 signoff`` as one command from a clean clone of commit 67261e4 beside the locked limits, with an empty build folder, in 93 minutes. It rebuilt route-10 byte for byte and ended ``SIGNOFF PASS cpa_slice: 30 passed``, built the ECO on it and ended ``SIGNOFF PASS cpa_slice_eco: 31 passed; not applicable: rebuilt, levels, faults``, and every project check of both, the copy's bench bad cases and lockstep among them, passed (``sign-off command exit 0; project checks passed``, ``make`` exit 0). Release 1.3 is signed off at commit 67261e4.
 
-CI on a clean clone of commit b4e87ee with an empty HOME ended ``ci: 33 passed, 0 failed`` in 15 minutes 43 seconds, the copy's sign-off bench, mutants and register proof included.
+CI on a clean clone of commit b4e87ee with an empty HOME ended ``ci: 33 passed, 0 failed`` in 15 minutes 43 seconds, the copy's sign-off bench, mutants and register proof included. On a clean clone of 55b98c7, with release 1.3's records and README, it ended the same in 14 minutes 3 seconds.
