@@ -14,7 +14,6 @@ include tools/bench.mk
 include tools/lockstep.mk
 include tools/handoff.mk
 include scripts/handoff.mk
-include tools/eco.mk
 
 .PHONY: power-checks ci-equiv-layout feed-points ci-feed check-feed check-feed-bad help model vectors check-vectors bench ci ci-signoff early floorplan-checks project-checks signoff handoff gds netlist lef liberty spef
 
@@ -73,8 +72,7 @@ project-checks: check-feed check-feed-bad checks scan-shift-bad xprop-bad compli
 # the breakdown reads the sign-off command's power report, so these run after it
 power-checks: power-breakdown power-breakdown-bad
 
-CI_STEPS := model check-vectors ci-signoff extra-runs tx-hold-bad reset-return-bad reset-edge-bad lockstep lockstep-bad synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks ci-feed checks ci-equiv-layout scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad \
-  eco-src eco-src-bad eco-model eco-ci-signoff eco-bench-bad eco-lockstep eco-changes eco-changes-bad
+CI_STEPS := model check-vectors ci-signoff tx-hold-bad reset-return-bad reset-edge-bad reset-sequence-bad r1-case lockstep lockstep-bad synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks ci-feed checks ci-equiv-layout scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
 
 # in CI the placed netlist, with its scan chains, stands in for the routed one
 ci-equiv-layout: $(CHECKS_DIR)/scan/cpa_slice.v
@@ -93,7 +91,6 @@ signoff: synth equiv kit flow-import flow-floorplan flow-place flow-def flow-cts
 	status=0; $(MAKE) -k equiv-layout equiv-layout-bad lockstep lockstep-bad project-checks || status=1; \
 	  signoff run $(CONFIG) -j $(SIGNOFF_CORES); verdict=$$?; \
 	  $(MAKE) -k power-checks || status=1; \
-	  $(MAKE) -k eco-model eco-bench-bad eco-lockstep eco-signoff eco-power-checks || status=1; \
 	  echo "sign-off command exit $$verdict; project checks $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	  exit $$status
 

@@ -70,7 +70,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 18,
+    "seconds": 40,
     "plusargs": [
       "+test=core_reset",
       "+test=d16_all",

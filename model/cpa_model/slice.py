@@ -1,6 +1,7 @@
 import math
 from dataclasses import dataclass, field
 
+from . import link as link_model
 from . import loops
 from . import packets
 from . import plant as plant_model
@@ -18,31 +19,15 @@ RESULT_LATENCY = 1
 QUEUE_DEPTH = 2
 DECIMATION_RESET = 4
 
-# times in picoseconds
+# times in picoseconds, on the testbench's clocks; it drives 1 ns after an edge and checks 0.5 ns before one
 CLK_PERIOD = 12500
 HOST_PERIOD = 20000
 HOST_OFFSET = 3000
-REQUEST_NEVER = 20000
-REQUEST_ALWAYS = 120000
-REQUEST_FIFO_WORDS = 16
-
-# bounds of the link paths, used only to judge what is certain
-SEND_EARLY = 1 * CLK_PERIOD + 2 * HOST_PERIOD
-SEND_LATE = 12 * CLK_PERIOD + 5 * HOST_PERIOD
-
-# host_rx_ready after a reset, from the rising edge of the reset input
-HOST_READY = 80000
-CORE_READY = 104000
-FLUSH_READY = 160000
-SHORT_RESET = 150000
-READY_MARGIN = HOST_PERIOD
 DRIVE_DELAY = 1000
-CORE_READY_EDGES = 3
-HOST_STOP_EDGES = 2
-POINTER_DELAY = 3 * HOST_PERIOD
-PARSE_DELAY = 4 * CLK_PERIOD
-RELEASE_DELAY = 4 * CLK_PERIOD
-STATUS_MARGIN = 16
+POWER_ON_FALL = 500
+
+# input rules of the two resets
+MINIMUM_PULSE = 5000
 
 CARRIER_BASE = 0x100
 STATE_BASE = 0x300
@@ -90,33 +75,6 @@ def host_time(edge):
 
 def host_edge_at(time):
     return max(1, -(-(time - HOST_OFFSET) // HOST_PERIOD))
-
-
-def clk_edge_at(time):
-    return max(1, -(-time // CLK_PERIOD))
-
-
-def clk_after(time, count):
-    """The count-th rising edge of clk strictly after a time, in ps."""
-    return (time // CLK_PERIOD + count) * CLK_PERIOD
-
-
-def host_after(time, count):
-    """The count-th rising edge of host_clk strictly after a time, in ps."""
-    if time < HOST_OFFSET + HOST_PERIOD:
-        return HOST_OFFSET + count * HOST_PERIOD
-    return HOST_OFFSET + ((time - HOST_OFFSET) // HOST_PERIOD + count) * HOST_PERIOD
-
-
-def overlap_return(core_rise, host_rise):
-    """Host edge, in ps, at which host_rx_ready is 1 again after both resets were asserted together.
-
-    The nominal edge of Interface of cpa_slice, section Resets, for a simulator in which every synchronizer
-    takes a change at the first edge of its clock after it.
-    """
-    first = min(core_rise, host_rise)
-    return max(host_after(clk_after(first, 5), 5), host_after(clk_after(core_rise, 3), 5), host_after(host_rise, 5),
-               host_after(first, 7))
 
 
 def signed(value, bits):
@@ -170,7 +128,9 @@ class Stimulus:
     tx_ready: list = field(default_factory=list)
     plant: tuple = ("default", {})
     tables: dict = field(default_factory=dict)
-    # fall and rise in ps of a reset off the drive slots, by side ("core" or "host") and first edge in reset
+    fixed_handshake: bool = True
+    draws: int = None
+    # fall and rise in ps of a reset off the drive slots, by side ("core" or "host") and place in its list
     reset_times: dict = field(default_factory=dict)
 
 
@@ -215,58 +175,9 @@ class Word:
     value: int
     line: int
     present: int
-    early: int = 0
-    late: int = 0
-    epoch: int = 0
-
-
-@dataclass
-class Access:
-    packet: object
-    offset: int
-    address: int
-    data: int = None
-
-
-@dataclass
-class Packet:
-    words: list
-    kind: str = "request"
-    code: int = packets.DONE
-    address: int = 0
-    count: int = 0
-    length: int = 0
-    frames: list = field(default_factory=list)
-    ready: int = 0
-    ready_late: int = 0
-    done: int = 0
-    cut: bool = False
-    cut_time: int = None
-    lost: bool = False
-    host_cut: bool = False
-    results: list = field(default_factory=list)
-
-    @property
-    def line(self):
-        return self.words[0].line
-
-    @property
-    def second_early(self):
-        return self.words[min(1, len(self.words) - 1)].early
-
-    @property
-    def second_late(self):
-        return self.words[min(1, len(self.words) - 1)].late
-
-
-@dataclass
-class Outgoing:
-    words: list
-    masks: list
-    ready_early: int
-    ready_late: int
-    kind: str
-    source: object = None
+    request: int = 0
+    index: int = 0
+    taken: int = None
 
 
 class Lane:
@@ -318,8 +229,6 @@ class Slice:
 
     def run(self):
         self.sequence()
-        self.receive()
-        self.parse()
         self.simulate()
         self.send()
         return self
@@ -400,301 +309,87 @@ class Slice:
         self.frames = frames
         self.frame_by_start = {frame.start: frame for frame in frames}
 
-    # host side of the request link
+    # host side of the link, as the testbench drives it
 
-    def drive_times(self, side, low, release):
+    def drive_times(self, side, position, low, release):
         edge_time = clk_time if side == "core" else host_time
         slots = (edge_time(low - 1) + DRIVE_DELAY, edge_time(release - 1) + DRIVE_DELAY)
-        return self.stimulus.reset_times.get((side, low), slots)
+        if low == 1:
+            slots = (POWER_ON_FALL, slots[1])
+        return self.stimulus.reset_times.get((side, position), slots)
 
-    def blocked_spans(self):
-        core = [self.drive_times("core", low, release) for low, release in self.stimulus.core_resets]
-        host = [self.drive_times("host", low, release) for low, release in self.stimulus.host_resets]
-        # both resets asserted together: the return edge is known, and the first word is taken at the next edge
-        exact = {}
-        for core_fall, core_rise in core:
-            for host_fall, host_rise in host:
-                if core_fall < host_rise and host_fall < core_rise:
-                    take = overlap_return(core_rise, host_rise) + HOST_PERIOD
-                    exact[("core", core_fall)] = exact[("host", host_fall)] = take
-        spans = []
-        for fall, rise in core:
-            ready = FLUSH_READY if rise - fall < SHORT_RESET else CORE_READY
-            # host_rx_ready falls through a synchronizer, so words are still taken at three host edges
-            stop = host_time(host_edge_at(fall) + CORE_READY_EDGES) - 1
-            if ("core", fall) in exact:
-                spans.append((stop, exact[("core", fall)], exact[("core", fall)]))
-            else:
-                spans.append((stop, rise + CORE_READY - READY_MARGIN, rise + ready + READY_MARGIN))
-        for fall, rise in host:
-            ready = FLUSH_READY if rise - fall < SHORT_RESET else HOST_READY
-            if ("host", fall) in exact:
-                spans.append((fall, exact[("host", fall)], exact[("host", fall)]))
-            else:
-                spans.append((fall, rise + HOST_READY - READY_MARGIN, rise + ready + READY_MARGIN))
-        return sorted(spans)
-
-    def host_reset_falls(self):
-        return sorted(self.drive_times("host", low, release)[0] for low, release in self.stimulus.host_resets[1:])
-
-    def ready_edge(self, edge, spans, late):
-        for start, end_early, end_late in spans:
-            end = end_late if late else end_early
-            if start <= host_time(edge) < end:
-                edge = host_edge_at(end)
-        return edge
-
-    def receive(self):
-        spans = self.blocked_spans()
-        host_resets = self.host_reset_falls()
-        words = []
-        previous_early = previous_late = 0
-        for request in self.stimulus.requests:
-            first = None
-            for index, value in enumerate(request.words):
-                early = self.ready_edge(max(request.start, previous_early + 1), spans, False)
-                late = self.ready_edge(max(request.start, previous_late + 1), spans, True)
-                if any(host_time(early) < time <= host_time(late) for time in host_resets):
-                    raise ScenarioError("a request word may be taken before or after the host reset", request.line)
-                if first is None:
-                    first = host_time(late)
-                # the host stops sending a request that its own reset cut
-                if any(first < time <= host_time(late) for time in host_resets):
-                    self.notes.append("line %s: the host reset cuts the request after %d words" % (request.line, index))
-                    break
-                epoch = sum(1 for time in host_resets if time <= host_time(late))
-                words.append(Word(value, request.line, request.start, early, late, epoch))
-                previous_early, previous_late = early, late
-        self.words = words
-        self.rx = [(word.present, word.value) for word in words]
-
-    # core side of the request link
-
-    def region(self, address, length):
-        last = address + length - 1
-        regions = [(0, GLOBAL_WORDS, "global"), (CARRIER_BASE, 8 * self.carriers, "carrier"), (STATE_BASE, 256, "state")]
-        for lane in range(self.lanes_count):
-            regions.append((TABLE_BASE + REGION_WORDS * lane, 512, "table"))
-            regions.append((HISTORY_BASE + REGION_WORDS * lane, 512, "history"))
-        for base, size, name in regions:
-            if base <= address and last < base + size:
-                return name
-        return None
-
-    def parse(self):
-        words = self.words
-        self.packets = []
-        position = 0
-        while position < len(words):
-            header = packets.parse_header(words[position].value)
-            if not header.valid:
-                self.packets.append(Packet(words[position:position + 1], kind="sync"))
-                position += 1
-                continue
-            group = words[position:position + 1 + header.count]
-            # a host reset clears the parser, so the next word after it is a header
-            group = [word for word in group if word.epoch == group[0].epoch]
-            position += len(group)
-            packet = Packet(group, address=header.address, count=header.count)
-            self.packets.append(packet)
-            if len(group) < 1 + header.count:
-                packet.kind = "incomplete"
-                packet.host_cut = (header.opcode == packets.WRITE and 1 <= header.count <= packets.MAX_WORDS
-                                   and len(group) > 1 and position < len(words))
-                if packet.host_cut:
-                    # words of a write cut by a host reset are carried out as they come
-                    packet.kind = "write"
-                    packet.length = len(group) - 1
-                    packet.lost = True
-                    if self.region(packet.address, packet.length) is None:
-                        packet.code = packets.OUT_OF_RANGE
-                continue
-            if header.opcode == packets.WRITE:
-                packet.kind = "write"
-                packet.length = header.count
-                if not 1 <= header.count <= packets.MAX_WORDS:
-                    packet.code = packets.BAD_LENGTH
-            elif header.opcode == packets.READ:
-                packet.kind = "read"
-                packet.length = group[1].value & 0x3F if header.count >= 1 else 0
-                if header.count != 1 or not 1 <= packet.length <= packets.MAX_WORDS:
-                    packet.code = packets.BAD_LENGTH
-            else:
-                packet.kind = "unknown"
-                packet.code = packets.UNKNOWN_OPCODE
-            if packet.code == packets.DONE and self.region(packet.address, packet.length) is None:
-                packet.code = packets.OUT_OF_RANGE
-        self.schedule()
-
-    def reset_times(self):
-        return sorted((clk_time(low - 1), release + 2) for low, release in self.stimulus.core_resets)
-
-    def schedule(self):
-        resets = self.reset_times()
-        self.held = set()
-        previous = -1
-        busy_early = busy_late = 0
-        epoch = 0
-        self.accesses = {}
-        self.sync_events = []
-        for packet in self.packets:
-            arrival = host_time(packet.words[0].late)
-            while epoch < len(resets) and resets[epoch][0] <= arrival:
-                # a core reset empties the parser and its queue of accesses
-                busy_early = busy_late = clk_time(resets[epoch][1])
-                previous = max([frame.index for frame in self.frames if frame.e < resets[epoch][1]], default=-1)
-                epoch += 1
-            next_reset = resets[epoch][0] if epoch < len(resets) else None
-            last_early = host_time(packet.words[-1].early) + PARSE_DELAY
-            last_late = host_time(packet.words[-1].late) + POINTER_DELAY + PARSE_DELAY
-            if next_reset is not None and last_late >= next_reset:
-                packet.cut = True
-                packet.cut_time = next_reset
-                packet.frames = self.cut_write_frames(packet, previous, next_reset)
-                for offset, frame in enumerate(packet.frames):
-                    self.accesses[frame.start] = Access(packet, offset, packet.address + offset,
-                                                        packet.words[1 + offset].value)
-                continue
-            packet.done = busy_late
-            if packet.kind in ("sync", "incomplete") or packet.code != packets.DONE:
-                if self.host_stop(packet) is not None:
-                    packet.lost = True
-                packet.ready = max(last_early, busy_early)
-                packet.ready_late = max(last_late, busy_late)
-                busy_early, busy_late = packet.ready, packet.ready_late
-                if packet.kind == "sync":
-                    self.sync_events.append((clk_edge_at(packet.ready), clk_edge_at(packet.ready_late)))
-                continue
-            first = self.first_frame(packet, previous)
-            if first is None or first + packet.length > len(self.frames):
-                packet.kind = "unfinished"
-                continue
-            chosen = self.frames[first:first + packet.length]
-            if chosen[-1].index != first + packet.length - 1 or any(
-                    self.core_reset_between(frame.e, frame.start) for frame in chosen):
-                raise ScenarioError("request runs into a core reset at an uncertain point", packet.line)
-            if next_reset is not None and clk_time(chosen[-1].start) >= next_reset:
-                packet.cut = True
-                packet.cut_time = next_reset
-                packet.frames = [frame for frame in chosen if clk_time(frame.start) < next_reset]
-            else:
-                packet.frames = chosen
-            packet.frames = self.host_cut(packet, packet.frames)
-            for offset, frame in enumerate(packet.frames):
-                data = packet.words[1 + offset].value if packet.kind == "write" else None
-                self.accesses[frame.start] = Access(packet, offset, packet.address + offset, data)
-            if packet.frames:
-                previous = packet.frames[-1].index
-            done = clk_time(chosen[-1].start)
-            packet.ready = max(done + CLK_PERIOD, busy_early)
-            packet.ready_late = max(done + 10 * CLK_PERIOD, busy_late)
-            busy_early, busy_late = packet.ready, packet.ready_late
-        self.check_fifo()
-
-    def first_frame(self, packet, previous, before=None):
-        """Index of the frame that carries out the packet's first word, or None if none comes before the time."""
-        second_early = host_time(packet.second_early)
-        second_late = host_time(packet.second_late)
-        for index in range(previous + 1, len(self.frames)):
-            time = clk_time(self.frames[index].e)
-            if before is not None and clk_time(self.frames[index].start) >= before:
-                return None
-            if time >= second_late + REQUEST_ALWAYS:
-                return index
-            if time >= second_early + REQUEST_NEVER:
-                raise ScenarioError(
-                    "request second word at host edge %d falls in the ambiguous window before the frame at clk edge %d"
-                    % (packet.words[min(1, len(packet.words) - 1)].late, self.frames[index].e), packet.line)
-        return None
-
-    def cut_write_frames(self, packet, previous, reset):
-        """Frames of a write that a core reset cuts while its words still arrive. A word is carried out at its
-        frame start when it has reached the core and the frame starts before the reset."""
-        if packet.kind != "write" or packet.code != packets.DONE or len(packet.words) < 2:
-            return []
-        first = self.first_frame(packet, previous, reset)
-        if first is None:
-            return []
-        kept = []
-        for offset in range(min(packet.length, len(packet.words) - 1, len(self.frames) - first)):
-            frame = self.frames[first + offset]
-            if clk_time(frame.start) >= reset:
-                break
-            if self.core_reset_between(frame.e, frame.start):
-                raise ScenarioError("request runs into a core reset at an uncertain point", packet.line)
-            word = packet.words[1 + offset]
-            if host_time(word.late) + POINTER_DELAY + PARSE_DELAY < clk_time(frame.start):
-                kept.append(frame)
-            elif host_time(word.early) + PARSE_DELAY >= reset:
-                break
-            else:
-                raise ScenarioError("a word of the write cut by the core reset may miss its frame start", packet.line)
-        return kept
-
-    def host_stop(self, packet):
-        """The host reset that follows the packet's header: (index, time it falls, first frame start the
-        core no longer issues), or None."""
-        falls = self.host_reset_falls()
-        index = packet.words[0].epoch
-        if index >= len(falls):
-            return None
-        fall = falls[index]
-        if any(abs(fall - clk_time(edge)) < DRIVE_DELAY for edge in (clk_edge_at(fall), clk_edge_at(fall) - 1)):
-            raise ScenarioError("the host reset falls too close to a clk edge to know when the core sees it",
-                                packet.line)
-        return index, fall, clk_edge_at(fall) + HOST_STOP_EDGES
-
-    def host_cut(self, packet, frames):
-        stop = self.host_stop(packet)
-        if stop is None:
-            return frames
-        index, fall, stop_edge = stop
-        kept = [frame for frame in frames if frame.start < stop_edge]
-        if len(kept) == len(frames) and not packet.host_cut:
-            return frames
-        packet.lost = True
-        if index in self.held or len(kept) == len(frames) or packet.kind != "write":
-            return kept
-        self.held.add(index)
-        # the parser holds the next write word for the next frame start and carries it out
-        offset = len(kept)
-        arrived = host_time(packet.words[1 + offset].late) + POINTER_DELAY + PARSE_DELAY
-        fetch = max([fall] + [clk_time(frame.start) for frame in kept])
-        if abs(arrived - fetch) < HOST_PERIOD:
-            raise ScenarioError("the word held across the host reset is uncertain", packet.line)
-        if packet.kind == "write" and arrived < fetch:
-            kept.append(frames[offset])
-        return kept
-
-    def check_fifo(self):
+    def reset_events(self):
         events = []
-        resets = [time for time, release in self.reset_times()]
-        for packet in self.packets:
-            for index, word in enumerate(packet.words):
-                arrival = host_time(word.early)
-                if packet.frames and packet.kind == "write" and index >= 1:
-                    leave = clk_time(packet.frames[min(index - 1, len(packet.frames) - 1)].start)
-                elif packet.frames:
-                    leave = clk_time(packet.frames[0].start)
-                elif packet.ready_late:
-                    # words of a packet that is not carried out are discarded as they come
-                    leave = max(host_time(word.late) + PARSE_DELAY, packet.done)
-                else:
-                    leave = clk_time(self.end)
-                leave += POINTER_DELAY
-                flush = [time for time in resets if time >= arrival]
-                if flush:
-                    leave = min(leave, flush[0] + POINTER_DELAY)
-                events.append((arrival, leave, word.line))
-        events.sort()
-        leaving = []
-        for arrival, leave, line in events:
-            leaving = [time for time in leaving if time > arrival]
-            leaving.append(leave)
-            if len(leaving) > REQUEST_FIFO_WORDS:
-                raise ScenarioError("host requests overflow the 16-word request FIFO", line)
+        for side, resets in (("core", self.stimulus.core_resets), ("host", self.stimulus.host_resets)):
+            for position, (low, release) in enumerate(resets):
+                fall, rise = self.drive_times(side, position, low, release)
+                events += [(fall, side, 0), (rise, side, 1)]
+        return sorted(events)
 
-    # cycle loop
+    def request_words(self):
+        words = []
+        for number, request in enumerate(self.stimulus.requests):
+            for index, value in enumerate(request.words):
+                words.append(Word(value, request.line, request.start, number, index))
+        return words
+
+    def present(self, edge):
+        """The word on host_rx_data for the edge. The host stops sending a request that its own reset cut
+        once the request's first word was taken."""
+        if self.presenting is not None:
+            return
+        slot = host_time(edge - 1) + DRIVE_DELAY
+        while self.next_word < len(self.words) and self.words[self.next_word].present <= edge:
+            word = self.words[self.next_word]
+            taken = self.first_taken.get(word.request)
+            if word.index and any(taken < fall <= slot for fall in self.host_falls):
+                self.notes.append("line %s: the host reset cuts the request after %d words" % (word.line, word.index))
+                while self.next_word < len(self.words) and self.words[self.next_word].request == word.request:
+                    self.next_word += 1
+                continue
+            self.presenting = word
+            self.rx.append((word.present, word.value))
+            return
+
+    def host_edge(self, edge):
+        link = self.link
+        link.tx_ready = self.tx_ready_at(edge)
+        self.present(edge)
+        link.rx_valid = int(self.presenting is not None)
+        link.rx_data = self.presenting.value if self.presenting is not None else link.rx_data
+        if link.host_edge(edge):
+            word = self.presenting
+            if word.index == 0:
+                self.first_taken[word.request] = host_time(edge)
+            word.taken = edge
+            self.presenting = None
+            self.next_word += 1
+
+    def answer_edge(self, access):
+        """The edge at which the unit's answer to an access issued at edge E reaches the executor: the next edge
+        for a register, E + 4 for a table word, and four edges after the engine's slot 0 for its memories."""
+        edge = access.edge
+        region, unit, offset = self.decode(access.address)
+        if region == "table" and not self.lanes[unit].running:
+            return edge + 4
+        memory = not access.write and (region in ("state", "history")
+                                       or (region == "carrier" and offset in (CARRIER, CARRIER_CONTROL, FIT_A,
+                                                                             FIT_B, THETA)))
+        if memory:
+            return edge + (self.engine.origin - edge) % loops.TAKE_INTERVAL + 4
+        return edge + 1
+
+    def frame_start(self, edge):
+        return edge in self.frame_by_start and not self.in_reset[edge]
+
+    @property
+    def telemetry_full(self):
+        return self.engine.telemetry_full
+
+    def telemetry_word(self, half, index):
+        return self.engine.half_words[half][index]
+
+    # cycle loop, both clocks and the resets in the order of their times
 
     def simulate(self):
         stimulus = self.stimulus
@@ -704,55 +399,82 @@ class Slice:
         name, overrides = stimulus.plant
         self.plant = plant_model.Plant(name, **overrides)
         self.engine = EngineModel(self)
+        self.link = link_model.Link(self, stimulus.fixed_handshake)
         self.status = 0
         self.status_history = [(0, 0)]
         self.sync_drops = 0
         self.registers = {}
-        self.read_records = []
+        self.accesses = {}
         self.origins = {release + 2 for low, release in stimulus.core_resets}
         self.ring_origin = 1
         self.reset_core(0)
         self.engine.start(1)
+        self.words = self.request_words()
+        self.next_word = 0
+        self.presenting = None
+        self.first_taken = {}
+        self.rx = []
+        self.resets = self.reset_events()
+        self.host_falls = [time for time, side, level in self.resets if side == "host" and not level]
+        levels = {"core": 1, "host": 1}
+        pointer = 0
+        host = 1
         latest = 0
         dac_pointer = 0
         frame = None
         last_sample = 0
         self.status_sets = status_sets = {}
-        sync_sets = {}
-        for early, late in self.sync_events:
-            sync_sets.setdefault(late, []).append(early)
         for edge in range(1, self.end + 1):
+            time = clk_time(edge)
+            while True:
+                if pointer < len(self.resets) and self.resets[pointer][0] < min(time, host_time(host)):
+                    at = self.resets[pointer][0]
+                    while pointer < len(self.resets) and self.resets[pointer][0] == at:
+                        levels[self.resets[pointer][1]] = self.resets[pointer][2]
+                        pointer += 1
+                    self.link.set_resets(levels["core"], levels["host"])
+                elif host_time(host) < time:
+                    self.host_edge(host)
+                    host += 1
+                else:
+                    break
+
             # the plant takes each DAC word; a strobe carries the latest sample
             while dac_pointer < len(self.dac) and self.dac[dac_pointer][0] < edge:
                 latest = self.plant.step(self.dac[dac_pointer][1], self.dac[dac_pointer][2])
                 dac_pointer += 1
             if edge in plant_edges:
                 samples[edge] = latest & 0xFFFF
+            access = self.link.clk_prepare(edge)
             if self.in_reset[edge]:
                 if not self.in_reset[edge - 1]:
                     self.reset_core(edge)
                     frame = None
                     last_sample = 0
                     status_sets.clear()
+                self.link.clk_commit(edge, access)
                 continue
             if edge in self.origins:
                 self.ring_origin = edge
                 self.engine.start(edge)
-            for _ in sync_sets.get(edge, ()):
-                self.sync_drops += 1
-                self.set_status(edge, STATUS_SYNC)
             for bits in status_sets.pop(edge, ()):
                 self.set_status(edge, bits)
 
-            access = self.accesses.get(edge)
+            stream_enable = self.stream_enable
             if access is not None:
+                self.accesses[edge] = access
+                if not access.write:
+                    access.data = None
                 self.read_access(edge, access)
             self.engine.lane_events(edge)
             self.engine.memory_edge_actions(edge)
             decimation_written = False
-            if access is not None and access.data is not None:
+            if access is not None and access.write:
                 decimation_written = self.write_access(edge, access)
-            self.engine.step(edge)
+            if self.link.sync_drop_now:
+                self.sync_drops = min(self.sync_drops + 1, 0xFFFF)
+                self.set_status(edge, STATUS_SYNC)
+            self.engine.step(edge, stream_enable)
 
             started = self.frame_by_start.get(edge)
             if started is not None:
@@ -780,6 +502,8 @@ class Slice:
                 if edge == frame.e + FRAME_CYCLES:
                     self.finish_frame(frame)
             self.engine.collect(edge)
+            self.link.clk_commit(edge, access)
+        self.host_end = host
         self.samples = samples
 
     def finish_frame(self, frame):
@@ -940,12 +664,13 @@ class Slice:
                 mask = 0
             else:
                 value = self.lanes[unit].table[offset]
+                # a table word holds whatever the memory powered up with until it is written
+                if not self.lanes[unit].table_written[offset]:
+                    mask = 0
         else:
             self.engine.read_memory(edge, access.address, packet, mask)
             return
         packet.results.append((value & 0xFFFFFFFF, mask, refused))
-        if (region, offset) in (("global", STATUS), ("global", TELEMETRY_DROPS)) or region == "global" and offset == TELEMETRY_DROPS:
-            self.read_records.append((packet, len(packet.results) - 1, offset, edge))
 
     def read_global(self, edge, offset):
         mask = READ_MASKS.get(offset, 0xFFFFFFFF)
@@ -956,12 +681,8 @@ class Slice:
         if offset in (DECIMATION, NULLER_LOOP, PHASE_LOOP, DELAY_LOOP):
             return self.registers[offset], mask
         if offset == STATUS:
-            if any(early <= edge <= late + 2 for early, late in self.sync_events):
-                mask &= ~STATUS_SYNC
             return self.status, mask
         if offset == SYNC_DROPS:
-            if any(early <= edge <= late + 2 for early, late in self.sync_events):
-                mask = 0
             return self.sync_drops, mask
         if offset == FRAME:
             return self.window, mask
@@ -1040,63 +761,152 @@ class Slice:
     def stream_enable(self):
         return bool(self.registers[CONTROL] >> 8 & 1)
 
-    # response and telemetry link
-
-    def response_words(self, packet):
-        address = packet.address
-        if packet.kind == "sync":
-            return None
-        if packet.kind in ("incomplete", "unfinished"):
-            return None
-        if packet.code != packets.DONE:
-            return [packets.header(packets.RESPONSE, 1, address), packets.status_word(0, packet.code)], [0xFFFFFFFF] * 2
-        refused = any(result[2] for result in packet.results)
-        count = sum(1 for result in packet.results if not result[2])
-        code = packets.REFUSED if refused else packets.DONE
-        words = [packets.header(packets.RESPONSE, 1, address), packets.status_word(count, code)]
-        masks = [0xFFFFFFFF, 0xFFFFFFFF]
-        if packet.kind == "read":
-            words[0] = packets.header(packets.RESPONSE, 1 + packet.length, address)
-            for value, mask, was_refused in packet.results:
-                words.append((value or 0) & mask)
-                masks.append(mask)
-        return words, masks
-
-    def reset_response(self, packet):
-        words = [packets.header(packets.RESPONSE, 1, packet.address), packets.status_word(0, packets.RESET)]
-        return words, [0xFFFFFFFF, 0x0000FFFF]
+    # what the host takes, and the return of host_rx_ready after each sequence of resets
 
     def send(self):
-        outgoing = []
-        for packet in self.packets:
-            if packet.lost:
-                continue
-            if packet.cut:
-                words, masks = self.reset_response(packet)
-                outgoing.append(Outgoing(words, masks, packet.ready, packet.ready_late, "cut", packet))
-                packet.ready = packet.ready_late = None
-                continue
-            built = self.response_words(packet)
-            if built is None:
-                continue
-            outgoing.append(Outgoing(built[0], built[1], packet.ready, packet.ready_late, "response", packet))
-        for frame in self.engine.frames:
-            ready = clk_time(frame["edge"])
-            outgoing.append(Outgoing(frame["words"], frame["masks"], ready + SEND_EARLY, ready + SEND_LATE,
-                                     "telemetry", frame))
-        self.outgoing = outgoing
-        early = self.link(outgoing, False)
-        late = self.link(outgoing, True)
-        self.classify(outgoing, early, late)
-        self.fix_drop_masks(early, late)
+        link = self.link
         self.responses = []
-        for item in outgoing:
-            if item.kind in ("response", "cut", "padded", "reset"):
-                self.responses.extend(zip(item.words, item.masks))
         self.telemetry = []
-        for item in outgoing:
-            if item.kind == "telemetry":
-                self.telemetry.extend(zip(item.words, item.masks))
+        falls = iter(self.host_falls + [None])
+        fall = next(falls)
+        remaining = 0
+        kind = None
+        packet = []
+        for edge, word in link.taken_tx:
+            while fall is not None and fall < host_time(edge):
+                remaining = 0
+                fall = next(falls)
+            value, mask = word
+            if remaining == 0:
+                header = packets.parse_header(value)
+                kind = header.opcode
+                remaining = header.count
+                packet = [word]
+            else:
+                remaining -= 1
+                packet.append(word)
+            if kind == packets.RESPONSE:
+                self.responses.append(word)
+            elif kind == packets.TELEMETRY and remaining == 0:
+                self.telemetry.extend(packet)
+        self.find_sequences()
+
+    def find_sequences(self):
+        """A sequence of resets starts with an assertion while none is open, and ends where the testbench
+        sees host_rx_ready back at 1 after it was 0, with both resets high and after the last release. A reset
+        asserted between that register edge and the bench's sample starts the next sequence."""
+        link = self.link
+        ready = link.ready_trace
+        taken = {edge for edge, word in link.taken_tx}
+        changes = sorted(self.resets)
+        self.sequences = []
+        self.quiet = []
+        levels = {"core": 1, "host": 1}
+        current = None
+        pointer = 0
+
+        def returned(edge):
+            last = max(time for time, side, level in current["changes"])
+            return (current["low_seen"] and levels["core"] and levels["host"] and ready.get(edge, 0)
+                    and host_time(edge) > last)
+
+        for check in range(2, self.host_end):
+            while pointer < len(changes) and changes[pointer][0] < host_time(check):
+                time, side, level = changes[pointer]
+                pointer += 1
+                if not level and current is not None and time > host_time(check - 1) \
+                        and not ready.get(check - 2, 0) and returned(check - 1):
+                    current["back"] = check - 1
+                    current = None
+                levels[side] = level
+                if current is None and not level:
+                    current = dict(changes=[], low_seen=False, quiet=[])
+                    self.sequences.append(current)
+                if current is not None:
+                    current["changes"].append((time, side, level))
+            if current is None:
+                continue
+            quiet = (not levels["core"] or not levels["host"]) and not ready.get(check - 1, 0) and check not in taken
+            current["quiet"].append(check if quiet else None)
+            if not ready.get(check - 1, 0):
+                current["low_seen"] = True
+            elif returned(check - 1):
+                current["back"] = check - 1
+                current = None
+        for sequence in self.sequences:
+            sequence["deadline"] = self.deadline(sequence["changes"])
+            sequence["refused"] = self.breaks_input_rules(sequence["changes"])
+            run = []
+            for edge in sequence["quiet"] + [None]:
+                if edge is not None:
+                    run.append(edge)
+                    continue
+                if len(run) >= 2:
+                    first = host_time(run[0]) // CLK_PERIOD
+                    last = -(-(host_time(run[-1]) + 1) // CLK_PERIOD)
+                    self.quiet.append((first, last - first))
+                run = []
+
+    @staticmethod
+    def pulses(changes, side):
+        pulses = []
+        for time, name, level in changes:
+            if name != side:
+                continue
+            if not level:
+                pulses.append([time, None])
+            elif pulses and pulses[-1][1] is None:
+                pulses[-1][1] = time
+        return pulses
+
+    def deadline(self, changes):
+        terms = self.deadline_terms(changes)
+        return max(time for kind, time in terms) if terms else None
+
+    @staticmethod
+    def deadline_terms(changes):
+        """The deadline terms of Interface of cpa_slice, section Resets, over the resets of the sequence, each
+        with its row: a reset of one side alone by its own row, two resets low together by the row of both, and
+        a core reset asserted in the flush, after a release of the sequence, by the flush term."""
+        t, h = CLK_PERIOD, HOST_PERIOD
+        core = Slice.pulses(changes, "core")
+        host = Slice.pulses(changes, "host")
+        if any(rise is None for fall, rise in core + host):
+            return []
+        releases = [time for time, side, level in changes if level]
+        terms = []
+        for fall, rise in core:
+            if not any(fall < other_rise and other_fall < rise for other_fall, other_rise in host):
+                terms += [("core", rise + 4 * t + 6 * h), ("core", fall + 5 * t + 13 * h)]
+            # the host side may still run once on the waiting core side it saw before this reset
+            if any(release <= fall for release in releases):
+                terms.append(("flush", fall + 5 * t + 15 * h))
+        for fall, rise in host:
+            if not any(fall < other_rise and other_fall < rise for other_fall, other_rise in core):
+                terms += [("host", rise + 6 * h), ("host", fall + 18 * t + 11 * h)]
+        for core_fall, core_rise in core:
+            for host_fall, host_rise in host:
+                if core_fall < host_rise and host_fall < core_rise:
+                    first = min(core_rise, host_rise)
+                    terms += [("both", first + 6 * t + 6 * h), ("both", first + 8 * h),
+                              ("both", core_rise + 4 * t + 6 * h), ("both", host_rise + 6 * h)]
+        return terms
+
+    @staticmethod
+    def breaks_input_rules(changes):
+        """Each reset is low for at least the minimum pulse and high between pulses as long, and a change of
+        one reset lies at the same instant as a change of the other in the same direction, or at least the
+        minimum apart."""
+        sides = {"core": [], "host": []}
+        for time, side, level in changes:
+            sides[side].append((time, level))
+        for side in sides:
+            times = [time for time, level in sides[side]]
+            if any(later - earlier < MINIMUM_PULSE for earlier, later in zip(times, times[1:])):
+                return True
+        # a release of rst_n at the instant host_rst_n falls can pulse the link reset for about a nanosecond
+        return any(0 < abs(core - host) < MINIMUM_PULSE or (core == host and core_level != host_level)
+                   for core, core_level in sides["core"] for host, host_level in sides["host"])
 
     def tx_ready_at(self, edge):
         value = 1
@@ -1106,157 +916,12 @@ class Slice:
             value = level
         return value
 
-    def link(self, outgoing, late):
-        """Times of the first and last word of every packet, with stalls."""
-        edges = {}
-        queue = []
-        for index, item in enumerate(outgoing):
-            if item.kind == "cut":
-                continue
-            ready = item.ready_late if late else item.ready_early
-            if item.kind == "response":
-                ready = (item.source.ready_late if late else item.source.ready) + (SEND_LATE if late else SEND_EARLY)
-            queue.append((ready, 0 if item.kind != "telemetry" else 1, index))
-        queue.sort()
-        edge = 1
-        for ready, order, index in queue:
-            item = outgoing[index]
-            # the header counts as sent once it is presented, even while the host holds host_tx_ready low
-            presented = max(edge, host_edge_at(ready))
-            taken = presented
-            while not self.tx_ready_at(taken):
-                taken += 1
-            sent = 0
-            finish = taken
-            while sent < len(item.words):
-                if self.tx_ready_at(finish):
-                    sent += 1
-                if sent < len(item.words):
-                    finish += 1
-            edges[index] = (host_time(presented), host_time(finish), host_time(taken))
-            edge = finish + 1
-        return edges
-
-    def classify(self, outgoing, early, late):
-        core_resets = [(clk_time(low - 1), low, release) for low, release in self.stimulus.core_resets]
-        host_resets = [(host_time(low - 1), low, release) for low, release in self.stimulus.host_resets]
-        for index, item in enumerate(outgoing):
-            if index not in early:
-                continue
-            if item.kind == "telemetry":
-                begin = clk_time(item.source["edge"])
-            else:
-                begin = host_time(item.source.words[0].early)
-            for time, low, release in core_resets + host_resets:
-                host = (time, low, release) in host_resets
-                if time <= begin:
-                    continue
-                # a host reset drops a packet whose first word the host has not taken
-                start = 2 if host else 0
-                if time <= early[index][start] and time <= late[index][start]:
-                    if item.kind == "telemetry" or host:
-                        item.kind = "lost"
-                    else:
-                        item.words, item.masks = self.reset_response(item.source)
-                        item.kind = "reset"
-                    break
-                if time > early[index][1] and time > late[index][1]:
-                    continue
-                if item.kind == "response" and not host and time > early[index][0] and time > late[index][0]:
-                    item.masks = [item.masks[0]] + [0] * (len(item.words) - 1)
-                    item.kind = "padded"
-                    break
-                raise ScenarioError("a %s packet may be on the link when the reset at clk edge %d starts"
-                                    % ("telemetry" if item.kind == "telemetry" else "response", clk_edge_at(time)),
-                                    getattr(item.source, "line", None))
-        quiet = []
-        host_spans = [self.drive_times("host", low, release) for low, release in self.stimulus.host_resets]
-        for time, low, release in core_resets:
-            busy = any(early[index][0] <= time + 2 * HOST_PERIOD and late[index][1] >= time - 2 * HOST_PERIOD
-                       for index in early)
-            # the reset answer of a request that the reset cuts may go out while the reset is still low
-            busy = busy or any(packet.cut_time == time for packet in self.packets)
-            fall, rise = self.drive_times("core", low, release)
-            first = low + 1
-            if not any(host_fall < rise and fall < host_rise for host_fall, host_rise in host_spans):
-                # alone, a core reset reaches host_rx_ready through a synchronizer and the link handshake, so
-                # host_rx_ready may still be high at the first four host edges after the reset falls
-                first = max(first, clk_edge_at(host_time(host_edge_at(fall) + CORE_READY_EDGES + 1)) + 1)
-            if not busy and low > 1 and first < release:
-                quiet.append((first, release - first))
-        for time, low, release in host_resets[1:]:
-            first = clk_edge_at(host_time(low)) + 1
-            quiet.append((first, max(1, clk_edge_at(host_time(release)) - first)))
-        self.quiet = quiet
-
-    def fix_drop_masks(self, early, late):
-        uncertain = self.engine.uncertain_drops + self.engine.drop_edges
-        for packet, position, offset, edge in self.read_records:
-            value, mask, refused = packet.results[position]
-            if any(drop <= edge + STATUS_MARGIN for drop in uncertain):
-                mask &= ~STATUS_DROPPED if offset == STATUS else 0
-            packet.results[position] = (value, mask, refused)
-        for item in self.outgoing:
-            if item.kind in ("response",) and item.source.kind == "read":
-                item.words, item.masks = self.response_words(item.source)
-        for item in self.outgoing:
-            if item.kind == "telemetry":
-                edge = item.source["edge"]
-                if any(drop <= edge for drop in self.engine.uncertain_drops):
-                    item.masks[-1] &= ~STATUS_DROPPED
-
-
-class LinkTracker:
-    """Host link schedule at one bound of the path latencies, built as packets become ready."""
-
-    def __init__(self, owner, late):
-        self.owner = owner
-        self.late = late
-        self.waiting = []
-        self.edge = 1
-        self.times = {}
-        for packet in owner.packets:
-            if packet.kind in ("sync", "incomplete", "unfinished") or packet.cut:
-                continue
-            ready = packet.ready_late + SEND_LATE if late else packet.ready + SEND_EARLY
-            length = 2 + (packet.length if packet.kind == "read" and packet.code == packets.DONE else 0)
-            self.waiting.append((ready, 0, id(packet), length))
-        self.waiting.sort()
-
-    def add_frame(self, edge, key, length):
-        ready = clk_time(edge) + (SEND_LATE if self.late else SEND_EARLY)
-        self.waiting.append((ready, 1, key, length))
-        self.waiting.sort()
-
-    def advance(self, time):
-        while self.waiting and self.waiting[0][0] <= time:
-            ready, order, key, length = self.waiting.pop(0)
-            start = max(self.edge, host_edge_at(ready))
-            while not self.owner.tx_ready_at(start):
-                start += 1
-            finish = start
-            sent = 1
-            while sent < length:
-                finish += 1
-                if self.owner.tx_ready_at(finish):
-                    sent += 1
-            self.times[key] = (host_time(start), host_time(finish))
-            self.edge = finish + 1
-
-    def released(self, key, time):
-        self.advance(time)
-        if key not in self.times:
-            return False
-        return self.times[key][1] + RELEASE_DELAY <= time
 
 
 class EngineModel:
     def __init__(self, owner):
         self.owner = owner
         self.frames = []
-        self.trackers = (LinkTracker(owner, False), LinkTracker(owner, True))
-        self.uncertain_drops = []
-        self.drop_edges = []
         self.taken = []
         self.reset(0)
 
@@ -1268,7 +933,8 @@ class EngineModel:
         self.origin = None
         self.pass_end = -(1 << 30)
         self.pass_number = 0
-        self.half_keys = [None, None]
+        self.telemetry_full = [0, 0]
+        self.half_words = [[(0, 0xFFFFFFFF)] * link_model.FRAME_WORDS for half in range(2)]
 
     def start(self, edge):
         self.origin = edge
@@ -1297,8 +963,10 @@ class EngineModel:
             else:
                 self.events.setdefault(-edge, []).append(event)
 
-    def step(self, edge):
+    def step(self, edge, stream_enable):
         registers = self.owner.registers
+        release = self.owner.link.telemetry_release
+        self.telemetry_full = [int(full and not released) for full, released in zip(self.telemetry_full, release)]
         for event in self.events.pop(-edge, ()):
             kind = event[0]
             if kind == "path":
@@ -1307,7 +975,7 @@ class EngineModel:
                 work = event[1]
                 self.core.finish(work, registers[NULLER_LOOP])
             elif kind == "frame":
-                self.complete_frame(edge, event[1])
+                self.complete_frame(edge, event[1], stream_enable)
         if self.origin is None or (edge - self.origin) % loops.TAKE_INTERVAL:
             return
         if edge == self.pass_end + loops.TAKE_INTERVAL:
@@ -1343,34 +1011,20 @@ class EngineModel:
             self.schedule(edge + loops.FRAME_DONE, ("frame", self.pass_number))
             self.pass_number += 1
 
-    def complete_frame(self, edge, number):
+    def complete_frame(self, edge, number, stream_enable):
         owner = self.owner
-        time = clk_time(edge)
-        decisions = []
-        for tracker in self.trackers:
-            decisions.append(tuple(int(key is not None and not tracker.released(key, time)) for key in self.half_keys))
-        full = decisions[1]
         status = owner.status_at(edge - 1)
-        set_half, dropped = self.core.complete_frame(number, edge, status, owner.stream_enable, full)
+        set_half, dropped = self.core.complete_frame(number, edge, status, stream_enable, self.telemetry_full)
         if dropped:
-            self.drop_edges.append(edge)
             owner.status_sets.setdefault(edge + 1, []).append(STATUS_DROPPED)
-        next_half = self.core.pass_half.get(number + 1)
-        if decisions[0] != decisions[1] and next_half is not None and decisions[0][next_half] != decisions[1][next_half]:
-            self.uncertain_drops.append(edge)
         if set_half is None:
             return
+        self.telemetry_full[set_half] = 1
         base = loops.TELEMETRY_HALF * set_half
-        count = 2 + 2 * owner.carriers
-        words = [packets.header(packets.TELEMETRY, count, 0)] + self.core.telemetry[base:base + count]
-        masks = [0xFFFFF000, 0xFFFF00FF] + [0xFFFFFFFF] * (count - 1)
-        frame = {"pass": number, "edge": edge, "words": words, "masks": masks}
-        self.frames.append(frame)
-        key = ("frame", len(self.frames) - 1)
-        frame["key"] = key
-        self.half_keys[set_half] = key
-        for tracker in self.trackers:
-            tracker.add_frame(edge, key, len(words))
+        words = self.core.telemetry[base:base + link_model.FRAME_WORDS]
+        masks = [0xFFFF00FF] + [0xFFFFFFFF] * (link_model.FRAME_WORDS - 1)
+        self.half_words[set_half] = list(zip(words, masks))
+        self.frames.append({"pass": number, "edge": edge})
 
     def read(self, edge, address, part=None):
         return self.core.read_register(address, edge, part)

@@ -118,18 +118,21 @@ class LinkTest(unittest.TestCase):
         access = [edge for edge, item in result.accesses.items() if item.address == 2]
         self.assertEqual(access, [STROBE + 16 * 6 + 1])
 
-    def test_ambiguous_request_is_refused(self):
-        # the second word lands about 40 ns before a strobe edge
-        with self.assertRaises(model.ScenarioError) as caught:
-            run(base() + ["strobe_shift 6 -6", "write 5 0x002 5"])
-        self.assertIn("ambiguous", str(caught.exception))
-        self.assertIsNotNone(caught.exception.line)
+    def test_request_near_a_frame_start_is_placed(self):
+        # the second word reaches the core about 40 ns before a strobe edge, inside the window that the
+        # interface leaves open, and the first edge of each synchronizer places it in that frame
+        entries, result = run(base() + ["strobe_shift 6 -6", "write 5 0x002 5"])
+        self.assertEqual(sorted(result.accesses), [STROBE + 16 * 6 - 6 + 1])
+        self.assertEqual(responses(entries), [packets.header(8, 1, 2), 0x00010000])
 
-    def test_fifo_overflow_is_refused(self):
+    def test_long_write_waits_for_room_in_the_fifo(self):
         data = " ".join("0x%x" % value for value in range(20))
-        with self.assertRaises(model.ScenarioError) as caught:
-            run(base() + ["write 5 0x100 " + data])
-        self.assertIn("FIFO", str(caught.exception))
+        entries, result = run(base() + ["write 5 0x100 " + data])
+        edges = sorted(result.accesses)
+        self.assertEqual(edges, [STROBE + 16 * 6 + 1 + 16 * index for index in range(20)])
+        self.assertEqual(result.link.taken_rx[-1], (125, 19))
+        # THETA and AMPLITUDE of carriers 0 and 1 are read-only
+        self.assertEqual(responses(entries), [packets.header(8, 1, 0x100), 0x00100001])
 
     def test_core_reset_answers_with_code_5(self):
         lines = base(120) + ["write 20 0x001 0", "write 29 0x100 1 2 3 4 5 6", "core_reset 30 40", "read 40 0x000 1"]
@@ -197,3 +200,142 @@ class VectorFileTest(unittest.TestCase):
         with self.assertRaises(model.ScenarioError) as caught:
             vectors.parse(["frames 4", "strobe_start 64", "wobble 3"])
         self.assertEqual(caught.exception.line, 3)
+
+
+def telemetry_frames(entries):
+    return packets.split_packets([payload & 0xFFFFFFFF for time, payload in kinds(entries, vectors.TELEMETRY_WORD)])
+
+
+def stop_edge(result, edge):
+    """The first clk edge from an edge on at which the core side of the link is in stop."""
+    return next(at for at, core, host in result.link.state_trace if at >= edge and core == 1)
+
+
+def returns(result):
+    return [sequence.get("back") for sequence in result.sequences[1:]]
+
+
+class ResetSequenceTest(unittest.TestCase):
+    R1 = ["core_reset_at 507000 510000", "host_reset_at 1089500 7500", "read_at 1098000 0x000 1"]
+    STREAM = ["write 1 0x400 0x00327fff", "write 2 0x600 0x00327fff", "write 3 0x001 0x00000103"]
+
+    def test_waiting_side_goes_back_to_clear(self):
+        # a short host reset while the host side waits for the end of a long core reset (case R1)
+        entries, result = run(base(12) + self.R1)
+        self.assertEqual(returns(result), [62])
+        self.assertEqual(kinds(entries, vectors.RETURN)[1], (62, 1534500))
+        self.assertEqual(responses(entries), [packets.header(8, 2, 0), 0x00010000, 0xC9A00002])
+
+    def test_release_1_2_handshake_runs_early(self):
+        # the host side goes on to run from wait, the core side stays in clear and the read gets reset status
+        entries, result = run(base(12) + self.R1 + ["handshake 0"])
+        self.assertEqual(returns(result)[0], 57)
+        self.assertEqual(responses(entries)[:2], [packets.header(8, 1, 0), packets.RESET])
+
+    def test_stop_edge_by_access(self):
+        # each read is issued at the frame start E, 4 ns after the host reset falls
+        lines = base(200)
+        reads = [(0x000, 2), (0x100, 3), (0x400, 6), (0x300, None), (0x301, None), (0x302, None), (0x303, None),
+                 (0x304, None), (0x101, None), (0x104, None)]
+        frame = 10
+        starts = []
+        for address, after in reads:
+            edge = STROBE + 16 * frame + 1
+            lines += ["read %d 0x%03x 1" % (frame - 1, address), "host_reset_at %d 6000" % (model.clk_time(edge) - 4000)]
+            starts.append((address, edge, after))
+            frame += 12 if address >= 0x300 else 11
+        entries, result = run(lines)
+        origin = result.engine.origin
+        for address, edge, after in starts:
+            self.assertIn(edge, result.accesses)
+            if after is None:
+                # an engine memory read ends five edges after its memory edge R
+                after = 1 + (origin - edge) % 5 + 5
+            self.assertEqual(stop_edge(result, edge) - edge, after, "read of %03x" % address)
+
+    def test_host_reset_withdraws_a_telemetry_packet(self):
+        entries, result = run(base(150) + self.STREAM + ["host_reset_at 8405300 10000"])
+        headers = [edge for edge, word in result.link.taken_tx if word[0] >> 20 == 0xA59]
+        self.assertEqual(headers[:2], [396, 432])
+        frames = telemetry_frames(entries)
+        self.assertEqual([frame[1] >> 16 for frame in frames], list(range(9)))
+        self.assertNotIn(0x00000005, frames[0])
+
+    def test_core_reset_pads_a_telemetry_packet(self):
+        entries, result = run(base(150) + self.STREAM + ["core_reset_at 8405300 10000"])
+        frames = telemetry_frames(entries)
+        self.assertEqual(len(frames), 1)
+        self.assertEqual(frames[0][-40:], [0x00000005] * 40)
+        self.assertNotEqual(frames[0][-41], 0x00000005)
+
+    def test_held_word_stays_through_a_core_reset(self):
+        lines = base(150) + self.STREAM + ["tx_ready_at 8300000 0", "core_reset_at 8405300 10000",
+                                           "tx_ready_at 8600000 1"]
+        entries, result = run(lines)
+        # the word offered at host edge 415 is taken at 430, where host_tx_ready is 1 again, and the rest is padding
+        taken = [(edge, word[0]) for edge, word in result.link.taken_tx if 414 <= edge <= 431]
+        self.assertEqual(taken, [(414, 0), (430, 0), (431, 0x00000005)])
+        frames = telemetry_frames(entries)
+        self.assertEqual(frames[0][-48:], [0x00000005] * 48)
+
+    def test_write_cut_behind_a_held_word(self):
+        # W4: the first write's last word is held for its frame start, the second write is still arriving
+        data = " ".join("0x%08x" % (0x10101010 * index) for index in range(1, 13))
+        lines = base() + ["write 10 0x119 0x11112222 0x33334444", "write 11 0x121 " + data,
+                          "host_reset_at 3205000 25000", "read 20 0x119 1", "read 20 0x121 12"]
+        entries, result = run(lines)
+        writes = sorted((edge, access.address) for edge, access in result.accesses.items() if access.write)
+        self.assertEqual(writes, [(241, 0x119), (257, 0x11A)])
+        self.assertEqual(responses(entries)[:3], [packets.header(8, 2, 0x119), 0x00010000, 0x11112222])
+        self.assertEqual(responses(entries)[3:6], [packets.header(8, 13, 0x121), 0x000C0000, 0])
+
+    def flush_return(self, lines):
+        """The return of a two-reset sequence, as ns past the terms of the resets' own rows and ns short of the
+        deadline with the flush term."""
+        entries, result = run(base() + lines)
+        sequence = result.sequences[1]
+        self.assertEqual(len(sequence["changes"]), 4)
+        terms = result.deadline_terms(sequence["changes"])
+        back = model.host_time(sequence["back"])
+        self.assertEqual(kinds(entries, vectors.RETURN)[1], (sequence["back"], sequence["deadline"]))
+        rows = max(time for kind, time in terms if kind != "flush")
+        return sequence["back"], (back - rows) / 1000, (sequence["deadline"] - back) / 1000
+
+    def test_second_core_reset_in_the_flush(self):
+        # The waiting core side goes back to clear on its own reset while the host side, which saw it waiting,
+        # goes on to run and stops again. The return is 14.75 ns past the rows of the two resets.
+        lines = ["core_reset_at 2004750 10000", "core_reset_at 2165750 11000", "read_at 2178750 0x000 1"]
+        self.assertEqual(self.flush_return(lines), (125, 14.75, 25.25))
+
+    def test_latest_core_reset_in_the_flush_of_a_core_reset(self):
+        self.assertEqual(self.flush_return(["core_reset_at 2004750 10000", "core_reset_at 2164750 12000"]),
+                         (125, 15.75, 24.25))
+
+    def test_latest_core_reset_in_the_flush_of_a_host_reset(self):
+        self.assertEqual(self.flush_return(["host_reset_at 2007250 10000", "core_reset_at 2139250 30000"]),
+                         (124, 21.25, 18.75))
+
+    def test_flush_term_only_after_a_release(self):
+        # a core reset asserted while the host reset is still low is a case of both resets, without the term
+        changes = [(2004750, "host", 0), (2024750, "core", 0), (2044750, "host", 1), (2064750, "core", 1)]
+        self.assertNotIn("flush", [kind for kind, time in model.Slice.deadline_terms(changes)])
+        changes = [(2004750, "host", 0), (2024750, "host", 1), (2024750, "core", 0), (2064750, "core", 1)]
+        self.assertIn(("flush", 2024750 + 5 * 12500 + 15 * 20000), model.Slice.deadline_terms(changes))
+
+    def test_host_reset_near_a_return(self):
+        # the second reset 10 ns after the return edge starts a sequence of its own, 10 ns before it joins the first
+        first = ["host_reset_at 2004300 30000"]
+        entries, result = run(base() + first + ["host_reset_at 2214050 20000", "read_at 2235050 0x000 1"])
+        self.assertEqual([(s["back"], len(s["changes"])) for s in result.sequences[1:]], [(110, 2), (121, 2)])
+        entries, result = run(base() + first + ["host_reset_at 2189300 20000", "read_at 2210300 0x000 1"])
+        self.assertEqual([(s["back"], len(s["changes"])) for s in result.sequences[1:]], [(120, 4)])
+
+    def test_release_at_the_other_assertion_is_refused(self):
+        changes = [(2004300, "core", 0), (2104300, "core", 1), (2104300, "host", 0), (2124300, "host", 1)]
+        self.assertTrue(model.Slice.breaks_input_rules(changes))
+        changes = [(2004300, "core", 0), (2004300, "host", 0), (2104300, "core", 1), (2104300, "host", 1)]
+        self.assertFalse(model.Slice.breaks_input_rules(changes))
+
+    def test_releases_2_ns_apart_are_refused(self):
+        entries, result = run(base() + ["core_reset_at 2004300 100000", "host_reset_at 2004300 102000", "draws 1"])
+        self.assertEqual(kinds(entries, vectors.DRAWS), [(0, (1 << 32) | 1)])

@@ -8,6 +8,10 @@ from .slice import (ScenarioError, Slice, Stimulus, Request, reference_table, cl
 END, CORE_RESET, HOST_RESET, STROBE, PHASE_CLEAR, DAC, LOCK, FRAME_MARK = range(8)
 RX_WORD, TX_READY = 0x08, 0x09
 RESPONSE_WORD, TELEMETRY_WORD, FIGURE_WINDOW, EXPECT_QUIET, TIMED_RESET = 0x0B, 0x0C, 0x0D, 0x0E, 0x0F
+# RETURN: host edge at which host_rx_ready is 1 again after a sequence of resets, with its deadline in ps.
+# DRAWS: the sequences that the scenario drew, and those outside the input rules of the resets, which the model
+# refuses.
+RETURN, DRAWS = 0x10, 0x11
 
 POWER_ON_RELEASE = 4
 HOST_POWER_ON_RELEASE = 3
@@ -35,11 +39,15 @@ class Scenario:
         self.plant = ("default", {})
         self.tables = []
         self.requests = []
+        self.timed_requests = []
         self.tx_ready = []
+        self.timed_tx_ready = []
         self.core_resets = []
         self.host_resets = []
         self.timed_resets = []
         self.window = None
+        self.draws = None
+        self.fixed_handshake = True
 
 
 def parse(lines):
@@ -87,6 +95,19 @@ def parse(lines):
                 if len(values) < 2:
                     raise ValueError
                 scenario.requests.append((values[0], [value & 0xFFFFFFFF for value in values[1:]], index))
+            elif command in ("write_at", "read_at", "raw_at"):
+                if len(values) < 3 or (command == "read_at" and len(values) != 3):
+                    raise ValueError
+                if command == "write_at":
+                    words = packets.write_request(values[1], values[2:])
+                elif command == "read_at":
+                    words = packets.read_request(values[1], values[2])
+                else:
+                    words = [value & 0xFFFFFFFF for value in values[1:]]
+                scenario.timed_requests.append((values[0], words, index))
+            elif command == "tx_ready_at":
+                time, value = values
+                scenario.timed_tx_ready.append((time, value & 1, index))
             elif command == "tx_ready":
                 frame, value = values
                 scenario.tx_ready.append((frame, value & 1, index))
@@ -99,6 +120,12 @@ def parse(lines):
             elif command in ("core_reset_at", "host_reset_at"):
                 start, length = values
                 scenario.timed_resets.append((command.split("_")[0], start, length, index))
+            elif command == "draws":
+                scenario.draws, = values
+            elif command == "handshake":
+                if values[0] not in (0, 1):
+                    raise ValueError
+                scenario.fixed_handshake = bool(values[0])
             elif command == "window":
                 scenario.window = tuple(values)
                 if len(values) != 2:
@@ -137,7 +164,8 @@ def build(scenario):
         return host_edge_at(clk_time(strobe_edge(frame, line)) + REQUEST_DELAY)
 
     end = edges[scenario.frames] + TAIL_EDGES
-    stimulus = Stimulus(end=end, lanes=scenario.lanes, plant=scenario.plant)
+    stimulus = Stimulus(end=end, lanes=scenario.lanes, plant=scenario.plant, draws=scenario.draws,
+                        fixed_handshake=scenario.fixed_handshake)
     start, step = scenario.ref_phase
     for frame in range(scenario.frames):
         stimulus.strobes.append((edges[frame], (start + step * frame) & 0xFFFF, frame not in scenario.skips))
@@ -161,14 +189,16 @@ def build(scenario):
                 raise ScenarioError("the timed reset changes within 1 ns of a clock edge, at %d ps" % time, line)
         if side == "core":
             low, release = start // CLK_PERIOD + 1, (start + length) // CLK_PERIOD + 1
-            stimulus.core_resets.append((low, release))
+            resets = stimulus.core_resets
         else:
             low = (start - HOST_OFFSET) // HOST_PERIOD + 1
             release = (start + length - HOST_OFFSET) // HOST_PERIOD + 1
-            stimulus.host_resets.append((low, release))
-        stimulus.reset_times[(side, low)] = (start, start + length)
-    stimulus.tx_ready = sorted((host_edge_at(clk_time(strobe_edge(frame, line))), value)
-                               for frame, value, line in scenario.tx_ready)
+            resets = stimulus.host_resets
+        stimulus.reset_times[(side, len(resets))] = (start, start + length)
+        resets.append((low, release))
+    stimulus.tx_ready = sorted([(host_edge_at(clk_time(strobe_edge(frame, line))), value)
+                                for frame, value, line in scenario.tx_ready]
+                               + [(host_edge_at(time), value) for time, value, line in scenario.timed_tx_ready])
 
     # table packets fill the frames that the scenario's own requests leave free
     requests = []
@@ -196,6 +226,10 @@ def build(scenario):
         frame += 1
     for frame, words, line in scenario.requests:
         requests.append((request_edge(frame, line), line, len(requests), words))
+    for time, words, line in scenario.timed_requests:
+        if not 0 < time < clk_time(end):
+            raise ScenarioError("the request lies outside the run", line)
+        requests.append((host_edge_at(time), line, len(requests), words))
     requests.sort()
     stimulus.requests = [Request(words, start, line) for start, line, order, words in requests]
     return stimulus, edges
@@ -211,9 +245,9 @@ def records(scenario, model, edges):
     # a timed reset is given by the clk edge before it and its offset in ps, with bit 1 set for the host reset
     for side, kind, resets, edge_time in (("core", CORE_RESET, stimulus.core_resets, clk_time),
                                           ("host", HOST_RESET, stimulus.host_resets, host_time)):
-        for low, release in resets:
-            if (side, low) in stimulus.reset_times:
-                for level, time in enumerate(stimulus.reset_times[(side, low)]):
+        for position, (low, release) in enumerate(resets):
+            if (side, position) in stimulus.reset_times:
+                for level, time in enumerate(stimulus.reset_times[(side, position)]):
                     payload = ((time % CLK_PERIOD) << 16) | (2 if side == "host" else 0) | level
                     add(TIMED_RESET, time // CLK_PERIOD, payload, time)
             else:
@@ -241,13 +275,18 @@ def records(scenario, model, edges):
         add(FIGURE_WINDOW, edges[last], 0, clk_time(edges[last]))
     for edge, cycles in model.quiet:
         add(EXPECT_QUIET, edge, cycles, clk_time(edge))
+    for sequence in model.sequences:
+        if "back" in sequence:
+            add(RETURN, sequence["back"], sequence["deadline"], host_time(sequence["back"]))
+    if stimulus.draws is not None:
+        refused = sum(1 for sequence in model.sequences[1:] if sequence["refused"])
+        add(DRAWS, 0, (refused << 32) | stimulus.draws, 0)
     timed.sort()
 
     result = [(kind, time, payload) for order_time, kind, order, time, payload in timed]
     # a clear mask bit marks a value that the specification leaves open from outside: undefined register bits,
-    # a read refused, loop state that the engine rewrites during the read, the status count of a code 5 answer,
-    # the words after the cut in a padded response, the address of a telemetry header, the dropped count
-    # (which the testbench checks itself) and the telemetry_dropped bit, which depends on the link's timing
+    # a read refused, loop state that the engine rewrites during the read, the address of a telemetry header
+    # and the dropped count, which the testbench checks itself
     for value, mask in model.responses:
         result.append((RESPONSE_WORD, 0, (mask << 32) | (value & mask)))
     for value, mask in model.telemetry:

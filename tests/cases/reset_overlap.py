@@ -3,17 +3,12 @@
 
 The first cases release the two resets 0 to 300 ns apart and read the ID register once the deadline has passed.
 The near cases release the first reset 5 to 25 ns after the assertion, so that the two overlap only briefly,
-and the other within 80 ns after it, with a read whose first word the host presents before host_rx_ready returns, so that the read is taken at the first edge of the
-return. The reference model must
-be able to tell at which frame start such a read is carried out: a near case that it cannot place is drawn again.
+and the other within 80 ns after it, with a read whose first word the host presents before host_rx_ready
+returns, so that the read is taken at the first edge of the return. Two releases lie at the same instant or
+at least 5 ns apart, as the input rules of the resets ask.
 """
 import argparse
-import os
 import random
-import sys
-
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
-from cpa_model import vectors  # noqa: E402
 
 SEED = 1
 CASES = 36
@@ -35,6 +30,7 @@ AFTER_EDGE = 1500
 FIRST_CASE = 1500000
 HOLD = (100000, 600000)
 SEPARATION = 300000
+MINIMUM_SEPARATION = 5000
 JITTER = 400000
 READ_AFTER_DEADLINE = 200000
 NEXT_AFTER_READ = 1200000
@@ -90,7 +86,7 @@ def cases(rng):
         start = pick(rng, earliest, earliest + JITTER)
         while True:
             first = start + rng.randint(*HOLD)
-            separation = 0 if index in same else rng.randint(1, SEPARATION)
+            separation = 0 if index in same else rng.randint(MINIMUM_SEPARATION, SEPARATION)
             if clear_of_edges(first) and clear_of_edges(first + separation):
                 break
         core_first = rng.random() < 0.5
@@ -112,23 +108,13 @@ def near_case(rng, frame, same):
     start = pick(rng, present - PRESENT_AFTER_ASSERTION[1], present - PRESENT_AFTER_ASSERTION[0])
     while True:
         first = start + rng.randint(*NEAR_HOLD)
-        separation = 0 if same else rng.randint(1, NEAR_SEPARATION)
+        separation = 0 if same else rng.randint(MINIMUM_SEPARATION, NEAR_SEPARATION)
         core_first = rng.random() < 0.5
         core_release = first if core_first else first + separation
         host_release = first + separation if core_first else first
         if core_release - start >= CORE_HOLD_MIN and clear_of_edges(first) and clear_of_edges(first + separation):
             break
     return start, core_release, host_release, frame
-
-
-def model_accepts(lines, last_frame):
-    text = list(lines)
-    text[2] = "frames %d" % (last_frame + 4)
-    try:
-        vectors.generate(text)
-    except vectors.ScenarioError:
-        return False
-    return True
 
 
 def case_lines(number, start, core_release, host_release, frame, what):
@@ -157,14 +143,8 @@ def scenario(seed):
     frame = last + int(NEXT_AFTER_READ / (FRAME_CYCLES * CLK_PERIOD)) + 1
     for index in range(NEAR_CASES):
         number += 1
-        for attempt in range(100):
-            start, core_release, host_release, frame = near_case(rng, frame, index in same)
-            candidate = case_lines(number, start, core_release, host_release, frame, ", read presented before the return")
-            if model_accepts(lines + candidate, frame):
-                break
-        else:
-            raise SystemExit("reset_overlap.py: the model placed no draw of case %d" % number)
-        lines += candidate
+        start, core_release, host_release, frame = near_case(rng, frame, index in same)
+        lines += case_lines(number, start, core_release, host_release, frame, ", read presented before the return")
         last = frame
         while strobe_time(frame) < deadline(core_release, host_release) + NEXT_AFTER_READ:
             frame += 1

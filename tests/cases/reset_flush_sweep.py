@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+"""Sweep two-reset sequences through the model: a first reset of either side, then a second of either side
+asserted after the first one's release. Prints, for each order, the sequences that stay open to the second reset,
+the latest return past the terms of the resets' own rows and the least slack to the deadline with the flush term,
+and the least slack of a second reset that comes after the return and starts a sequence of its own.
+With --scenarios, the same figures for the sequences of bench scenarios that have a flush term.
+A probe, not a check: the bench judges the sequences it runs.
+"""
+import argparse
+import itertools
+import multiprocessing
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+from cpa_model import vectors  # noqa: E402
+from cpa_model.slice import CLK_PERIOD, HOST_OFFSET, HOST_PERIOD, host_time  # noqa: E402
+
+START = 2000000
+STEP = 250
+
+# the bench's own keep-out around the clock edges, in ps
+BEFORE_EDGE = 3000
+AFTER_EDGE = 1500
+
+
+def clear_of_edges(time):
+    clk_phase = time % CLK_PERIOD
+    host_phase = (time - HOST_OFFSET) % HOST_PERIOD
+    return (min(clk_phase, host_phase) > AFTER_EDGE
+            and min(CLK_PERIOD - clk_phase, HOST_PERIOD - host_phase) > BEFORE_EDGE)
+
+
+def later_clear(time):
+    while not clear_of_edges(time):
+        time += STEP
+    return time
+
+
+def case(arguments):
+    first, second, first_low, second_low, spacing, phase = arguments
+    fall = later_clear(START + phase)
+    release = later_clear(fall + first_low)
+    again = release + spacing
+    if not clear_of_edges(again):
+        return None
+    last = later_clear(again + second_low)
+    lines = ["lanes 2", "frames 30", "strobe_start 64", "ref_phase 0 0",
+             "%s_reset_at %d %d" % (first, fall, release - fall),
+             "%s_reset_at %d %d" % (second, again, last - again)]
+    entries, result = vectors.generate(lines)
+    sequence = result.sequences[1]
+    if len(sequence["changes"]) != 4:
+        # the second reset came after the return and starts a sequence of its own
+        sequence = result.sequences[2]
+        return arguments, lines, None, sequence["deadline"] - host_time(sequence["back"])
+    terms = result.deadline_terms(sequence["changes"])
+    back = host_time(sequence["back"])
+    rows = max(time for kind, time in terms if kind != "flush")
+    return arguments, lines, (back - rows, sequence["deadline"] - back), None
+
+
+def scenario_figures(paths):
+    """The sequences of each scenario whose deadline has a flush term, by the side of their first release, with
+    their least slack to the deadline and to the rows without the term."""
+    print("scenario: sequences with a flush term, by the side of their first release; least slack to the deadline, "
+          "to the rows alone")
+    failed = False
+    for path in paths:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+        directed = set()
+        for index, line in enumerate(lines):
+            if line.startswith("# flush case"):
+                directed.add(int(lines[index + 2].split()[1]))
+        entries, result = vectors.generate(lines)
+        figures = {"core": [], "host": []}
+        for sequence in result.sequences[1:]:
+            if "back" not in sequence:
+                continue
+            terms = result.deadline_terms(sequence["changes"])
+            if "flush" not in [kind for kind, time in terms]:
+                continue
+            back = host_time(sequence["back"])
+            rows = max(time for kind, time in terms if kind != "flush")
+            falls = [time for time, side, level in sequence["changes"] if side == "core" and not level]
+            first_release = min(time for time, side, level in sequence["changes"] if level)
+            side = next(side for time, side, level in sequence["changes"] if level and time == first_release)
+            figures[side].append((sequence["deadline"] - back, rows - back, bool(directed & set(falls))))
+            failed = failed or back > sequence["deadline"]
+        for side in ("core", "host"):
+            for group, directed_only in (("directed", True), ("drawn", False)):
+                found = [figure for figure in figures[side] if figure[2] == directed_only]
+                if found:
+                    print("%s: %d %s after a %s release; %.2f ns, %.2f ns" % (
+                        os.path.basename(path), len(found), group, side, min(figure[0] for figure in found) / 1000,
+                        min(figure[1] for figure in found) / 1000))
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--first", type=int, nargs="+", default=[10000, 60000, 200000], help="ps")
+    parser.add_argument("--second", type=int, nargs="+", default=[6000, 10000, 30000, 100000], help="ps")
+    parser.add_argument("--spacing", type=int, nargs=3, default=[5000, 300000, 1000], help="from, to, step in ps")
+    parser.add_argument("--phases", type=int, nargs="+", default=[0, 7250, 30000], help="ps")
+    parser.add_argument("--processes", type=int, default=4)
+    parser.add_argument("--latest", type=int, default=5, help="latest returns listed per order")
+    parser.add_argument("--scenarios", nargs="+", help="bench scenarios instead of the sweep")
+    options = parser.parse_args()
+    if options.scenarios:
+        return scenario_figures(options.scenarios)
+
+    low, high, step = options.spacing
+    jobs = list(itertools.product(["core", "host"], ["core", "host"], options.first, options.second,
+                                  range(low, high + 1, step), options.phases))
+    with multiprocessing.Pool(options.processes) as pool:
+        results = [result for result in pool.map(case, jobs, chunksize=16) if result]
+
+    print("clk %.1f ns, host_clk %.1f ns; %d cases, %d clear of the edges" % (
+        CLK_PERIOD / 1000, HOST_PERIOD / 1000, len(jobs), len(results)))
+    for order in itertools.product(["core", "host"], ["core", "host"]):
+        own = [result for result in results if result[0][:2] == order]
+        open_cases = [result for result in own if result[2] is not None]
+        print("%s then %s: %d cases, %d with the second reset inside the sequence" % (
+            order[0], order[1], len(own), len(open_cases)))
+        after = [result[3] for result in own if result[3] is not None]
+        if after:
+            print("  %d with the second reset after the return; least slack to its own deadline %.2f ns" % (
+                len(after), min(after) / 1000))
+        if not open_cases:
+            continue
+        past = sorted(open_cases, key=lambda result: -result[2][0])
+        least = min(result[2][1] for result in open_cases)
+        print("  latest return %.2f ns past the rows, %d past them; least slack to the deadline %.2f ns" % (
+            past[0][2][0] / 1000, sum(1 for result in open_cases if result[2][0] > 0), least / 1000))
+        for arguments, lines, (beyond, slack), after in past[:options.latest]:
+            print("  %+8.2f ns past, slack %7.2f ns: first %g ns, second %g ns, spacing %g ns, phase %g ns (%s; %s)" % (
+                beyond / 1000, slack / 1000, arguments[2] / 1000, arguments[3] / 1000, arguments[4] / 1000,
+                arguments[5] / 1000, lines[4], lines[5]))
+    slacks = [result[2][1] if result[2] else result[3] for result in results]
+    return 1 if min(slacks) < 0 else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
