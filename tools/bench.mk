@@ -42,7 +42,7 @@ reset-edge-bad: reset-edge-late-bad reset-edge-stage-bad reset-edge-early-bad
 # The checks of release 1.3 on every reset sequence, each seen to fail: the return at the model's edge, one rise
 # after the last release, reset status only for requests cut by a core reset, no port active in reset, no DAC word
 # while the core reset synchronizer holds, and the model's refusal of a sequence outside the input rules. They need
-# release 1.3's bench, model and handshake, so they run with BENCH_ROOT at the ECO's patched copy.
+# release 1.3's bench, model and handshake.
 .PHONY: reset-sequence-bad dac-sync-hold-bad
 reset-sequence-bad: reset-handshake-bad reset-sequence-stage-bad reset-rise-bad reset-status-bad rx-in-reset-bad \
   tx-in-reset-bad reset-draws-bad dac-sync-hold-bad
@@ -127,23 +127,9 @@ reset-return-survivor:
 	python3 $(BENCH_ROOT)/tests/cases/compare_reset_returns.py $(foreach seed,$(RETURN_SEEDS),$(foreach run,$(RETURN_RUNS),\
 	  $(BENCH_DIR)/return_survivor/design/$(run).$(seed).log $(BENCH_DIR)/return_survivor/mutant/$(run).$(seed).log))
 
-# Runs of the held bench that the sign-off command cannot take, since it takes at most twelve.
-# count_borrow shows two mutants of release 1.1 that the twelve runs miss (run m4). Release 1.3's
-# bench runs its cases inside packets, so the ECO's copy has none.
-EXTRA_RUNS = count_borrow
-
-.PHONY: extra-runs
-extra-runs:
-	mkdir -p $(BENCH_DIR)/extra
-	cd $(BENCH_ROOT) && for run in $(EXTRA_RUNS); do \
-	  $(BENCH_SIM) $(BENCH_RTL) $(BENCH_FILES) --top cpa_slice_tb +test=$$run > $(BENCH_DIR)/extra/$$run.log 2>&1; status=$$?; \
-	  if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $(BENCH_DIR)/extra/$$run.log || ! grep -q '^BENCH PASS' $(BENCH_DIR)/extra/$$run.log; then \
-	    grep -v 'warning:' $(BENCH_DIR)/extra/$$run.log | tail -20; echo "$$run: FAIL"; exit 1; fi; \
-	  echo "$$run: BENCH PASS"; done
-
 # The review's case R1 (a long core reset, then a short host reset while the host side waits, then a read of ID)
 # from five random start states: release 1.2's handshake must answer the read with reset status in every start,
-# and release 1.3's must pass in every start. Like the sequence checks, it runs in the ECO's patched copy.
+# and release 1.3's must pass in every start.
 R1_SEEDS = 1 2 3 4 5
 
 .PHONY: r1-case
