@@ -9,7 +9,7 @@ CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/syn/cpa_slice.v
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func_100mhz.sdc
 
 # memories, from the run-time copies
 SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8

@@ -1,4 +1,4 @@
-source [file join [file dirname [file normalize [info script]]] .. constraints func.sdc]
+source [file join [file dirname [file normalize [info script]]] .. constraints func_100mhz.sdc]
 
 # scan_en and test_mode are left free so that repair also sees the shift paths,
 # whose hold depends on the same tree. Sign-off holds each mode by case analysis.
