@@ -7,7 +7,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/cpa_slice/base
 FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/cpa_slice/base
 FLOW_FINAL = $(FLOW_WORK)/final
 FLOW_NETLIST ?= $(PROJECT_ROOT)/build/syn/cpa_slice.v
-FLOW_SDC ?= $(PROJECT_ROOT)/constraints/func.sdc
+FLOW_SDC ?= $(PROJECT_ROOT)/constraints/func_100mhz.sdc
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
 # the router's own command that holds nets to a range of layers

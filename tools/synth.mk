@@ -19,7 +19,7 @@ $(SYN_DIR)/kit/%_TT_1p8V_25C.lib: $(SYN_SRAM)/lib/%_TT_1p8V_25C.lib
 	mkdir -p $(@D)
 	sed 's/max_transition *: *0\.04 *;/max_transition : 0.1 ;/' $< > $@
 
-$(SYN_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(SYN_RTL) $(SYN_EXTRA) $(SYN_KIT)
+$(SYN_NETLIST): tools/synth.tcl constraints/func_100mhz.sdc design.json $(SYN_RTL) $(SYN_EXTRA) $(SYN_KIT)
 	rm -rf $(SYN_DIR)/stages
 	gatesyn --run-record $(SYN_DIR)/run.json tools/synth.tcl $(SYN_DIR) $(SYN_LANES) $(SYN_RTL) $(SYN_EXTRA) > $(SYN_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYN_DIR)/synth.log; exit 1; }

@@ -28,7 +28,7 @@ set_keep_registers
 set_keep_hierarchy lane engine host_if frame_seq cnv_if tu_if
 
 read_rtl -top cpa_slice -parameter LANES=$lanes {*}$sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff constraints/func_100mhz.sdc
 
 synthesize -stages $out/stages
 
