@@ -26,7 +26,7 @@ FLOW_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: flow-step kit flow-import flow-floorplan flow-place flow-def flow-timing flow-picture flow-check flow-check-bad \
-  flow-cts flow-grt flow-route flow-report flow-finish flow-stream-tech flow-gds flow-final flow-views flow-layout \
+  flow-cts flow-grt flow-route flow-report path-list flow-finish flow-stream-tech flow-gds flow-final flow-views flow-layout \
   clock-report clock-report-bad
 
 FLOW_SCRIPTS_DIR = $(PROJECT_ROOT)/flow
@@ -137,16 +137,30 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SDC) $(addprefix
 # make -f tools/flow.mk flow-report STAGE=5_1_grt PARASITICS=global;
 # the routed design is timed with STAGE=final and its extracted SPEF
 STAGE ?= final
+REPORT_GRADE ?= _100mhz
 PARASITICS ?= $(FLOW_FINAL)
 STAGE_DB = $(if $(filter final,$(STAGE)),$(FLOW_FINAL)/cpa_slice.odb,$(FLOW_RESULTS)/$(STAGE).odb)
 flow-report: $(STAGE_DB) $(if $(filter $(FLOW_FINAL),$(PARASITICS)),$(FLOW_FINAL)/cpa_slice_slow.spef $(FLOW_FINAL)/cpa_slice_fast.spef) \
   $(SRAM_COPIES)
 	cd $(FLOW_RESULTS) && for mode in func shift; do \
-	  REPORT_DB=$(STAGE_DB) REPORT_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc REPORT_MODE=$$mode \
+	  REPORT_DB=$(STAGE_DB) REPORT_SDC=$(PROJECT_ROOT)/constraints/$$mode$(REPORT_GRADE).sdc REPORT_MODE=$$mode \
 	  REPORT_PARASITICS=$(PARASITICS) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) -exit -no_init -threads $(FLOW_CORES) \
-	  $(PROJECT_ROOT)/flow/report_timing.tcl > $(FLOW_LOGS)/$(STAGE)_timing_$$mode.log || exit 1; \
-	  grep '^timing ' $(FLOW_LOGS)/$(STAGE)_timing_$$mode.log; done
+	  $(PROJECT_ROOT)/flow/report_timing.tcl > $(FLOW_LOGS)/$(STAGE)_timing_$$mode$(REPORT_GRADE).log || exit 1; \
+	  grep '^timing ' $(FLOW_LOGS)/$(STAGE)_timing_$$mode$(REPORT_GRADE).log; done
+
+# endpoints of the slow corner within PATH_THRESHOLD ns of failing, by unit, against the grade's
+# constraints: a placed stage with estimated wires and ideal clocks, the routed layout with its tree
+# and extracted wires, such as make path-list STAGE=3_place
+PATH_THRESHOLD ?= 0.5
+PATH_SDC ?= $(PROJECT_ROOT)/constraints/func_100mhz.sdc
+PATH_OUT = $(FLOW_WORK)/paths_$(STAGE).tsv
+path-list: $(STAGE_DB) $(SRAM_COPIES)
+	cd $(FLOW_RESULTS) && PATH_DB=$(STAGE_DB) PATH_SDC=$(PATH_SDC) PATH_THRESHOLD=$(PATH_THRESHOLD) PATH_OUT=$(PATH_OUT) \
+	  PATH_PARASITICS=$(if $(filter final,$(STAGE)),$(FLOW_FINAL)/cpa_slice_slow.spef,placement) \
+	  TIMING_LIBS="$(SLOW_LIBS)" RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+	  $(ROUTER) -exit -no_init -threads $(FLOW_CORES) $(PROJECT_ROOT)/flow/path_list.tcl
+	python3 $(PROJECT_ROOT)/scripts/path_list.py $(PATH_OUT) --below $(PATH_THRESHOLD)
 
 # metal fill and the final database, netlist and DEF
 FINISHED = $(addprefix $(FLOW_RESULTS)/6_final.,odb def v sdc)
