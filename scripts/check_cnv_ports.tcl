@@ -34,11 +34,15 @@ if {[info exists ::env(CNV_SPEF)] && $::env(CNV_SPEF) ne ""} {
 }
 
 # clocks are propagated through whatever tree the design holds
+# the grade sets the SDC, the period and the converter budget (80 MHz: func.sdc, 12.5 ns, 8.1 ns)
+set sdc [expr {[info exists ::env(CNV_SDC)] ? $::env(CNV_SDC) : "constraints/func.sdc"}]
+set period [expr {[info exists ::env(CNV_PERIOD)] ? $::env(CNV_PERIOD) : 12.5}]
+set budget [expr {[info exists ::env(CNV_BUDGET)] ? $::env(CNV_BUDGET) : 8.1}]
 set ::clock_tree_built 1
-source constraints/func.sdc
+source $sdc
 
 # the chip's converter registers see the core clock 3.5 ns after the block's clock pin
-create_clock -name cnv_virtual -period 12.5
+create_clock -name cnv_virtual -period $period
 set_clock_latency -source 3.5 [get_clocks cnv_virtual]
 set_clock_uncertainty -setup 0.375 [get_clocks cnv_virtual]
 set_clock_uncertainty -hold 0.05 [get_clocks cnv_virtual]
@@ -47,9 +51,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks cnv_virtual]
 set inputs [get_ports {cnv_adc_data[*] cnv_adc_valid}]
 set outputs [get_ports {cnv_carrier_data[*] cnv_nuller_data[*] cnv_dac_valid}]
 set_input_delay -clock cnv_virtual -min 0.0 $inputs
-set_input_delay -clock cnv_virtual -max 8.1 $inputs
+set_input_delay -clock cnv_virtual -max $budget $inputs
 set_output_delay -clock cnv_virtual -min 0.0 $outputs
-set_output_delay -clock cnv_virtual -max 8.1 $outputs
+set_output_delay -clock cnv_virtual -max $budget $outputs
 
 # the latency that the chip sees comes from the clock tree, so a register straight on the clock port cannot be judged
 set failures 0

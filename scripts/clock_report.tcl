@@ -68,8 +68,9 @@ if {[info exists ::env(CLOCK_CASE)]} {
   source $::env(CLOCK_CASE)
 }
 
+# the 100 MHz grade's period gives the port registers the tighter bound, 0.20 ns against 0.25 ns at 80 MHz
 set ::clock_tree_built 1
-read_sdc $project/constraints/func.sdc
+read_sdc [setting CLOCK_SDC $project/constraints/func_100mhz.sdc]
 
 # latency of a register clock pin, midway between early and late
 proc latency {pin} {
