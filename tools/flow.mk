@@ -143,11 +143,11 @@ STAGE_DB = $(if $(filter final,$(STAGE)),$(FLOW_FINAL)/cpa_slice.odb,$(FLOW_RESU
 flow-report: $(STAGE_DB) $(if $(filter $(FLOW_FINAL),$(PARASITICS)),$(FLOW_FINAL)/cpa_slice_slow.spef $(FLOW_FINAL)/cpa_slice_fast.spef) \
   $(SRAM_COPIES)
 	cd $(FLOW_RESULTS) && for mode in func shift; do \
-	  REPORT_DB=$(STAGE_DB) REPORT_SDC=$(PROJECT_ROOT)/constraints/$$mode$(REPORT_GRADE).sdc REPORT_MODE=$$mode \
+	  REPORT_DB=$(STAGE_DB) REPORT_SDC=$(PROJECT_ROOT)/constraints/$${mode}$(REPORT_GRADE).sdc REPORT_MODE=$$mode \
 	  REPORT_PARASITICS=$(PARASITICS) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) -exit -no_init -threads $(FLOW_CORES) \
-	  $(PROJECT_ROOT)/flow/report_timing.tcl > $(FLOW_LOGS)/$(STAGE)_timing_$$mode$(REPORT_GRADE).log || exit 1; \
-	  grep '^timing ' $(FLOW_LOGS)/$(STAGE)_timing_$$mode$(REPORT_GRADE).log; done
+	  $(PROJECT_ROOT)/flow/report_timing.tcl > $(FLOW_LOGS)/$(STAGE)_timing_$${mode}$(REPORT_GRADE).log || exit 1; \
+	  grep '^timing ' $(FLOW_LOGS)/$(STAGE)_timing_$${mode}$(REPORT_GRADE).log; done
 
 # endpoints of the slow corner within PATH_THRESHOLD ns of failing, by unit, against the grade's
 # constraints: a placed stage with estimated wires and ideal clocks, the routed layout with its tree

@@ -81,11 +81,18 @@ equiv-layout-bad: $(abspath $(LAYOUT_NETLIST)) $(SYN_NETLIST) $(SYN_KIT)
 CNV_DESIGN ?= build/flow/final/cpa_slice.def
 CNV_SPEF ?= build/flow/final/cpa_slice_slow.spef
 
+# at 80 MHz (12.5 ns, 8.1 ns budget) and at the 100 MHz grade (10 ns, 6.5 ns)
 check-cnv-ports: $(SYN_KIT) $(abspath $(CNV_DESIGN) $(CNV_SPEF))
 	CNV_DESIGN=$(CNV_DESIGN) CNV_SPEF="$(CNV_SPEF)" CNV_KIT=$(SYN_DIR)/kit laypnr -exit -no_init -threads 4 scripts/check_cnv_ports.tcl
+	CNV_DESIGN=$(CNV_DESIGN) CNV_SPEF="$(CNV_SPEF)" CNV_KIT=$(SYN_DIR)/kit CNV_SDC=constraints/func_100mhz.sdc CNV_PERIOD=10.0 \
+	  CNV_BUDGET=6.5 laypnr -exit -no_init -threads 4 scripts/check_cnv_ports.tcl
 
 # the kept bad case must fail, and for its own reason
 check-cnv-ports-bad: $(SYN_KIT)
 	CNV_DESIGN=tests/cases/cnv_ports_logic_before_register.v CNV_KIT=$(SYN_DIR)/kit \
 	  laypnr -exit -no_init -threads 4 scripts/check_cnv_ports.tcl > $(SYN_DIR)/cnv_ports_bad.log 2>&1; test $$? -eq 1
 	grep 'FAIL cnv_ports: cnv_adc_valid setup slack' $(SYN_DIR)/cnv_ports_bad.log
+	CNV_DESIGN=tests/cases/cnv_ports_logic_before_register.v CNV_KIT=$(SYN_DIR)/kit CNV_SDC=constraints/func_100mhz.sdc \
+	  CNV_PERIOD=10.0 CNV_BUDGET=6.5 laypnr -exit -no_init -threads 4 scripts/check_cnv_ports.tcl > $(SYN_DIR)/cnv_ports_bad_100mhz.log 2>&1; \
+	  test $$? -eq 1
+	grep 'FAIL cnv_ports: cnv_adc_valid setup slack' $(SYN_DIR)/cnv_ports_bad_100mhz.log
