@@ -72,7 +72,7 @@ project-checks: check-feed check-feed-bad checks scan-shift-bad xprop-bad compli
 # the breakdown reads the sign-off command's power report, so these run after it
 power-checks: power-breakdown power-breakdown-bad
 
-CI_STEPS := model check-vectors ci-signoff tx-hold-bad reset-return-bad reset-edge-bad reset-sequence-bad r1-case lockstep lockstep-bad synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks ci-feed checks ci-equiv-layout scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
+CI_STEPS := model check-vectors ci-signoff tx-hold-bad reset-return-bad reset-edge-bad reset-sequence-bad s1-case lockstep lockstep-bad synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks ci-feed checks ci-equiv-layout scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
 
 # in CI the placed netlist, with its scan chains, stands in for the routed one
 ci-equiv-layout: $(CHECKS_DIR)/scan/cpa_slice.v

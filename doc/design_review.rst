@@ -408,7 +408,7 @@ Release 1.2 designs the top of the ``clk`` tree (*Specification of cpa_slice*, s
 Release 1.3 reading
 -------------------
 
-Release 1.3 gives every reset sequence of the host link an outcome (*Interface of cpa_slice*, section Resets) and fixes the handshake as an ECO on route-10 (*Specification of cpa_slice*, section Release 1.3). A reading of its plan against the link's RTL, the model and the testbench added the cases R1 to R5. R1 and R2 were traced by hand through the handshake, the synchronizers and the reset cells' figures before any run.
+Release 1.3 gives every reset sequence of the host link an outcome (*Interface of cpa_slice*, section Resets) and fixes the handshake as an ECO on route-10 (*Specification of cpa_slice*, section Release 1.3). A reading of its plan against the link's RTL, the model and the testbench added the cases S1 to S5. S1 and S2 were traced by hand through the handshake, the synchronizers and the reset cells' figures before any run.
 
 .. list-table::
    :header-rows: 1
@@ -420,32 +420,32 @@ Release 1.3 gives every reset sequence of the host link an outcome (*Interface o
      - Fix
      - Covered by
      - State
-   * - R1
+   * - S1
      - After a long core reset (``rst_n`` released at 1,017 ns), ``host_rst_n`` is low from 1,089.5 to 1,097 ns. The host side is in ``wait``, which ignores its own reset, and goes to ``run`` at 1,123 ns, while the core side sees the host reset, stops at 1,125 ns and stays in ``clear``. ``host_rx_ready`` is 1 at 1,143 ns, a read of ``ID`` is taken with both resets high, the link flushes again and the read is answered with status ``0x00000005``.
      - serious
      - A side in ``wait`` goes back to ``clear`` on its own reset or when it sees the other side in ``stop``. The return terms are derived from the fixed handshake, and the interface states that ``host_rx_ready`` rises once after the last release and that status 5 answers only requests taken before a core reset.
      - bench run of the sequence from random starts, failing on release 1.2's handshake; the reset runs' single-rise and status checks
-     - passes (run rf-1: the R1 sequence fails release 1.2's handshake from six starts, with status 5 on the read, and passes the fixed one; ``make eco-bench-bad`` fails release 1.2's handshake)
-   * - R2
+     - passes (run rf-1: the S1 sequence fails release 1.2's handshake from six starts, with status 5 on the read, and passes the fixed one; ``make eco-bench-bad`` fails release 1.2's handshake)
+   * - S2
      - With ``rst_n`` released at 1,005.000 ns, ``host_rst_n`` falling at 1,004.995 ns (a 5 ps overlap) resets the link and returns by 1,143 ns, while falling at 1,005.005 ns returns at 1,323 ns. Silicon cannot tell the two apart, since the reset pins of dfrtp_1 need 0.372 ns at the slow corner, so the overlap case can come back 123 ns after its deadline.
      - serious
      - The interface states input rules: a minimum pulse width of each reset, and a minimum overlap or gap wherever one reset changes near a change of the other. The runs draw overlaps and gaps only at or above that minimum.
      - the reset runs' draw rule, the input rules derived in the integration notes
      - passes (runs seq-1 and seq-2: 1,000 drawn sequences, none refused; ``reset-draws-bad`` refuses releases 2 ns apart)
-   * - R3
+   * - S3
      - The model refuses a reset inside a telemetry packet (about 48% of random instants at D = 16 with streaming) and a held word within 20 ns of its fetch, and the bench has only a range for F with a request open, failing in 9 of 16 frame phases. 1,000 judged sequences with traffic could only be reached by drawing those cases away.
      - serious
      - The interface gives the outcome of a cut telemetry packet and F exactly for each access kind, the model refuses nothing, and each reset run prints its refused draws.
      - model self-tests of the new cases, the reset runs' refused-draw count
      - passes (37 model self-tests; 0 refused draws in every reset run)
-   * - R4
+   * - S4
      - Fixing ``rtl/`` in place makes ``make signoff`` synthesize the base from the new RTL, so route-10 can no longer be rebuilt, and the base fails the ``rtl`` and ``equiv`` checks against a layout older than its RTL. The frozen placement check fails on every removed gate if only the new cells are excepted, and a register copied from the resynthesized netlist, which has no scan, drops out of its chain.
      - serious
      - The change is an ECO. The RTL, testbench and model changes are patches in ``eco/`` applied to a copy, the base is unchanged, a scripted stage edits route-10's routed database, and the ECO has its own sign-off configuration whose ``[frozen]`` table lists the removed gates. Scan flops are kept and only their D cones replaced.
      - the ECO configuration's sign-off (frozen, equiv, rtl and every other check), the base's sign-off rebuilding route-10
      - passes (ECO: 35 cells added, 10 removed, none moved, frozen 7 of 7; route-10 rebuilt byte for byte in runs full-19 and full-20)
-   * - R5
-     - The lockstep comparison takes its runs from the design description and passes only with no difference. Once the reset runs carry the new sequences and R1 is fixed, releases 1.0.2 and 1.3 differ at ``host_rx_ready``, and ``make lockstep`` fails.
+   * - S5
+     - The lockstep comparison takes its runs from the design description and passes only with no difference. Once the reset runs carry the new sequences and S1 is fixed, releases 1.0.2 and 1.3 differ at ``host_rx_ready``, and ``make lockstep`` fails.
      - moderate
      - The lockstep stays on release 1.2's twelve vector files, unchanged, which hold no sequence outside the old premise. The new sequences are judged by the bench alone.
      - ``make lockstep`` and its bad case, on the base and on the patched copy

@@ -1,12 +1,12 @@
 Release 1.3
 ===========
 
-Release 1.3 gives every sequence of the two resets an outcome at the host link, judges 1,000 drawn and 48 directed sequences in the bench, and fixes the handshake fault that one of them shows (review row R1) as an ECO on route-10. The base, release 1.2's RTL, scripts and layout, is unchanged and rebuilt byte for byte. The clean ``make signoff`` (run full-20) passed every project check of the base and of the ECO, and the ECO's release run (rel-1.3) ended ``SIGNOFF PASS``, both at commit 67261e4, so release 1.3 is **signed off**.
+Release 1.3 gives every sequence of the two resets an outcome at the host link, judges 1,000 drawn and 48 directed sequences in the bench, and fixes the handshake fault that one of them shows (review row S1) as an ECO on route-10. The base, release 1.2's RTL, scripts and layout, is unchanged and rebuilt byte for byte. The clean ``make signoff`` (run full-20) passed every project check of the base and of the ECO, and the ECO's release run (rel-1.3) ended ``SIGNOFF PASS``, both at commit 67261e4, so release 1.3 is **signed off**.
 
 Runs before the fix
 -------------------
 
-The review's case R1 was traced by hand before any run. Release 1.2's bench fails every pattern outside its premise as such, so it cannot judge R1. The runs below were therefore made with release 1.3's model and bench (the edge-level link model and the sequence checks), first on release 1.2's RTL and then on the RTL with the fix, before the fix entered the project. Their scenarios are in ``tests/cases/release-1.3/``. Run rf-1 used release 1.2's ``rtl/``, and ``make eco-bench-bad`` repeats the R1 case from five random starts on the copy's RTL with the fix undone (target ``r1-case``, run rf-2).
+The review's case S1 was traced by hand before any run. Release 1.2's bench fails every pattern outside its premise as such, so it cannot judge S1. The runs below were therefore made with release 1.3's model and bench (the edge-level link model and the sequence checks), first on release 1.2's RTL and then on the RTL with the fix, before the fix entered the project. Their scenarios are in ``tests/cases/release-1.3/``. Run rf-1 used release 1.2's ``rtl/``, and ``make eco-bench-bad`` repeats the S1 case from five random starts on the copy's RTL with the fix undone (target ``s1-case``, run rf-2).
 
 .. list-table::
    :header-rows: 1
@@ -16,11 +16,11 @@ The review's case R1 was traced by hand before any run. Release 1.2's bench fail
      - RTL
      - Starts
      - Result
-   * - R1: core reset 507 to 1,017 ns, host reset 1,089.5 to 1,097 ns, read of ``ID`` at 1,098 ns
+   * - S1: core reset 507 to 1,017 ns, host reset 1,089.5 to 1,097 ns, read of ``ID`` at 1,098 ns
      - release 1.2
      - plain and random 1 to 5
      - BENCH FAIL in all six: ``host_rx_ready returned at 1143.000 ns, the model's edge is 1243.000 ns (5 host edges early)``, the read answered ``a5801000``, ``00000005``, and ``reset status for the request to 000, whose header was taken after host_rx_ready fell for the last core reset``
-   * - R1
+   * - S1
      - fixed
      - the same
      - BENCH PASS in all six, return at 1,243 ns (host edge 62), the read answered with ``ID``

@@ -6,7 +6,7 @@
 
 Release 1.3 of the block is **signed off**: run full-20, `make -j8 signoff` as one command from a clean clone of commit 67261e4 beside the locked limits, rebuilt route-10 byte for byte and the ECO on it, ended `SIGNOFF PASS cpa_slice: 30 passed` for the base and `SIGNOFF PASS cpa_slice_eco: 31 passed` for the ECO with every project check passing and `make` exiting 0, and the release run of the ECO's configuration at the same commit (`signoff run signoff/cpa_slice_eco.toml --release`, run rel-1.3) ended `SIGNOFF PASS cpa_slice_eco: 31 passed`, with the record equal to its figures and the goals met (91.24 mW against at most 102.2 mW, `clk` latency 2.877 ns against 3.5 ns, and the ECO's own bounds on latency, hold and power). `runs/release-1.3.rst` and `runs/signoff.rst` give each run's verdict.
 
-Release 1.3 gives every sequence of the two resets an outcome at the host link (*Interface of cpa_slice*, section Resets): input rules of 5.0 ns for pulses and spacing, the fall and the return of `host_rx_ready` at the handshake's edge for any sequence, deadlines that keep release 1.2's three rows and add a flush term for a core reset asserted while an earlier reset's flush is in progress, status `0x00000005` only for requests taken before the fall, and the core side's stop edge F for each access kind. The reference model steps the whole link edge by edge and refuses no sequence, and the bench judges 1,000 drawn and 48 directed sequences in its three reset runs, 1,296 returns in each of six start states, with none refused. A run of the review's case R1 showed the handshake fault on release 1.2's RTL from every start (a read answered with reset status), and the fix, a side in `wait` going back to `clear` on its own reset or when the other side stops, is made as an ECO on route-10: the patched RTL, bench, model and scenarios are in `eco/`, applied by `make` to a copy, exactly the four handshake state registers changed their next state (proved with the equivalence checker), and the ECO added 35 cells, removed 10, moved none and rerouted 155 nets. Setup, hold, the `clk` tree and power stay within 2 ps and 0.003 mW of route-10's.
+Release 1.3 gives every sequence of the two resets an outcome at the host link (*Interface of cpa_slice*, section Resets): input rules of 5.0 ns for pulses and spacing, the fall and the return of `host_rx_ready` at the handshake's edge for any sequence, deadlines that keep release 1.2's three rows and add a flush term for a core reset asserted while an earlier reset's flush is in progress, status `0x00000005` only for requests taken before the fall, and the core side's stop edge F for each access kind. The reference model steps the whole link edge by edge and refuses no sequence, and the bench judges 1,000 drawn and 48 directed sequences in its three reset runs, 1,296 returns in each of six start states, with none refused. A run of the review's case S1 showed the handshake fault on release 1.2's RTL from every start (a read answered with reset status), and the fix, a side in `wait` going back to `clear` on its own reset or when the other side stops, is made as an ECO on route-10: the patched RTL, bench, model and scenarios are in `eco/`, applied by `make` to a copy, exactly the four handshake state registers changed their next state (proved with the equivalence checker), and the ECO added 35 cells, removed 10, moved none and rerouted 155 nets. Setup, hold, the `clk` tree and power stay within 2 ps and 0.003 mW of route-10's.
 
 Release 1.2 (commit 278b4bc, layout route-10) was signed off in runs full-18 and rel-1.2, and `make signoff` at any later commit still rebuilds route-10 byte for byte (run full-20) and signs it off with `signoff/cpa_slice.toml`. It also stays buildable from its commit: `git clone` this repository, `git checkout 278b4bc`, then `make signoff` in the clone beside the locked limits. Release 1.1 (commit aff2a8f, layout route-9b, 91.07 mW) and release 1.0.2 (commit a162167, 120.35 mW) build the same way from their commits.
 
@@ -38,7 +38,7 @@ The figures below come from the release run rel-1.3 (the ECO's configuration at 
 | ECO: latest `clk` register and hold at ff (release 1.3) | within 10 ps of 3.001 ns and +0.061 ns | 3.003 ns and +0.062 ns | full-20, rel-1.3 |
 | reset sequences with a stated outcome (release 1.3) | every sequence within the input rules | every sequence (*Interface of cpa_slice*, section Resets) | |
 | reset sequences judged by the bench (release 1.3) | at least 1,000, none refused | 1,000 drawn and 48 directed, 1,296 returns judged in each start, 0 refused | seq-2, rel-1.3 bench |
-| model and design on the cases R1 and W4 (release 1.3) | equal to the interface | equal, from six starts each; release 1.2's handshake fails R1 | rf-1, `make eco-bench-bad` |
+| model and design on the cases S1 and W4 (release 1.3) | equal to the interface | equal, from six starts each; release 1.2's handshake fails S1 | rf-1, `make eco-bench-bad` |
 | `host_rx_ready` back after a reset | the deadline of its sequence | every return inside its deadline, least slack 16.25 ns | seq-2, rel-1.3 bench |
 | `host_rx_ready` back on its nominal edge | every return, to the model's edge | every return | seq-2, rel-1.3 bench |
 | offered `host_tx` word held until taken | every host edge | no change seen | rel-1.3 bench |
@@ -63,13 +63,13 @@ The specification's Size section breaks the count down by unit and function (run
 
 ## Status
 
-Closed: the interface and loop specifications, the bit-exact reference model, the RTL at two lanes with release 1.1's clock gating, the self-checking testbench with twelve runs that pass on the RTL and on both netlists from random starts (with the link's transfer rule checked at every host edge and the return of `host_rx_ready` checked at every reset release against its deadline and its nominal edge), the lockstep comparison of every output port at every clock edge with release 1.0.2's RTL, coverage, the mutants (release 1.2's bench 26 of 30, release 1.3's 28 of 30, control logic 19 of 20), constraints for the `func` and `shift` modes, synthesis with its equivalence proof, the routed netlist's equivalence to the RTL in two steps, the floorplan at the frozen outline, release 1.2's designed `clk` tree (regions, gate copies, top tree, balancing on the built trees and on the routed layout), the routed and filled GDS, scan shift through all eight chains, and the hand-off views: LEF abstract (equal to release 1.0.2's), Liberty per corner, netlist, SPEF and SDC, with the Liberty comparison (no optimistic arc at any corner), the four-copy trial and its bad case. Every output is driven by its port buffer at the pin (weakness W9 closed). The latest `clk` register has 499 ps of margin to the 3.5 ns limit (weakness W6 closed in margin). The clock report gives the latency by tree level and region, the top tree, the spread and each register's routed against estimated arrival, and fails on its bad inputs. The power breakdown gives every layout's power by group (`make power-breakdown`). Release 1.3 gives every reset sequence within the input rules its outcome, the model refuses none, the bench judges every sequence that it makes (1,000 drawn and 48 directed) with each new check seen to fail on its bad case, the review's case R1 is shown on release 1.2's handshake and fixed, and the fix is an ECO on route-10 with its own sign-off, frozen check and project checks, while `make signoff` still rebuilds route-10 byte for byte (weaknesses W4 and W8 closed). Every review finding, rows R1 to R5 of release 1.3 among them, and the known weaknesses are in `doc/design_review.rst`.
+Closed: the interface and loop specifications, the bit-exact reference model, the RTL at two lanes with release 1.1's clock gating, the self-checking testbench with twelve runs that pass on the RTL and on both netlists from random starts (with the link's transfer rule checked at every host edge and the return of `host_rx_ready` checked at every reset release against its deadline and its nominal edge), the lockstep comparison of every output port at every clock edge with release 1.0.2's RTL, coverage, the mutants (release 1.2's bench 26 of 30, release 1.3's 28 of 30, control logic 19 of 20), constraints for the `func` and `shift` modes, synthesis with its equivalence proof, the routed netlist's equivalence to the RTL in two steps, the floorplan at the frozen outline, release 1.2's designed `clk` tree (regions, gate copies, top tree, balancing on the built trees and on the routed layout), the routed and filled GDS, scan shift through all eight chains, and the hand-off views: LEF abstract (equal to release 1.0.2's), Liberty per corner, netlist, SPEF and SDC, with the Liberty comparison (no optimistic arc at any corner), the four-copy trial and its bad case. Every output is driven by its port buffer at the pin (weakness W9 closed). The latest `clk` register has 499 ps of margin to the 3.5 ns limit (weakness W6 closed in margin). The clock report gives the latency by tree level and region, the top tree, the spread and each register's routed against estimated arrival, and fails on its bad inputs. The power breakdown gives every layout's power by group (`make power-breakdown`). Release 1.3 gives every reset sequence within the input rules its outcome, the model refuses none, the bench judges every sequence that it makes (1,000 drawn and 48 directed) with each new check seen to fail on its bad case, the review's case S1 is shown on release 1.2's handshake and fixed, and the fix is an ECO on route-10 with its own sign-off, frozen check and project checks, while `make signoff` still rebuilds route-10 byte for byte (weaknesses W4 and W8 closed). Every review finding, rows S1 to S5 of release 1.3 among them, and the known weaknesses are in `doc/design_review.rst`.
 
 Open: three of release 1.2's clock targets are missed, on route-10 and equally with the ECO, after three or more attempts each (`runs/route-10.rst`, trials cts-9a to cts-9o). The spread of the `clk` registers is 0.343 ns on route-10 (0.345 ns with the ECO) against 0.30 ns: the regions' means lie 0.23 ns apart and each region spans up to 0.25 ns between the branches of different gates. The routed arrival of each register is up to 0.276 ns (0.270 ns with the ECO) later than its placement estimate, against 0.1 ns; scaling the estimate to the extraction narrowed the mean but not the spread of that difference. The `clk` tree draws 17.43 mW and the workload 91.23 mW, 0.16 mW over release 1.1's figures that release 1.2 was to keep (the 102.2 mW goal holds); the layout with fewer gate copies that met both had a spread of 0.493 ns. The top nets are routed with the rest of the design, not ahead of the leaf trees (row C2). The routed utilization reads 48.29% against the plan's 46%. The three mutants that survive release 1.3's bench change no output that any input reaches (weakness W2); `count_borrow`'s two are now caught inside the counted run `packets`. A core reset asserted while an earlier reset's flush is in progress can cost one more round of the handshake, which the flush term of the deadlines allows; that one round is the most was swept at 80 and 50 MHz only (weakness W10). A core reset within two host edges before a return lets `host_rx_ready` rise once before it falls for that reset (W11). The core side's stop edge F for each access kind rests on a probe of the RTL, not a standing check (W12). The return deadlines still allow a design one host cycle slower than this one (weakness W7). Scan patterns made for release 1.0.2 no longer apply (*Integration notes*, section Test). The chip must balance its clock tree to release 1.2's Liberty models, whose `clk` latency is about 0.5 ns shorter than release 1.1's (*Integration notes*, section Clocks and timing).
 
 ## Use
 
-The test command is `bash .ci/run`, which runs `make ci`: the model's self-test, the vector check, `signoff run --only lock,design,bench,mutants,coverage`, `count_borrow` on the held bench, the lockstep comparison with release 1.0.2 and its bad cases, synthesis and its equivalence proof, the flow through placement with the floorplan check, the feed-point check and `signoff run --early`, the placed netlist's equivalence to the synthesized one and its bad case, the bench's transfer, return-deadline and nominal-return-edge checks' bad cases, and the scan, four-state, compliance and converter-port checks with their bad cases. For release 1.3 it then makes the patched copy (`make eco-src`, with its bad case), runs the copy's model self-test, `signoff run signoff/cpa_slice_eco.toml --only lock,design,bench,mutants,coverage`, the bench's bad cases in the copy with the R1 case from five starts, the lockstep of the copy's RTL with release 1.0.2, and the synthesis of the copy with the proof that only the four handshake state registers changed, with its bad case.
+The test command is `bash .ci/run`, which runs `make ci`: the model's self-test, the vector check, `signoff run --only lock,design,bench,mutants,coverage`, `count_borrow` on the held bench, the lockstep comparison with release 1.0.2 and its bad cases, synthesis and its equivalence proof, the flow through placement with the floorplan check, the feed-point check and `signoff run --early`, the placed netlist's equivalence to the synthesized one and its bad case, the bench's transfer, return-deadline and nominal-return-edge checks' bad cases, and the scan, four-state, compliance and converter-port checks with their bad cases. For release 1.3 it then makes the patched copy (`make eco-src`, with its bad case), runs the copy's model self-test, `signoff run signoff/cpa_slice_eco.toml --only lock,design,bench,mutants,coverage`, the bench's bad cases in the copy with the S1 case from five starts, the lockstep of the copy's RTL with release 1.0.2, and the synthesis of the copy with the proof that only the four handshake state registers changed, with its bad case.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, then runs the routed netlist's equivalence and its bad case, the lockstep comparison, the project checks (feed points, scan shift, four states, compliance, converter ports, clock report, Liberty comparison, four-copy trial, LEF abstract, each with its bad case), the sign-off command, and the power breakdown of the sign-off command's power run with its bad case. Its exit code is 0 exactly when every one of those project checks passed. The sign-off command's verdict is its own last line, printed again at the end, and only `SIGNOFF PASS` means signed off; a verdict of FAIL or OPEN does not change the exit code. The bad case of the routed netlist's proof judges the verdict (exit 1 or 2) and that every differing point lies in the changed cell's fan-out, not the suspects that the checker's diagnosis names, which differ from run to run (run eqbad-1). After the base, `make signoff` builds the ECO on route-10 (`make eco`), runs the copy's model self-test, bad cases and lockstep, the base's project checks on the ECO layout, the bad cases of the copy and of the register proof, the sign-off command on `signoff/cpa_slice_eco.toml` and the ECO's power breakdown, and its exit code covers these checks too. `make handoff` builds the views and runs the Liberty comparison, the four-copy trial and the compliance report.
 
