@@ -56,7 +56,7 @@ reset-edge-stage-bad:
 reset-edge-early-bad:
 	$(call bench_bad,reset_edge_early_bad,core_reset_sync_one_stage.patch,core_reset,the nominal edge is .* (1 host edge early))
 
-# Release 1.2's handshake, whose waiting side goes on to run after its own reset (case R1): a return of
+# Release 1.2's handshake, whose waiting side goes on to run after its own reset (case S1): a return of
 # host_rx_ready judged against the model's edge must fail.
 reset-handshake-bad:
 	$(call bench_bad,reset_handshake_bad,host_link_state_wait_undone.patch,core_reset,returned at .* the model.s edge is)
@@ -127,24 +127,24 @@ reset-return-survivor:
 	python3 $(BENCH_ROOT)/tests/cases/compare_reset_returns.py $(foreach seed,$(RETURN_SEEDS),$(foreach run,$(RETURN_RUNS),\
 	  $(BENCH_DIR)/return_survivor/design/$(run).$(seed).log $(BENCH_DIR)/return_survivor/mutant/$(run).$(seed).log))
 
-# The review's case R1 (a long core reset, then a short host reset while the host side waits, then a read of ID)
+# The review's case S1 (a long core reset, then a short host reset while the host side waits, then a read of ID)
 # from five random start states: release 1.2's handshake must answer the read with reset status in every start,
 # and release 1.3's must pass in every start.
-R1_SEEDS = 1 2 3 4 5
+S1_SEEDS = 1 2 3 4 5
 
-.PHONY: r1-case
-r1-case:
-	rm -rf $(BENCH_DIR)/r1_case && mkdir -p $(BENCH_DIR)/r1_case/fixed/rtl $(BENCH_DIR)/r1_case/release-1.2/rtl
-	cp $(BENCH_BAD_RTL)/*.sv $(BENCH_DIR)/r1_case/fixed/rtl/
-	cp $(BENCH_BAD_RTL)/*.sv $(BENCH_DIR)/r1_case/release-1.2/rtl/
-	patch --fuzz=0 -p1 -d $(BENCH_DIR)/r1_case/release-1.2 < $(BENCH_ROOT)/tests/cases/host_link_state_wait_undone.patch
-	cd $(BENCH_ROOT) && PYTHONPATH=$(BENCH_ROOT)/model python3 -m cpa_model.vectors tests/cases/release-1.3/r1.scn \
-	  -o $(BENCH_DIR)/r1_case/r1.hex
-	cd $(BENCH_ROOT) && for side in fixed release-1.2; do for seed in $(R1_SEEDS); do \
-	  log=$(BENCH_DIR)/r1_case/$$side.$$seed.log; \
-	  $(BENCH_SIM) --two-state=random:$$seed --two-state-module cpa_slice $(addprefix $(BENCH_DIR)/r1_case/$$side/,$(BENCH_RTL)) \
-	    $(BENCH_FILES) --top cpa_slice_tb +test=r1 +vectors=$(BENCH_DIR)/r1_case/ > $$log 2>&1; \
+.PHONY: s1-case
+s1-case:
+	rm -rf $(BENCH_DIR)/s1_case && mkdir -p $(BENCH_DIR)/s1_case/fixed/rtl $(BENCH_DIR)/s1_case/release-1.2/rtl
+	cp $(BENCH_BAD_RTL)/*.sv $(BENCH_DIR)/s1_case/fixed/rtl/
+	cp $(BENCH_BAD_RTL)/*.sv $(BENCH_DIR)/s1_case/release-1.2/rtl/
+	patch --fuzz=0 -p1 -d $(BENCH_DIR)/s1_case/release-1.2 < $(BENCH_ROOT)/tests/cases/host_link_state_wait_undone.patch
+	cd $(BENCH_ROOT) && PYTHONPATH=$(BENCH_ROOT)/model python3 -m cpa_model.vectors tests/cases/release-1.3/s1.scn \
+	  -o $(BENCH_DIR)/s1_case/s1.hex
+	cd $(BENCH_ROOT) && for side in fixed release-1.2; do for seed in $(S1_SEEDS); do \
+	  log=$(BENCH_DIR)/s1_case/$$side.$$seed.log; \
+	  $(BENCH_SIM) --two-state=random:$$seed --two-state-module cpa_slice $(addprefix $(BENCH_DIR)/s1_case/$$side/,$(BENCH_RTL)) \
+	    $(BENCH_FILES) --top cpa_slice_tb +test=s1 +vectors=$(BENCH_DIR)/s1_case/ > $$log 2>&1; \
 	  if [ $$side = fixed ]; then grep -q '^BENCH PASS' $$log || { grep -v 'warning:' $$log | tail -20; exit 1; }; \
 	  else grep -q '^BENCH FAIL' $$log && grep -q 'reset status for the request to 000' $$log || { grep -v 'warning:' $$log | tail -20; exit 1; }; fi; \
-	  echo "r1 $$side start $$seed: $$(grep -m 1 -E '^(BENCH|ERROR.*returned)' $$log)"; \
+	  echo "s1 $$side start $$seed: $$(grep -m 1 -E '^(BENCH|ERROR.*returned)' $$log)"; \
 	done; done
