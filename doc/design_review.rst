@@ -451,6 +451,46 @@ Release 1.3 gives every reset sequence of the host link an outcome (*Interface o
      - ``make lockstep`` and its bad case, on the base and on the patched copy
      - passes (``make eco-lockstep``: 12 of 12 runs, no difference)
 
+Release 2.0 reading
+-------------------
+
+Release 2.0 adds a 100 MHz speed grade. One new layout is signed off at 80 MHz against the specification's limits and at 100 MHz against the grade's limits, and gives the same outputs at every port in every cycle as release 1.3 for the same inputs at the same clock ratio, with the 25-cycle latency, the pins and their order, the outline, the reserved tracks and the LEF abstract unchanged. A reading of the release's plan against both limits files, release 1.3's run records and the held bench added the cases G1 to G4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - G1
+     - The held bench indexes core records by ``clk`` edge and host records by host edge, and sizes a run as (E x T - 3) / 20 + 2 host edges, with E the run's end edge. At T = 10 ns it refuses ``core_reset`` (host records up to edge 45,534 in a run sized to 36,774), ``host_reset``, ``reset_overlap`` and ``stream_stress``. ``workload`` loads, but its last request, at host edge 12,651, lands at ``clk`` edge 25,302 instead of 20,242, 316 frames late, so every later word differs and no power figure comes out. The model fixed T at 12.5 ns.
+     - serious
+     - The model takes the core and host periods as parameters, and at 80 and 50 MHz its vectors stay byte-equal to the locked ones. It writes the grade's twelve runs before any change to the RTL. The grade's premise is equal outputs at every port in every cycle for the same inputs at the same clock ratio. The grade's vectors are not locked, so the lockstep against release 1.3's RTL runs on them as well as on the held runs.
+     - the bench on the folded RTL at the grade's period before any RTL change, the lockstep on both sets of runs, the grade's power from its own workload run
+     - open (runs gv-1 and ls-1 to ls-3 and the 100 MHz release run not yet made)
+   * - G2
+     - At exactly 10 and 20 ns every host edge falls 3 ns after a ``clk`` edge for the whole run, where 12.5 ns gives five phases. The 1,000 drawn reset sequences, the nominal-edge check and the flush term would then be judged at one phase only. The held stream margin of 3,200 ns, one pass at D = 16 and 12.5 ns, spans 1.25 passes at 10 ns.
+     - moderate
+     - The grade's bench and workload runs use a core period of 9.95 ns, which lies within the sign-off command's 1% of the SDC's period and moves the phase by 0.1 ns in every host cycle. The sweep of the flush term is repeated at that ratio over every phase. The looser stream margin is listed as weakness W13, and the lockstep compares the telemetry port in every cycle.
+     - the grade's reset runs and flush sweep, the lockstep on the grade's runs
+     - open (runs gv-1, seq-4 and ls-2 not yet made)
+   * - G3
+     - The worst static drop has been 2.60% on ``vccd1`` at lane 1's table at 120.35, 91.07 and 91.23 mW alike, so it is set by the table's own fixed charge through its corner stubs and not by the block's power. At the grade's 3.75 mW for that macro it becomes about 3.25%, over the 3% limit.
+     - moderate
+     - More and wider joins from the straps into the macros' supply rings, judged on the 100 MHz drop map. The straps, their pitch and the supply pins stay, and the LEF abstract stays equal to release 1.0.2's throughout. A denser strap grid would not help, because each 1.6 um strap already covers the three free met4 tracks of its gap, and a halved pitch would leave 6 of 16 tracks free instead of 9 and change the supply pins.
+     - drop analysis of both configurations, LEF abstract comparison
+     - open (drop runs ir-1 onward and the release runs of both configurations not yet made)
+   * - G4
+     - The sign-off command holds the port registers within 2% of the period or 300 ps of the mean, whichever is less. That is 0.25 ns at 12.5 ns but 0.20 ns at 10 ns, so a rebuilt tree at 0.22 ns would meet the written budget and fail the grade's clock check.
+     - minor
+     - For release 2.0 the ``clk`` port registers lie within 0.20 ns of the mean. ``host_clk`` stays at 0.30 ns.
+     - project clock report, the grade's sign-off
+     - open (clock report of the new layout and the 100 MHz release run not yet made)
+
 Known weaknesses
 ----------------
 
@@ -500,3 +540,6 @@ The verification and layout work found the following weaknesses. None is fixed i
    * - W12
      - The core side's stop edge F for each access kind was taken from the RTL by a probe (run seq-3, 80 stop edges equal to the model's), which is not a standing check. The bench judges F only through the return edges that it sets.
      - run seq-3
+   * - W13
+     - The held bench's stream margin of 3,200 ns, one pass at D = 16 and 12.5 ns, spans 1.25 passes at 10 ns, so the bench's dropped-frame check is looser at the grade. The lockstep against release 1.3 compares the telemetry port in every cycle instead.
+     - found in the release 2.0 reading (row G2), with the lockstep runs ls-1 to ls-3 not yet made
