@@ -408,7 +408,7 @@ Release 1.2 designs the top of the ``clk`` tree (*Specification of cpa_slice*, s
 Release 1.3 reading
 -------------------
 
-Release 1.3 gives every reset sequence of the host link an outcome (*Interface of cpa_slice*, section Resets) and fixes the handshake as an ECO on route-10 (*Specification of cpa_slice*, section Release 1.3). A reading of its plan against the link's RTL, the model and the testbench added the cases S1 to S5. S1 and S2 were traced by hand through the handshake, the synchronizers and the reset cells' figures before any run.
+Release 1.3 gives every reset sequence of the host link an outcome (*Interface of cpa_slice*, section Resets) and fixes the handshake as an ECO on route-10 (*Specification of cpa_slice*, section Release 1.3). A reading of its plan against the link's RTL, the model and the testbench added the cases S1 to S5. S1 and S2 were traced by hand through the handshake, the synchronizers and the reset cells' figures before any run. The ECO of row S4 was later folded into the source (*Specification of cpa_slice*, section Release 1.3), so its patches, stage and sign-off configuration no longer exist.
 
 .. list-table::
    :header-rows: 1

@@ -39,7 +39,7 @@ Every view is written to build/flow/final by the layout flow.
      - ``flow/pin_order.txt``
      - kept in the repository
 
-Release 1.3 is route-10 with the handshake ECO, and its views are written to build/eco/final by ``make eco``, with the same files and the same method. Its LEF abstract is equal to release 1.0.2's, its GDS, netlist and parasitics differ from route-10's only at the 35 added and 10 removed cells and the nets around them, and its Liberty models pass the same comparison against the layout. The views in build/flow/final are release 1.2's.
+Release 1.3 is route-10 with the handshake ECO. Its views were written to build/eco/final by the ECO stage, with the same files and the same method, and ``make signoff`` at commit 67261e4 writes them there again. Its LEF abstract is equal to release 1.0.2's, its GDS, netlist and parasitics differ from route-10's only at the 35 added and 10 removed cells and the nets around them, and its Liberty models pass the same comparison against the layout. Since the ECO was folded into the source (commit db3402e, *Specification of cpa_slice*, section Release 1.3), there is no ECO stage, and build/flow/final holds the views of the layout that the flow builds from that source.
 
 ``make handoff`` makes the views of the first six rows in one run. The corners are ss at 1.60 V and 100 C, tt at 1.80 V and 25 C, and ff at 1.95 V and -40 C. The SRAMs have a typical Liberty view only, and that view is used at all three corners, so every figure that depends on an SRAM's timing or power is an estimate.
 

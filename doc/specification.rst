@@ -706,23 +706,23 @@ The spread and the routed arrival against the estimate miss their targets. The r
 Release 1.3
 -----------
 
-Release 1.3 gives every sequence of the two resets an outcome at the host link and fixes a fault of the link's handshake that one such sequence shows. The outcomes are in *Interface of cpa_slice*, section Resets, and derived in *Integration notes*, section Resets. The fix is made as an ECO on route-10, so that release 1.2's RTL, scripts and layout stay as they are and are rebuilt unchanged.
+Release 1.3 gives every sequence of the two resets an outcome at the host link and fixes a fault of the link's handshake that one such sequence shows. The outcomes are in *Interface of cpa_slice*, section Resets, and derived in *Integration notes*, section Resets. The fix was made as an ECO on route-10, so that release 1.2's RTL, scripts and layout stayed as they were and were rebuilt unchanged. The ECO's changes have since been folded into the source, and the handshake below is the one in ``rtl/``.
 
 Handshake
 ~~~~~~~~~
 
-Release 1.2's handshake let a side in ``wait`` ignore its own reset. After a long core reset, a short host reset while the host side waited left the host side to go on to ``run`` while the core side stopped on that reset and stayed in ``clear``. ``host_rx_ready`` rose, a request was taken with both resets high, the link flushed again and the request was answered with status ``0x00000005`` (*Design review*, row S1). In release 1.3 a side in ``wait`` goes back to ``clear`` on its own reset, or when it sees the other side in ``stop``, which the other side enters only when it leaves ``run`` for a reset. Every other transition is release 1.2's, so a reset asserted while the link runs returns exactly as before, and the lockstep comparison with release 1.0.2 on release 1.2's twelve bench runs stays equal.
+Release 1.2's handshake let a side in ``wait`` ignore its own reset. After a long core reset, a short host reset while the host side waited left the host side to go on to ``run`` while the core side stopped on that reset and stayed in ``clear``. ``host_rx_ready`` rose, a request was taken with both resets high, the link flushed again and the request was answered with status ``0x00000005`` (*Design review*, row S1). In release 1.3 a side in ``wait`` goes back to ``clear`` on its own reset, or when it sees the other side in ``stop``, which the other side enters only when it leaves ``run`` for a reset. Every other transition is release 1.2's, so a reset asserted while the link runs returns exactly as before, and the lockstep comparison with release 1.0.2 on release 1.2's twelve bench runs was equal (run full-20).
 
 A core reset asserted while an earlier reset's flush is still in progress can cost one more round of the handshake, since the host side acts on the core side's state two host edges late and can reach ``run`` on a ``wait`` that the core side has already left. The deadline of such a reset counts two more host periods (*Interface of cpa_slice*, section Resets).
 
 ECO
 ~~~
 
-The changed RTL, testbench, model and bench scenarios are patches in ``eco/``, listed in order in ``eco/series``. ``make eco`` applies them with no fuzz to a copy of the sources in ``build/eco/src``, synthesizes the copy with the base's script and settings, and proves with the equivalence checker that only the four handshake state registers named in ``eco/registers`` changed their next state: the two netlists differ at exactly those registers, and are equal once their data pins are cut. A script on route-10's routed database (``flow/eco.tcl``) then copies the fan-in cones of those registers from the new netlist. Each cone cell that already exists in the layout on the same signals is reused, the scan flops stay and only their data pins are moved to the new cones, the gates left without a load are removed, the new cells are placed with every other cell locked, and only the changed nets are routed. Fill, antenna repair, the GDS and the hand-off views follow as in the base flow.
+The changed RTL, testbench, model and bench scenarios were kept as an ordered series of patches, which the build applied with no fuzz to a copy of the sources. The copy was synthesized with the base's script and settings, and the equivalence checker proved that only the four handshake state registers changed their next state. The two netlists differed at exactly those registers, and were equal once their data pins were cut. A script on route-10's routed database then copied the fan-in cones of those registers from the new netlist. Each cone cell that already existed in the layout on the same signals was reused, the scan flops stayed and only their data pins were moved to the new cones, the gates left without a load were removed, the new cells were placed with every other cell locked, and only the changed nets were routed. Fill, antenna repair, the GDS and the hand-off views followed as in the base flow.
 
-The ECO adds 35 cells (32 of the cones, one slew buffer and two hold buffers on the new nets), removes 10, and moves or resizes none, and the router rewires 155 nets. The scan chains, the clock tree and every other placed cell stay as route-10 has them.
+The ECO added 35 cells (32 of the cones, one slew buffer and two hold buffers on the new nets), removed 10, and moved or resized none, and the router rewired 155 nets. The scan chains, the clock tree and every other placed cell stayed as route-10 has them.
 
-The ECO has its own sign-off configuration, ``signoff/cpa_slice_eco.toml``, with the block's limits. Its ``[frozen]`` table starts from route-10's DEF and keeps ports, pins, pin order, outline, placement and clock tree, with the removed gates listed. Its targets, beside every limit of the block, are the latest ``clk`` register and hold at the fast corner within 10 ps of route-10's (3.001 ns and +0.061 ns) and the workload's power within 0.1 mW of 91.23 mW.
+The ECO had its own sign-off configuration with the block's limits. Its ``[frozen]`` table started from route-10's DEF and kept ports, pins, pin order, outline, placement and clock tree, with the removed gates listed. Its targets, beside every limit of the block, were the latest ``clk`` register and hold at the fast corner within 10 ps of route-10's (3.001 ns and +0.061 ns) and the workload's power within 0.1 mW of 91.23 mW.
 
 .. list-table::
    :header-rows: 1
@@ -753,3 +753,5 @@ The ECO has its own sign-off configuration, ``signoff/cpa_slice_eco.toml``, with
      - 35, 10, 0
 
 The figures of route-10 come from run full-19 and those of the ECO from run full-20.
+
+The series was later folded into ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` (commit db3402e), and the vectors that the folded model writes are byte-equal to the locked ones. The patches, the ECO stage and its sign-off configuration were removed then, together with the separate run of ``count_borrow``, whose cases run inside ``packets``. Route-10 with the ECO, as signed off, is built by ``make signoff`` at commit 67261e4.

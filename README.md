@@ -69,9 +69,9 @@ Open: three of release 1.2's clock targets are missed, on route-10 and equally w
 
 ## Use
 
-The test command is `bash .ci/run`, which runs `make ci`: the model's self-test, the vector check, `signoff run --only lock,design,bench,mutants,coverage`, `count_borrow` on the held bench, the lockstep comparison with release 1.0.2 and its bad cases, synthesis and its equivalence proof, the flow through placement with the floorplan check, the feed-point check and `signoff run --early`, the placed netlist's equivalence to the synthesized one and its bad case, the bench's transfer, return-deadline and nominal-return-edge checks' bad cases, and the scan, four-state, compliance and converter-port checks with their bad cases. For release 1.3 it then makes the patched copy (`make eco-src`, with its bad case), runs the copy's model self-test, `signoff run signoff/cpa_slice_eco.toml --only lock,design,bench,mutants,coverage`, the bench's bad cases in the copy with the S1 case from five starts, the lockstep of the copy's RTL with release 1.0.2, and the synthesis of the copy with the proof that only the four handshake state registers changed, with its bad case.
+The test command is `bash .ci/run`, which runs `make ci`: the model's self-test, the vector check, `signoff run --only lock,design,bench,mutants,coverage`, the bench's bad cases for the transfer rule, the return deadlines, the nominal return edge and the reset sequences, the review's case S1 from five random starts on release 1.3's and release 1.2's handshakes, the lockstep comparison with release 1.0.2 and its bad cases, synthesis and its equivalence proof, the flow through placement with the floorplan check, the feed-point check and `signoff run --early`, the placed netlist's equivalence to the synthesized one and its bad case, and the scan, four-state, compliance and converter-port checks with their bad cases.
 
-`make signoff` rebuilds every result from a clean checkout to GDS, then runs the routed netlist's equivalence and its bad case, the lockstep comparison, the project checks (feed points, scan shift, four states, compliance, converter ports, clock report, Liberty comparison, four-copy trial, LEF abstract, each with its bad case), the sign-off command, and the power breakdown of the sign-off command's power run with its bad case. Its exit code is 0 exactly when every one of those project checks passed. The sign-off command's verdict is its own last line, printed again at the end, and only `SIGNOFF PASS` means signed off; a verdict of FAIL or OPEN does not change the exit code. The bad case of the routed netlist's proof judges the verdict (exit 1 or 2) and that every differing point lies in the changed cell's fan-out, not the suspects that the checker's diagnosis names, which differ from run to run (run eqbad-1). After the base, `make signoff` builds the ECO on route-10 (`make eco`), runs the copy's model self-test, bad cases and lockstep, the base's project checks on the ECO layout, the bad cases of the copy and of the register proof, the sign-off command on `signoff/cpa_slice_eco.toml` and the ECO's power breakdown, and its exit code covers these checks too. `make handoff` builds the views and runs the Liberty comparison, the four-copy trial and the compliance report.
+`make signoff` rebuilds every result from a clean checkout to GDS, then runs the routed netlist's equivalence and its bad case, the lockstep comparison, the project checks (feed points, scan shift, four states, compliance, converter ports, clock report, Liberty comparison, four-copy trial, LEF abstract, each with its bad case), the sign-off command, and the power breakdown of the sign-off command's power run with its bad case. Its exit code is 0 exactly when every one of those project checks passed. The sign-off command's verdict is its own last line, printed again at the end, and only `SIGNOFF PASS` means signed off; a verdict of FAIL or OPEN does not change the exit code. The bad case of the routed netlist's proof judges the verdict (exit 1 or 2) and that every differing point lies in the changed cell's fan-out, not the suspects that the checker's diagnosis names, which differ from run to run (run eqbad-1). `make handoff` builds the views and runs the Liberty comparison, the four-copy trial and the compliance report. Release 1.3's ECO has been part of the source since commit db3402e, so the build has no ECO stage. Route-10 with the ECO, as signed off, is built by `make signoff` at commit 67261e4.
 
 The project needs the `signoff` command, Verilator, Python 3, OpenROAD-flow-scripts with OpenROAD and KLayout, the sky130A PDK with sky130_fd_sc_hd and the sky130 SRAM macros, and the team's synthesis, place-and-route, simulation and equivalence tools, whose versions and steps are listed in `tools/README.rst`.
 
@@ -80,7 +80,6 @@ The project needs the `signoff` command, Verilator, Python 3, OpenROAD-flow-scri
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, correction loops, design review, integration notes |
-| `eco/` | release 1.3's patches to the RTL, bench, model and scenarios, in the order of `eco/series`, and the registers that they may change |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model and vector generator |
 | `tb/`, `tests/` | testbench, scenarios and vectors, scan and four-state harnesses, bad cases for the checks |
