@@ -408,7 +408,7 @@ Release 1.2 designs the top of the ``clk`` tree (*Specification of cpa_slice*, s
 Release 1.3 reading
 -------------------
 
-Release 1.3 gives every reset sequence of the host link an outcome (*Interface of cpa_slice*, section Resets) and fixes the handshake as an ECO on route-10 (*Specification of cpa_slice*, section Release 1.3). A reading of its plan against the link's RTL, the model and the testbench added the cases R1 to R5. R1 and R2 were traced by hand through the handshake, the synchronizers and the reset cells' figures before any run.
+Release 1.3 gives every reset sequence of the host link an outcome (*Interface of cpa_slice*, section Resets) and fixes the handshake as an ECO on route-10 (*Specification of cpa_slice*, section Release 1.3). A reading of its plan against the link's RTL, the model and the testbench added the cases S1 to S5. S1 and S2 were traced by hand through the handshake, the synchronizers and the reset cells' figures before any run. The ECO of row S4 was later folded into the source (*Specification of cpa_slice*, section Release 1.3), so its patches, stage and sign-off configuration no longer exist.
 
 .. list-table::
    :header-rows: 1
@@ -420,36 +420,76 @@ Release 1.3 gives every reset sequence of the host link an outcome (*Interface o
      - Fix
      - Covered by
      - State
-   * - R1
+   * - S1
      - After a long core reset (``rst_n`` released at 1,017 ns), ``host_rst_n`` is low from 1,089.5 to 1,097 ns. The host side is in ``wait``, which ignores its own reset, and goes to ``run`` at 1,123 ns, while the core side sees the host reset, stops at 1,125 ns and stays in ``clear``. ``host_rx_ready`` is 1 at 1,143 ns, a read of ``ID`` is taken with both resets high, the link flushes again and the read is answered with status ``0x00000005``.
      - serious
      - A side in ``wait`` goes back to ``clear`` on its own reset or when it sees the other side in ``stop``. The return terms are derived from the fixed handshake, and the interface states that ``host_rx_ready`` rises once after the last release and that status 5 answers only requests taken before a core reset.
      - bench run of the sequence from random starts, failing on release 1.2's handshake; the reset runs' single-rise and status checks
-     - passes (run rf-1: the R1 sequence fails release 1.2's handshake from six starts, with status 5 on the read, and passes the fixed one; ``make eco-bench-bad`` fails release 1.2's handshake)
-   * - R2
+     - passes (run rf-1: the S1 sequence fails release 1.2's handshake from six starts, with status 5 on the read, and passes the fixed one; ``make eco-bench-bad`` fails release 1.2's handshake)
+   * - S2
      - With ``rst_n`` released at 1,005.000 ns, ``host_rst_n`` falling at 1,004.995 ns (a 5 ps overlap) resets the link and returns by 1,143 ns, while falling at 1,005.005 ns returns at 1,323 ns. Silicon cannot tell the two apart, since the reset pins of dfrtp_1 need 0.372 ns at the slow corner, so the overlap case can come back 123 ns after its deadline.
      - serious
      - The interface states input rules: a minimum pulse width of each reset, and a minimum overlap or gap wherever one reset changes near a change of the other. The runs draw overlaps and gaps only at or above that minimum.
      - the reset runs' draw rule, the input rules derived in the integration notes
      - passes (runs seq-1 and seq-2: 1,000 drawn sequences, none refused; ``reset-draws-bad`` refuses releases 2 ns apart)
-   * - R3
+   * - S3
      - The model refuses a reset inside a telemetry packet (about 48% of random instants at D = 16 with streaming) and a held word within 20 ns of its fetch, and the bench has only a range for F with a request open, failing in 9 of 16 frame phases. 1,000 judged sequences with traffic could only be reached by drawing those cases away.
      - serious
      - The interface gives the outcome of a cut telemetry packet and F exactly for each access kind, the model refuses nothing, and each reset run prints its refused draws.
      - model self-tests of the new cases, the reset runs' refused-draw count
      - passes (37 model self-tests; 0 refused draws in every reset run)
-   * - R4
+   * - S4
      - Fixing ``rtl/`` in place makes ``make signoff`` synthesize the base from the new RTL, so route-10 can no longer be rebuilt, and the base fails the ``rtl`` and ``equiv`` checks against a layout older than its RTL. The frozen placement check fails on every removed gate if only the new cells are excepted, and a register copied from the resynthesized netlist, which has no scan, drops out of its chain.
      - serious
      - The change is an ECO. The RTL, testbench and model changes are patches in ``eco/`` applied to a copy, the base is unchanged, a scripted stage edits route-10's routed database, and the ECO has its own sign-off configuration whose ``[frozen]`` table lists the removed gates. Scan flops are kept and only their D cones replaced.
      - the ECO configuration's sign-off (frozen, equiv, rtl and every other check), the base's sign-off rebuilding route-10
      - passes (ECO: 35 cells added, 10 removed, none moved, frozen 7 of 7; route-10 rebuilt byte for byte in runs full-19 and full-20)
-   * - R5
-     - The lockstep comparison takes its runs from the design description and passes only with no difference. Once the reset runs carry the new sequences and R1 is fixed, releases 1.0.2 and 1.3 differ at ``host_rx_ready``, and ``make lockstep`` fails.
+   * - S5
+     - The lockstep comparison takes its runs from the design description and passes only with no difference. Once the reset runs carry the new sequences and S1 is fixed, releases 1.0.2 and 1.3 differ at ``host_rx_ready``, and ``make lockstep`` fails.
      - moderate
      - The lockstep stays on release 1.2's twelve vector files, unchanged, which hold no sequence outside the old premise. The new sequences are judged by the bench alone.
      - ``make lockstep`` and its bad case, on the base and on the patched copy
      - passes (``make eco-lockstep``: 12 of 12 runs, no difference)
+
+Release 2.0 reading
+-------------------
+
+Release 2.0 adds a 100 MHz speed grade. One new layout is signed off at 80 MHz against the specification's limits and at 100 MHz against the grade's limits, and gives the same outputs at every port in every cycle as release 1.3 for the same inputs at the same clock ratio, with the 25-cycle latency, the pins and their order, the outline, the reserved tracks and the LEF abstract unchanged. A reading of the release's plan against both limits files, release 1.3's run records and the held bench added the cases G1 to G4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - G1
+     - The held bench indexes core records by ``clk`` edge and host records by host edge, and sizes a run as (E x T - 3) / 20 + 2 host edges, with E the run's end edge. At T = 10 ns it refuses ``core_reset`` (host records up to edge 45,534 in a run sized to 36,774), ``host_reset``, ``reset_overlap`` and ``stream_stress``. ``workload`` loads, but its last request, at host edge 12,651, lands at ``clk`` edge 25,302 instead of 20,242, 316 frames late, so every later word differs and no power figure comes out. The model fixed T at 12.5 ns.
+     - serious
+     - The model takes the core and host periods as parameters, and at 80 and 50 MHz its vectors stay byte-equal to the locked ones. It writes the grade's twelve runs before any change to the RTL. The grade's premise is equal outputs at every port in every cycle for the same inputs at the same clock ratio. The grade's vectors are not locked, so the lockstep against release 1.3's RTL runs on them as well as on the held runs.
+     - the bench on the folded RTL at the grade's period before any RTL change, the lockstep on both sets of runs, the grade's power from its own workload run
+     - open (runs gv-1 and ls-1 to ls-3 and the 100 MHz release run not yet made)
+   * - G2
+     - At exactly 10 and 20 ns every host edge falls 3 ns after a ``clk`` edge for the whole run, where 12.5 ns gives five phases. The 1,000 drawn reset sequences, the nominal-edge check and the flush term would then be judged at one phase only. The held stream margin of 3,200 ns, one pass at D = 16 and 12.5 ns, spans 1.25 passes at 10 ns.
+     - moderate
+     - The grade's bench and workload runs use a core period of 9.95 ns, which lies within the sign-off command's 1% of the SDC's period and moves the phase by 0.1 ns in every host cycle. The sweep of the flush term is repeated at that ratio over every phase. The looser stream margin is listed as weakness W13, and the lockstep compares the telemetry port in every cycle.
+     - the grade's reset runs and flush sweep, the lockstep on the grade's runs
+     - open (runs gv-1, seq-4 and ls-2 not yet made)
+   * - G3
+     - The worst static drop has been 2.60% on ``vccd1`` at lane 1's table at 120.35, 91.07 and 91.23 mW alike, so it is set by the table's own fixed charge through its corner stubs and not by the block's power. At the grade's 3.75 mW for that macro it becomes about 3.25%, over the 3% limit.
+     - moderate
+     - More and wider joins from the straps into the macros' supply rings, judged on the 100 MHz drop map. The straps, their pitch and the supply pins stay, and the LEF abstract stays equal to release 1.0.2's throughout. A denser strap grid would not help, because each 1.6 um strap already covers the three free met4 tracks of its gap, and a halved pitch would leave 6 of 16 tracks free instead of 9 and change the supply pins.
+     - drop analysis of both configurations, LEF abstract comparison
+     - open (drop runs ir-1 onward and the release runs of both configurations not yet made)
+   * - G4
+     - The sign-off command holds the port registers within 2% of the period or 300 ps of the mean, whichever is less. That is 0.25 ns at 12.5 ns but 0.20 ns at 10 ns, so a rebuilt tree at 0.22 ns would meet the written budget and fail the grade's clock check.
+     - minor
+     - For release 2.0 the ``clk`` port registers lie within 0.20 ns of the mean. ``host_clk`` stays at 0.30 ns.
+     - project clock report, the grade's sign-off
+     - open (clock report of the new layout and the 100 MHz release run not yet made)
 
 Known weaknesses
 ----------------
@@ -500,3 +540,6 @@ The verification and layout work found the following weaknesses. None is fixed i
    * - W12
      - The core side's stop edge F for each access kind was taken from the RTL by a probe (run seq-3, 80 stop edges equal to the model's), which is not a standing check. The bench judges F only through the return edges that it sets.
      - run seq-3
+   * - W13
+     - The held bench's stream margin of 3,200 ns, one pass at D = 16 and 12.5 ns, spans 1.25 passes at 10 ns, so the bench's dropped-frame check is looser at the grade. The lockstep against release 1.3 compares the telemetry port in every cycle instead.
+     - found in the release 2.0 reading (row G2), with the lockstep runs ls-1 to ls-3 not yet made
