@@ -3,6 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 CONFIG := signoff/cpa_slice.toml
+GRADE_CONFIG := signoff/cpa_slice_100mhz.toml
 SCENARIOS := $(wildcard tests/cases/*.scn)
 VECTORS := $(SCENARIOS:.scn=.hex)
 export PYTHONPATH := $(CURDIR)/model
@@ -15,7 +16,7 @@ include tools/lockstep.mk
 include tools/handoff.mk
 include scripts/handoff.mk
 
-.PHONY: power-checks ci-equiv-layout feed-points ci-feed check-feed check-feed-bad help model vectors check-vectors bench ci ci-signoff early floorplan-checks project-checks signoff handoff gds netlist lef liberty spef
+.PHONY: ci-signoff-100mhz power-checks ci-equiv-layout feed-points ci-feed check-feed check-feed-bad help model vectors check-vectors bench ci ci-signoff early floorplan-checks project-checks signoff handoff gds netlist lef liberty spef
 
 # Targets run one at a time, in the order of a serial run, whatever -j is
 # given. Each tool takes the threads that its own variable sets (FLOW_CORES,
@@ -61,18 +62,30 @@ bench:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff-ci
 
+# the 100 MHz grade's bench on its own vectors at 9.95 ns
+ci-signoff-100mhz:
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-ci-100mhz
+
 early: $(PLACED_DEF) $(SRAM_COPIES)
-	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff-early
+	signoff run $(GRADE_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff-early-100mhz
 
 floorplan-checks: flow-check flow-check-bad
 
-project-checks: check-feed check-feed-bad checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports check-cnv-ports-bad clock-report clock-report-bad \
+project-checks: check-feed check-feed-bad checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports check-cnv-ports-bad clock-report clock-report-80mhz clock-report-bad \
   compare-views four-copies four-copies-bad lef-abstract lef-abstract-bad
+
+# the clock report at 80 MHz, where the port registers' bound is 0.25 ns
+.PHONY: clock-report-80mhz
+clock-report-80mhz:
+	$(MAKE) --no-print-directory clock-report CLOCK_SDC=$(CURDIR)/constraints/func.sdc CLOCK_LOG=clock_report_80mhz
 
 # the breakdown reads the sign-off command's power report, so these run after it
 power-checks: power-breakdown power-breakdown-bad
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN=build/signoff/cpa_slice_100mhz \
+	  POWER_LIMITS=signoff/cpa_slice_100mhz.limits.toml POWER_DIR=build/power-100mhz
 
-CI_STEPS := model check-vectors ci-signoff tx-hold-bad reset-return-bad reset-edge-bad reset-sequence-bad s1-case lockstep lockstep-bad synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks ci-feed checks ci-equiv-layout scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
+CI_STEPS := model check-vectors ci-signoff ci-signoff-100mhz tx-hold-bad reset-return-bad reset-edge-bad reset-sequence-bad s1-case lockstep lockstep-bad synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks ci-feed checks ci-equiv-layout scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
 
 # in CI the placed netlist, with its scan chains, stands in for the routed one
 ci-equiv-layout: $(CHECKS_DIR)/scan/cpa_slice.v
@@ -87,12 +100,19 @@ ci: $(CI_STEPS)
 # one of them gives. The exit code is 0 exactly when every project check passed;
 # the sign-off command's verdict is its own last line, and only SIGNOFF PASS
 # signs the block off.
-signoff: synth equiv kit flow-import flow-floorplan flow-place flow-def flow-cts flow-grt flow-route flow-final flow-views flow-report
-	status=0; $(MAKE) -k equiv-layout equiv-layout-bad lockstep lockstep-bad project-checks || status=1; \
+# Both configurations sign off the one layout: the specification's limits at
+# 80 MHz and the grade's at 100 MHz, each with its own verdict.
+signoff: synth equiv kit flow-import flow-floorplan flow-place flow-def flow-cts flow-grt flow-route flow-final flow-views
+	status=0; $(MAKE) -k flow-report flow-report-80mhz equiv-layout equiv-layout-bad lockstep lockstep-bad project-checks || status=1; \
 	  signoff run $(CONFIG) -j $(SIGNOFF_CORES); verdict=$$?; \
+	  signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES); grade_verdict=$$?; \
 	  $(MAKE) -k power-checks || status=1; \
-	  echo "sign-off command exit $$verdict; project checks $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	  echo "sign-off command exit $$verdict at 80 MHz, $$grade_verdict at 100 MHz; project checks $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	  exit $$status
+
+.PHONY: flow-report-80mhz
+flow-report-80mhz:
+	$(MAKE) --no-print-directory flow-report REPORT_GRADE=
 
 # hand-off views in build/flow/final: GDS, netlist and SDC, then LEF, Liberty and SPEF per corner;
 # then the models against the layout, the four-copy trial and its bad case, and the rule report

@@ -39,3 +39,7 @@ release 1.1 with the clock tree ECO (clk insertion 3.436 ns),route-9b,final,0.83
 designed clk top trials on route-9b's placement (regions, gate copies, balancing),cts-9,final,,,,,,
 release 1.2 with the designed clk top (clk latest register 3.001 ns),route-10,final,0.481,0.000,0.056,24,0,1070976
 release 1.3: route-10 with the handshake ECO (35 cells added, 10 removed, none moved),eco-1,final,0.481,0.000,0.057,,0,1071128
+route-10 timed against the 100 MHz grade's constraints (2727 endpoints below 0 in 19 units),pl-1,final,-2.019,-1669.680,0.056,,,
+folded RTL synthesized at 10 ns (72682 cells) and placed on route-10's floorplan,pl-2,placement,0.248,0.000,,,,
+the same after the clk tree,pl-3,global route,0.315,0.000,0.100,,,
+first layout against the 100 MHz constraints with release 1.3's RTL,route-11,final,0.076,0.000,0.066,,0,
