@@ -198,16 +198,18 @@ $(FINAL_FILES) &: $(FINISHED) $(FLOW_RESULTS)/6_final.gds $(FLOW_SCRIPTS_DIR)/gd
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 VIEW_CORNERS = slow:ss_100C_1v60:max fast:ff_n40C_1v95:min typical:tt_025C_1v80:nom
-VIEW_FILES = $(addprefix $(FLOW_FINAL)/,views.sdc cpa_slice.lef \
+VIEW_FILES = $(addprefix $(FLOW_FINAL)/,views.sdc cpa_slice.lef cpa_slice_80mhz.sdc cpa_slice_100mhz.sdc \
   $(foreach corner,slow fast typical,cpa_slice_$(corner).lib cpa_slice_$(corner).spef))
 # The models are written without the block's own OCV, as for any cell: the
 # chip's timing applies its derates to them. Derated here, their output arcs
 # carried none of it while their input checks did.
 flow-views: $(VIEW_FILES)
 
-$(VIEW_FILES) &: $(FLOW_FINAL)/cpa_slice.odb $(PROJECT_ROOT)/constraints/func.sdc \
+$(VIEW_FILES) &: $(FLOW_FINAL)/cpa_slice.odb $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/func_100mhz.sdc \
   $(FLOW_SCRIPTS_DIR)/views.tcl $(FLOW_SCRIPTS_DIR)/abstract.tcl $(SRAM_COPIES)
-	grep -v -e set_driving_cell -e set_timing_derate $(PROJECT_ROOT)/constraints/func.sdc > $(FLOW_FINAL)/views.sdc
+	cp $(PROJECT_ROOT)/constraints/func.sdc $(FLOW_FINAL)/cpa_slice_80mhz.sdc
+	cp $(PROJECT_ROOT)/constraints/func_100mhz.sdc $(FLOW_FINAL)/cpa_slice_100mhz.sdc
+	grep -v -e set_driving_cell -e set_timing_derate $(PROJECT_ROOT)/constraints/func_100mhz.sdc > $(FLOW_FINAL)/views.sdc
 	cd $(FLOW_FINAL) && for view in $(VIEW_CORNERS); do \
 	  corner=$${view%%:*}; rest=$${view#*:}; library=$${rest%%:*}; rules=$${rest#*:}; \
 	  VIEW_CORNER=$$corner VIEW_SCRIPTS=$(PROJECT_ROOT)/flow VIEW_DB=cpa_slice.odb VIEW_SDC=views.sdc VIEW_OUT=$(FLOW_FINAL) \
@@ -229,10 +231,11 @@ CLOCK_REPORT = PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) -exit -no_init -threads $(
   $(PROJECT_ROOT)/scripts/clock_report.tcl
 CLOCK_CASES = $(PROJECT_ROOT)/tests/cases
 
+CLOCK_LOG ?= clock_report
 clock-report: $(FLOW_FINAL)/cpa_slice.odb $(FLOW_FINAL)/cpa_slice_slow.spef $(SRAM_COPIES)
-	$(CLOCK_REPORT) > $(FLOW_LOGS)/clock_report.log; status=$$?; \
-	  grep -E '^(PASS|FAIL|TARGET)|passed' $(FLOW_LOGS)/clock_report.log; \
-	  test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(FLOW_LOGS)/clock_report.log
+	$(CLOCK_REPORT) > $(FLOW_LOGS)/$(CLOCK_LOG).log; status=$$?; \
+	  grep -E '^(PASS|FAIL|TARGET)|passed' $(FLOW_LOGS)/$(CLOCK_LOG).log; \
+	  test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(FLOW_LOGS)/$(CLOCK_LOG).log
 
 # The region tables are read on the release layout with the chain below the
 # clk port renamed into a top tree and tap, so that each table's own faults
