@@ -2,15 +2,16 @@ proc overlaps {a1 a2 b1 b2} {
   return [expr {$a1 < $b2 && $b1 < $a2}]
 }
 
-# lowest met3 ring shape of a supply pin, in master coordinates
-proc ring_shape {master net_name} {
+# met3 ring shape of a supply pin along the bottom or top edge, in master coordinates
+proc ring_shape {master net_name edge} {
   set best {}
   foreach mpin [[$master findMTerm $net_name] getMPins] {
     foreach box [$mpin getGeometry] {
       if {[[$box getTechLayer] getName] ne "met3"} {
         continue
       }
-      if {$best eq "" || [$box yMin] < [lindex $best 1]} {
+      if {$best eq "" || ($edge eq "bottom" && [$box yMin] < [lindex $best 1]) ||
+          ($edge eq "top" && [$box yMin] > [lindex $best 1])} {
         set best [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
@@ -18,10 +19,10 @@ proc ring_shape {master net_name} {
   return $best
 }
 
-# a side is open where the LEF copy has no met3 obstruction across both rings
-proc side_is_open {master side spacing} {
+# a corner is open where the LEF copy has no met3 obstruction across both rings
+proc corner_is_open {master side edge spacing} {
   foreach net_name {vssd1 vccd1} {
-    lassign [ring_shape $master $net_name] x1 y1 x2 y2
+    lassign [ring_shape $master $net_name $edge] x1 y1 x2 y2
     if {$side eq "left"} {
       set window [list 0 [expr {$y1 - $spacing}] $x1 [expr {$y2 + $spacing}]]
     } else {

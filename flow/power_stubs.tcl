@@ -43,14 +43,17 @@ foreach inst [$block getInsts] {
   if {[$master getType] ne "BLOCK"} {
     continue
   }
-  set box [$inst getBBox]
-  foreach side {left right} {
-    if {![side_is_open $master $side $spacing]} {
+  # Every corner gets a stub into each ring, so that both met3 bands of a ring
+  # are fed from both ends. Fed at one corner, the 683 um band of a 512x32
+  # macro held over four fifths of the macro's static drop.
+  foreach corner {{left bottom} {left top} {right bottom} {right top}} {
+    lassign $corner side edge
+    if {![corner_is_open $master $side $edge $spacing]} {
       continue
     }
     foreach net_name {vssd1 vccd1} {
       set net [$block findNet $net_name]
-      lassign [ring_shape $master $net_name] x1 y1 x2 y2
+      lassign [ring_shape $master $net_name $edge] x1 y1 x2 y2
       set ring_width [expr {$y2 - $y1}]
       if {$side eq "left"} {
         set inner [expr {$x1 + $ring_width}]
@@ -114,8 +117,8 @@ foreach inst [$block getInsts] {
         }
       }
       incr stub_count
-      utl::info FLW 922 [format "stub %s %s %s: %.2f um to the strap at x %.2f" [$inst getName] \
-        $net_name $side [expr {($sx2 - $sx1) / double($dbu)}] [expr {([$strap xMin] + [$strap xMax]) / 2.0 / $dbu}]]
+      utl::info FLW 922 [format "stub %s %s %s %s: %.2f um to the strap at x %.2f" [$inst getName] \
+        $net_name $side $edge [expr {($sx2 - $sx1) / double($dbu)}] [expr {([$strap xMin] + [$strap xMax]) / 2.0 / $dbu}]]
     }
   }
 }

@@ -13,21 +13,22 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  lassign [ring_shape $master vssd1] - low
-  lassign [ring_shape $master vccd1] - - - high
-  foreach side {left right} {
-    if {![side_is_open $master $side [expr {round(0.3 * $dbu)}]]} {
+  foreach corner {{left bottom} {left top} {right bottom} {right top}} {
+    lassign $corner side edge
+    if {![corner_is_open $master $side $edge [expr {round(0.3 * $dbu)}]]} {
       continue
     }
+    lassign [ring_shape $master vssd1 $edge] - vss_low - vss_high
+    lassign [ring_shape $master vccd1 $edge] - vcc_low - vcc_high
     set local_x [expr {$side eq "left" ? 0 : [$master getWidth]}]
-    lassign [to_die $inst $local_x $low] edge y1
-    lassign [to_die $inst $local_x $high] - y2
-    if {$edge == [$box xMin]} {
-      set x1 [expr {$edge - $reach}]
-      set x2 $edge
+    lassign [to_die $inst $local_x [expr {min($vss_low, $vcc_low)}]] edge_x y1
+    lassign [to_die $inst $local_x [expr {max($vss_high, $vcc_high)}]] - y2
+    if {$edge_x == [$box xMin]} {
+      set x1 [expr {$edge_x - $reach}]
+      set x2 $edge_x
     } else {
-      set x1 $edge
-      set x2 [expr {$edge + $reach}]
+      set x1 $edge_x
+      set x2 [expr {$edge_x + $reach}]
     }
     lappend corridors [list $x1 [expr {min($y1, $y2) - $margin}] $x2 [expr {max($y1, $y2) + $margin}]]
   }

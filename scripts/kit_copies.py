@@ -8,11 +8,9 @@ import sys
 
 MACROS = ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8")
 
-# stubs enter beside the port-0 (bottom) edge, see flow/power_stubs.tcl
-STUB_SIDES = {
-    "sky130_sram_2kbyte_1rw1r_32x512_8": ("left",),
-    "sky130_sram_1kbyte_1rw1r_32x256_8": ("left", "right"),
-}
+# Stubs enter both met3 rings at all four corners, see flow/power_stubs.tcl.
+# The GDS of both macros has no met3 but the rings' own in these windows.
+STUB_SIDES = ("left", "right")
 
 ANTENNA_GATE_AREA = 0.06
 MET3_SPACING = 0.3
@@ -31,28 +29,29 @@ def parse_rect(text):
 
 
 def ring_bands(lef, net):
-    """Lowest met3 ring rectangle of a supply pin, as (x1, y1, x2, y2)."""
+    """Lowest and highest met3 ring rectangles of a supply pin, as (x1, y1, x2, y2)."""
     block = re.search(r"PIN %s\b(.*?)END %s" % (net, net), lef, re.S)
     if not block:
         sys.exit("no supply pin %s" % net)
     rects = re.findall(r"LAYER met3 ;\s*RECT\s+([-\d.\s]+);", block.group(1))
     if not rects:
         sys.exit("supply pin %s has no met3 ring" % net)
-    return min((parse_rect(rect) for rect in rects), key=lambda rect: rect[1])
+    bands = [parse_rect(rect) for rect in rects]
+    return min(bands, key=lambda rect: rect[1]), max(bands, key=lambda rect: rect[1])
 
 
 def stub_windows(lef, sides):
-    """Openings in master coordinates, one per supply ring and entry side."""
+    """Openings in master coordinates, one per met3 ring band and entry side."""
     width = float(re.search(r"SIZE\s+([\d.]+)\s+BY", lef).group(1))
     windows = []
     for net in ("vssd1", "vccd1"):
-        x1, y1, x2, y2 = ring_bands(lef, net)
-        for side in sides:
-            if side == "left":
-                window = (0.0, y1 - MET3_SPACING, x1, y2 + MET3_SPACING)
-            else:
-                window = (x2, y1 - MET3_SPACING, width, y2 + MET3_SPACING)
-            windows.append(window)
+        for x1, y1, x2, y2 in ring_bands(lef, net):
+            for side in sides:
+                if side == "left":
+                    window = (0.0, y1 - MET3_SPACING, x1, y2 + MET3_SPACING)
+                else:
+                    window = (x2, y1 - MET3_SPACING, width, y2 + MET3_SPACING)
+                windows.append(window)
     return windows
 
 
@@ -115,7 +114,7 @@ def add_antenna(lef):
 def write_lef(macro, source, target):
     lef = open(source).read()
     lef, inputs = add_antenna(lef)
-    lef, opened = open_obstruction(lef, stub_windows(lef, STUB_SIDES[macro]))
+    lef, opened = open_obstruction(lef, stub_windows(lef, STUB_SIDES))
     open(target, "w").write(lef)
     print("%s: %d input pins, %d obstruction rectangles cut" % (target, inputs, opened))
 
