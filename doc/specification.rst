@@ -392,7 +392,7 @@ Utilization counts standard cells (logic, scan, clock tree, repair buffers and t
 Power grid
 ----------
 
-The grid is met1 rails and met4 straps only, and the block's supply pins are on the met4 straps, under the chip's met5. The SRAMs bring their supplies as rings just inside their edges (met3 along the pin edges, met4 up the sides), fenced by thin obstructions that leave only via4 from met5 open. Each macro is joined at its corners by short met3 stubs into its rings and via3 up to the flanking met4 straps. The GDS has no other metal at those points, so the flow uses a run-time copy of each SRAM LEF whose obstruction is opened only where a stub enters, and DRC and LVS on the merged GDS judge the stubs.
+The grid is met1 rails and met4 straps only, and the block's supply pins are on the met4 straps, under the chip's met5. The SRAMs bring their supplies as rings just inside their edges (met3 along the pin edges, met4 up the sides), fenced by thin obstructions that leave only via4 from met5 open. Each macro is joined at all four corners by short met3 stubs into both met3 bands of each ring and via3 up to the flanking met4 straps. The GDS has no other metal at those points, so the flow uses a run-time copy of each SRAM LEF whose obstruction is opened only where a stub enters, and DRC and LVS on the merged GDS judge the stubs. The drop analysis sees the bands and sides of a ring as separate shapes that meet only at the macro's own node, so a band fed from one end carries the whole current to its centre. With every band fed from both ends, the worst drop is 0.75% at the 100 MHz grade's charges (run ir-2) and 0.68% at 80 MHz (run ir-3), both estimates on the 80 MHz workload (*Supply joins into the SRAM rings*).
 
 The straps are 1.6 um wide and centred at 9.66 + 14.72k um, midway between reserved tracks, with the two nets alternating. For drop analysis the block is fed where chip met5 straps, assumed horizontal at a 200 um pitch from y = 100 um, cross the met4 straps, and sign-off takes these crossings as its feed points. Each macro is charged 3 mW (512x32) or 2 mW (256x32). Each rail may drop 3% of its supply. In the four-slice chip this budget is the block's share, and the chip grid's drop adds to it.
 

@@ -39,3 +39,8 @@ release 1.1 with the clock tree ECO (clk insertion 3.436 ns),route-9b,final,0.83
 designed clk top trials on route-9b's placement (regions, gate copies, balancing),cts-9,final,,,,,,
 release 1.2 with the designed clk top (clk latest register 3.001 ns),route-10,final,0.481,0.000,0.056,24,0,1070976
 release 1.3: route-10 with the handshake ECO (35 cells added, 10 removed, none moved),eco-1,final,0.481,0.000,0.057,,0,1071128
+drop analysis of route-10 at the 100 MHz grade's macro charges (vccd1 2.86% at lane 1's table),ir-1,ir,,,,,,
+the grade's netlist with release 1.3's flow scripts (16 ring stubs),supply-0,final,,,,74,0,
+the grade's netlist with stubs at all four corners of every SRAM ring (48 stubs),supply-1,final,,,,10,0,
+drop analysis of supply-1 at the 100 MHz charges (vccd1 0.75%),ir-2,ir,,,,,,
+drop analysis of supply-1 at the 80 MHz charges (vccd1 0.68%) with routing and drc,ir-3,ir,,,,,0,
