@@ -43,3 +43,8 @@ route-10 timed against the 100 MHz grade's constraints (2727 endpoints below 0 i
 folded RTL synthesized at 10 ns (72682 cells) and placed on route-10's floorplan,pl-2,placement,0.248,0.000,,,,
 the same after the clk tree,pl-3,global route,0.315,0.000,0.100,,,
 first layout against the 100 MHz constraints with release 1.3's RTL,route-11,final,0.076,0.000,0.066,,0,
+drop analysis of route-10 at the 100 MHz grade's macro charges (vccd1 2.86% at lane 1's table),ir-1,ir,,,,,,
+the grade's netlist with release 1.3's flow scripts (16 ring stubs),supply-0,final,,,,74,0,
+the grade's netlist with stubs at all four corners of every SRAM ring (48 stubs),supply-1,final,,,,10,0,
+drop analysis of supply-1 at the 100 MHz charges (vccd1 0.75%),ir-2,ir,,,,,,
+drop analysis of supply-1 at the 80 MHz charges (vccd1 0.68%) with routing and drc,ir-3,ir,,,,,0,
