@@ -65,16 +65,36 @@ class ScenarioError(Exception):
         self.line = line
 
 
+@dataclass(frozen=True)
+class Clocks:
+    """The testbench's clk and host_clk periods in ps. Host edge n lies HOST_OFFSET after n host periods,
+    whatever the core period."""
+    clk_period: int = CLK_PERIOD
+    host_period: int = HOST_PERIOD
+
+    def clk_time(self, edge):
+        return edge * self.clk_period
+
+    def host_time(self, edge):
+        return edge * self.host_period + HOST_OFFSET
+
+    def host_edge_at(self, time):
+        return max(1, -(-(time - HOST_OFFSET) // self.host_period))
+
+
+RELEASE_CLOCKS = Clocks()
+
+
 def clk_time(edge):
-    return edge * CLK_PERIOD
+    return RELEASE_CLOCKS.clk_time(edge)
 
 
 def host_time(edge):
-    return edge * HOST_PERIOD + HOST_OFFSET
+    return RELEASE_CLOCKS.host_time(edge)
 
 
 def host_edge_at(time):
-    return max(1, -(-(time - HOST_OFFSET) // HOST_PERIOD))
+    return RELEASE_CLOCKS.host_edge_at(time)
 
 
 def signed(value, bits):
@@ -132,6 +152,7 @@ class Stimulus:
     draws: int = None
     # fall and rise in ps of a reset off the drive slots, by side ("core" or "host") and place in its list
     reset_times: dict = field(default_factory=dict)
+    clocks: Clocks = RELEASE_CLOCKS
 
 
 @dataclass
@@ -210,6 +231,7 @@ class Lane:
 class Slice:
     def __init__(self, stimulus):
         self.stimulus = stimulus
+        self.clocks = stimulus.clocks
         self.lanes_count = stimulus.lanes
         self.carriers = CARRIERS_PER_LANE * stimulus.lanes
         self.end = stimulus.end
@@ -312,7 +334,7 @@ class Slice:
     # host side of the link, as the testbench drives it
 
     def drive_times(self, side, position, low, release):
-        edge_time = clk_time if side == "core" else host_time
+        edge_time = self.clocks.clk_time if side == "core" else self.clocks.host_time
         slots = (edge_time(low - 1) + DRIVE_DELAY, edge_time(release - 1) + DRIVE_DELAY)
         if low == 1:
             slots = (POWER_ON_FALL, slots[1])
@@ -338,7 +360,7 @@ class Slice:
         once the request's first word was taken."""
         if self.presenting is not None:
             return
-        slot = host_time(edge - 1) + DRIVE_DELAY
+        slot = self.clocks.host_time(edge - 1) + DRIVE_DELAY
         while self.next_word < len(self.words) and self.words[self.next_word].present <= edge:
             word = self.words[self.next_word]
             taken = self.first_taken.get(word.request)
@@ -360,7 +382,7 @@ class Slice:
         if link.host_edge(edge):
             word = self.presenting
             if word.index == 0:
-                self.first_taken[word.request] = host_time(edge)
+                self.first_taken[word.request] = self.clocks.host_time(edge)
             word.taken = edge
             self.presenting = None
             self.next_word += 1
@@ -424,6 +446,7 @@ class Slice:
         frame = None
         last_sample = 0
         self.status_sets = status_sets = {}
+        clk_time, host_time = self.clocks.clk_time, self.clocks.host_time
         for edge in range(1, self.end + 1):
             time = clk_time(edge)
             while True:
@@ -773,7 +796,7 @@ class Slice:
         kind = None
         packet = []
         for edge, word in link.taken_tx:
-            while fall is not None and fall < host_time(edge):
+            while fall is not None and fall < self.clocks.host_time(edge):
                 remaining = 0
                 fall = next(falls)
             value, mask = word
@@ -799,6 +822,7 @@ class Slice:
         ready = link.ready_trace
         taken = {edge for edge, word in link.taken_tx}
         changes = sorted(self.resets)
+        host_time, clk_period = self.clocks.host_time, self.clocks.clk_period
         self.sequences = []
         self.quiet = []
         levels = {"core": 1, "host": 1}
@@ -834,7 +858,7 @@ class Slice:
                 current["back"] = check - 1
                 current = None
         for sequence in self.sequences:
-            sequence["deadline"] = self.deadline(sequence["changes"])
+            sequence["deadline"] = self.deadline(sequence["changes"], self.clocks)
             sequence["refused"] = self.breaks_input_rules(sequence["changes"])
             run = []
             for edge in sequence["quiet"] + [None]:
@@ -842,8 +866,8 @@ class Slice:
                     run.append(edge)
                     continue
                 if len(run) >= 2:
-                    first = host_time(run[0]) // CLK_PERIOD
-                    last = -(-(host_time(run[-1]) + 1) // CLK_PERIOD)
+                    first = host_time(run[0]) // clk_period
+                    last = -(-(host_time(run[-1]) + 1) // clk_period)
                     self.quiet.append((first, last - first))
                 run = []
 
@@ -859,16 +883,17 @@ class Slice:
                 pulses[-1][1] = time
         return pulses
 
-    def deadline(self, changes):
-        terms = self.deadline_terms(changes)
+    @staticmethod
+    def deadline(changes, clocks=RELEASE_CLOCKS):
+        terms = Slice.deadline_terms(changes, clocks)
         return max(time for kind, time in terms) if terms else None
 
     @staticmethod
-    def deadline_terms(changes):
+    def deadline_terms(changes, clocks=RELEASE_CLOCKS):
         """The deadline terms of Interface of cpa_slice, section Resets, over the resets of the sequence, each
         with its row: a reset of one side alone by its own row, two resets low together by the row of both, and
         a core reset asserted in the flush, after a release of the sequence, by the flush term."""
-        t, h = CLK_PERIOD, HOST_PERIOD
+        t, h = clocks.clk_period, clocks.host_period
         core = Slice.pulses(changes, "core")
         host = Slice.pulses(changes, "host")
         if any(rise is None for fall, rise in core + host):

@@ -339,3 +339,36 @@ class ResetSequenceTest(unittest.TestCase):
     def test_releases_2_ns_apart_are_refused(self):
         entries, result = run(base() + ["core_reset_at 2004300 100000", "host_reset_at 2004300 102000", "draws 1"])
         self.assertEqual(kinds(entries, vectors.DRAWS), [(0, (1 << 32) | 1)])
+
+
+class GradeClockTest(unittest.TestCase):
+    GRADE = model.Clocks(9950, 20000)
+
+    def last_request(self, clocks):
+        with open("tests/cases/workload.scn") as handle:
+            scenario = vectors.parse(handle.read().splitlines())
+        stimulus, edges = vectors.build(scenario, clocks)
+        start = max(request.start for request in stimulus.requests)
+        return start, edges, clocks.host_time(start)
+
+    def test_workload_last_request_keeps_its_frame(self):
+        for clocks, host_edge in ((model.RELEASE_CLOCKS, 12651), (self.GRADE, 10070)):
+            start, edges, time = self.last_request(clocks)
+            self.assertEqual(start, host_edge)
+            # the request comes in the host edge after the strobe of frame 1261 and its 10 ns delay
+            self.assertGreaterEqual(time, clocks.clk_time(edges[1261]) + vectors.REQUEST_DELAY)
+            self.assertLess(time - clocks.host_period, clocks.clk_time(edges[1261]) + vectors.REQUEST_DELAY)
+            self.assertLess(time, clocks.clk_time(edges[1262]))
+
+    def test_grade_deadline_terms(self):
+        changes = [(2000000, "core", 0), (2060000, "core", 1), (2200000, "core", 0), (2230000, "core", 1)]
+        terms = model.Slice.deadline_terms(changes, self.GRADE)
+        self.assertIn(("flush", 2200000 + 5 * 9950 + 15 * 20000), terms)
+        self.assertIn(("core", 2230000 + 4 * 9950 + 6 * 20000), terms)
+
+    def test_grade_timed_reset_record(self):
+        lines = base() + ["core_reset_at 2007000 30000"]
+        entries, result = vectors.generate(lines, self.GRADE)
+        timed = kinds(entries, vectors.TIMED_RESET)
+        self.assertEqual(timed[0], (2007000 // 9950, (2007000 % 9950) << 16))
+        self.assertEqual(timed[1], (2037000 // 9950, ((2037000 % 9950) << 16) | 1))

@@ -2,8 +2,8 @@ import argparse
 import sys
 
 from . import packets
-from .slice import (ScenarioError, Slice, Stimulus, Request, reference_table, clk_time, host_edge_at, host_time,
-                    CLK_PERIOD, DRIVE_DELAY, FRAME_CYCLES, HOST_OFFSET, HOST_PERIOD)
+from .slice import (ScenarioError, Slice, Stimulus, Request, reference_table, Clocks, RELEASE_CLOCKS,
+                    DRIVE_DELAY, FRAME_CYCLES, HOST_OFFSET)
 
 END, CORE_RESET, HOST_RESET, STROBE, PHASE_CLEAR, DAC, LOCK, FRAME_MARK = range(8)
 RX_WORD, TX_READY = 0x08, 0x09
@@ -150,8 +150,10 @@ def strobe_edges(scenario):
     return edges
 
 
-def build(scenario):
+def build(scenario, clocks=RELEASE_CLOCKS):
     edges = strobe_edges(scenario)
+    clk_time, host_edge_at = clocks.clk_time, clocks.host_edge_at
+    clk_period, host_period = clocks.clk_period, clocks.host_period
     if scenario.strobe_start <= POWER_ON_RELEASE + 2:
         raise ScenarioError("strobe_start must come after the power-on reset (clk edge %d)" % (POWER_ON_RELEASE + 2))
 
@@ -165,7 +167,7 @@ def build(scenario):
 
     end = edges[scenario.frames] + TAIL_EDGES
     stimulus = Stimulus(end=end, lanes=scenario.lanes, plant=scenario.plant, draws=scenario.draws,
-                        fixed_handshake=scenario.fixed_handshake)
+                        fixed_handshake=scenario.fixed_handshake, clocks=clocks)
     start, step = scenario.ref_phase
     for frame in range(scenario.frames):
         stimulus.strobes.append((edges[frame], (start + step * frame) & 0xFFFF, frame not in scenario.skips))
@@ -183,16 +185,16 @@ def build(scenario):
         if start <= clk_time(POWER_ON_RELEASE) or length <= 0 or start + length >= clk_time(end):
             raise ScenarioError("the timed reset must fall after the power-on reset and rise before the end", line)
         for time in (start, start + length):
-            clk_phase = time % CLK_PERIOD
-            host_phase = (time - HOST_OFFSET) % HOST_PERIOD
-            if min(clk_phase, CLK_PERIOD - clk_phase, host_phase, HOST_PERIOD - host_phase) <= DRIVE_DELAY:
+            clk_phase = time % clk_period
+            host_phase = (time - HOST_OFFSET) % host_period
+            if min(clk_phase, clk_period - clk_phase, host_phase, host_period - host_phase) <= DRIVE_DELAY:
                 raise ScenarioError("the timed reset changes within 1 ns of a clock edge, at %d ps" % time, line)
         if side == "core":
-            low, release = start // CLK_PERIOD + 1, (start + length) // CLK_PERIOD + 1
+            low, release = start // clk_period + 1, (start + length) // clk_period + 1
             resets = stimulus.core_resets
         else:
-            low = (start - HOST_OFFSET) // HOST_PERIOD + 1
-            release = (start + length - HOST_OFFSET) // HOST_PERIOD + 1
+            low = (start - HOST_OFFSET) // host_period + 1
+            release = (start + length - HOST_OFFSET) // host_period + 1
             resets = stimulus.host_resets
         stimulus.reset_times[(side, len(resets))] = (start, start + length)
         resets.append((low, release))
@@ -237,6 +239,7 @@ def build(scenario):
 
 def records(scenario, model, edges):
     stimulus = model.stimulus
+    clk_time, host_time, clk_period = model.clocks.clk_time, model.clocks.host_time, model.clocks.clk_period
     timed = []
 
     def add(kind, time, payload, order_time):
@@ -248,8 +251,8 @@ def records(scenario, model, edges):
         for position, (low, release) in enumerate(resets):
             if (side, position) in stimulus.reset_times:
                 for level, time in enumerate(stimulus.reset_times[(side, position)]):
-                    payload = ((time % CLK_PERIOD) << 16) | (2 if side == "host" else 0) | level
-                    add(TIMED_RESET, time // CLK_PERIOD, payload, time)
+                    payload = ((time % clk_period) << 16) | (2 if side == "host" else 0) | level
+                    add(TIMED_RESET, time // clk_period, payload, time)
             else:
                 add(kind, low, 0, edge_time(low) - 1)
                 add(kind, release, 1, edge_time(release) - 1)
@@ -295,16 +298,28 @@ def records(scenario, model, edges):
     return result
 
 
-def generate(lines):
+def generate(lines, clocks=RELEASE_CLOCKS):
     scenario = parse(lines)
-    stimulus, edges = build(scenario)
+    stimulus, edges = build(scenario, clocks)
     model = Slice(stimulus).run()
     return records(scenario, model, edges), model
 
 
-def write_hex(path, source, entries):
+def picoseconds(text):
+    value = round(float(text) * 1000)
+    if value <= 0 or value > 0xFFFF:
+        raise argparse.ArgumentTypeError("a period of 0.001 to 65.535 ns")
+    return value
+
+
+def write_hex(path, source, entries, clocks=RELEASE_CLOCKS):
+    # the release's own vectors keep their first line, so that they stay byte-equal to the locked files
+    periods = ""
+    if clocks != RELEASE_CLOCKS:
+        periods = " --core-period %g --host-period %g" % (clocks.clk_period / 1000, clocks.host_period / 1000)
     with open(path, "w") as handle:
-        handle.write("// generated, do not edit: PYTHONPATH=model python3 -m cpa_model.vectors %s -o %s\n" % (source, path))
+        handle.write("// generated, do not edit: PYTHONPATH=model python3 -m cpa_model.vectors %s%s -o %s\n"
+                     % (source, periods, path))
         for kind, time, payload in entries:
             handle.write("%02x%06x%016x\n" % (kind, time & 0xFFFFFF, payload & 0xFFFFFFFFFFFFFFFF))
 
@@ -313,16 +328,21 @@ def main(arguments=None):
     parser = argparse.ArgumentParser(prog="python3 -m cpa_model.vectors")
     parser.add_argument("scenario")
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--core-period", type=picoseconds, default=RELEASE_CLOCKS.clk_period, metavar="NS",
+                        help="clk period in ns, 12.5 unless given")
+    parser.add_argument("--host-period", type=picoseconds, default=RELEASE_CLOCKS.host_period, metavar="NS",
+                        help="host_clk period in ns, 20 unless given")
     options = parser.parse_args(arguments)
+    clocks = Clocks(options.core_period, options.host_period)
     try:
         with open(options.scenario) as handle:
             lines = handle.read().splitlines()
-        entries, model = generate(lines)
+        entries, model = generate(lines, clocks)
     except ScenarioError as error:
         where = "%s:%s: " % (options.scenario, error.line) if error.line else "%s: " % options.scenario
         print(where + str(error), file=sys.stderr)
         return 1
-    write_hex(options.output, options.scenario, entries)
+    write_hex(options.output, options.scenario, entries, clocks)
     for note in model.notes:
         print("%s: note: %s" % (options.scenario, note), file=sys.stderr)
     return 0
