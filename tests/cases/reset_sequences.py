@@ -13,6 +13,7 @@ of a core reset or of a host reset, at the spacings and clock phases where tests
 finds the latest returns.
 """
 import argparse
+import math
 import os
 import random
 import sys
@@ -77,6 +78,17 @@ GRID = 100000
 CONTROL_RUN_STREAM = 0x103
 READ_TARGETS = [(0x000, 12), (0x100, 256), (0x300, 256), (0x400, 512), (0x600, 512), (0xA00, 512), (0xC00, 512)]
 WRITE_TARGETS = [(0x100, 256), (0x300, 256), (0x400, 512), (0xA00, 512)]
+
+
+def use_periods(clk_period, host_period):
+    global CLK_PERIOD, HOST_PERIOD
+    CLK_PERIOD, HOST_PERIOD = clk_period, host_period
+
+
+def periods_note():
+    if (CLK_PERIOD, HOST_PERIOD) == (12500, 20000):
+        return ""
+    return " --core-period %g --host-period %g" % (CLK_PERIOD / 1000, HOST_PERIOD / 1000)
 
 
 def clear_of_edges(time):
@@ -245,15 +257,32 @@ def plan(run, seed, strobe_time, start):
     return lines, draw.time, rules["count"]
 
 
+def flush_placement(grid_point, first_fall, first_release, fall, release):
+    """Away from 80 and 50 MHz a grid point no longer keeps every change clear of the edges. The case then moves
+    on by the clocks' common step within one common period, keeping its spacings. Where no shift fits, the
+    second reset moves by the least multiple of that step which lets one fit."""
+    step = math.gcd(CLK_PERIOD, HOST_PERIOD)
+    period = CLK_PERIOD * HOST_PERIOD // step
+    for moved in sorted(range(-20 * step, 20 * step + 1, step), key=abs):
+        for base in range(grid_point, grid_point + period, step):
+            if all(clear_of_edges(base + change) for change in (first_fall, first_release, fall + moved,
+                                                                release + moved)):
+                return base, moved
+    raise SystemExit("reset_sequences.py: no placement clear of the edges for the flush case %s"
+                     % ((first_fall, first_release, fall, release),))
+
+
 def flush_cases(run, time):
     """Every other directed sequence of each kind, from a grid point after a time on, each with a read presented
     before its return."""
     lines = []
     cases = [(first, case) for first in ("core", "host") for case in FLUSH_CASES[first][FLUSH_RUNS[run]::2]]
     for number, (first, (first_fall, first_release, fall, release)) in enumerate(cases, 1):
-        base = -(-(time + FLUSH_GAP) // GRID) * GRID
-        lines += ["", "# flush case %d, core reset %.0f ns after the %s release" % (
-            number, (fall - first_release) / 1000, first),
+        base, moved = flush_placement(-(-(time + FLUSH_GAP) // GRID) * GRID, first_fall, first_release, fall, release)
+        fall += moved
+        release += moved
+        lines += ["", "# flush case %d, core reset %s ns after the %s release" % (
+            number, "%g" % ((fall - first_release) / 1000), first),
             "%s_reset_at %d %d" % (first, base + first_fall, first_release - first_fall),
             "core_reset_at %d %d" % (base + fall, release - fall),
             "write_at %d 0x001 0x%08x" % (base + release + 1000, CONTROL_RUN_STREAM),
@@ -287,7 +316,8 @@ def generate(path, run, seed):
         return (edge + (FRAME_CYCLES - offset) % FRAME_CYCLES) * CLK_PERIOD
 
     start = edges[-1] * CLK_PERIOD + START_GAP
-    setup = ["", MARKER + " %s --seed %d after frame %d, do not edit below" % (run, seed, scenario.frames),
+    setup = ["", MARKER + " %s --seed %d%s after frame %d, do not edit below" % (run, seed, periods_note(),
+                                                                               scenario.frames),
              # the lanes read only table word 0 while every frequency word is 0
              "write_at %d 0x400 0x00327fff" % start, "write_at %d 0x600 0x00327fff" % (start + 1000)]
     for carrier in range(32):
@@ -306,9 +336,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", choices=sorted(PLANS))
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--core-period", type=float, default=12.5, help="ns")
+    parser.add_argument("--host-period", type=float, default=20.0, help="ns")
+    parser.add_argument("--scenario", help="the scenario whose lines above the marker are kept, the run's own by default")
     parser.add_argument("-o", "--output")
     options = parser.parse_args()
-    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), options.run + ".scn")
+    use_periods(round(options.core_period * 1000), round(options.host_period * 1000))
+    path = options.scenario or os.path.join(os.path.dirname(os.path.abspath(__file__)), options.run + ".scn")
     text = generate(path, options.run, options.seed)
     with open(options.output or path, "w") as handle:
         handle.write(text)
