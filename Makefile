@@ -15,6 +15,7 @@ include tools/lockstep.mk
 include tools/handoff.mk
 include scripts/handoff.mk
 
+.PHONY: vectors-100mhz check-vectors-100mhz design-100mhz check-design-100mhz check-design-100mhz-bad
 .PHONY: power-checks ci-equiv-layout feed-points ci-feed check-feed check-feed-bad help model vectors check-vectors bench ci ci-signoff early floorplan-checks project-checks signoff handoff gds netlist lef liberty spef
 
 # Targets run one at a time, in the order of a serial run, whatever -j is
@@ -30,6 +31,7 @@ help:
 	@echo "make signoff     every level from a clean checkout to GDS, then the sign-off command and the project checks"
 	@echo "make model       the reference model's self-test"
 	@echo "make vectors     regenerate the bench vectors from the scenarios"
+	@echo "make vectors-100mhz  regenerate the 100 MHz grade's scenarios and vectors"
 	@echo "make handoff     GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/final"
 	@echo "make lockstep    the RTL against release 1.0.2 at every output port and clock edge of the twelve bench runs"
 	@echo "make power-breakdown  power of the last sign-off run by group, gated and ungated registers by unit"
@@ -54,6 +56,68 @@ check-vectors:
 	done
 	@echo "$(words $(SCENARIOS)) passed, 0 failed"
 
+# The 100 MHz grade's vectors are generated. Its bench runs clk at 9.95 ns, where each host edge comes 0.1 ns
+# later in the clk period than the one before. The reset runs take scenarios drawn again clear of those edges,
+# and the other nine share the release's scenarios.
+GRADE := tests/cases/grade-100mhz
+GRADE_PERIODS := --core-period 9.95 --host-period 20
+GRADE_DRAWN := core_reset host_reset reset_overlap
+GRADE_SHARED := $(filter-out $(GRADE_DRAWN),$(notdir $(SCENARIOS:.scn=)))
+GRADE_VECTORS := $(addprefix $(GRADE)/,$(addsuffix .hex,$(GRADE_DRAWN) $(GRADE_SHARED)))
+
+$(GRADE)/reset_overlap.scn: tests/cases/reset_overlap.py tests/cases/reset_sequences.py $(wildcard model/cpa_model/*.py)
+	$(PYTHON) tests/cases/reset_overlap.py $(GRADE_PERIODS) -o $@
+	$(PYTHON) tests/cases/reset_sequences.py reset_overlap $(GRADE_PERIODS) --scenario $@ -o $@
+
+$(GRADE)/core_reset.scn $(GRADE)/host_reset.scn: $(GRADE)/%.scn: tests/cases/%.scn tests/cases/reset_sequences.py \
+  $(wildcard model/cpa_model/*.py)
+	$(PYTHON) tests/cases/reset_sequences.py $* $(GRADE_PERIODS) -o $@
+
+$(addprefix $(GRADE)/,$(addsuffix .hex,$(GRADE_DRAWN))): $(GRADE)/%.hex: $(GRADE)/%.scn $(wildcard model/cpa_model/*.py)
+	$(PYTHON) -m cpa_model.vectors $< $(GRADE_PERIODS) -o $@
+
+$(addprefix $(GRADE)/,$(addsuffix .hex,$(GRADE_SHARED))): $(GRADE)/%.hex: tests/cases/%.scn $(wildcard model/cpa_model/*.py)
+	$(PYTHON) -m cpa_model.vectors $< $(GRADE_PERIODS) -o $@
+
+vectors-100mhz: $(GRADE_VECTORS)
+
+# the committed scenarios and vectors of the grade must be what the generators give
+check-vectors-100mhz:
+	rm -rf build/vectors-100mhz && mkdir -p build/vectors-100mhz
+	$(PYTHON) tests/cases/reset_overlap.py $(GRADE_PERIODS) -o build/vectors-100mhz/reset_overlap.scn
+	$(PYTHON) tests/cases/reset_sequences.py reset_overlap $(GRADE_PERIODS) --scenario build/vectors-100mhz/reset_overlap.scn \
+	  -o build/vectors-100mhz/reset_overlap.scn
+	for name in core_reset host_reset; do \
+	  $(PYTHON) tests/cases/reset_sequences.py $$name $(GRADE_PERIODS) -o build/vectors-100mhz/$$name.scn || exit 1; \
+	done
+	for name in $(GRADE_DRAWN); do \
+	  cmp build/vectors-100mhz/$$name.scn $(GRADE)/$$name.scn || { echo "stale scenario: $$name"; exit 1; }; \
+	done
+	for name in $(GRADE_DRAWN) $(GRADE_SHARED); do \
+	  scenario=tests/cases/$$name.scn; \
+	  case " $(GRADE_DRAWN) " in *" $$name "*) scenario=build/vectors-100mhz/$$name.scn;; esac; \
+	  $(PYTHON) -m cpa_model.vectors $$scenario $(GRADE_PERIODS) -o build/vectors-100mhz/$$name.hex || exit 1; \
+	  cmp <(tail -n +2 build/vectors-100mhz/$$name.hex) <(tail -n +2 $(GRADE)/$$name.hex) || { echo "stale vectors: $$name"; exit 1; }; \
+	done
+	@echo "$(words $(GRADE_VECTORS)) passed, 0 failed"
+
+# the grade's design description is generated from the release's
+design-100mhz: design_100mhz.json
+
+design_100mhz.json: design.json scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py design.json -o $@
+
+check-design-100mhz:
+	$(PYTHON) scripts/grade_design.py design.json --check design_100mhz.json
+
+# a description that keeps the release's clk period must be refused
+check-design-100mhz-bad:
+	rm -rf build/checks/design_100mhz_bad && mkdir -p build/checks/design_100mhz_bad
+	cp design_100mhz.json build/checks/design_100mhz_bad/
+	patch --fuzz=0 -p1 -d build/checks/design_100mhz_bad < tests/cases/design_100mhz_release_period.patch
+	{ $(PYTHON) scripts/grade_design.py design.json --check build/checks/design_100mhz_bad/design_100mhz.json \
+	  > build/checks/design_100mhz_bad/check.log 2>&1; test $$? -ne 0; } && grep '^FAIL .* (first at line 41)' build/checks/design_100mhz_bad/check.log
+
 # sign-off command, by part
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-bench
@@ -72,7 +136,7 @@ project-checks: check-feed check-feed-bad checks scan-shift-bad xprop-bad compli
 # the breakdown reads the sign-off command's power report, so these run after it
 power-checks: power-breakdown power-breakdown-bad
 
-CI_STEPS := model check-vectors ci-signoff tx-hold-bad reset-return-bad reset-edge-bad reset-sequence-bad r1-case lockstep lockstep-bad synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks ci-feed checks ci-equiv-layout scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
+CI_STEPS := model check-vectors check-vectors-100mhz check-design-100mhz check-design-100mhz-bad ci-signoff tx-hold-bad reset-return-bad reset-edge-bad reset-sequence-bad r1-case lockstep lockstep-bad synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks ci-feed checks ci-equiv-layout scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
 
 # in CI the placed netlist, with its scan chains, stands in for the routed one
 ci-equiv-layout: $(CHECKS_DIR)/scan/cpa_slice.v
