@@ -14,7 +14,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 from cpa_model import vectors  # noqa: E402
-from cpa_model.slice import CLK_PERIOD, HOST_OFFSET, HOST_PERIOD, host_time  # noqa: E402
+from cpa_model.slice import HOST_OFFSET, RELEASE_CLOCKS, Clocks  # noqa: E402
 
 START = 2000000
 STEP = 250
@@ -22,6 +22,21 @@ STEP = 250
 # the bench's own keep-out around the clock edges, in ps
 BEFORE_EDGE = 3000
 AFTER_EDGE = 1500
+
+
+CLOCKS = RELEASE_CLOCKS
+
+
+def use_clocks(clocks):
+    global CLOCKS, CLK_PERIOD, HOST_PERIOD
+    CLOCKS, CLK_PERIOD, HOST_PERIOD = clocks, clocks.clk_period, clocks.host_period
+
+
+use_clocks(RELEASE_CLOCKS)
+
+
+def host_time(edge):
+    return CLOCKS.host_time(edge)
 
 
 def clear_of_edges(time):
@@ -38,7 +53,8 @@ def later_clear(time):
 
 
 def case(arguments):
-    first, second, first_low, second_low, spacing, phase = arguments
+    first, second, first_low, second_low, spacing, phase, clocks = arguments
+    use_clocks(clocks)
     fall = later_clear(START + phase)
     release = later_clear(fall + first_low)
     again = release + spacing
@@ -48,13 +64,13 @@ def case(arguments):
     lines = ["lanes 2", "frames 30", "strobe_start 64", "ref_phase 0 0",
              "%s_reset_at %d %d" % (first, fall, release - fall),
              "%s_reset_at %d %d" % (second, again, last - again)]
-    entries, result = vectors.generate(lines)
+    entries, result = vectors.generate(lines, CLOCKS)
     sequence = result.sequences[1]
     if len(sequence["changes"]) != 4:
         # the second reset came after the return and starts a sequence of its own
         sequence = result.sequences[2]
         return arguments, lines, None, sequence["deadline"] - host_time(sequence["back"])
-    terms = result.deadline_terms(sequence["changes"])
+    terms = result.deadline_terms(sequence["changes"], CLOCKS)
     back = host_time(sequence["back"])
     rows = max(time for kind, time in terms if kind != "flush")
     return arguments, lines, (back - rows, sequence["deadline"] - back), None
@@ -73,12 +89,12 @@ def scenario_figures(paths):
         for index, line in enumerate(lines):
             if line.startswith("# flush case"):
                 directed.add(int(lines[index + 2].split()[1]))
-        entries, result = vectors.generate(lines)
+        entries, result = vectors.generate(lines, CLOCKS)
         figures = {"core": [], "host": []}
         for sequence in result.sequences[1:]:
             if "back" not in sequence:
                 continue
-            terms = result.deadline_terms(sequence["changes"])
+            terms = result.deadline_terms(sequence["changes"], CLOCKS)
             if "flush" not in [kind for kind, time in terms]:
                 continue
             back = host_time(sequence["back"])
@@ -104,22 +120,30 @@ def main():
     parser.add_argument("--second", type=int, nargs="+", default=[6000, 10000, 30000, 100000], help="ps")
     parser.add_argument("--spacing", type=int, nargs=3, default=[5000, 300000, 1000], help="from, to, step in ps")
     parser.add_argument("--phases", type=int, nargs="+", default=[0, 7250, 30000], help="ps")
+    parser.add_argument("--host-cycles", type=int, default=0,
+                        help="add each phase this many host periods on as well, to walk the host edges across clk")
+    parser.add_argument("--second-side", nargs="+", choices=["core", "host"], default=["core", "host"])
+    parser.add_argument("--core-period", type=float, default=12.5, help="ns")
+    parser.add_argument("--host-period", type=float, default=20.0, help="ns")
     parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--latest", type=int, default=5, help="latest returns listed per order")
     parser.add_argument("--scenarios", nargs="+", help="bench scenarios instead of the sweep")
     options = parser.parse_args()
+    use_clocks(Clocks(round(options.core_period * 1000), round(options.host_period * 1000)))
     if options.scenarios:
         return scenario_figures(options.scenarios)
 
     low, high, step = options.spacing
-    jobs = list(itertools.product(["core", "host"], ["core", "host"], options.first, options.second,
-                                  range(low, high + 1, step), options.phases))
+    phases = sorted({phase + cycle * HOST_PERIOD for phase in options.phases
+                     for cycle in range(max(options.host_cycles, 1))})
+    jobs = list(itertools.product(["core", "host"], options.second_side, options.first, options.second,
+                                  range(low, high + 1, step), phases, [CLOCKS]))
     with multiprocessing.Pool(options.processes) as pool:
         results = [result for result in pool.map(case, jobs, chunksize=16) if result]
 
-    print("clk %.1f ns, host_clk %.1f ns; %d cases, %d clear of the edges" % (
+    print("clk %g ns, host_clk %g ns; %d cases, %d clear of the edges" % (
         CLK_PERIOD / 1000, HOST_PERIOD / 1000, len(jobs), len(results)))
-    for order in itertools.product(["core", "host"], ["core", "host"]):
+    for order in itertools.product(["core", "host"], options.second_side):
         own = [result for result in results if result[0][:2] == order]
         open_cases = [result for result in own if result[2] is not None]
         print("%s then %s: %d cases, %d with the second reset inside the sequence" % (
