@@ -39,3 +39,5 @@ release 1.1 with the clock tree ECO (clk insertion 3.436 ns),route-9b,final,0.83
 designed clk top trials on route-9b's placement (regions, gate copies, balancing),cts-9,final,,,,,,
 release 1.2 with the designed clk top (clk latest register 3.001 ns),route-10,final,0.481,0.000,0.056,24,0,1070976
 release 1.3: route-10 with the handshake ECO (35 cells added, 10 removed, none moved),eco-1,final,0.481,0.000,0.057,,0,1071128
+100 MHz grade's bench at 9.95 ns on its own vectors (9 of 12 runs pass, the model one host edge early where edges tie),gv-1,simulation,,,,,,
+model sweep of a core reset in a flush at 9.95 and 20 ns over all 199 phases,seq-4,simulation,,,,,,

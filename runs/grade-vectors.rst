@@ -1,0 +1,140 @@
+The 100 MHz grade's vectors
+===========================
+
+The grade runs ``clk`` at 9.95 ns and ``host_clk`` at 20 ns. At 9.95 ns each host edge comes 0.1 ns later in the clk period than the one before. The model now takes both periods as options of the vectors writer, and the grade's twelve runs are generated into ``tests/cases/grade-100mhz/``. The nine runs without drawn resets share the release's scenarios. The three reset runs (``core_reset``, ``host_reset`` and ``reset_overlap``) take scenarios that their generators draw again, from the same seeds, clear of the grade's clock edges. The release's drawn times would fall within 1 ns of a clk edge at 9.95 ns, and the model refuses such a change. Two of the 48 directed flush cases have no placement clear of the edges at these periods. Their second reset is moved by the least multiple of 50 ps that gives one.
+
+The release's twelve vector files come out of the changed model byte-equal to the locked ones (``make check-vectors``: 12 passed, 0 failed). The grade's scenarios and vectors are what the generators give (``make check-vectors-100mhz``: 12 passed, 0 failed), and the model's self-test passes (40 passed, 0 failed). The self-test checks that the workload's last request falls in frame 1,261 at both periods, at host edge 12,651 at 12.5 ns and at host edge 10,070 at 9.95 ns.
+
+Run gv-1: the bench at 9.95 ns
+------------------------------
+
+Run gv-1 was ``signoff run signoff/cpa_slice_100mhz.toml --only lock,design,bench -j 3 --out build/signoff-grade-bench`` on the folded RTL, with the twelve runs then repeated directly in the simulator at ``+period_ns=9.95``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 3 s
+   FAIL  bench        13 of 16 items passed, 40 s
+   figures: bench_dac_latency_cycles=25 bench_carrier_samples_per_cycle=2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clk edges
+     - Verdict
+     - Time in the simulator (s)
+   * - ``core_reset``
+     - 81,833
+     - BENCH FAIL: 1 errors
+     - 3.7
+   * - ``d16_all``
+     - 30,517
+     - BENCH PASS
+     - 2.1
+   * - ``delay_step``
+     - 143,664
+     - BENCH PASS
+     - 5.6
+   * - ``host_reset``
+     - 72,681
+     - BENCH FAIL: 4 errors
+     - 4.1
+   * - ``loop_writes``
+     - 29,488
+     - BENCH PASS
+     - 2.1
+   * - ``packets``
+     - 4,976
+     - BENCH PASS
+     - 0.5
+   * - ``phase_decim``
+     - 33,136
+     - BENCH PASS
+     - 1.4
+   * - ``reset_overlap``
+     - 93,888
+     - BENCH FAIL: stopped after 10 errors
+     - 3.3
+   * - ``stream_stress``
+     - 33,104
+     - BENCH PASS
+     - 2.2
+   * - ``strobes``
+     - 29,742
+     - BENCH PASS
+     - 2.0
+   * - ``table_freq``
+     - 32,048
+     - BENCH PASS
+     - 2.1
+   * - ``workload``
+     - 37,168
+     - BENCH PASS
+     - 1.7
+
+The sign-off command took 48 s for the runs in all, against its 40 s.
+
+Most of the failures are returns of ``host_rx_ready`` one host edge after the model's edge:
+
+.. code-block:: text
+
+   ERROR at 158802.5 ns (clk edge 15960): host_rx_ready returned at 158783.000 ns, the model's edge is 158763.000 ns (1 host edge   late): case=G ta=158577.873 th=158598.119
+   ERROR at 158722.5 ns (clk edge 15952): host_rx_ready returned at 158703.000 ns, the model's edge is 158683.000 ns (1 host edge   late): case=B ta=158506.073 th=158519.370
+   ERROR at 118922.5 ns (clk edge 11952): host_rx_ready returned at 118903.000 ns, the model's edge is 118883.000 ns (1 host edge   late): case=C ta=118738.516 tc=118768.816 th=118755.731
+
+The bench's own closed-form edge (*Interface of cpa_slice*, section Resets) gives no error on these returns. Worked by hand for the three host resets of ``host_reset``, it gives 158,703, 194,603 and 210,443 ns, the RTL's returns exactly. The model is one edge early. On the path of the first case, the host edge at 158,583 ns falls exactly on clk edge 15,938. At 9.95 and 20 ns a host edge coincides with a clk edge once every 199 host cycles, and at 12.5 and 20 ns never. The model steps the clk edge first and lets the host side's synchronizer see the new core state at the same instant. In the RTL both sides sample the old values. This is a fault of the model. It must sample both sides before either edge commits. That change cannot move the release's vectors, since no edges tie at 12.5 ns.
+
+``host_reset`` also fails once because a frame-based host reset, driven 1 ns after its host edge, lands exactly on clk edge 720. The bench then has no nominal edge:
+
+.. code-block:: text
+
+   ERROR at 7922.5 ns (clk edge 796): a reset changed on a clock edge, so the return has no nominal edge: case=B ta=7164.000 th=7804.000
+
+This is a fault of the grade's vectors. The model does not yet keep frame-based resets off the other clock's edges. ``reset_overlap`` also has response words out of step from 425,962 ns on (``response word 774 is a5801001, expected 00010000``). The cause was not found. It comes after the last of the late returns, and may be the same tie. No RTL or bench file was changed.
+
+Run seq-4: the flush sweep at 9.95 and 20 ns
+--------------------------------------------
+
+Run seq-4 was ``python3 tests/cases/reset_flush_sweep.py --core-period 9.95 --host-period 20 --second-side core --first 10000 60000 200000 --second 6000 30000 --spacing 5000 300000 5000 --phases 0 --host-cycles 199 --processes 3``. The first fall is stepped one host cycle at a time through 199 host cycles, which is one common period of the two clocks (3.98 us). Each step moves the clk phase at the host edge by 0.1 ns, which gives every one of the 199 phases that the two periods allow (steps of 50 ps). Only a core reset as the second reset was swept, since the flush term is its own. Host resets in a flush were not swept at this ratio.
+
+The sweep took 11 min 54 s and stepped 143,280 sequences, of which 75,920 kept every change clear of the edges and were judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Judged
+     - Second reset inside the sequence
+     - Latest return past the rows (ns)
+     - Returns past the rows
+     - Least slack to the deadline (ns)
+   * - core, then core
+     - 37,960
+     - 19,874
+     - 97.50
+     - 588
+     - -57.50
+   * - host, then core
+     - 37,960
+     - 17,378
+     - 97.50
+     - 505
+     - -57.50
+
+.. code-block:: text
+
+   +97.50 ns past, slack  -57.50 ns: first 10 ns, second 30 ns, spacing 140 ns, phase 1140 ns (core_reset_at 3145750 10000; core_reset_at 3295750 30000)
+   +97.50 ns past, slack  -57.50 ns: first 60 ns, second 30 ns, spacing 70 ns, phase 1160 ns (host_reset_at 3165750 60000; core_reset_at 3295750 30000)
+
+A second reset that came after the return had at least 91.50 ns of slack to its own deadline. The bound of one extra handshake round does not hold in the model at this ratio. Seq-1 found at most 23.75 ns past the rows at 80 and 50 MHz, and here the worst return comes 97.50 ns past them and 57.50 ns after the deadline with the flush term. The worst case comes again 100 host cycles later, 50 ps away in phase and with no tie of edges in its window. The model's tie fault of run gv-1 therefore does not explain it alone. The case was not run on the RTL, so it is not known whether the design or only the model breaks the bound.
+
+Open
+----
+
+- The model's tie of a host edge and a clk edge (gv-1) is not fixed, so the three reset runs fail at the grade.
+- The flush term's bound fails in the model at 9.95 and 20 ns (seq-4), and the worst case has not been run on the RTL.
+- Frame-based resets of the grade's scenarios can land on the other clock's edge.
+- The response words of ``reset_overlap`` after 425,962 ns are not explained.
+- The sweep covered a second core reset only, with two holds of the second reset and 5 ns spacing steps. Release 1.3's sweep seq-1 stepped 1 ns.
+- The bench's runs took 48 s in all, over the sign-off command's 40 s.
