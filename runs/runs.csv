@@ -48,3 +48,5 @@ the grade's netlist with release 1.3's flow scripts (16 ring stubs),supply-0,fin
 the grade's netlist with stubs at all four corners of every SRAM ring (48 stubs),supply-1,final,,,,10,0,
 drop analysis of supply-1 at the 100 MHz charges (vccd1 0.75%),ir-2,ir,,,,,,
 drop analysis of supply-1 at the 80 MHz charges (vccd1 0.68%) with routing and drc,ir-3,ir,,,,,0,
+100 MHz grade's bench at 9.95 ns on its own vectors (9 of 12 runs pass, the model one host edge early where edges tie),gv-1,simulation,,,,,,
+model sweep of a core reset in a flush at 9.95 and 20 ns over all 199 phases,seq-4,simulation,,,,,,
