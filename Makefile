@@ -31,7 +31,9 @@ help:
 	@echo "make model       the reference model's self-test"
 	@echo "make vectors     regenerate the bench vectors from the scenarios"
 	@echo "make handoff     GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/final"
-	@echo "make lockstep    the RTL against release 1.0.2 at every output port and clock edge of the twelve bench runs"
+	@echo "make lockstep    the RTL at every output port and clock edge against release 1.0.2 on release 1.2's twelve runs,"
+	@echo "                 and against release 1.3 on the twelve held runs and the 100 MHz grade's twelve"
+	@echo "make lockstep-netlist  the netlist (LOCKSTEP_NETLIST, default the final one) against release 1.3 on both sets"
 	@echo "make power-breakdown  power of the last sign-off run by group, gated and ungated registers by unit"
 	@echo "make lef-abstract     the LEF abstract against release 1.0.2's (outline, pins, openings, straps)"
 
@@ -88,7 +90,7 @@ ci: $(CI_STEPS)
 # the sign-off command's verdict is its own last line, and only SIGNOFF PASS
 # signs the block off.
 signoff: synth equiv kit flow-import flow-floorplan flow-place flow-def flow-cts flow-grt flow-route flow-final flow-views flow-report
-	status=0; $(MAKE) -k equiv-layout equiv-layout-bad lockstep lockstep-bad project-checks || status=1; \
+	status=0; $(MAKE) -k equiv-layout equiv-layout-bad lockstep lockstep-bad lockstep-netlist lockstep-netlist-bad project-checks || status=1; \
 	  signoff run $(CONFIG) -j $(SIGNOFF_CORES); verdict=$$?; \
 	  $(MAKE) -k power-checks || status=1; \
 	  echo "sign-off command exit $$verdict; project checks $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
