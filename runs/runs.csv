@@ -39,3 +39,6 @@ release 1.1 with the clock tree ECO (clk insertion 3.436 ns),route-9b,final,0.83
 designed clk top trials on route-9b's placement (regions, gate copies, balancing),cts-9,final,,,,,,
 release 1.2 with the designed clk top (clk latest register 3.001 ns),route-10,final,0.481,0.000,0.056,24,0,1070976
 release 1.3: route-10 with the handshake ECO (35 cells added, 10 removed, none moved),eco-1,final,0.481,0.000,0.057,,0,1071128
+lockstep of the RTL against release 1.3 on the twelve held runs (0 differences),ls-1,lockstep,,,,,,
+lockstep of the synthesized netlist against release 1.3 on the twelve held runs (0 differences),ls-3,lockstep,,,,,,
+lockstep of the RTL against release 1.0.2 on release 1.2's bench and runs (0 differences),ls-4,lockstep,,,,,,
