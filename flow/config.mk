@@ -130,8 +130,11 @@ export FLOW_SDC_FILE = $(FLOW_SCRIPTS)/flow.sdc
 export CLOCK_PORTS = clk host_clk
 export CLOCK_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_8
 export PORT_BUFFER = sky130_fd_sc_hd__buf_4
-# an output's port buffer stands within this many um of its pin
+# an output's port buffer stands within this many um of its pin, and the
+# placement keeps a free front of this size before each output pin until then
 export PORT_BUFFER_REACH = 30
+export PIN_FRONT_WIDTH = 5.52
+export PIN_FRONT_DEPTH = 8.16
 
 # timing repair
 export SETUP_SLACK_MARGIN = 0.05

@@ -4,3 +4,4 @@ foreach obstruction $::strap_keepouts {
 
 source $::env(FLOW_SCRIPTS)/power_stubs.tcl
 source $::env(FLOW_SCRIPTS)/reserved_tracks.tcl
+source $::env(FLOW_SCRIPTS)/pin_fronts.tcl
