@@ -58,7 +58,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SCRIPTS_DIR)/con
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(addprefix $(FLOW_SCRIPTS_DIR)/,floorplan.tcl macros.tcl \
-  pins.tcl pin_order.txt scan_swap.tcl tapcell.tcl memory_rings.tcl pdn.tcl post_pdn.tcl power_stubs.tcl reserved_tracks.tcl)
+  pins.tcl pin_order.txt scan_swap.tcl tapcell.tcl memory_rings.tcl pdn.tcl post_pdn.tcl power_stubs.tcl reserved_tracks.tcl pin_fronts.tcl)
 	$(FLOW_MAKE) do-floorplan
 
 flow-place: $(FLOW_RESULTS)/3_place.odb
@@ -109,7 +109,7 @@ flow-check-bad: $(FLOW_RESULTS)/3_place.odb
 flow-cts: $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(addprefix $(FLOW_SCRIPTS_DIR)/,pre_cts.tcl clock_top.tcl padding.tcl \
-  post_cts.tcl clock_taps.tcl port_buffers.tcl flow.sdc)
+  post_cts.tcl clock_taps.tcl port_buffers.tcl pin_fronts.tcl flow.sdc)
 	$(FLOW_MAKE) do-cts
 
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
