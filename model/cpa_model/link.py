@@ -138,8 +138,9 @@ class Fifo:
     def head(self):
         return self.memory[self.read_pointer & (self.depth - 1)]
 
-    def step_write(self, hold, enable, word):
-        retire_gray = self.retire_gray
+    def step_write(self, hold, enable, word, retire_gray=None):
+        if retire_gray is None:
+            retire_gray = self.retire_gray
         if hold:
             self.write_pointer = self.write_gray = 0
         elif enable:
@@ -148,8 +149,9 @@ class Fifo:
             self.write_gray = gray(self.write_pointer)
         self.retired_sync.step(retire_gray)
 
-    def step_read(self, hold, read, retire):
-        write_gray = self.write_gray
+    def step_read(self, hold, read, retire, write_gray=None):
+        if write_gray is None:
+            write_gray = self.write_gray
         if hold:
             self.read_pointer = self.retire_pointer = self.retire_gray = 0
         else:
@@ -313,7 +315,13 @@ class Link:
 
     # host side
 
-    def host_edge(self, number):
+    def core_outputs(self):
+        return (self.core_rst_n, self.core_state.state, self.request_fifo.retire_gray, self.response_fifo.write_gray)
+
+    def host_edge(self, number, core=None):
+        """A host edge that ties a clk edge runs after it, so it takes core, the core side's outputs from
+        before that edge, as the RTL's registers on both sides sample the old values."""
+        core_rst_n, core_state, retire_gray, write_gray = core or self.core_outputs()
         port_alive = self.host_reset_n
         link_alive = self.link_host_sync.out
         core_alive_seen, core_state_seen = self.core_seen.out
@@ -349,11 +357,10 @@ class Link:
             self.taken_tx.append((number, self.host_tx_data))
 
         if link_alive:
-            core_view = (self.core_rst_n, self.core_state.state)
             self.host_state.step(port_alive, core_alive_seen, core_state_seen, leave)
-            self.core_seen.step(core_view)
-            self.request_fifo.step_write(hold, request_write, (self.rx_word, FULL))
-            self.response_fifo.step_read(hold, response_read, response_retire)
+            self.core_seen.step((core_rst_n, core_state))
+            self.request_fifo.step_write(hold, request_write, (self.rx_word, FULL), retire_gray)
+            self.response_fifo.step_read(hold, response_read, response_retire, write_gray)
         if self.link_power_n:
             self.link_host_sync.step(1)
         if self.host_rst_n:

@@ -373,13 +373,13 @@ class Slice:
             self.rx.append((word.present, word.value))
             return
 
-    def host_edge(self, edge):
+    def host_edge(self, edge, core=None):
         link = self.link
         link.tx_ready = self.tx_ready_at(edge)
         self.present(edge)
         link.rx_valid = int(self.presenting is not None)
         link.rx_data = self.presenting.value if self.presenting is not None else link.rx_data
-        if link.host_edge(edge):
+        if link.host_edge(edge, core):
             word = self.presenting
             if word.index == 0:
                 self.first_taken[word.request] = self.clocks.host_time(edge)
@@ -447,6 +447,8 @@ class Slice:
         last_sample = 0
         self.status_sets = status_sets = {}
         clk_time, host_time = self.clocks.clk_time, self.clocks.host_time
+        # a host edge at the instant of a clk edge runs after it, on the core outputs from before it
+        tied = {}
         for edge in range(1, self.end + 1):
             time = clk_time(edge)
             while True:
@@ -457,10 +459,12 @@ class Slice:
                         pointer += 1
                     self.link.set_resets(levels["core"], levels["host"])
                 elif host_time(host) < time:
-                    self.host_edge(host)
+                    self.host_edge(host, tied.pop(host, None))
                     host += 1
                 else:
                     break
+            if host_time(host) == time:
+                tied[host] = self.link.core_outputs()
 
             # the plant takes each DAC word; a strobe carries the latest sample
             while dac_pointer < len(self.dac) and self.dac[dac_pointer][0] < edge:

@@ -372,3 +372,12 @@ class GradeClockTest(unittest.TestCase):
         timed = kinds(entries, vectors.TIMED_RESET)
         self.assertEqual(timed[0], (2007000 // 9950, (2007000 % 9950) << 16))
         self.assertEqual(timed[1], (2037000 // 9950, ((2037000 % 9950) << 16) | 1))
+
+    def test_host_edge_at_a_clk_edge_takes_the_old_core_state(self):
+        # Host edge 169 ties clk edge 340 on the way back from this host reset. The host side must take the core
+        # side's state from before that clk edge, which puts the return one host edge later than a model that
+        # steps the clk edge first.
+        self.assertEqual(self.GRADE.host_time(169), self.GRADE.clk_time(340))
+        lines = base() + ["host_reset_at 3286073 13297", "read_at 3301370 0x003 1"]
+        entries, result = vectors.generate(lines, self.GRADE)
+        self.assertEqual(returns(result), [174])
