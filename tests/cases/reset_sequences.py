@@ -291,6 +291,52 @@ def flush_cases(run, time):
     return lines, time
 
 
+def clear_of_other_clock(time, side):
+    if side == "core":
+        phase, period = (time - HOST_OFFSET) % HOST_PERIOD, HOST_PERIOD
+    else:
+        phase, period = time % CLK_PERIOD, CLK_PERIOD
+    return AFTER_EDGE < phase < period - BEFORE_EDGE
+
+
+def head_resets_off_edges(head, scenario, edges):
+    """Away from 80 and 50 MHz a reset of the head, driven 1 ns after an edge of its own clock, can change on or
+    next to an edge of the other clock, where the bench has no nominal return edge. Such a reset is written as a
+    timed one with both changes in the same periods of its own clock, at the first offset from the edge that
+    keeps them clear of both clocks."""
+    if (CLK_PERIOD, HOST_PERIOD) == (12500, 20000):
+        return head
+    clocks = vectors.Clocks(CLK_PERIOD, HOST_PERIOD)
+    result = []
+    for line in head:
+        fields = line.split("#", 1)[0].split()
+        if len(fields) != 3 or fields[0] not in ("core_reset", "host_reset"):
+            result.append(line)
+            continue
+        side = fields[0].split("_")[0]
+        frame, cycles = int(fields[1], 0), int(fields[2], 0)
+        if side == "core":
+            low = edges[frame] + vectors.RESET_DELAY
+            edge_time, period = clocks.clk_time, CLK_PERIOD
+        else:
+            low = clocks.host_edge_at(clocks.clk_time(edges[frame]) + vectors.HOST_RESET_DELAY)
+            edge_time, period = clocks.host_time, HOST_PERIOD
+        slots = [edge_time(low - 1), edge_time(low + cycles - 1)]
+        if all(clear_of_other_clock(slot + vectors.DRIVE_DELAY, side) for slot in slots):
+            result.append(line)
+            continue
+        moved = []
+        for slot in slots:
+            offset = next((offset for offset in range(AFTER_EDGE + 50, period - BEFORE_EDGE, 50)
+                           if clear_of_edges(slot + offset)), None)
+            if offset is None:
+                raise SystemExit("reset_sequences.py: no time clear of the edges for %s" % line.strip())
+            moved.append(slot + offset)
+        result += ["# %s, moved off the other clock's edges" % line.strip(),
+                   "%s_reset_at %d %d" % (side, moved[0], moved[1] - moved[0])]
+    return result
+
+
 def generate(path, run, seed):
     with open(path) as handle:
         text = handle.read().splitlines()
@@ -307,6 +353,7 @@ def generate(path, run, seed):
         head = ["frames %d" % head_frames if line.startswith("frames ") else line for line in head]
     scenario = vectors.parse(head)
     edges = vectors.strobe_edges(scenario)
+    head = head_resets_off_edges(head, scenario, edges)
     last_shift = edges[-1] - (scenario.strobe_start + FRAME_CYCLES * scenario.frames)
 
     def strobe_time(time):
