@@ -129,12 +129,172 @@ The sweep took 11 min 54 s and stepped 143,280 sequences, of which 75,920 kept e
 
 A second reset that came after the return had at least 91.50 ns of slack to its own deadline. The bound of one extra handshake round does not hold in the model at this ratio. Seq-1 found at most 23.75 ns past the rows at 80 and 50 MHz, and here the worst return comes 97.50 ns past them and 57.50 ns after the deadline with the flush term. The worst case comes again 100 host cycles later, 50 ps away in phase and with no tie of edges in its window. The model's tie fault of run gv-1 therefore does not explain it alone. The case was not run on the RTL, so it is not known whether the design or only the model breaks the bound.
 
+Run gv-2: the bench at 9.95 ns with the tie fixed
+-------------------------------------------------
+
+Where a host edge ties a clk edge, the model now runs the host edge on the core side's outputs from before the clk edge (its reset synchronizer, handshake state and the two FIFO pointers that cross), so both sides sample the old values as the RTL does. The release's vectors are unchanged (``make check-vectors``: 12 passed) and the model's self-test passes with a tie of host edge 169 and clk edge 340 (41 passed). The grade's scenario generation writes a head reset that would change within 3 ns before or 1.5 ns after an edge of the other clock as a timed reset in the same periods of its own clock. Four host resets of ``host_reset`` and two core resets of ``core_reset`` moved. The nine shared runs came out unchanged, and ``make check-vectors-100mhz`` passes.
+
+Run gv-2 was ``signoff run signoff/cpa_slice_100mhz.toml --only lock,design,bench -j 3 --out build/signoff-grade-bench-2``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 35 s
+           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - gv-1 (s)
+     - gv-2 (s)
+   * - ``core_reset``
+     - BENCH PASS
+     - 3.7
+     - 7.3
+   * - ``d16_all``
+     - BENCH PASS
+     - 2.1
+     - 1.8
+   * - ``delay_step``
+     - BENCH PASS
+     - 5.6
+     - 7.6
+   * - ``host_reset``
+     - BENCH PASS
+     - 4.1
+     - 5.5
+   * - ``loop_writes``
+     - BENCH PASS
+     - 2.1
+     - 1.8
+   * - ``packets``
+     - BENCH PASS
+     - 0.5
+     - 0.3
+   * - ``phase_decim``
+     - BENCH PASS
+     - 1.4
+     - 2.4
+   * - ``reset_overlap``
+     - BENCH PASS
+     - 3.3
+     - 7.8
+   * - ``stream_stress``
+     - BENCH PASS
+     - 2.2
+     - 2.2
+   * - ``strobes``
+     - BENCH PASS
+     - 2.0
+     - 1.8
+   * - ``table_freq``
+     - BENCH PASS
+     - 2.1
+     - 1.6
+   * - ``workload``
+     - BENCH PASS
+     - 1.7
+     - 2.0
+
+The gv-1 times are of failing runs that stopped early. The response words of ``reset_overlap`` now match, so their fault of gv-1 was the same tie. The runs took 42 s in all, still over the command's 40 s. The long ones are ``reset_overlap``, ``delay_step`` and ``core_reset``.
+
+Run seq-5: the flush sweep with the tie fixed
+----------------------------------------------
+
+Seq-5 repeated the command of seq-4 with ``--latest 12`` on the corrected model. It took 12 min 50 s and judged 75,920 of 143,280 sequences.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Second reset inside the sequence
+     - Latest return past the rows (ns)
+     - Returns past the rows
+     - Least slack to the deadline (ns)
+   * - core, then core
+     - 19,882
+     - 97.50
+     - 600
+     - -57.50
+   * - host, then core
+     - 17,386
+     - 97.50
+     - 512
+     - -57.50
+
+.. code-block:: text
+
+   +97.50 ns past, slack -57.50 ns: first 10 ns, second 30 ns, spacing 140 ns, phase 3140 ns (core_reset_at 5145750 10000; core_reset_at 5295750 30000)
+   +97.50 ns past, slack -57.50 ns: first 60 ns, second 30 ns, spacing 70 ns, phase 3160 ns (host_reset_at 5165750 60000; core_reset_at 5295750 30000)
+   +97.00 ns past, slack -57.00 ns: first 200 ns, second 30 ns, spacing 30 ns, phase 3060 ns (host_reset_at 5066250 200000; core_reset_at 5296250 30000)
+   +77.50 ns past, slack -37.50 ns: first 10 ns, second 6 ns, spacing 160 ns, phase 3140 ns (core_reset_at 5145750 10000; core_reset_at 5315750 9250)
+
+Seq-4's worst case (phase 1140 ns) now returns 37.50 ns past the rows, 2.50 ns inside the deadline. The worst figures are unchanged in size but lie 100 host cycles later in phase.
+
+The worst sequences on the RTL
+------------------------------
+
+Each case was written as a scenario under ``tests/cases/release-2.0/`` (``grade_flush_1`` to ``grade_flush_6``), its vectors written by the model at 9.95 and 20 ns into ``build/grade-flush/``, and run in the held bench with ``+period_ns=9.95``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Resets
+     - RTL return (ns)
+     - Model's edge (ns)
+     - Deadline (ns)
+     - Slack (ns)
+   * - ``grade_flush_1``
+     - core 5,145.75 for 10 ns, core 5,295.75 for 30 ns
+     - 5,703
+     - 5,703
+     - 5,645.5
+     - -57.5
+   * - ``grade_flush_2``
+     - core 5,145.75 for 60 ns, core 5,295.75 for 30 ns
+     - 5,703
+     - 5,703
+     - 5,645.5
+     - -57.5
+   * - ``grade_flush_3``
+     - host 5,165.75 for 60 ns, core 5,295.75 for 30 ns
+     - 5,703
+     - 5,703
+     - 5,645.5
+     - -57.5
+   * - ``grade_flush_4``
+     - host 5,066.25 for 200 ns, core 5,296.25 for 30 ns
+     - 5,703
+     - 5,703
+     - 5,646.0
+     - -57.0
+   * - ``grade_flush_5``
+     - core 5,145.75 for 10 ns, core 5,315.75 for 9.25 ns
+     - 5,703
+     - 5,703
+     - 5,665.5
+     - -37.5
+   * - ``grade_flush_6``
+     - core 3,145.75 for 10 ns, core 3,295.75 for 30 ns
+     - 3,643
+     - 3,643
+     - 3,645.5
+     - 2.5
+
+.. code-block:: text
+
+   ERROR at 5722.5 ns (clk edge 575): host_rx_ready returned after the deadline: case=G ta=5295.750 tc=5325.750 deadline=5645.500 back=5703.000 (host edge 285), 57.500 ns late
+
+The RTL returns at the model's edge in every case, so the model is right and the design breaks the deadline of *Interface of cpa_slice*, section Resets, at the grade's ratio. The worst return is 97.5 ns past the core reset's own rows and 57.5 ns past the flush term (assertion + 5 T + 15 H). Counting one handshake round as the 2 H (40 ns) by which the flush term exceeds the core reset's own assertion row, that is about 2.4 rounds past the rows and 1.4 rounds past the flush term. The bench judged the second core reset as a sequence of its own in these runs (case G), so the failure is against that sequence's deadline. The bench's closed-form edge agreed with the RTL in all six.
+
 Open
 ----
 
-- The model's tie of a host edge and a clk edge (gv-1) is not fixed, so the three reset runs fail at the grade.
-- The flush term's bound fails in the model at 9.95 and 20 ns (seq-4), and the worst case has not been run on the RTL.
-- Frame-based resets of the grade's scenarios can land on the other clock's edge.
-- The response words of ``reset_overlap`` after 425,962 ns are not explained.
-- The sweep covered a second core reset only, with two holds of the second reset and 5 ns spacing steps. Release 1.3's sweep seq-1 stepped 1 ns.
-- The bench's runs took 48 s in all, over the sign-off command's 40 s.
+- The flush term's bound fails on the RTL at 9.95 and 20 ns by up to 57.5 ns (``grade_flush_1`` to ``grade_flush_4``). The interface's flush term needs a correction or the design a change; neither was made.
+- The grade's bench runs take 42 s in all, over the sign-off command's 40 s.
+- The ``grade_flush`` scenarios have no make target and are not among the bench's runs.
+- The sweep covered a second core reset only, with two holds of the second reset and 5 ns spacing steps. Host resets in a flush were not swept at this ratio.

@@ -50,3 +50,5 @@ drop analysis of supply-1 at the 100 MHz charges (vccd1 0.75%),ir-2,ir,,,,,,
 drop analysis of supply-1 at the 80 MHz charges (vccd1 0.68%) with routing and drc,ir-3,ir,,,,,0,
 100 MHz grade's bench at 9.95 ns on its own vectors (9 of 12 runs pass, the model one host edge early where edges tie),gv-1,simulation,,,,,,
 model sweep of a core reset in a flush at 9.95 and 20 ns over all 199 phases,seq-4,simulation,,,,,,
+100 MHz grade's bench at 9.95 ns with the model's tied edges sampled as the RTL does (12 of 12 runs pass),gv-2,simulation,,,,,,
+model sweep of a core reset in a flush at 9.95 and 20 ns over all 199 phases with the tied edges fixed,seq-5,simulation,,,,,,
