@@ -471,25 +471,25 @@ Release 2.0 adds a 100 MHz speed grade. One new layout is signed off at 80 MHz a
      - serious
      - The model takes the core and host periods as parameters, and at 80 and 50 MHz its vectors stay byte-equal to the locked ones. It writes the grade's twelve runs before any change to the RTL. The grade's premise is equal outputs at every port in every cycle for the same inputs at the same clock ratio. The grade's vectors are not locked, so the lockstep against release 1.3's RTL runs on them as well as on the held runs.
      - the bench on the folded RTL at the grade's period before any RTL change, the lockstep on both sets of runs, the grade's power from its own workload run
-     - open (runs gv-1 and ls-1 to ls-3 and the 100 MHz release run not yet made)
+     - closed for the bench: run gv-1 refused no run but failed three reset runs on the model's tied edges, and after the model's fix run gv-2 passed 16 of 16 at 9.95 ns. Lockstep ls-1, ls-3 and ls-4 equal; ls-2 on the grade's runs and the 100 MHz release run not yet made
    * - G2
      - At exactly 10 and 20 ns every host edge falls 3 ns after a ``clk`` edge for the whole run, where 12.5 ns gives five phases. The 1,000 drawn reset sequences, the nominal-edge check and the flush term would then be judged at one phase only. The held stream margin of 3,200 ns, one pass at D = 16 and 12.5 ns, spans 1.25 passes at 10 ns.
      - moderate
      - The grade's bench and workload runs use a core period of 9.95 ns, which lies within the sign-off command's 1% of the SDC's period and moves the phase by 0.1 ns in every host cycle. The sweep of the flush term is repeated at that ratio over every phase. The looser stream margin is listed as weakness W13, and the lockstep compares the telemetry port in every cycle.
      - the grade's reset runs and flush sweep, the lockstep on the grade's runs
-     - open (runs gv-1, seq-4 and ls-2 not yet made)
+     - open: the flush sweep at 9.95 and 20 ns (run seq-5, 75,920 sequences over all 199 phases) found returns up to 57.5 ns after the flush term, in the RTL as in the model (weakness W10)
    * - G3
      - The worst static drop has been 2.60% on ``vccd1`` at lane 1's table at 120.35, 91.07 and 91.23 mW alike, so it is set by the table's own fixed charge through its corner stubs and not by the block's power. At the grade's 3.75 mW for that macro it becomes about 3.25%, over the 3% limit.
      - moderate
      - More and wider joins from the straps into the macros' supply rings, judged on the 100 MHz drop map. The straps, their pitch and the supply pins stay, and the LEF abstract stays equal to release 1.0.2's throughout. A denser strap grid would not help, because each 1.6 um strap already covers the three free met4 tracks of its gap, and a halved pitch would leave 6 of 16 tracks free instead of 9 and change the supply pins.
      - drop analysis of both configurations, LEF abstract comparison
-     - open (drop runs ir-1 onward and the release runs of both configurations not yet made)
+     - closed in the drop analysis: 2.86% on route-10 at the grade's charges (run ir-1), 0.75% and 0.68% with joins at all four corners of every ring (runs ir-2 and ir-3, on the 80 MHz workload, estimates); LEF abstract equal. The release runs of both configurations not yet made
    * - G4
      - The sign-off command holds the port registers within 2% of the period or 300 ps of the mean, whichever is less. That is 0.25 ns at 12.5 ns but 0.20 ns at 10 ns, so a rebuilt tree at 0.22 ns would meet the written budget and fail the grade's clock check.
      - minor
      - For release 2.0 the ``clk`` port registers lie within 0.20 ns of the mean. ``host_clk`` stays at 0.30 ns.
      - project clock report, the grade's sign-off
-     - open (clock report of the new layout and the 100 MHz release run not yet made)
+     - met on route-11 and route-13 by the clock report (``clk`` port registers 0.111 ns from the mean on route-11); the 100 MHz release run not yet made
 
 Known weaknesses
 ----------------
@@ -532,8 +532,8 @@ The verification and layout work found the following weaknesses. None is fixed i
      - Release 1.1's Liberty models gave the latest clock-to-output of ``host_tx_data[30]`` and ``host_tx_valid`` up to 59 ps earlier than the routed layout at the slow corner (run full-12). Cause: of the function outputs these two alone were driven by a repair buf_1 about 30 um from the pin, and a timing model takes the last cell's delay at the external load alone, leaving out that wire. Every output whose single driver is not the port buffer now gets one at its pin (route-9a), and the comparison finds no optimistic arc at any corner (run full-13). ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[6]`` are still driven from 1,030 to 1,300 um away; they switch in ``shift`` mode only, which the models do not describe. In release 1.2 the port-buffer step also takes a port buffer more than 30 um from its pin as missing, since a repair had sized those far buffers to the port buffer's own cell, and every output, these three included, is driven by a port buffer at its pin (route-10).
      - Liberty comparison in runs full-12 and full-13, port drivers of route-10
    * - W10
-     - A core reset asserted while an earlier reset's flush is in progress can cost one more round of the handshake, since each side acts on the other's state two edges late and can run on a ``wait`` that the other side has already left. The deadline gains the flush term for it. The bound of one extra round was swept at 80 and 50 MHz only (run seq-1, 16.25 ns of least slack); at other clock periods it rests on the argument in *Integration notes*, section Resets. A handshake that acknowledges each return to ``clear`` would remove the extra round, and was not built.
-     - model sweep seq-1, directed cases in seq-2
+     - A core reset asserted while an earlier reset's flush is in progress can cost one more round of the handshake, since each side acts on the other's state two edges late and can run on a ``wait`` that the other side has already left. The deadline gains the flush term for it. The bound of one extra round holds at 80 and 50 MHz (run seq-1, 16.25 ns of least slack) but not at the 100 MHz grade: at 9.95 and 20 ns the sweep seq-5 found returns up to 57.5 ns after the flush term, and the RTL returned on the model's edge in the six worst sequences (``tests/cases/release-2.0/grade_flush_1`` to ``_6``), five of them after the term. The interface gives the grade assertion + 5 T + 18 H, from that sweep alone; no bound is derived for other periods. These six scenarios are not among the bench's runs, whose drawn sequences all return by the deadlines. A handshake that acknowledges each return to ``clear`` would remove the extra round, and was not built.
+     - model sweeps seq-1 and seq-5, directed cases in seq-2, the six worst sequences of seq-5 on the RTL
    * - W11
      - A core reset asserted within two host edges before a return is not yet seen by the host side, so ``host_rx_ready`` rises, falls at the third host edge after the assertion and returns after the release. A request taken at that rise can get status ``0x00000005``. The interface states the case, and the bench allows exactly that rise.
      - found while writing the single-rise check; drawn in the reset runs of seq-2
@@ -542,4 +542,4 @@ The verification and layout work found the following weaknesses. None is fixed i
      - run seq-3
    * - W13
      - The held bench's stream margin of 3,200 ns, one pass at D = 16 and 12.5 ns, spans 1.25 passes at 10 ns, so the bench's dropped-frame check is looser at the grade. The lockstep against release 1.3 compares the telemetry port in every cycle instead.
-     - found in the release 2.0 reading (row G2), with the lockstep runs ls-1 to ls-3 not yet made
+     - found in the release 2.0 reading (row G2); lockstep ls-1 equal on the held runs, ls-2 on the grade's runs not yet made

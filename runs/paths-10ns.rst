@@ -132,3 +132,44 @@ and at 80 MHz ``func`` slow +1.575 ns, fast hold +0.066 ns. The endpoints within
 The converter ports against the chip's 3.5 ns virtual clock (``make check-cnv-ports``) met at both budgets: at 8.1 ns input setup +1.00 ns, input hold +3.18 ns and output setup +1.35 ns; at 6.5 ns +0.10 ns, +2.28 ns and +1.35 ns. The clock report put the latest ``clk`` register at 2.981 ns, mean 2.784 ns, and the ``clk`` port registers within 0.111 ns of the mean (bound 0.20 ns at 10 ns).
 
 The sign-off command's slack and electrical groups on route-11 at the grade (run so-1, ``--only slack,electrical``) passed 45 of 45 and 19 of 19 items, setup +0.254 ns and hold +0.054 ns over both modes and all three corners. That run took its design description from a copy with the bench's period set to 9.95 ns, since the grade's own description had not landed; neither group runs the bench.
+
+Route-13
+--------
+
+Route-13 is route-11's netlist with the supply joins into the SRAM rings (*Supply joins into the SRAM rings*) and a free front before each output pin. In route-12, with the joins alone, the Liberty comparison found four ``host_tx_data`` clock-to-output arcs up to 14 ps early at the slow corner, on the four port buffers that the legalizer had put 19 to 24 um from their pins, where the logic filled the rows at the edge. The model counts the buffer's wire to the pin as pin capacitance and indexes its table from it, so a longer wire reads early at the chip's 20 fF. A placement blockage now keeps 5.52 by 8.16 um before every output pin free until the tree is built, with the tap and end-cap columns left out, and each output's buffer is fixed on the free site nearest its pin (``flow/pin_fronts.tcl``, ``flow/port_buffers.tcl``). The comparison then found no optimistic arc at any corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route-11
+     - Route-13
+   * - ``clk`` setup at 10 ns, ss (``func``)
+     - +0.076 ns
+     - +0.343 ns
+   * - ``clk`` setup at 12.5 ns, ss (``func``)
+     - +1.575 ns
+     - +1.476 ns
+   * - hold, ff
+     - +0.066 ns
+     - +0.075 ns
+   * - converter ports at 6.5 ns (input setup, hold, output setup)
+     - +0.10, +2.28, +1.35 ns
+     - +0.11, +2.14, +1.38 ns
+   * - converter ports at 8.1 ns
+     - +1.00, +3.18, +1.35 ns
+     - +1.01, +3.04, +1.38 ns
+   * - latest ``clk`` register, mean
+     - 2.981 ns, 2.784 ns
+     - 3.087 ns, 2.893 ns
+   * - ``clk`` port registers from the mean (bound 0.20 ns)
+     - 0.111 ns
+     - 0.139 ns
+   * - optimistic Liberty arcs, slow corner
+     - 82 (port buffers up to 55 um off)
+     - 0
+   * - router violations after the last pass
+     - 0
+     - 0
+
+The figures come from ``make flow-report``, ``make flow-report-80mhz``, ``make check-cnv-ports``, ``make clock-report`` and ``make compare-views`` on each layout. Route-13 is the layout that ``make signoff`` builds at commit d56421b.

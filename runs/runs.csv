@@ -55,3 +55,4 @@ lockstep of the synthesized netlist against release 1.3 on the twelve held runs 
 lockstep of the RTL against release 1.0.2 on release 1.2's bench and runs (0 differences),ls-4,lockstep,,,,,,
 100 MHz grade's bench at 9.95 ns with the model's tied edges sampled as the RTL does (12 of 12 runs pass),gv-2,simulation,,,,,,
 model sweep of a core reset in a flush at 9.95 and 20 ns over all 199 phases with the tied edges fixed,seq-5,simulation,,,,,,
+route-11 with the supply joins and a free front before each output pin (0 optimistic Liberty arcs),route-13,final,0.343,0.000,0.075,,0,
