@@ -68,10 +68,13 @@ equiv-layout: $(abspath $(LAYOUT_NETLIST)) $(SYN_NETLIST) $(SYN_KIT)
 # differing compare point in its report must be a register fed through logic alone by the changed cell.
 # The suspects that its diagnosis names come from parallel random walks under shares of wall time and
 # differ from run to run, so they are shown but not judged.
+# The NAND is taken from the converter interface, since the first one in a routed netlist can be a
+# repair cell whose fan-out reaches a clock gate (remap10409 on route-13: 2,161 points against 336 fed).
+SYN_EQ_BAD_PREFIX ?= u_cnv_if.
 equiv-layout-bad: $(abspath $(LAYOUT_NETLIST)) $(SYN_NETLIST) $(SYN_KIT)
 	$(call syn_eq_layout_job,$(SYN_EQ_LAYOUT)_bad)
 	python3 scripts/strip_scan_out.py $(LAYOUT_NETLIST) $(SYN_EQ_LAYOUT)_bad/net.v
-	python3 tests/cases/check_equiv_swap_gate.py $(SYN_EQ_LAYOUT)_bad/net.v $(SYN_EQ_LAYOUT)_bad/in/net.v > $(SYN_EQ_LAYOUT)_bad/changed.txt
+	python3 tests/cases/check_equiv_swap_gate.py $(SYN_EQ_LAYOUT)_bad/net.v $(SYN_EQ_LAYOUT)_bad/in/net.v $(SYN_EQ_BAD_PREFIX) > $(SYN_EQ_LAYOUT)_bad/changed.txt
 	cd $(SYN_EQ_LAYOUT)_bad && { eqcheck --config job.yaml > run.log 2>&1; code=$$?; test $$code -eq 1 -o $$code -eq 2; } && \
 	  grep 'Verdict: ' run.log && { grep -F "suspect: $$(cat changed.txt) (" run.log || echo "no suspect named in this run"; }
 	python3 tools/eqcheck/bad_case.py $(SYN_EQ_LAYOUT)_bad/report.json $(SYN_EQ_LAYOUT)_bad/in/net.v \
