@@ -1,0 +1,76 @@
+Release 2.0
+===========
+
+Release 2.0 is one layout of the slice for two speed grades: 80 MHz against the specification's limits (``signoff/cpa_slice.toml``) and 100 MHz against the grade's limits (``signoff/cpa_slice_100mhz.toml``). The outputs at every port in every cycle, the 25-cycle latency, the pins, the pin order, the outline, the reserved tracks and the LEF abstract stay as release 1.3 has them. This record gathers the runs that built it. It is not signed off: the release runs of both configurations have not been made.
+
+Fold and vectors
+----------------
+
+Release 1.3's ECO series was applied to the source (commit db3402e), and the folded model's vectors are byte-equal to the locked ones. The model took the core and host periods as parameters and wrote the grade's twelve runs at 9.95 and 20 ns (*The 100 MHz grade's vectors*, runs gv-1 and gv-2). The first bench at 9.95 ns failed three reset runs where a host edge ties a ``clk`` edge, which the model stepped one side first; with both sides sampled before either commits, the bench passed 16 of 16 (gv-2). No RTL had changed by then, nor has it since.
+
+Path list
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Worst ``clk`` setup at 10 ns, ss
+     - Endpoints below 0
+     - Run
+   * - route-10 (release 1.3's layout, synthesized at 12.5 ns)
+     - -2.019 ns
+     - 2,727 in 19 units
+     - pl-1
+   * - folded RTL synthesized at 10 ns, placed
+     - +0.248 ns
+     - 0
+     - pl-2
+   * - route-13, routed and extracted
+     - +0.343 ns
+     - 0
+     - route-13
+
+Synthesis and repair against the 10 ns constraints closed every path that route-10 missed, so no report line called for an RTL change and none was made. The restructurings that the plan allowed were not needed. Release 2.0's RTL is release 1.3's, and the lockstep against release 1.3's copy is equal on the RTL by construction and on the final netlist by simulation (*Path list at 10 ns*).
+
+Layout
+------
+
+Route-13 keeps route-10's floorplan, macro placement, pins and reserved tracks, and rebuilds release 1.2's designed ``clk`` tree on the new placement. Two changes came with it. The SRAM rings are joined at all four corners by met3 stubs into both bands and via3 to the flanking straps, which took the worst drop at the grade's macro charges from 2.86% to 0.75% with the straps and supply pins unchanged (*Supply joins into the SRAM rings*, runs ir-1 to ir-3). A free front before each output pin keeps the port buffers at their pins, so that the Liberty model is not early (*Path list at 10 ns*, section Route-13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 100 MHz grade
+     - 80 MHz
+   * - ``clk`` setup, ss, ``func`` (flow)
+     - +0.343 ns
+     - +1.476 ns
+   * - hold, ff
+     - +0.075 ns
+     - +0.075 ns
+   * - converter ports (input setup, hold, output setup)
+     - +0.11, +2.14, +1.38 ns at 6.5 ns
+     - +1.01, +3.04, +1.38 ns at 8.1 ns
+   * - latest ``clk`` register, mean
+     - 3.087 ns, 2.893 ns
+     - the same tree
+   * - ``clk`` port registers from the mean
+     - 0.139 ns (bound 0.20 ns)
+     - 0.139 ns (bound 0.25 ns)
+   * - static drop, worst rail
+     - 0.75% (ir-2, estimate)
+     - 0.68% (ir-3, estimate)
+
+Sign-off runs
+-------------
+
+Run full-21 was ``make -j8 signoff`` in a clean clone of commit d56421b beside the locked files. It rebuilt route-13 byte for byte (DEF md5 d15ebbe4, netlist 9d924162), and the lockstep passed on every set: release 1.0.2 on release 1.2's runs 12 of 12, release 1.3 on the held runs 12 of 12 and on the grade's runs 12 of 12, and the final netlist against release 1.3 12 of 12 on each set. Its project checks failed at the routed netlist proof's bad case: the first NAND of route-13's netlist is a repair cell whose fan-out reaches a clock gate, and 2,161 points differed against the 336 registers that its judge counts. The bad case now takes its NAND from the converter interface, and on route-13 it then ended inconclusive with every listed point in that gate's fan-out, as required (commit 8d52c4b). The LEF abstract was equal to release 1.0.2's.
+
+Run grade-1 was ``signoff run signoff/cpa_slice_100mhz.toml`` on route-13 in the working build at the same commit.
+
+Open
+----
+
+The flush term of the interface does not hold at the grade. At 9.95 and 20 ns the sweep seq-5 found returns up to 57.5 ns after assertion + 5 T + 15 H, and the RTL returned on the model's edge in the six worst sequences, five of them after the term (*The 100 MHz grade's vectors*, run seq-5). The interface now gives the grade assertion + 5 T + 18 H from that sweep alone (*Design review*, weakness W10). The grade's twelve bench runs take 42 s together, over the sign-off command's 40 s.
