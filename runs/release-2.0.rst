@@ -68,7 +68,53 @@ Sign-off runs
 
 Run full-21 was ``make -j8 signoff`` in a clean clone of commit d56421b beside the locked files. It rebuilt route-13 byte for byte (DEF md5 d15ebbe4, netlist 9d924162), and the lockstep passed on every set: release 1.0.2 on release 1.2's runs 12 of 12, release 1.3 on the held runs 12 of 12 and on the grade's runs 12 of 12, and the final netlist against release 1.3 12 of 12 on each set. Its project checks failed at the routed netlist proof's bad case: the first NAND of route-13's netlist is a repair cell whose fan-out reaches a clock gate, and 2,161 points differed against the 336 registers that its judge counts. The bad case now takes its NAND from the converter interface, and on route-13 it then ended inconclusive with every listed point in that gate's fan-out, as required (commit 8d52c4b). The LEF abstract was equal to release 1.0.2's.
 
-Run grade-1 was ``signoff run signoff/cpa_slice_100mhz.toml`` on route-13 in the working build at the same commit.
+Its sign-off command on ``signoff/cpa_slice.toml`` passed every group but the record, whose figures were still route-10's:
+
+.. code-block:: text
+
+   figures: bench_dac_latency_cycles=25 bench_carrier_samples_per_cycle=2 synth_cells=72676 ... power_mw=92.762
+     period_ns=12.5 setup_slack_ns=1.4733 hold_slack_ns=0.065047 ... max_delays_ns=12.5
+   SIGNOFF FAIL cpa_slice (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Its run of the 100 MHz configuration was stopped, since run grade-1 had already given it.
+
+Run grade-1 was ``signoff run signoff/cpa_slice_100mhz.toml`` on route-13 in the working build at the same commit (48 min at 6 jobs). Every group passed but the record, which had no row for the new configuration:
+
+.. code-block:: text
+
+   figures: bench_dac_latency_cycles=25 bench_carrier_samples_per_cycle=2 synth_cells=72676 die_area_um2=3.7999e+06
+     core_area_um2=3.7373e+06 cell_area_um2=1.0582e+06 wire_length_um=4.1442e+06 power_mw=116.21 period_ns=10
+     setup_slack_ns=0.56006 hold_slack_ns=0.065047 timed_endpoints=96477 exceptions=16 excepted_endpoints=20146 max_delays_ns=10
+   SIGNOFF FAIL cpa_slice_100mhz (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Among them: drc 3 of 3, lvs 11 of 11, ir 2 of 2, gatesim 24 of 24, mutants 2 of 2, coverage 3 of 3, clocks 16 of 16, goals 6 of 6 (power 116.21 mW against 127.7 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off command)
+     - 100 MHz (grade-1)
+     - 80 MHz (full-21)
+   * - setup slack, both modes, ss, tt, ff
+     - +0.560 ns
+     - +1.473 ns
+   * - hold slack
+     - +0.065 ns
+     - +0.065 ns
+   * - workload power
+     - 116.21 mW (limit 127.7)
+     - 92.76 mW (limit 102.2)
+   * - cells synthesized
+     - 72,676 (limit 76,000)
+     - 72,676
+   * - static drop, ``vccd1`` and ``vssd1`` (estimate)
+     - 0.85%, 0.82%
+     - 0.68%, 0.66%
+   * - every ``set_max_delay``
+     - 10 ns
+     - 12.5 ns
+
+The record rows of both configurations were then written by ``--only bench,size,placement,routing,power,slack,sdc,exceptions,constrained --record`` (runs rec-1 at 100 MHz and rec-2 at 80 MHz).
 
 Open
 ----

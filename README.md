@@ -6,7 +6,7 @@
 
 Release 1.3 (commit 67261e4, layout route-10 with the handshake ECO) is the release that is **signed off**, at 80 MHz, in runs full-20 and rel-1.3 (`runs/release-1.3.rst`).
 
-Release 2.0, one layout for both speed grades, is **not yet signed off**. Its layout route-13 is built from commit d56421b with release 1.3's RTL unchanged: placed against the grade's 10 ns constraints, no endpoint failed, so no RTL change was called for (`runs/paths-10ns.rst`). The layout meets both grades in the flow's timing and in the sign-off command's slack groups, and every group of the 100 MHz configuration that had finished when these figures were taken passed (run grade-1, `signoff run signoff/cpa_slice_100mhz.toml` on route-13). The whole `make signoff` from a clean clone of d56421b (run full-21) had rebuilt route-13 byte for byte (DEF md5 d15ebbe4) and passed the lockstep on all three sets of runs, RTL and final netlist, but its project checks failed on the routed netlist proof's bad case, mended since in commit 8d52c4b and not yet run again in a whole `make signoff`. No release run of either configuration has been made. Open beyond that: the interface's flush term does not hold at the 100 MHz grade (weakness W10), and the bench's runs take 42 s at 9.95 ns against the sign-off command's 40 s.
+Release 2.0, one layout for both speed grades, is **not yet signed off**. Its layout route-13 is built from commit d56421b with release 1.3's RTL unchanged: placed against the grade's 10 ns constraints, no endpoint failed, so no RTL change was called for (`runs/paths-10ns.rst`). On route-13 the sign-off command passed every group but the record in both configurations: `SIGNOFF FAIL cpa_slice_100mhz (not signed off): 29 passed; failed: record` (run grade-1) and `SIGNOFF FAIL cpa_slice (not signed off): 29 passed; failed: record` (run full-21), since `runs/signoff.csv` held route-10's figures and no row for the grade. Run full-21, `make -j8 signoff` from a clean clone of d56421b, rebuilt route-13 byte for byte (DEF md5 d15ebbe4) and passed the lockstep on all three sets of runs, RTL and final netlist, but its project checks failed on the routed netlist proof's bad case, mended in commit 8d52c4b and not yet run again in a whole `make signoff`. The record rows were then renewed with `--record` (runs rec-1 and rec-2); no release run of either configuration has been made. Open beyond that: the interface's flush term does not hold at the 100 MHz grade (weakness W10), and the bench's runs take 42 s at 9.95 ns against the sign-off command's 40 s.
 
 Release 1.3 builds from its commit: `git clone` this repository, `git checkout 67261e4`, and run `make signoff` in the clone beside a lock made of that commit's own locked files (its `signoff/*.limits.toml`, `tb/cpa_slice_tb.sv`, `tb/models/` and the twelve `tests/cases/*.hex`), since the later lock holds release 2.0's. Release 1.2 builds the same way from 278b4bc, release 1.1 from aff2a8f and release 1.0.2 from a162167.
 
@@ -14,20 +14,20 @@ Figures of release 2.0 below come from route-13 at commit d56421b: the flow's re
 
 | Target (ss, 1.60 V, 100 C, 5% OCV; hold also at ff) | Limit | 100 MHz grade (`cpa_slice_100mhz`) | 80 MHz (`cpa_slice`) | Run |
 |---|---|---|---|---|
-| `clk` setup in both modes at ss, tt and ff | slack 0 ns | +0.343 ns (flow, ss, func); sign-off slack 45 of 45 | +1.476 ns (flow, ss, func) | route-13, grade-1 |
-| hold at ff, both modes | slack 0 ns | +0.075 ns | +0.075 ns | route-13 |
+| `clk` setup in both modes at ss, tt and ff | slack 0 ns | +0.560 ns | +1.473 ns | grade-1, full-21 |
+| hold at ff, both modes | slack 0 ns | +0.065 ns | +0.065 ns | grade-1, full-21 |
 | converter ports against the 3.5 ns virtual clock (input setup, hold, output setup) | met | +0.11, +2.14, +1.38 ns at 6.5 ns | +1.01, +3.04, +1.38 ns at 8.1 ns | route-13 |
 | `clk` insertion delay, slow corner | 3.5 ns | latest register 3.087 ns, mean 2.893 ns | the same tree | route-13 clock report |
 | `clk` port registers from the mean | 0.20 ns at 10 ns, 0.25 ns at 12.5 ns | 0.139 ns | 0.139 ns | route-13 clock report |
-| static IR drop per rail | 3% | 0.75% at the grade's macro charges (ir-2, 80 MHz workload, estimate) | 0.68% (ir-3, estimate) | ir-2, ir-3 on the netlist of route-11 with the joins |
-| workload power | 127.7 mW at 100 MHz, 102.2 mW at 80 MHz | sign-off power group passed (grade-1) | not yet run on route-13 | grade-1 |
+| static IR drop per rail | 3% | 0.85% `vccd1`, 0.82% `vssd1` (estimate) | 0.68% `vccd1`, 0.66% `vssd1` (estimate) | grade-1, full-21 |
+| workload power | 127.7 mW at 100 MHz, 102.2 mW at 80 MHz | 116.21 mW | 92.76 mW | grade-1, full-21 |
 | latency, throughput from the held bench | 25 cycles, 2.000 | 25, 2 at 9.95 ns | 25, 2 | gv-2, grade-1 |
 | lockstep against release 1.3 at every port in every cycle | equal | 12 of 12 grade runs, RTL and final netlist | 12 of 12 held runs, RTL and final netlist | full-21 |
 | lockstep against release 1.0.2 on release 1.2's runs | equal | | 12 of 12 | full-21 |
 | Liberty models against the layout | no optimistic arc | 548 arcs at each corner, none optimistic | | route-13 |
 | LEF abstract against release 1.0.2 | equal | equal | | full-21 |
-| DRC, LVS, antennas, routing | 0 | drc 3 of 3, lvs 11 of 11, antenna and routing passed | | grade-1 |
-| cells | 76,000 | sign-off size group passed | | grade-1 |
+| DRC, LVS, antennas, routing | 0 | drc 3 of 3, lvs 11 of 11, antenna and routing passed | passed | grade-1, full-21 |
+| cells | 76,000 | 72,676 synthesized | 72,676 | grade-1, full-21 |
 | CI | about 20 minutes | `ci: 30 passed, 0 failed` in 12 min 36 s at d56421b | | ci-21 |
 
 Slack, drop and power on paths through the SRAMs rest on their typical-only views and are estimates.
@@ -40,12 +40,11 @@ Closed: the interface and loop specifications, the bit-exact reference model wit
 
 Open:
 
-- Release 2.0 is not signed off: the 100 MHz sign-off run grade-1 had not finished all groups when these figures were taken, the 80 MHz configuration has not been run on route-13 in full, the release runs of both configurations have not been made, and `make signoff` has not yet exited 0 (run full-21 failed on the layout proof's bad case, mended in commit 8d52c4b).
+- Release 2.0 is not signed off: both configurations passed every group on route-13 but the record (runs grade-1 and full-21), whose rows were renewed afterwards with `--record`; the release runs of both configurations have not been made, and `make signoff` has not yet exited 0 (run full-21 failed on the layout proof's bad case, mended in commit 8d52c4b).
 - At the 100 MHz grade a core reset asserted in the flush of an earlier reset can return up to 57.5 ns after the interface's flush term (sweep seq-5, confirmed on the RTL in five of the six worst sequences, `tests/cases/release-2.0/`). The interface gives the grade assertion + 5 T + 18 H from that sweep alone (weakness W10).
 - The grade's twelve bench runs take 42 s together, over the sign-off command's 40 s.
 - The held bench's dropped-frame check is looser at the grade (weakness W13); the lockstep covers the telemetry port in every cycle.
 - Release 1.2's own clock targets (spread 0.30 ns, routed against estimated latency within 0.1 ns, clock power) were not measured again on route-13.
-- The drop figures are on the 80 MHz workload's activity with the grade's macro charges, on the netlist of route-11 with the joins; the drop of route-13 itself comes from the sign-off runs still to finish.
 - The weaknesses W2, W7, W11 and W12 stand as listed in `doc/design_review.rst`.
 
 ## Use
