@@ -755,3 +755,40 @@ The ECO had its own sign-off configuration with the block's limits. Its ``[froze
 The figures of route-10 come from run full-19 and those of the ECO from run full-20.
 
 The series was later folded into ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` (commit db3402e), and the vectors that the folded model writes are byte-equal to the locked ones. The patches, the ECO stage and its sign-off configuration were removed then, together with the separate run of ``count_borrow``, whose cases run inside ``packets``. Route-10 with the ECO, as signed off, is built by ``make signoff`` at commit 67261e4.
+
+Release 2.0
+-----------
+
+Release 2.0 adds a 100 MHz speed grade for converters at 6.25 MS/s, on the same layout as the 80 MHz block. The grade's constraints (``constraints/func_100mhz.sdc`` and ``shift_100mhz.sdc``) put ``clk`` at 10 ns, the converter ports at 6.5 ns (65% of the period), and every crossing and reset bound at 10 ns, with the timing unit's 5.6 ns, the host link's 8 ns and the uncertainties as at 80 MHz. At the slow corner the period leaves about 8.2 ns of logic per stage.
+
+The RTL is release 1.3's. Synthesized and placed against the grade's constraints, no path failed (*Path list at 10 ns*), so no stage was restructured, and the outputs at every port in every cycle are release 1.3's by construction. The layout is built against the grade's constraints on route-10's floorplan, macros, pins and reserved tracks. Two layout changes came with it: each SRAM ring is joined to the straps at all four corners (section Power grid), and each output's port buffer is fixed on the free site nearest its pin, kept free by a placement blockage until the tree is built, so that the Liberty model's clock-to-output arcs are not early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit at 100 MHz
+     - 100 MHz
+     - 80 MHz
+   * - setup slack, both modes, ss, tt and ff
+     - 0 ns
+     - +0.560 ns
+     - +1.473 ns
+   * - hold slack, ff
+     - 0 ns
+     - +0.065 ns
+     - +0.065 ns
+   * - workload power
+     - 127.7 mW (102.2 mW at 80 MHz)
+     - 116.21 mW
+     - 92.76 mW
+   * - ``clk`` port registers from the mean
+     - 0.20 ns
+     - 0.139 ns
+     - 0.139 ns
+   * - static drop, worse rail
+     - 3%
+     - 0.85%
+     - 0.68%
+
+The sign-off figures come from runs grade-1 (100 MHz) and full-21 (80 MHz) on route-13, and the port registers from its clock report. The grade's bench runs at a core period of 9.95 ns on its own vectors, so that the phase between the two clocks walks by 0.1 ns in every host cycle. At that ratio the flush term of the reset deadlines is longer (*Interface of cpa_slice*, section Resets).
