@@ -483,13 +483,13 @@ Release 2.0 adds a 100 MHz speed grade. One new layout is signed off at 80 MHz a
      - moderate
      - More and wider joins from the straps into the macros' supply rings, judged on the 100 MHz drop map. The straps, their pitch and the supply pins stay, and the LEF abstract stays equal to release 1.0.2's throughout. A denser strap grid would not help, because each 1.6 um strap already covers the three free met4 tracks of its gap, and a halved pitch would leave 6 of 16 tracks free instead of 9 and change the supply pins.
      - drop analysis of both configurations, LEF abstract comparison
-     - closed in the drop analysis: 2.86% on route-10 at the grade's charges (run ir-1), 0.75% and 0.68% with joins at all four corners of every ring (runs ir-2 and ir-3, on the 80 MHz workload, estimates); LEF abstract equal. The release runs of both configurations not yet made
+     - closed in the drop analysis: 2.86% on route-10 at the grade's charges (run ir-1), 0.75% and 0.68% with joins at all four corners of every ring (runs ir-2 and ir-3, on the 80 MHz workload, estimates); LEF abstract equal. On route-13 the sign-off command's drop reads 0.85% at 100 MHz (run grade-1) and 0.68% at 80 MHz (run full-21). The release runs of both configurations not yet made
    * - G4
      - The sign-off command holds the port registers within 2% of the period or 300 ps of the mean, whichever is less. That is 0.25 ns at 12.5 ns but 0.20 ns at 10 ns, so a rebuilt tree at 0.22 ns would meet the written budget and fail the grade's clock check.
      - minor
      - For release 2.0 the ``clk`` port registers lie within 0.20 ns of the mean. ``host_clk`` stays at 0.30 ns.
      - project clock report, the grade's sign-off
-     - met on route-11 and route-13 by the clock report (``clk`` port registers 0.111 ns from the mean on route-11); the 100 MHz release run not yet made
+     - met by the clock report (``clk`` port registers 0.111 ns from the mean on route-11, 0.139 ns on route-13) and by the grade's clocks group (16 of 16, run grade-1); the 100 MHz release run not yet made
 
 Known weaknesses
 ----------------
