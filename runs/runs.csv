@@ -56,3 +56,7 @@ lockstep of the RTL against release 1.0.2 on release 1.2's bench and runs (0 dif
 100 MHz grade's bench at 9.95 ns with the model's tied edges sampled as the RTL does (12 of 12 runs pass),gv-2,simulation,,,,,,
 model sweep of a core reset in a flush at 9.95 and 20 ns over all 199 phases with the tied edges fixed,seq-5,simulation,,,,,,
 route-11 with the supply joins and a free front before each output pin (0 optimistic Liberty arcs),route-13,final,0.343,0.000,0.075,,0,
+sign-off command on route-13 at 100 MHz (29 passed; failed: record),grade-1,signoff,0.560,,0.065,,0,1058210
+make signoff from a clean clone of d56421b (route-13 rebuilt byte for byte; 80 MHz 29 passed; failed: record; the layout proof's bad case failed),full-21,signoff,1.473,,0.065,,0,1058210
+record rows of the 100 MHz configuration renewed on route-13,rec-1,signoff,0.560,,0.065,,,
+record rows of the 80 MHz configuration renewed on route-13,rec-2,signoff,1.473,,0.065,,,
