@@ -216,19 +216,19 @@ def returns(result):
 
 
 class ResetSequenceTest(unittest.TestCase):
-    R1 = ["core_reset_at 507000 510000", "host_reset_at 1089500 7500", "read_at 1098000 0x000 1"]
+    S1 = ["core_reset_at 507000 510000", "host_reset_at 1089500 7500", "read_at 1098000 0x000 1"]
     STREAM = ["write 1 0x400 0x00327fff", "write 2 0x600 0x00327fff", "write 3 0x001 0x00000103"]
 
     def test_waiting_side_goes_back_to_clear(self):
-        # a short host reset while the host side waits for the end of a long core reset (case R1)
-        entries, result = run(base(12) + self.R1)
+        # a short host reset while the host side waits for the end of a long core reset (case S1)
+        entries, result = run(base(12) + self.S1)
         self.assertEqual(returns(result), [62])
         self.assertEqual(kinds(entries, vectors.RETURN)[1], (62, 1534500))
         self.assertEqual(responses(entries), [packets.header(8, 2, 0), 0x00010000, 0xC9A00002])
 
     def test_release_1_2_handshake_runs_early(self):
         # the host side goes on to run from wait, the core side stays in clear and the read gets reset status
-        entries, result = run(base(12) + self.R1 + ["handshake 0"])
+        entries, result = run(base(12) + self.S1 + ["handshake 0"])
         self.assertEqual(returns(result)[0], 57)
         self.assertEqual(responses(entries)[:2], [packets.header(8, 1, 0), packets.RESET])
 
