@@ -148,3 +148,23 @@ s1-case:
 	  else grep -q '^BENCH FAIL' $$log && grep -q 'reset status for the request to 000' $$log || { grep -v 'warning:' $$log | tail -20; exit 1; }; fi; \
 	  echo "s1 $$side start $$seed: $$(grep -m 1 -E '^(BENCH|ERROR.*returned)' $$log)"; \
 	done; done
+
+# The 100 MHz grade's six worst flush sequences, their vectors by the model at the grade's periods, on the RTL in
+# the held bench at 9.95 ns. The bench's verdicts must stay those of the table, and every return of a core reset
+# asserted in a flush must come by the grade's term of the interface.
+FLUSH_DIR = $(BENCH_ROOT)/build/grade-flush
+FLUSH_CASES = $(BENCH_ROOT)/tests/cases/release-2.0
+FLUSH_NAMES = $(notdir $(basename $(wildcard $(FLUSH_CASES)/grade_flush_*.scn)))
+
+.PHONY: grade-flush
+grade-flush: BENCH_THREADS = 3
+grade-flush:
+	rm -rf $(FLUSH_DIR) && mkdir -p $(FLUSH_DIR)
+	cd $(BENCH_ROOT) && for name in $(FLUSH_NAMES); do \
+	  PYTHONPATH=$(BENCH_ROOT)/model python3 -m cpa_model.vectors $(FLUSH_CASES)/$$name.scn $(GRADE_PERIODS) \
+	    -o $(FLUSH_DIR)/$$name.hex || exit 1; \
+	  $(BENCH_SIM) $(BENCH_RTL) $(BENCH_FILES) --top cpa_slice_tb +test=$$name +vectors=$(FLUSH_DIR)/ +period_ns=9.95 \
+	    > $(FLUSH_DIR)/$$name.log 2>&1 || { grep -v 'warning:' $(FLUSH_DIR)/$$name.log | tail -20; exit 1; }; \
+	done
+	python3 $(BENCH_ROOT)/scripts/flush_returns.py --scenarios $(FLUSH_CASES) --logs $(FLUSH_DIR) $(GRADE_PERIODS) \
+	  --expected $(FLUSH_CASES)/grade_flush_verdicts.csv $(FLUSH_NAMES)
