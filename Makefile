@@ -33,6 +33,7 @@ help:
 	@echo "make model       the reference model's self-test"
 	@echo "make vectors     regenerate the bench vectors from the scenarios"
 	@echo "make vectors-100mhz  regenerate the 100 MHz grade's scenarios and vectors"
+	@echo "make grade-flush     the grade's six worst flush sequences on the RTL at 9.95 ns, judged against the grade's term"
 	@echo "make handoff     GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/final"
 	@echo "make lockstep    the RTL at every output port and clock edge against release 1.0.2 on release 1.2's twelve runs,"
 	@echo "                 and against release 1.3 on the twelve held runs and the 100 MHz grade's twelve"
@@ -120,6 +121,29 @@ check-design-100mhz-bad:
 	patch --fuzz=0 -p1 -d build/checks/design_100mhz_bad < tests/cases/design_100mhz_release_period.patch
 	{ $(PYTHON) scripts/grade_design.py design.json --check build/checks/design_100mhz_bad/design_100mhz.json \
 	  > build/checks/design_100mhz_bad/check.log 2>&1; test $$? -ne 0; } && grep '^FAIL .* (first at line 41)' build/checks/design_100mhz_bad/check.log
+
+# The judge of the grade's flush returns, seen to fail for its own reason on each bad input: the bench's
+# 15 H term in place of the grade's 18 H on the six runs, a table with two verdicts turned, a return off the
+# model's edge, a line cut short and a log without its verdict.
+FLUSH_BAD := tests/cases/release-2.0/grade_flush_bad
+FLUSH_JUDGE = $(PYTHON) scripts/flush_returns.py --scenarios tests/cases/release-2.0 $(GRADE_PERIODS)
+
+.PHONY: grade-flush-bad
+grade-flush-bad: grade-flush
+	rm -rf build/grade-flush-bad && mkdir -p build/grade-flush-bad
+	{ $(FLUSH_JUDGE) --logs build/grade-flush --host-periods 15 $(FLUSH_NAMES) > build/grade-flush-bad/15h.txt 2>&1; \
+	  test $$? -eq 1; } && ! grep -q Traceback build/grade-flush-bad/15h.txt && \
+	  diff <(grep '^FAIL' build/grade-flush-bad/15h.txt) $(FLUSH_BAD)/15h.txt || { cat build/grade-flush-bad/15h.txt; exit 1; }
+	{ $(FLUSH_JUDGE) --logs build/grade-flush --expected $(FLUSH_BAD)/verdicts.csv $(FLUSH_NAMES) \
+	  > build/grade-flush-bad/verdicts.txt 2>&1; test $$? -eq 1; } && ! grep -q Traceback build/grade-flush-bad/verdicts.txt && \
+	  diff <(grep '^FAIL' build/grade-flush-bad/verdicts.txt) $(FLUSH_BAD)/verdicts.txt || { cat build/grade-flush-bad/verdicts.txt; exit 1; }
+	for case in edge garbled truncated; do \
+	  { $(FLUSH_JUDGE) --logs $(FLUSH_BAD)/$$case grade_flush_6 > build/grade-flush-bad/$$case.txt 2>&1; test $$? -eq 1; } && \
+	    ! grep -q Traceback build/grade-flush-bad/$$case.txt && \
+	    diff <(grep '^FAIL' build/grade-flush-bad/$$case.txt) $(FLUSH_BAD)/$$case.txt || { cat build/grade-flush-bad/$$case.txt; exit 1; }; \
+	done
+	@grep -h '^FAIL' $(addprefix build/grade-flush-bad/,15h.txt verdicts.txt edge.txt garbled.txt truncated.txt)
+	@echo "5 bad inputs failed for their reasons"
 
 # sign-off command, by part
 bench:
