@@ -291,10 +291,33 @@ Each case was written as a scenario under ``tests/cases/release-2.0/`` (``grade_
 
 The RTL returns at the model's edge in every case, so the model is right and the design breaks the deadline of *Interface of cpa_slice*, section Resets, at the grade's ratio. The worst return is 97.5 ns past the core reset's own rows and 57.5 ns past the flush term (assertion + 5 T + 15 H). Counting one handshake round as the 2 H (40 ns) by which the flush term exceeds the core reset's own assertion row, that is about 2.4 rounds past the rows and 1.4 rounds past the flush term. The bench judged the second core reset as a sequence of its own in these runs (case G), so the failure is against that sequence's deadline. The bench's closed-form edge agreed with the RTL in all six.
 
+Run flush-1: the six sequences under make
+-----------------------------------------
+
+Run flush-1 was ``make grade-flush``, which writes the six scenarios' vectors with the model at 9.95 and 20 ns into ``build/grade-flush/``, runs each in the held bench on the RTL at ``+period_ns=9.95``, keeps its log and judges the logs. The bench's verdicts must equal the committed table ``tests/cases/release-2.0/grade_flush_verdicts.csv`` (five misses of its 15 H flush term with their lateness, and one pass), every return must lie on the model's edge (the ``nominal`` field of each ``RESET_RETURN`` line), and every core reset asserted in a flush must be back by the grade's term of *Interface of cpa_slice*, section Resets, assertion + 5 T + 18 H with T = 9.95 ns. The run took 4.5 s and passed:
+
+.. code-block:: text
+
+   grade_flush_1: listed miss of the bench, back at 5703.000 ns, 57.500 ns after its deadline 5645.500 ns
+   grade_flush_1: core reset at 5295.750 ns in a flush, back at 5703.000 ns (model's edge 5703.000 ns), term 5705.500 ns, slack +2.500 ns
+   grade_flush_2: listed miss of the bench, back at 5703.000 ns, 57.500 ns after its deadline 5645.500 ns
+   grade_flush_2: core reset at 5295.750 ns in a flush, back at 5703.000 ns (model's edge 5703.000 ns), term 5705.500 ns, slack +2.500 ns
+   grade_flush_3: listed miss of the bench, back at 5703.000 ns, 57.500 ns after its deadline 5645.500 ns
+   grade_flush_3: core reset at 5295.750 ns in a flush, back at 5703.000 ns (model's edge 5703.000 ns), term 5705.500 ns, slack +2.500 ns
+   grade_flush_4: listed miss of the bench, back at 5703.000 ns, 57.000 ns after its deadline 5646.000 ns
+   grade_flush_4: core reset at 5296.250 ns in a flush, back at 5703.000 ns (model's edge 5703.000 ns), term 5706.000 ns, slack +3.000 ns
+   grade_flush_5: listed miss of the bench, back at 5703.000 ns, 37.500 ns after its deadline 5665.500 ns
+   grade_flush_5: core reset at 5315.750 ns in a flush, back at 5703.000 ns (model's edge 5703.000 ns), term 5725.500 ns, slack +22.500 ns
+   grade_flush_6: core reset at 3295.750 ns in a flush, back at 3643.000 ns (model's edge 3643.000 ns), term 3705.500 ns, slack +62.500 ns
+   12 of 12 returns at the model's edge
+   6 returns judged against assertion + 5 T + 18 H (409.750 ns): 0 after the term, least slack +2.500 ns
+
+At T = 9.95 ns the worst case comes 2.5 ns inside the grade's term, against the 2.75 ns that the interface gives at T = 10 ns. ``make grade-flush-bad`` ran the same judge with 15 H in place of 18 H, which gave exactly the bench's five misses (57.5, 57.5, 57.5, 57.0 and 37.5 ns), and on a table with two verdicts turned, a log with the model's edge moved one host edge early, a line cut short and a log without its verdict. Each failed with its own message. The grade's term rests on the sweep of seq-5 alone, and host resets in a flush stay unswept.
+
 Open
 ----
 
 - The flush term's bound fails on the RTL at 9.95 and 20 ns by up to 57.5 ns (``grade_flush_1`` to ``grade_flush_4``). The interface's flush term needs a correction or the design a change; neither was made.
 - The grade's bench runs take 42 s in all, over the sign-off command's 40 s.
-- The ``grade_flush`` scenarios have no make target and are not among the bench's runs.
+- The ``grade_flush`` scenarios are not among the sign-off command's bench runs. They run only under ``make grade-flush``, which is not in CI.
 - The sweep covered a second core reset only, with two holds of the second reset and 5 ns spacing steps. Host resets in a flush were not swept at this ratio.

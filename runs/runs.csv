@@ -60,3 +60,4 @@ sign-off command on route-13 at 100 MHz (29 passed; failed: record),grade-1,sign
 make signoff from a clean clone of d56421b (route-13 rebuilt byte for byte; 80 MHz 29 passed; failed: record; the layout proof's bad case failed),full-21,signoff,1.473,,0.065,,0,1058210
 record rows of the 100 MHz configuration renewed on route-13,rec-1,signoff,0.560,,0.065,,,
 record rows of the 80 MHz configuration renewed on route-13,rec-2,signoff,1.473,,0.065,,,
+six grade_flush sequences in the held bench at 9.95 ns judged against the grade's flush term (bench: 5 listed misses of 15 H; 6 of 6 inside 18 H, least slack +2.5 ns; 12 of 12 returns at the model's edge),flush-1,simulation,,,,,,
