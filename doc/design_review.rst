@@ -532,8 +532,8 @@ The verification and layout work found the following weaknesses. None is fixed i
      - Release 1.1's Liberty models gave the latest clock-to-output of ``host_tx_data[30]`` and ``host_tx_valid`` up to 59 ps earlier than the routed layout at the slow corner (run full-12). Cause: of the function outputs these two alone were driven by a repair buf_1 about 30 um from the pin, and a timing model takes the last cell's delay at the external load alone, leaving out that wire. Every output whose single driver is not the port buffer now gets one at its pin (route-9a), and the comparison finds no optimistic arc at any corner (run full-13). ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[6]`` are still driven from 1,030 to 1,300 um away; they switch in ``shift`` mode only, which the models do not describe. In release 1.2 the port-buffer step also takes a port buffer more than 30 um from its pin as missing, since a repair had sized those far buffers to the port buffer's own cell, and every output, these three included, is driven by a port buffer at its pin (route-10).
      - Liberty comparison in runs full-12 and full-13, port drivers of route-10
    * - W10
-     - A core reset asserted while an earlier reset's flush is in progress can cost one more round of the handshake, since each side acts on the other's state two edges late and can run on a ``wait`` that the other side has already left. The deadline gains the flush term for it. The bound of one extra round holds at 80 and 50 MHz (run seq-1, 16.25 ns of least slack) but not at the 100 MHz grade: at 9.95 and 20 ns the sweep seq-5 found returns up to 57.5 ns after the flush term, and the RTL returned on the model's edge in the six worst sequences (``tests/cases/release-2.0/grade_flush_1`` to ``_6``), five of them after the term. The interface gives the grade assertion + 5 T + 18 H, from that sweep alone; no bound is derived for other periods. These six scenarios are not among the bench's runs, whose drawn sequences all return by the deadlines. A handshake that acknowledges each return to ``clear`` would remove the extra round, and was not built.
-     - model sweeps seq-1 and seq-5, directed cases in seq-2, the six worst sequences of seq-5 on the RTL
+     - A core reset asserted while an earlier reset's flush is in progress can cost one more round of the handshake, since each side acts on the other's state two edges late and can run on a ``wait`` that the other side has already left. The deadline gains the flush term for it. The bound of one extra round holds at 80 and 50 MHz (run seq-1, 16.25 ns of least slack) but not at the 100 MHz grade: at 9.95 and 20 ns the sweep seq-5 found returns up to 57.5 ns after the flush term, and the RTL returned on the model's edge in the six worst sequences (``tests/cases/release-2.0/grade_flush_1`` to ``_6``), five of them after the term. The interface gives the grade assertion + 5 T + 18 H, from that sweep alone; no bound is derived for other periods. These six scenarios are not among the bench's runs, whose drawn sequences all return by the deadlines. ``make grade-flush`` runs them in the held bench at 9.95 ns, keeps its five misses as listed, and judges every return against the grade's term (run flush-1, least slack +2.5 ns). A handshake that acknowledges each return to ``clear`` would remove the extra round, and was not built.
+     - model sweeps seq-1 and seq-5, directed cases in seq-2, the six worst sequences of seq-5 on the RTL (``make grade-flush``, run flush-1)
    * - W11
      - A core reset asserted within two host edges before a return is not yet seen by the host side, so ``host_rx_ready`` rises, falls at the third host edge after the assertion and returns after the release. A request taken at that rise can get status ``0x00000005``. The interface states the case, and the bench allows exactly that rise.
      - found while writing the single-rise check; drawn in the reset runs of seq-2

@@ -391,7 +391,7 @@ The return comes no later than the deadline of the sequence, the latest of the t
      - assertion + 5 T + 15 H
      - assertion + 362.5 ns
 
-At the 100 MHz grade (``clk`` at 10 ns, ``host_clk`` at 20 ns) the flush term does not bound every sequence. The model's sweep over all 199 phases of the two clocks (run seq-5) found returns up to 57.5 ns after assertion + 5 T + 15 H, and the RTL returned on the model's edge in each of the six worst sequences, five of them after that term. The worst is a 10 ns core reset at 5,145.75 ns followed by a 30 ns core reset at 5,295.75 ns, back at 5,703 ns against 5,645.5 ns. At the grade a core reset asserted in the flush is back by assertion + 5 T + 18 H (410 ns), which covers that worst case by 2.75 ns. This bound rests on the sweep alone, not on a derivation (*Design review*, weakness W10).
+At the 100 MHz grade (``clk`` at 10 ns, ``host_clk`` at 20 ns) the flush term does not bound every sequence. The model's sweep over all 199 phases of the two clocks (run seq-5) found returns up to 57.5 ns after assertion + 5 T + 15 H, and the RTL returned on the model's edge in each of the six worst sequences, five of them after that term. The worst is a 10 ns core reset at 5,145.75 ns followed by a 30 ns core reset at 5,295.75 ns, back at 5,703 ns against 5,645.5 ns. At the grade (``clk`` at 9.95 ns in the bench, ``host_clk`` at 20 ns) a core reset asserted in the flush is back by assertion + 5 T + 18 H (409.75 ns), which covers that worst case by 2.5 ns (run flush-1). This bound rests on the sweep alone, not on a derivation (*Design review*, weakness W10).
 
 With both resets released at the same instant, ``host_rx_ready`` is thus 1 again within 195 ns, at the tenth host edge after the release at the latest. A reset held longer than the assertion term needs comes back by the release term alone. *Integration notes*, section Resets, derives the deadlines from the synchronizers and the handshake.
 

@@ -289,7 +289,7 @@ Each case was written as a scenario under ``tests/cases/release-2.0/`` (``grade_
 
    ERROR at 5722.5 ns (clk edge 575): host_rx_ready returned after the deadline: case=G ta=5295.750 tc=5325.750 deadline=5645.500 back=5703.000 (host edge 285), 57.500 ns late
 
-The RTL returns at the model's edge in every case, so the model is right and the design breaks the deadline of *Interface of cpa_slice*, section Resets, at the grade's ratio. The worst return is 97.5 ns past the core reset's own rows and 57.5 ns past the flush term (assertion + 5 T + 15 H). Counting one handshake round as the 2 H (40 ns) by which the flush term exceeds the core reset's own assertion row, that is about 2.4 rounds past the rows and 1.4 rounds past the flush term. The bench judged the second core reset as a sequence of its own in these runs (case G), so the failure is against that sequence's deadline. The bench's closed-form edge agreed with the RTL in all six.
+The RTL returns at the model's edge in every case, so the model is right and the design breaks the deadline of *Interface of cpa_slice*, section Resets, at the grade's ratio. The worst return is 97.5 ns past the core reset's own rows and 57.5 ns past the flush term (assertion + 5 T + 15 H). Counting one handshake round as the 2 H (40 ns) by which the flush term exceeds the core reset's own assertion row, that is about 2.4 rounds past the rows and 1.4 rounds past the flush term. Both core resets fall in one open sequence, which the bench marks as case G, and the printed deadline of 5,645.5 ns is the flush term over both (a sequence of the second core reset alone would have had 5,605.5 ns). The ``ta`` field shows only the last core assertion, since the bench keeps the latest. For case G the bench compares the return with the model's edge only, and computes no closed-form edge, so the closed form was not checked in these runs.
 
 Run flush-1: the six sequences under make
 -----------------------------------------
@@ -317,7 +317,7 @@ At T = 9.95 ns the worst case comes 2.5 ns inside the grade's term, against the 
 Open
 ----
 
-- The flush term's bound fails on the RTL at 9.95 and 20 ns by up to 57.5 ns (``grade_flush_1`` to ``grade_flush_4``). The interface's flush term needs a correction or the design a change; neither was made.
+- The held bench's flush term (assertion + 5 T + 15 H) fails on the RTL at 9.95 and 20 ns by up to 57.5 ns (``grade_flush_1`` to ``grade_flush_5``). The interface gives the grade assertion + 5 T + 18 H, which the six sequences meet by at least 2.5 ns (run flush-1), but that term rests on the sweep alone and is not derived. The design was not changed.
 - The grade's bench runs take 42 s in all, over the sign-off command's 40 s.
-- The ``grade_flush`` scenarios are not among the sign-off command's bench runs. They run only under ``make grade-flush``, which is not in CI.
+- The ``grade_flush`` scenarios are not among the sign-off command's bench runs. They run under ``make grade-flush``, which CI runs through its bad case ``make grade-flush-bad``.
 - The sweep covered a second core reset only, with two holds of the second reset and 5 ns spacing steps. Host resets in a flush were not swept at this ratio.
