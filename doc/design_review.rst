@@ -471,25 +471,25 @@ Release 2.0 adds a 100 MHz speed grade. One new layout is signed off at 80 MHz a
      - serious
      - The model takes the core and host periods as parameters, and at 80 and 50 MHz its vectors stay byte-equal to the locked ones. It writes the grade's twelve runs before any change to the RTL. The grade's premise is equal outputs at every port in every cycle for the same inputs at the same clock ratio. The grade's vectors are not locked, so the lockstep against release 1.3's RTL runs on them as well as on the held runs.
      - the bench on the folded RTL at the grade's period before any RTL change, the lockstep on both sets of runs, the grade's power from its own workload run
-     - closed for the bench: run gv-1 refused no run but failed three reset runs on the model's tied edges, and after the model's fix run gv-2 passed 16 of 16 at 9.95 ns. Lockstep ls-1, ls-3 and ls-4 equal; ls-2 on the grade's runs and the 100 MHz release run not yet made
+     - closed for the bench: run gv-1 refused no run but failed three reset runs on the model's tied edges, and after the model's fix run gv-2 passed 16 of 16 at 9.95 ns. Lockstep of the RTL and the final netlist equal on the held and the grade's runs (run full-22); the 100 MHz release run passed (rel-2.0-100)
    * - G2
      - At exactly 10 and 20 ns every host edge falls 3 ns after a ``clk`` edge for the whole run, where 12.5 ns gives five phases. The 1,000 drawn reset sequences, the nominal-edge check and the flush term would then be judged at one phase only. The held stream margin of 3,200 ns, one pass at D = 16 and 12.5 ns, spans 1.25 passes at 10 ns.
      - moderate
      - The grade's bench and workload runs use a core period of 9.95 ns, which lies within the sign-off command's 1% of the SDC's period and moves the phase by 0.1 ns in every host cycle. The sweep of the flush term is repeated at that ratio over every phase. The looser stream margin is listed as weakness W13, and the lockstep compares the telemetry port in every cycle.
      - the grade's reset runs and flush sweep, the lockstep on the grade's runs
-     - open: the flush sweep at 9.95 and 20 ns (run seq-5, 75,920 sequences over all 199 phases) found returns up to 57.5 ns after the flush term, in the RTL as in the model (weakness W10)
+     - open: the flush sweep at 9.95 and 20 ns (run seq-5, 75,920 sequences over all 199 phases) found returns up to 57.5 ns after the flush term, in the RTL as in the model (weakness W10); the interface's grade term of 18 H holds for the six worst sequences by 2.5 ns (run flush-1), from the sweep alone
    * - G3
      - The worst static drop has been 2.60% on ``vccd1`` at lane 1's table at 120.35, 91.07 and 91.23 mW alike, so it is set by the table's own fixed charge through its corner stubs and not by the block's power. At the grade's 3.75 mW for that macro it becomes about 3.25%, over the 3% limit.
      - moderate
      - More and wider joins from the straps into the macros' supply rings, judged on the 100 MHz drop map. The straps, their pitch and the supply pins stay, and the LEF abstract stays equal to release 1.0.2's throughout. A denser strap grid would not help, because each 1.6 um strap already covers the three free met4 tracks of its gap, and a halved pitch would leave 6 of 16 tracks free instead of 9 and change the supply pins.
      - drop analysis of both configurations, LEF abstract comparison
-     - closed in the drop analysis: 2.86% on route-10 at the grade's charges (run ir-1), 0.75% and 0.68% with joins at all four corners of every ring (runs ir-2 and ir-3, on the 80 MHz workload, estimates); LEF abstract equal. On route-13 the sign-off command's drop reads 0.85% at 100 MHz (run grade-1) and 0.68% at 80 MHz (run full-21). The release runs of both configurations not yet made
+     - closed in the drop analysis: 2.86% on route-10 at the grade's charges (run ir-1), 0.75% and 0.68% with joins at all four corners of every ring (runs ir-2 and ir-3, on the 80 MHz workload, estimates); LEF abstract equal. On route-13 the release runs read 0.85% at 100 MHz (rel-2.0-100) and 0.68% at 80 MHz (rel-2.0-80)
    * - G4
      - The sign-off command holds the port registers within 2% of the period or 300 ps of the mean, whichever is less. That is 0.25 ns at 12.5 ns but 0.20 ns at 10 ns, so a rebuilt tree at 0.22 ns would meet the written budget and fail the grade's clock check.
      - minor
      - For release 2.0 the ``clk`` port registers lie within 0.20 ns of the mean. ``host_clk`` stays at 0.30 ns.
      - project clock report, the grade's sign-off
-     - met by the clock report (``clk`` port registers 0.111 ns from the mean on route-11, 0.139 ns on route-13) and by the grade's clocks group (16 of 16, run grade-1); the 100 MHz release run not yet made
+     - met by the clock report (``clk`` port registers 0.111 ns from the mean on route-11, 0.139 ns on route-13) and by the grade's clocks group (16 of 16, 0.130 ns at ss, run rel-2.0-100)
 
 Known weaknesses
 ----------------
@@ -542,4 +542,4 @@ The verification and layout work found the following weaknesses. None is fixed i
      - run seq-3
    * - W13
      - The held bench's stream margin of 3,200 ns, one pass at D = 16 and 12.5 ns, spans 1.25 passes at 10 ns, so the bench's dropped-frame check is looser at the grade. The lockstep against release 1.3 compares the telemetry port in every cycle instead.
-     - found in the release 2.0 reading (row G2); lockstep ls-1 equal on the held runs, ls-2 on the grade's runs not yet made
+     - found in the release 2.0 reading (row G2); lockstep ls-1 equal on the held runs; on the grade's runs equal on the RTL and the final netlist (run full-22)

@@ -791,4 +791,4 @@ The RTL is release 1.3's. Synthesized and placed against the grade's constraints
      - 0.85%
      - 0.68%
 
-The sign-off figures come from runs grade-1 (100 MHz) and full-21 (80 MHz) on route-13, and the port registers from its clock report. The grade's bench runs at a core period of 9.95 ns on its own vectors, so that the phase between the two clocks walks by 0.1 ns in every host cycle. At that ratio the flush term of the reset deadlines is longer (*Interface of cpa_slice*, section Resets).
+The sign-off figures come from the release runs rel-2.0-100 and rel-2.0-80 on route-13 at commit 95a3f64, equal to those of the clean build full-22, and the port registers from its clock report. The grade's bench runs at a core period of 9.95 ns on its own vectors, so that the phase between the two clocks walks by 0.1 ns in every host cycle. At that ratio the flush term of the reset deadlines is longer (*Interface of cpa_slice*, section Resets).

@@ -61,3 +61,6 @@ make signoff from a clean clone of d56421b (route-13 rebuilt byte for byte; 80 M
 record rows of the 100 MHz configuration renewed on route-13,rec-1,signoff,0.560,,0.065,,,
 record rows of the 80 MHz configuration renewed on route-13,rec-2,signoff,1.473,,0.065,,,
 six grade_flush sequences in the held bench at 9.95 ns judged against the grade's flush term (bench: 5 listed misses of 15 H; 6 of 6 inside 18 H, least slack +2.5 ns; 12 of 12 returns at the model's edge),flush-1,simulation,,,,,,
+make signoff from a clean clone of 95a3f64 (route-13 rebuilt byte for byte; SIGNOFF PASS at 80 and 100 MHz; every project check passed; exit 0),full-22,signoff,0.560,,0.065,,0,1058210
+release run of the 100 MHz configuration on route-13 (SIGNOFF PASS cpa_slice_100mhz: 30 passed),rel-2.0-100,signoff,0.560,,0.065,,0,1058210
+release run of the 80 MHz configuration on route-13 (SIGNOFF PASS cpa_slice: 30 passed),rel-2.0-80,signoff,1.473,,0.065,,0,1058210

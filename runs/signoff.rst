@@ -459,3 +459,16 @@ Its figures: setup +0.763 ns (``func``, ss), hold +0.0616 ns (ff), ``clk`` laten
 Run full-20 was ``make -j8 signoff`` as one command from a clean clone of commit 67261e4 beside the locked limits, with an empty build folder, in 93 minutes. It rebuilt route-10 byte for byte and ended ``SIGNOFF PASS cpa_slice: 30 passed``, built the ECO on it and ended ``SIGNOFF PASS cpa_slice_eco: 31 passed; not applicable: rebuilt, levels, faults``, and every project check of both, the copy's bench bad cases and lockstep among them, passed (``sign-off command exit 0; project checks passed``, ``make`` exit 0). Release 1.3 is signed off at commit 67261e4.
 
 CI on a clean clone of commit b4e87ee with an empty HOME ended ``ci: 33 passed, 0 failed`` in 15 minutes 43 seconds, the copy's sign-off bench, mutants and register proof included. On a clean clone of 55b98c7, with release 1.3's records and README, it ended the same in 14 minutes 3 seconds.
+
+Release 2.0
+-----------
+
+Run full-22 was ``make -j8 signoff`` as one command from a clean clone of commit 95a3f64 beside the locked files, with an empty build folder, in 94 minutes. It rebuilt route-13 byte for byte (DEF md5 d15ebbe4), passed every project check of both grades with its bad case, and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS cpa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cpa_slice_100mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   sign-off command exit 0 at 80 MHz, 0 at 100 MHz; project checks passed
+
+The release runs rel-2.0-80 and rel-2.0-100 (``--release -j 6`` in the working build, on inputs whose hashes equal full-22's but for the GDS's timestamps) ended ``SIGNOFF PASS cpa_slice: 30 passed`` in 48 minutes and ``SIGNOFF PASS cpa_slice_100mhz: 30 passed`` in 44 minutes, with setup +1.473 and +0.560 ns, hold +0.065 ns, 92.76 and 116.21 mW. Release 2.0 is signed off at commit 95a3f64 (*Release 2.0*).
