@@ -64,3 +64,4 @@ six grade_flush sequences in the held bench at 9.95 ns judged against the grade'
 make signoff from a clean clone of 95a3f64 (route-13 rebuilt byte for byte; SIGNOFF PASS at 80 and 100 MHz; every project check passed; exit 0),full-22,signoff,0.560,,0.065,,0,1058210
 release run of the 100 MHz configuration on route-13 (SIGNOFF PASS cpa_slice_100mhz: 30 passed),rel-2.0-100,signoff,0.560,,0.065,,0,1058210
 release run of the 80 MHz configuration on route-13 (SIGNOFF PASS cpa_slice: 30 passed),rel-2.0-80,signoff,1.473,,0.065,,0,1058210
+CI on a clean clone of commit 7cbe9a4 with an empty HOME (`bash .ci/run`),ci-22,ci,,,,,,

@@ -28,7 +28,7 @@ Figures of release 2.0 below come from route-13 at commit 95a3f64: the release r
 | LEF abstract against release 1.0.2 | equal | equal | | full-22 |
 | DRC, LVS, antennas, routing | 0 | drc 3 of 3, lvs 11 of 11, antenna and routing passed | the same | rel-2.0-100, rel-2.0-80 |
 | cells | 76,000 | 72,676 synthesized | 72,676 | rel-2.0-100, rel-2.0-80 |
-| CI | about 20 minutes | `ci: 30 passed, 0 failed` in 12 min 36 s at d56421b | | ci-21 |
+| CI | about 20 minutes | `ci: 31 passed, 0 failed` in about 12 min 50 s at 7cbe9a4, with an empty HOME | | ci-22 |
 
 Slack, drop and power on paths through the SRAMs rest on their typical-only views and are estimates.
 
