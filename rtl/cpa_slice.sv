@@ -79,6 +79,7 @@ module cpa_slice #(
   logic [LANES:0]        reg_ack;
   logic [LANES:0][31:0]  reg_rdata;
   logic [LANES:0][3:0]   reg_status;
+  logic                  reg_busy;
 
   // lane results and engine updates
   logic [LANES-1:0]        result_valid;
@@ -237,6 +238,7 @@ module cpa_slice #(
     .reg_ack               (reg_ack[LANES]),
     .reg_rdata             (reg_rdata[LANES]),
     .reg_status            (reg_status[LANES]),
+    .reg_busy              (reg_busy),
     .result_valid          (result_valid),
     .result_ready          (result_ready),
     .result_carrier        (result_carrier),
@@ -298,6 +300,7 @@ module cpa_slice #(
     .reg_ack              (reg_ack),
     .reg_rdata            (reg_rdata),
     .reg_status           (reg_status),
+    .reg_busy             (reg_busy),
     .telemetry_full       (telemetry_full),
     .telemetry_release    (telemetry_release),
     .telemetry_read       (telemetry_read),

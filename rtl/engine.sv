@@ -18,6 +18,7 @@ module engine #(
   output logic                        reg_ack,
   output logic [31:0]                 reg_rdata,
   output logic [3:0]                  reg_status,
+  output logic                        reg_busy,
 
   input  logic [LANES-1:0]            result_valid,
   output logic [LANES-1:0]            result_ready,
@@ -393,6 +394,10 @@ module engine #(
   assign issue_address = issue_direct ? request_address : pending_address;
   assign issue_data    = issue_direct ? request_data : pending_data;
   assign issue_mask    = issue_direct ? request_mask : pending_mask;
+
+  // A second request would overwrite or bypass a write that still waits here, so the executor
+  // issues nothing until the write has gone to the memory.
+  assign reg_busy = pending & pending_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

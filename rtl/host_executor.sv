@@ -30,6 +30,7 @@ module host_executor #(
   input  logic [LANES:0]        reg_ack,
   input  logic [LANES:0][31:0]  reg_rdata,
   input  logic [LANES:0][3:0]   reg_status,
+  input  logic                  reg_busy,
 
   output logic                  local_strobe,
   input  logic [31:0]           local_rdata,
@@ -88,7 +89,7 @@ module host_executor #(
 
   // issue at the frame start, an orphan write whatever the state of the link
   assign busy  = waiting | result_valid;
-  assign issue = frame_start & item_valid & ~item_error & ~busy
+  assign issue = frame_start & item_valid & ~item_error & ~busy & ~reg_busy
                & ((enable & descriptor_space & (item_write | buffer_space)) | item_orphan);
   assign error_take = item_valid & item_error & ~busy & enable & descriptor_space;
   assign item_take  = issue | error_take;

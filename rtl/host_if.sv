@@ -38,6 +38,7 @@ module host_if #(
   input  logic [LANES:0]        reg_ack,
   input  logic [LANES:0][31:0]  reg_rdata,
   input  logic [LANES:0][3:0]   reg_status,
+  input  logic                  reg_busy,
 
   input  logic [1:0]            telemetry_full,
   output logic [1:0]            telemetry_release,
@@ -334,6 +335,7 @@ module host_if #(
     .reg_ack               (reg_ack),
     .reg_rdata             (reg_rdata),
     .reg_status            (reg_status),
+    .reg_busy              (reg_busy),
     .local_strobe          (local_strobe),
     .local_rdata           (local_rdata),
     .local_refused         (local_refused),

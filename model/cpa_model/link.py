@@ -469,6 +469,7 @@ class Link:
         item_write = self.item_valid and self.item_write
         item_local = self.item_valid and held["local"]
         issue = bool(frame_start and self.item_valid and not self.item_error and not busy
+                     and not owner.engine.write_waits(edge)
                      and ((enable and descriptor_space and (item_write or buffer_space)) or self.item_orphan))
         error_take = bool(self.item_valid and self.item_error and not busy and enable and descriptor_space)
         item_take = issue or error_take

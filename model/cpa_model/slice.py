@@ -960,6 +960,7 @@ class EngineModel:
         self.memory_actions = {}
         self.incoming = {}
         self.origin = None
+        self.write_waits_until = -1
         self.pass_end = -(1 << 30)
         self.pass_number = 0
         self.telemetry_full = [0, 0]
@@ -1077,6 +1078,11 @@ class EngineModel:
 
     def write_memory(self, edge, address, data):
         self.memory_access(edge, lambda memory_edge: self.core.write_register(address, data, "memory"))
+        # the executor issues nothing until the write has left the engine's port at R + 4
+        self.write_waits_until = loops.memory_edge(edge, self.origin) + loops.TAKE_INTERVAL - 1
+
+    def write_waits(self, edge):
+        return edge <= self.write_waits_until
 
     def memory_access(self, edge, action):
         self.memory_actions.setdefault(loops.memory_edge(edge, self.origin), []).append(action)

@@ -125,6 +125,14 @@ class LinkTest(unittest.TestCase):
         self.assertEqual(sorted(result.accesses), [STROBE + 16 * 6 - 6 + 1])
         self.assertEqual(responses(entries), [packets.header(8, 1, 2), 0x00010000])
 
+    def test_access_waits_for_a_memory_write(self):
+        # the write of CARRIER at edge 977 has R = 982, and the read waits from the restarted frame's start
+        # at 981 to the next one, since the write goes to the memory only at slot 0 after R
+        lines = base(70) + ["write 56 0x1e1 0xf52a9514", "read 56 0x38d 1", "strobe_shift 58 -12"]
+        entries, result = run(lines)
+        self.assertEqual(sorted(result.accesses), [977, 997])
+        self.assertEqual(responses(entries)[2:], [packets.header(8, 2, 0x38D), 0x00010000, 0xF52A9514])
+
     def test_long_write_waits_for_room_in_the_fifo(self):
         data = " ".join("0x%x" % value for value in range(20))
         entries, result = run(base() + ["write 5 0x100 " + data])
