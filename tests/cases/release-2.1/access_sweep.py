@@ -12,10 +12,14 @@ GAPS = range(1, 16)
 
 KINDS = [
     # name, access of the engine's memories, requests of two words and of one
-    ("global register", False, "write 0x004 0x00000000 0x00000000", "write 0x004 0x00000000"),
-    ("lane register", False, "write 0x100 0x01000000 0x00000000", "write 0x100 0x01000000"),
+    ("global write", False, "write 0x004 0x00000000 0x00000000", "write 0x004 0x00000000"),
+    ("global read", False, "read 0x000 2", "read 0x000 1"),
+    ("lane write", False, "write 0x100 0x01000000 0x00000000", "write 0x100 0x01000000"),
+    ("lane read", False, "read 0x100 2", "read 0x102 1"),
     ("ALPHA, TAU", False, "write 0x007 0x00000000 0x00000000", "write 0x007 0x00000000"),
-    ("table word", False, "write 0x400 0x00000000 0x00000000", "write 0x400 0x00000000"),
+    ("FIT_A, FIT_B", False, "write 0x104 0x00000000 0x00000000", "write 0x104 0x00000000"),
+    ("table write", False, "write 0x400 0x00000000 0x00000000", "write 0x400 0x00000000"),
+    ("table read", False, "read 0x400 2", "read 0x400 1"),
     ("memory read", True, "read 0x300 2", "read 0x300 1"),
     ("memory write", True, "write 0x101 0x00000000 0x00000000", "write 0x101 0x00000000"),
 ]
