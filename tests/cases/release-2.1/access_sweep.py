@@ -17,12 +17,17 @@ KINDS = [
     ("lane write", False, "write 0x100 0x01000000 0x00000000", "write 0x100 0x01000000"),
     ("lane read", False, "read 0x100 2", "read 0x102 1"),
     ("ALPHA, TAU", False, "write 0x007 0x00000000 0x00000000", "write 0x007 0x00000000"),
+    ("TELEMETRY_DROPS", False, "read 0x00A 2", "read 0x00A 1"),
     ("FIT_A, FIT_B", False, "write 0x104 0x00000000 0x00000000", "write 0x104 0x00000000"),
     ("table write", False, "write 0x400 0x00000000 0x00000000", "write 0x400 0x00000000"),
     ("table read", False, "read 0x400 2", "read 0x400 1"),
     ("memory read", True, "read 0x300 2", "read 0x300 1"),
     ("memory write", True, "write 0x101 0x00000000 0x00000000", "write 0x101 0x00000000"),
+    ("running table", False, "write 0x400 0x00000000 0x00000000", "write 0x400 0x00000000"),
 ]
+# Lane 0 runs from the last kind on, so its table words are refused. Its carriers stay at frequency 0 and
+# read only table word 0, which the table episodes have written.
+RUN_FROM = "running table"
 FOLLOWERS = [
     ("next word", None),
     ("next request, a write", "write 0x004 0x00000000"),
@@ -46,6 +51,10 @@ def scenario(origin):
     frame = FIRST
     shift = 0
     for kind, case, residue, gap, requests in episodes():
+        if kind == RUN_FROM and case == FOLLOWERS[0][0] and gap == GAPS[0]:
+            lines.append("write %d 0x100 0x00000000" % frame)
+            lines.append("write %d 0x001 0x00000001" % (frame + SPACING))
+            frame += 2 * SPACING
         natural = STROBE_START + 16 * (frame + 1) + shift + 1
         early = -((natural - origin - residue) % 5)
         start = natural + early
