@@ -54,5 +54,5 @@ port-access-sweep-bad:
 	$(call port_sweep,release-2.0,host_executor_write_unheld.patch)
 	cd $(BENCH_ROOT) && { PYTHONPATH=$(BENCH_ROOT)/model python3 $(SWEEP_SCRIPT) --judge $(SWEEP_DIR)/release-2.0/sim.log \
 	  > $(SWEEP_DIR)/release-2.0/table.txt 2>&1; test $$? -eq 1; } && ! grep -q Traceback $(SWEEP_DIR)/release-2.0/table.txt && \
-	  grep '^FAIL the RTL issues at edges \[41719, ' $(SWEEP_DIR)/release-2.0/table.txt \
+	  grep '^FAIL the RTL issues at edges \[44869, ' $(SWEEP_DIR)/release-2.0/table.txt \
 	  || { cat $(SWEEP_DIR)/release-2.0/table.txt; exit 1; }
