@@ -225,9 +225,30 @@ A refused word is skipped and the rest of the request is carried out, and the st
 
 A word that should be a header and lacks the sync pattern is dropped, counted in ``SYNC_DROPS`` (16 bits, saturating, cleared by a core reset) and flagged in ``STATUS.sync_error``. It is counted once the accesses of every earlier request have been issued.
 
-Register accesses are carried out one word per frame, at the frame start. The first word of a request is carried out at the first frame start after the core has received the request's header and, for a read, its length word, and each later word at the following frame start. A write is seen by every carrier slot of that frame. A read returns the value at the frame start, before the writes of that edge.
+Register accesses are carried out one word per frame, at the frame start. The first word of a request is carried out at the first frame start after the core has received the request's header and, for a read, its length word, and each later word at a later frame start, as given below. A write is seen by every carrier slot of that frame. A read returns the value at the frame start, before the writes of that edge.
 
-The core receives a request through a 16-word clock-crossing FIFO. Its first word is carried out at the first frame start whose strobe edge ``e`` (or flywheel edge) comes at least 120 ns after the host edge that took the request's second word (the first data word of a write, the length word of a read), and never at a frame start whose edge ``e`` comes less than 20 ns after that host edge. Each later word of the request, and the first word of a request that waits behind another, is carried out at the next frame start. A host that keeps its strobe edges out of that 100 ns window therefore knows the frame in which each word takes effect.
+The core receives a request through a 16-word clock-crossing FIFO. Its first word is carried out at the first frame start whose strobe edge ``e`` (or flywheel edge) comes at least 120 ns after the host edge that took the request's second word (the first data word of a write, the length word of a read), and never at a frame start whose edge ``e`` comes less than 20 ns after that host edge. Each later word of the request, and the first word of a request that waits behind another, is carried out at the next frame start that comes late enough after the frame start ``s`` of the access before it. ``R`` is the access's edge at the engine's memories, given below for reads and in *Correction loops of cpa_slice*, section Host access, for writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access at ``s``
+     - Next word, from
+     - Next request, from
+   * - global register other than ``ALPHA``, ``TAU`` and ``TELEMETRY_DROPS``
+     - ``s + 2``
+     - ``s + 4``
+   * - ``ALPHA``, ``TAU``, ``TELEMETRY_DROPS``; a lane's ``FREQ``, ``NULLER`` or ``AMPLITUDE``; a write of ``FIT_A`` or ``FIT_B``; a table word of a running lane (refused)
+     - ``s + 3``
+     - ``s + 4``
+   * - a table word of a stopped lane
+     - ``s + 6``
+     - ``s + 6``
+   * - a read of ``CARRIER``, ``CARRIER_CONTROL``, ``THETA``, ``FIT_A``, ``FIT_B``, the loop state or the history, a write of ``CARRIER`` or ``CARRIER_CONTROL``
+     - ``R + 5``
+     - ``R + 5``
+
+A frame start 16 edges after ``s`` is always late enough. Frame starts come closer only after a strobe restart or a late strobe. A host that keeps its strobes on time and its strobe edges out of that 100 ns window therefore knows the frame in which each word takes effect.
 
 The core holds up to eight complete responses and 64 words of read data for the link. While the host takes the words offered on ``host_tx``, these never fill and every access keeps to its frame. When either is full, for example while the host holds ``host_tx_ready`` low, the next access waits at its frame start until there is room.
 
