@@ -65,3 +65,6 @@ make signoff from a clean clone of 95a3f64 (route-13 rebuilt byte for byte; SIGN
 release run of the 100 MHz configuration on route-13 (SIGNOFF PASS cpa_slice_100mhz: 30 passed),rel-2.0-100,signoff,0.560,,0.065,,0,1058210
 release run of the 80 MHz configuration on route-13 (SIGNOFF PASS cpa_slice: 30 passed),rel-2.0-80,signoff,1.473,,0.065,,0,1058210
 CI on a clean clone of commit 7cbe9a4 with an empty HOME (`bash .ci/run`),ci-22,ci,,,,,,
+port_write in the held bench on the mended RTL and on release 2.0's (BENCH PASS against BENCH FAIL with 32 reads of a lost word),port-1,simulation,,,,,,
+access sweep of 810 episodes on the mended RTL (every issue edge the model's; next access after a memory write from R + 5 where release 2.0 allowed s + 3),port-2,simulation,,,,,,
+lockstep of the mended RTL against release 1.3 on the held and the grade's runs and against release 1.0.2 (36 of 36 with 0 differences),port-4,simulation,,,,,,
