@@ -64,7 +64,27 @@ Run port-3 is the sign-off command's ``lock``, ``design`` and ``bench`` groups o
 
 Run port-4 is ``make lockstep`` on the RTL of commit 9fdfe34. The held runs and the grade's runs against release 1.3 and release 1.2's runs against release 1.0.2 passed 36 of 36 with 0 differences over 3,186,206 ``clk`` edges, so the mend changes no port in any of them.
 
+Run port-5 is ``port_write`` by hand at the grade's periods (vectors with ``--core-period 9.95 --host-period 20``, the held bench at ``+period_ns=9.95``) on the two RTL copies of port-1. It gave the same verdicts, BENCH PASS against 32 reads of a lost word.
+
+Run port-6 is synthesis of the mended RTL and of release 2.0's with ``tools/synth.tcl`` at 3 threads, against the grade's 10 ns constraints. The hold adds 19 cells, and no path from ``pending`` is among the 2,000 worst endpoints of either report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Cells
+     - Layout estimate
+     - Worst endpoint of the host memory port (``u_engine/return_mask[0]``)
+   * - release 2.0
+     - 72,682
+     - missed by 0.11 ns
+     - -2.195 ns, from ``u_response.queue_read_pointer[0]``
+   * - mended
+     - 72,701
+     - missed by 0.10 ns
+     - -1.653 ns, from ``u_parser.item_valid``
+
 Not checked
 -----------
 
-The mend was not synthesized, proved equivalent or laid out, and no run measured the new path from ``pending`` into the executor's issue term. Mutants and coverage were not run. ``port_write`` ran at 12.5 ns only. Among the memory accesses the sweep read only the loop state and wrote only ``CARRIER``. The reads of ``CARRIER``, ``CARRIER_CONTROL``, ``THETA``, ``FIT_A``, ``FIT_B`` and the history take the same return path, and ``port_write`` covers them and the writes of ``CARRIER_CONTROL`` at ``R - 1`` to ``R + 4``, but not their gaps.
+The mend was not proved equivalent or laid out, so route-13 is not its layout and neither configuration is signed off on it. The synthesis figures are estimates before placement, where the port's paths met timing on route-13. Mutants and coverage were not run. Among the memory accesses the sweep read only the loop state and wrote only ``CARRIER``. The reads of ``CARRIER``, ``CARRIER_CONTROL``, ``THETA``, ``FIT_A``, ``FIT_B`` and the history take the same return path, and ``port_write`` covers them and the writes of ``CARRIER_CONTROL`` at ``R - 1`` to ``R + 4``, but not their gaps.

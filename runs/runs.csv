@@ -68,3 +68,4 @@ CI on a clean clone of commit 7cbe9a4 with an empty HOME (`bash .ci/run`),ci-22,
 port_write in the held bench on the mended RTL and on release 2.0's (BENCH PASS against BENCH FAIL with 32 reads of a lost word),port-1,simulation,,,,,,
 access sweep of 810 episodes on the mended RTL (every issue edge the model's; next access after a memory write from R + 5 where release 2.0 allowed s + 3),port-2,simulation,,,,,,
 lockstep of the mended RTL against release 1.3 on the held and the grade's runs and against release 1.0.2 (36 of 36 with 0 differences),port-4,simulation,,,,,,
+synthesis of the mended RTL at the grade's 10 ns constraints (72701 cells; layout estimate missed by 0.10 ns against 0.11 ns for release 2.0's RTL; no path from pending among the 2000 worst endpoints),port-6,synthesis,,,,,,
