@@ -31,8 +31,9 @@ set tech [[ord::get_db] getTech]
 set met4 [$tech findLayer met4]
 
 # reserved met4 tracks
-# each track is reserved over the die less the macros, and a macro edge with met4
-# pins keeps a strip of the stop distance free so that a pin under a track can jog out
+# Each track is reserved over the die outside the macros. Shapes within the stop
+# distance of a macro edge with met4 pins are counted apart, since those pins can
+# only be reached on met4 there, and they are a miss of the rule, not a pass.
 set origin [expr {round([env_or RESERVED_TRACK_ORIGIN 0.46] * $dbu)}]
 set pitch [expr {round([env_or RESERVED_TRACK_PITCH 3.68] * $dbu)}]
 set stop [expr {round([env_or RESERVED_TRACK_STOP 1.0] * $dbu)}]
@@ -44,66 +45,111 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set low [$box yMin]
-  set high [$box yMax]
+  set index [llength $macros]
+  set edge_pins($index,south) {}
+  set edge_pins($index,north) {}
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
     }
+    set on_met4 0
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach geometry [$mpin getGeometry] {
-        if {[$geometry getTechLayer] ne $met4} {
-          continue
-        }
-        set pin [$iterm getBBox]
-        if {[$pin yMin] == [$box yMin]} {
-          set low [expr {[$box yMin] - $stop}]
-        }
-        if {[$pin yMax] == [$box yMax]} {
-          set high [expr {[$box yMax] + $stop}]
+        if {[$geometry getTechLayer] eq $met4} {
+          set on_met4 1
         }
       }
     }
+    if {!$on_met4} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+    set entry [list [[$iterm getMTerm] getName] $net]
+    if {[$pin yMin] == [$box yMin]} {
+      lappend edge_pins($index,south) $entry
+    }
+    if {[$pin yMax] == [$box yMax]} {
+      lappend edge_pins($index,north) $entry
+    }
   }
-  lappend macros [list [$box xMin] [$box xMax] $low $high]
+  lappend macros [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$inst getName]]
 }
 
 set track_count 0
 for {set x [expr {[$die xMin] + $origin}]} {$x + $half_width <= [$die xMax]} {incr x $pitch} {
   set segments [list [list [$die yMin] [$die yMax]]]
+  set track_strips {}
+  set index 0
   foreach macro $macros {
-    lassign $macro left right low high
+    lassign $macro left right bottom top
     if {$x + $half_width <= $left || $x - $half_width >= $right} {
+      incr index
       continue
+    }
+    if {[llength $edge_pins($index,south)] > 0} {
+      lappend track_strips [list [expr {$bottom - $stop}] $bottom $index south]
+    }
+    if {[llength $edge_pins($index,north)] > 0} {
+      lappend track_strips [list $top [expr {$top + $stop}] $index north]
     }
     set kept {}
     foreach segment $segments {
       lassign $segment y1 y2
-      if {$high <= $y1 || $low >= $y2} {
+      if {$top <= $y1 || $bottom >= $y2} {
         lappend kept $segment
         continue
       }
-      if {$low > $y1} {
-        lappend kept [list $y1 $low]
+      if {$bottom > $y1} {
+        lappend kept [list $y1 $bottom]
       }
-      if {$high < $y2} {
-        lappend kept [list $high $y2]
+      if {$top < $y2} {
+        lappend kept [list $top $y2]
       }
     }
     set segments $kept
+    incr index
   }
   set reserved($track_count) $segments
+  set strips($track_count) $track_strips
   incr track_count
 }
 
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc in_strip {track low high} {
+  foreach strip $::strips($track) {
+    lassign $strip a b index edge
+    if {$low >= $a && $high <= $b} {
+      return [list $index $edge]
+    }
+  }
+  return {}
+}
+
+# the pins of one macro edge that a net reaches
+proc pins_of {index edge net} {
+  set names {}
+  foreach entry $::edge_pins($index,$edge) {
+    if {[lindex $entry 1] eq $net} {
+      lappend names [lindex $entry 0]
+    }
+  }
+  return $names
+}
+
 set track_faults {}
+set strip_shapes {}
 set met4_shapes 0
-proc check_met4 {what x1 y1 x2 y2} {
-  global origin pitch half_width track_count reserved track_faults met4_shapes die dbu
+proc check_met4 {what net x1 y1 x2 y2} {
+  global origin pitch half_width track_count reserved track_faults strip_shapes met4_shapes die
   incr met4_shapes
   set base [$die xMin]
   set first [expr {max(0, int(floor(double($x1 - $half_width - $base - $origin) / $pitch)) + 1)}]
   set last [expr {min($track_count - 1, int(ceil(double($x2 + $half_width - $base - $origin) / $pitch)) - 1)}]
+  set hit {}
   for {set track $first} {$track <= $last} {incr track} {
     set x [expr {$base + $origin + $track * $pitch}]
     if {$x2 <= $x - $half_width || $x1 >= $x + $half_width} {
@@ -111,21 +157,29 @@ proc check_met4 {what x1 y1 x2 y2} {
     }
     foreach segment $reserved($track) {
       lassign $segment low high
-      if {$y2 > $low && $y1 < $high} {
-        lappend track_faults [format "%s at (%.3f %.3f) (%.3f %.3f) on the track at x %.2f" $what \
-          [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
-          [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}] [expr {$x / double($dbu)}]]
+      if {$y2 <= $low || $y1 >= $high} {
+        continue
+      }
+      set strip [in_strip $track [expr {max($y1, $low)}] [expr {min($y2, $high)}]]
+      set place [format "%s at (%.3f %.3f) (%.3f %.3f) on the track at x %.2f" $what \
+        [microns $x1] [microns $y1] [microns $x2] [microns $y2] [microns $x]]
+      if {[llength $strip] == 0} {
+        lappend track_faults $place
         return
       }
+      set hit [list {*}$strip $net [pins_of {*}$strip $net] $place]
     }
+  }
+  if {[llength $hit] > 0} {
+    lappend strip_shapes $hit
   }
 }
 
-proc via_met4 {what via x y} {
+proc via_met4 {what net via x y} {
   global met4
   foreach box [$via getBoxes] {
     if {[$box getTechLayer] eq $met4} {
-      check_met4 $what [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      check_met4 $what $net [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
         [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
     }
   }
@@ -136,7 +190,7 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[$box getTechLayer] eq $met4} {
-        check_met4 "pin [$bterm getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        check_met4 "pin [$bterm getName]" [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       }
     }
   }
@@ -152,9 +206,9 @@ foreach net [$block getNets] {
           set via [$sbox getBlockVia]
         }
         lassign [$sbox getViaXY] x y
-        via_met4 "special via of [$net getName]" $via $x $y
+        via_met4 "special via of [$net getName]" [$net getName] $via $x $y
       } elseif {[$sbox getTechLayer] eq $met4} {
-        check_met4 "special wire of [$net getName]" [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+        check_met4 "special wire of [$net getName]" [$net getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
       }
     }
   }
@@ -178,9 +232,9 @@ foreach net [$block getNets] {
         set via [$shape getVia]
       }
       lassign [$shape getViaXY] x y
-      via_met4 "via of [$net getName]" $via $x $y
+      via_met4 "via of [$net getName]" [$net getName] $via $x $y
     } elseif {[$shape getTechLayer] eq $met4} {
-      check_met4 "wire of [$net getName]" [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      check_met4 "wire of [$net getName]" [$net getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
     }
   }
 }
@@ -389,34 +443,76 @@ puts $out [format "die %.2f x %.2f um, %d macros, %d routed nets" \
 puts $out ""
 puts $out [format "%-22s %18s %7s  %s" rule checked faults verdict]
 
+# a rule whose every fault is of its listed kind is a miss, not a pass
 set passed 0
 set failed 0
-set verdicts {}
-foreach {rule checked faults judged} [list \
-  "reserved met4 tracks" "$met4_shapes shapes" [llength $track_faults] 1 \
-  "clock layers" "$clock_wired of [llength $tree_nets] nets" $clock_nets_faulty [expr {$routed_nets > 0}] \
-  "padding" "$padded_cells cells" [llength $padding_faults] [expr {$padded_cells > 0}]] {
+set missed 0
+set verdict_lines {}
+set track_shapes [expr {[llength $track_faults] + [llength $strip_shapes]}]
+set track_detail [format "shapes on reserved tracks of %d checked, %d in the strips at SRAM pin edges and %d elsewhere" \
+  $met4_shapes [llength $strip_shapes] [llength $track_faults]]
+foreach {rule checked faults listed judged detail} [list \
+  "reserved met4 tracks" "$met4_shapes shapes" $track_shapes [llength $strip_shapes] 1 $track_detail \
+  "clock layers" "$clock_wired of [llength $tree_nets] nets" $clock_nets_faulty 0 [expr {$routed_nets > 0}] \
+    "faulty nets of [llength $tree_nets] in the tree" \
+  "padding" "$padded_cells cells" [llength $padding_faults] 0 [expr {$padded_cells > 0}] "cells without padding of $padded_cells"] {
   if {!$judged} {
     set verdict "not judged"
+    set word NONE
   } elseif {$faults == 0} {
     set verdict pass
+    set word PASS
     incr passed
+  } elseif {$faults == $listed} {
+    set verdict MISS
+    set word MISS
+    incr missed
   } else {
     set verdict FAIL
+    set word FAIL
     incr failed
   }
-  lappend verdicts $rule $verdict
+  lappend verdict_lines [join [list $word $rule $faults $detail] "\t"]
   puts $out [format "%-22s %18s %7d  %s" $rule $checked $faults $verdict]
 }
 puts $out ""
 puts $out [format "%d reserved tracks at %.2f + %.2f k um, %d met4 shapes of nets, vias and pins checked" \
   $track_count [expr {$origin / double($dbu)}] [expr {$pitch / double($dbu)}] $met4_shapes]
+puts $out [format "%d shapes on reserved tracks, %d in the %.2f um strips at SRAM met4 pin edges, %d elsewhere" \
+  $track_shapes [llength $strip_shapes] [microns $stop] [llength $track_faults]]
 puts $out [format "%d clock nets above the leaf level, %d with wire, %d pin access segments off %s" \
   [llength $tree_nets] $clock_wired $access_segments [join $clock_layers /]]
 puts $out [format "%d cells with %d or more signal pins, site %.2f um" $padded_cells $min_pins \
   [expr {$site_width / double($dbu)}]]
 
-foreach {title items} [list "reserved tracks" $track_faults "clock layers" $clock_faults "padding" $padding_faults] {
+# strip shapes by macro edge
+if {[llength $strip_shapes] > 0} {
+  foreach shape $strip_shapes {
+    lassign $shape index edge net pins
+    set key $index,$edge
+    dict lappend strip_nets $key $net
+    dict lappend strip_pins $key {*}$pins
+    dict incr strip_count $key
+  }
+  puts $out ""
+  puts $out "strip shapes by macro edge"
+  puts $out [format "  %-36s %-6s %6s %5s %5s" macro edge shapes nets pins]
+  foreach key [lsort -dictionary [dict keys $strip_count]] {
+    lassign [split $key ,] index edge
+    set name [string map {\\ {}} [lindex $macros $index 4]]
+    set nets [lsort -unique [dict get $strip_nets $key]]
+    set pins [lsort -unique -dictionary [dict get $strip_pins $key]]
+    puts $out [format "  %-36s %-6s %6d %5d %5d" $name $edge [dict get $strip_count $key] [llength $nets] [llength $pins]]
+    puts $out "    pins [join $pins { }]"
+  }
+}
+
+set strip_places {}
+foreach shape $strip_shapes {
+  lappend strip_places [lindex $shape 4]
+}
+foreach {title items} [list "reserved tracks outside the strips" $track_faults "reserved tracks in the strips" $strip_places \
+  "clock layers" $clock_faults "padding" $padding_faults] {
   if {[llength $items] == 0} {
     continue
   }
@@ -427,8 +523,15 @@ foreach {title items} [list "reserved tracks" $track_faults "clock layers" $cloc
   }
 }
 puts $out ""
-puts $out "$passed passed, $failed failed"
+puts $out "$passed passed, $failed failed, $missed missed"
 close $out
+
+set verdicts_path [env_or COMPLIANCE_VERDICTS ""]
+if {$verdicts_path ne ""} {
+  set out [open $verdicts_path w]
+  puts $out [join $verdict_lines "\n"]
+  close $out
+}
 
 set file [open $report_path]
 puts [read $file]

@@ -53,6 +53,10 @@ def main():
     add_route(lines, "_0002_", f"met4 ( {wire_x} 600000 ) ( * 610000 )")
     add_route(lines, "_0003_", f"met3 ( {via_x} 700000 ) M3M4_PR")
 
+    # a met4 wire on a reserved track in the strip above the state memory's pin edge at y 442.40 um
+    strip_x = TRACK_ORIGIN + 281 * TRACK_PITCH
+    add_route(lines, "_0004_", f"met4 ( {strip_x} 442600 ) ( * 443200 )")
+
     # clock trunk on met2
     add_route(lines, "clk", "met2 ( 1400000 650000 ) ( 1450000 * )")
 
@@ -77,7 +81,7 @@ def main():
             break
 
     open(args.bad, "w").writelines(lines)
-    print(f"met4 wire at x {wire_x / 1000:.2f} um, via at x {via_x / 1000:.2f} um, met2 on clk")
+    print(f"met4 wire at x {wire_x / 1000:.2f} um, via at x {via_x / 1000:.2f} um, strip wire at x {strip_x / 1000:.2f} um, met2 on clk")
     print(f"{moved[0]} moved from x {moved[1] / 1000:.2f} to {moved[2] / 1000:.2f} um in the row at y {moved[3] / 1000:.2f}")
 
 
