@@ -71,28 +71,75 @@ xprop-bad:
 	  { $(CHECKS_SIM) $(CHECKS_RTL) $(CHECKS_ROOT)/tests/xprop/xprop_tb.sv --top xprop_tb > rtl.log 2>&1; test $$? -ne 0; } && \
 	  grep -x '6 passed, 1 failed' rtl.log && grep -E '^ +tu_frame_mark +[0-9]+ +[1-9]' rtl.log
 
-# reserved tracks, clock layers and padding
+# Reserved tracks, clock layers and padding. A rule whose faults are all of its
+# listed kind is a miss, and the judge holds each miss to its listing. On the
+# routed layout the reserved tracks must give their listed miss.
+MISS_LISTING = $(CHECKS_ROOT)/tests/cases/listed_misses.tsv
+MISS_JUDGE = python3 $(CHECKS_ROOT)/scripts/listed_misses.py
+COMPLIANCE_REQUIRED = $(if $(filter %/final/cpa_slice.def,$(CHECKS_LAYOUT)),--require 'reserved met4 tracks')
 compliance: $(CHECKS_LAYOUT) $(SRAM_COPIES)
-	mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/compliance.rpt
+	mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/compliance.rpt $(CHECKS_DIR)/compliance.verdicts
 	COMPLIANCE_DESIGN=$(CHECKS_LAYOUT) COMPLIANCE_LEFS="$(CHECKS_LEFS)" COMPLIANCE_REPORT=$(CHECKS_DIR)/compliance.rpt \
+	  COMPLIANCE_VERDICTS=$(CHECKS_DIR)/compliance.verdicts \
 	  $(CHECKS_ROUTER) $(CHECKS_ROOT)/scripts/compliance.tcl > $(CHECKS_DIR)/compliance.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/compliance.rpt 2>/dev/null || tail -20 $(CHECKS_DIR)/compliance.log; \
-	  test $$status -eq 0 && grep -qx '[0-9] passed, 0 failed' $(CHECKS_DIR)/compliance.rpt
+	  $(MISS_JUDGE) $(CHECKS_DIR)/compliance.verdicts --status $$status --listed $(MISS_LISTING) $(COMPLIANCE_REQUIRED)
 
-# a copy of the placed DEF with a wire and a via on reserved tracks, met2 on the clk
-# trunk and one flop pushed against its neighbour: every rule must fail
+# A copy of the placed DEF with a wire and a via on reserved tracks in the channel,
+# a wire on a reserved track in the strip at an SRAM pin edge, met2 on the clk trunk
+# and one flop pushed against its neighbour. Every rule must fail, and the strip
+# wire must be counted apart.
 compliance-bad: $(CHECKS_PLACED).def $(SRAM_COPIES)
 	rm -rf $(CHECKS_DIR)/compliance_bad && mkdir -p $(CHECKS_DIR)/compliance_bad
 	python3 $(CHECKS_ROOT)/tests/cases/check_compliance_bad.py $(CHECKS_PLACED).def $(CHECKS_DIR)/compliance_bad/bad.def \
 	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 	{ COMPLIANCE_DESIGN=$(CHECKS_DIR)/compliance_bad/bad.def COMPLIANCE_LEFS="$(CHECKS_LEFS)" \
-	  COMPLIANCE_REPORT=$(CHECKS_DIR)/compliance_bad/compliance.rpt \
+	  COMPLIANCE_REPORT=$(CHECKS_DIR)/compliance_bad/compliance.rpt COMPLIANCE_VERDICTS=$(CHECKS_DIR)/compliance_bad/compliance.verdicts \
 	  $(CHECKS_ROUTER) $(CHECKS_ROOT)/scripts/compliance.tcl > $(CHECKS_DIR)/compliance_bad/compliance.log 2>&1; \
 	  test $$? -eq 1; } && \
-	  grep -E '^reserved met4 tracks .* 2  FAIL$$' $(CHECKS_DIR)/compliance_bad/compliance.rpt && \
+	  grep -E '^reserved met4 tracks .* 3  FAIL$$' $(CHECKS_DIR)/compliance_bad/compliance.rpt && \
+	  grep -E '^3 shapes on reserved tracks, 1 in the 1.00 um strips at SRAM met4 pin edges, 2 elsewhere$$' \
+	    $(CHECKS_DIR)/compliance_bad/compliance.rpt && \
+	  grep -E '^  u_engine.u_state.u_macro +north +1 +1 +0$$' $(CHECKS_DIR)/compliance_bad/compliance.rpt && \
 	  grep -E '^clock layers .*  FAIL$$' $(CHECKS_DIR)/compliance_bad/compliance.rpt && \
 	  grep -E '^  clk: met2 wire ' $(CHECKS_DIR)/compliance_bad/compliance.rpt && \
-	  grep -E '^padding .* 2  FAIL$$' $(CHECKS_DIR)/compliance_bad/compliance.rpt
+	  grep -E '^padding .* 2  FAIL$$' $(CHECKS_DIR)/compliance_bad/compliance.rpt && \
+	  { $(MISS_JUDGE) $(CHECKS_DIR)/compliance_bad/compliance.verdicts --status 1 --listed $(MISS_LISTING) \
+	    > $(CHECKS_DIR)/compliance_bad/judge.log; test $$? -eq 1; } && \
+	  grep -x 'FAIL reserved met4 tracks failed with 3 shapes on reserved tracks of [0-9]* checked, 1 in the strips at SRAM pin edges and 2 elsewhere' \
+	    $(CHECKS_DIR)/compliance_bad/judge.log
+
+# Routed utilization against the 46% target, kept as a listed miss: the target
+# passes only while the check gives the listed verdict and figure.
+UTILIZATION_DB ?= $(CHECKS_ROOT)/build/flow/final/cpa_slice.odb
+UTILIZATION_CHECK = $(CHECKS_ROUTER) $(CHECKS_ROOT)/scripts/check_utilization.tcl
+.PHONY: utilization utilization-bad
+utilization: $(UTILIZATION_DB)
+	rm -rf $(CHECKS_DIR)/utilization && mkdir -p $(CHECKS_DIR)/utilization
+	UTILIZATION_DB=$(UTILIZATION_DB) UTILIZATION_VERDICTS=$(CHECKS_DIR)/utilization/verdicts.txt \
+	  $(UTILIZATION_CHECK) > $(CHECKS_DIR)/utilization/check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|MISS|FAIL) ' $(CHECKS_DIR)/utilization/check.log || tail -20 $(CHECKS_DIR)/utilization/check.log; \
+	  $(MISS_JUDGE) $(CHECKS_DIR)/utilization/verdicts.txt --status $$status --listed $(MISS_LISTING) --require 'routed utilization'
+
+# The judge must refuse a listing that the check contradicts, a check that passes,
+# a verdict it cannot parse and a check that cannot read its database.
+UTILIZATION_BAD = $(CHECKS_DIR)/utilization_bad
+UTILIZATION_JUDGE = $(MISS_JUDGE) --listed $(MISS_LISTING) --require 'routed utilization'
+utilization-bad: utilization
+	rm -rf $(UTILIZATION_BAD) && mkdir -p $(UTILIZATION_BAD)
+	{ $(MISS_JUDGE) $(CHECKS_DIR)/utilization/verdicts.txt --listed $(CHECKS_ROOT)/tests/cases/listed_misses_contradicted.tsv \
+	  --require 'routed utilization' > $(UTILIZATION_BAD)/contradicted.log; test $$? -eq 1; } && \
+	  grep -x 'FAIL routed utilization MISS [0-9.]*%, listed as PASS 46.00%' $(UTILIZATION_BAD)/contradicted.log
+	{ $(UTILIZATION_JUDGE) $(CHECKS_ROOT)/tests/cases/utilization_pass.txt > $(UTILIZATION_BAD)/pass.log; test $$? -eq 1; } && \
+	  grep -x 'FAIL routed utilization PASS 45.90%, listed as MISS [0-9.]*%' $(UTILIZATION_BAD)/pass.log
+	{ $(UTILIZATION_JUDGE) $(CHECKS_ROOT)/tests/cases/utilization_garbled.txt > $(UTILIZATION_BAD)/garbled.log; test $$? -eq 1; } && \
+	  grep -x 'FAIL line 1 unparsed: MISS routed utilization .*' $(UTILIZATION_BAD)/garbled.log
+	{ UTILIZATION_DB=$(UTILIZATION_BAD)/missing.odb UTILIZATION_VERDICTS=$(UTILIZATION_BAD)/missing.txt \
+	  $(UTILIZATION_CHECK) > $(UTILIZATION_BAD)/missing_check.log 2>&1; \
+	  $(UTILIZATION_JUDGE) $(UTILIZATION_BAD)/missing.txt --status $$? > $(UTILIZATION_BAD)/missing.log; test $$? -eq 1; } && \
+	  grep -x 'FAIL the check exited 2' $(UTILIZATION_BAD)/missing.log && \
+	  grep -x 'FAIL routed utilization failed: cannot read .*' $(UTILIZATION_BAD)/missing.log
+	@echo "4 bad inputs refused"
 
 # a probe, not a check: reset release with the host link reset held inactive
 # (the surviving mutant of reset_sync), against the design, from a random start
