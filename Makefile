@@ -40,6 +40,7 @@ help:
 	@echo "make lockstep-netlist  the netlist (LOCKSTEP_NETLIST, default the final one) against release 1.3 on both sets"
 	@echo "make power-breakdown  power of the last sign-off run by group, gated and ungated registers by unit"
 	@echo "make lef-abstract     the LEF abstract against release 1.0.2's (outline, pins, openings, straps)"
+	@echo "make utilization      routed utilization of the final layout against 46%, kept as a listed miss"
 
 # reference model
 model:
@@ -162,7 +163,7 @@ early: $(PLACED_DEF) $(SRAM_COPIES)
 
 floorplan-checks: flow-check flow-check-bad
 
-project-checks: check-feed check-feed-bad checks scan-shift-bad xprop-bad compliance-bad check-cnv-ports check-cnv-ports-bad clock-report clock-report-80mhz clock-report-bad \
+project-checks: check-feed check-feed-bad checks scan-shift-bad xprop-bad compliance-bad utilization utilization-bad check-cnv-ports check-cnv-ports-bad clock-report clock-report-80mhz clock-report-bad \
   compare-views four-copies four-copies-bad lef-abstract lef-abstract-bad
 
 # the clock report at 80 MHz, where the port registers' bound is 0.25 ns
