@@ -164,7 +164,7 @@ The four-copy trial also places each copy with its y origin on the 2.72 um row g
 Reserved tracks and clock layers
 --------------------------------
 
-The block carries no shape on a reserved track outside its SRAMs. The abstract opens each reserved track 0.45 um to either side of its centre, which is room for a minimum met4 wire and its spacing, and blocks met4 everywhere else. Over the six SRAMs the reserved tracks are blocked, since the chip's routes cannot pass over a macro. The block's own blockages stop 1.0 um outside each SRAM edge that has met4 pins, so a track that meets an SRAM ends 1.0 um before the macro, at a dead end. The SRAMs have their met4 pins on their north and south edges.
+Outside the SRAMs and the 1.0 um strips at their met4 pin edges, the block carries no shape on a reserved track. In the strips, route-13 has 121 shapes on reserved tracks, the met4 access of SRAM pins that lie under them (run comply-1), and so misses the statement of work's rule there. The abstract opens each reserved track 0.45 um to either side of its centre, which is room for a minimum met4 wire and its spacing, and blocks met4 everywhere else. Over the six SRAMs the reserved tracks are blocked, since the chip's routes cannot pass over a macro. The block's own blockages stop 1.0 um outside each SRAM edge that has met4 pins, so a track that meets an SRAM ends 1.0 um before the macro, at a dead end. The SRAMs have their met4 pins on their north and south edges.
 
 Of the 751 reserved tracks of a route-7 copy, 249 run free from the copy's bottom edge to its top. The other 502 cross an SRAM and are blocked only over the macro and the 1.0 um strips at its north and south edges.
 

@@ -65,3 +65,5 @@ make signoff from a clean clone of 95a3f64 (route-13 rebuilt byte for byte; SIGN
 release run of the 100 MHz configuration on route-13 (SIGNOFF PASS cpa_slice_100mhz: 30 passed),rel-2.0-100,signoff,0.560,,0.065,,0,1058210
 release run of the 80 MHz configuration on route-13 (SIGNOFF PASS cpa_slice: 30 passed),rel-2.0-80,signoff,1.473,,0.065,,0,1058210
 CI on a clean clone of commit 7cbe9a4 with an empty HOME (`bash .ci/run`),ci-22,ci,,,,,,
+routed utilization of route-13 by the project's check (MISS 49.36% > 46.00% with taps; 47.72% without; listed miss),util-1,final,,,,,,1094789
+compliance report on route-13 over every reserved met4 track with the SRAM pin-edge strips (MISS: 121 shapes in the strips; 0 elsewhere; listed miss),comply-1,final,,,,,,
