@@ -139,7 +139,7 @@ Budgets and layout
      - serious
      - The reserved-track blockages stop short of macro edges with met4 pins, so a caught pin escapes by a met4 jog. Macro x positions minimize caught pins. The plan's 0.3 um stop left 86 router markers at caught pins, because a jog needs its width and spacing, and the stop is now 1.0 um. The chip's routes end at a macro, so the strip only shortens a dead end.
      - routing run route-1 (94 markers at 0.3 um, none at 1.0 um), compliance report
-     - met on the routed layout
+     - met on the routed layout, where the jogs are a listed miss of the statement of work's track rule (121 shapes in the strips of route-13, run comply-1)
    * - B3
      - The Liberty's 0.04 ns limit on SRAM address and mask pins is met by no cell, so the electrical check fails and repair stops.
      - serious

@@ -401,7 +401,7 @@ Manufacturability rules
 
 The product yield rules are applied by the flow's own scripts to run-time copies of the kit's views, and only tighten them.
 
-* Every fourth met4 track outside the macros, in a pattern fixed from the die origin, is reserved for the chip's timing and test routes. It carries a routing blockage, and straps, pins and vias keep off it. The blockages stop 1.0 um outside each macro edge that has met4 pins, so that a pin under a reserved track can escape by a short met4 jog in the strip at the macro edge. The plan's first figure of 0.3 um left no room for a jog's width and spacing, and the router left 86 markers at those pins. The chip's routes cannot pass over a macro, so the strip shortens each affected track by 1.0 um at a dead end.
+* Every fourth met4 track outside the macros, in a pattern fixed from the die origin, is reserved for the chip's timing and test routes. It carries a routing blockage, and straps, pins and vias keep off it. The blockages stop 1.0 um outside each macro edge that has met4 pins, so that a pin under a reserved track can escape by a short met4 jog in the strip at the macro edge. The plan's first figure of 0.3 um left no room for a jog's width and spacing, and the router left 86 markers at those pins. The chip's routes cannot pass over a macro, so the strip shortens each affected track by 1.0 um at a dead end. The jogs in the strips miss the statement of work's rule, which reserves the whole track outside the macros, and the compliance report lists them as a miss.
 * Cells with five or more signal pins (scan flops, full adders, mux4 and the like) get one site of placement padding on each side.
 * Clock nets above the leaf level are routed on met3 and met4 only.
 
