@@ -41,6 +41,6 @@ Before the run, the floorplan check read 44.98% on the placed design of the same
    FAIL routed utilization PASS 45.90%, listed as MISS 49.36%
    FAIL line 1 unparsed: MISS routed utilization 49.36% > 46.00%
    FAIL the check exited 2
-   FAIL routed utilization failed: cannot read .../utilization_bad/missing.odb: ORD-0007
+   FAIL routed utilization failed: cannot read .../utilization_bad/missing.odb: ...
 
 CI builds no routed layout, so the check and its bad inputs run in ``make signoff`` only. The 5 um2 between the check's cell area less the taps and the sign-off command's was not traced.
