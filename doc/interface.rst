@@ -106,7 +106,7 @@ The strobe of the next frame is expected at edge ``e + 16``.
 * If no strobe comes at ``e + 16``, the sequencer starts a flywheel frame at ``e + 17`` as though a strobe had come, with the previous sample and reference phase. The flywheel frame gives a DAC word, and ``STATUS.missed`` is set.
 * ``tu_lock`` is 1 from edge ``e + 3`` of the fourth on-time strobe in a row, and 0 from edge ``e + 3`` of a restart or of a flywheel frame's start. The first strobe after a reset does not count as on time.
 
-After a core reset the sequencer runs flywheel frames as though a strobe had come at edge ``A`` (defined below), so the first frame's slots start at ``A + 1``. These frames give no DAC words, frame marks or status bits, and the results that close in them are marked disturbed. The first strobe starts a frame without setting ``STATUS.restart``.
+After a core reset the sequencer runs flywheel frames as though a strobe had come at edge ``A`` (defined below), so the first frame's slots start at ``A + 1``. These frames give no DAC words, frame marks or status bits, and the results that close in them are marked disturbed. The first strobe starts a frame without setting ``STATUS.restart``, also a strobe at edge ``A``, whose frame starts at ``A + 1`` in place of the first flywheel frame.
 
 Lanes and DAC words
 -------------------
@@ -142,22 +142,22 @@ The reference table holds ``s = round(32767 * sin(2 pi (a + 0.5) / 2048))`` and 
 
 A phase clear (``tu_phase_clear`` at any edge) takes effect at the next strobe, or at a strobe at the same edge: every carrier uses ``P = 0`` at its slot in the frame that the strobe starts, and then advances as usual. A flywheel frame does not apply a waiting phase clear.
 
-A lane whose ``CONTROL.run`` bit is 0 is stopped: its terms are 0, its phases and accumulators are cleared, its open windows are marked partial, it hands no results to the engine, and the host may access its table. ``CONTROL.run`` is 0 after a core reset.
+A lane whose ``CONTROL.run`` bit is 0 is stopped: its terms are 0, its phases and accumulators are cleared, its open windows are marked partial, it hands no results to the engine, and the host may access its table. A window after the lane starts again is not marked disturbed by a flywheel frame or a frequency write while the lane was stopped, nor by a frequency write before the stop. ``CONTROL.run`` is 0 after a core reset.
 
 Decimation and results
 ----------------------
 
-The frames are counted by a window counter ``w`` (8 bits), which advances by one at every frame start and is set to 0 at the frame start at which a write of ``DECIMATION`` is applied (also of an unchanged value), at a strobe restart and at the first strobe after a reset. With ``D = 2^DECIMATION.log2`` (16 to 256), carrier ``k`` of each running lane closes its window at its slot in a frame with ``w mod D = k * D / 16``. The demodulated I and Q of that slot start the new window, and the window sums of the carrier's slots before it are handed to the engine as the result ``(I, Q) = (sum_I >>> log2 D, sum_Q >>> log2 D)``, 24 bits each, with:
+The frames are counted by a window counter ``w`` (8 bits), which advances by one at every frame start and is set to 0 at the frame start at which a write of ``DECIMATION`` is applied (also of an unchanged value), at a strobe restart and at the first strobe after a reset. With ``D = 2^DECIMATION.log2`` (16 to 256), carrier ``k`` of each running lane closes its window at its slot in a frame with ``w mod D = k * D / 16``. The demodulated I and Q of that slot start the new window, and the window sums of the carrier's slots before it are handed to the engine as the result ``(I, Q) = (sum_I >>> log2 D, sum_Q >>> log2 D)``, each wrapped to 24 bits, with:
 
 * the carrier number,
 * the reference phase of the closing frame (sampled with its strobe, kept in a flywheel frame),
 * the top 16 bits of the carrier's frequency word and its nuller amplitude as they stand after the closing edge,
 * flag ``partial``: the window did not span D frames since a reset, a lane start, a change of D, a phase clear or a strobe restart,
-* flag ``disturbed``: a flywheel frame or a write of the carrier's frequency word fell in the window or in the carrier's previous window. The previous window counts too because the DAC words take 25 cycles and the converters and cables more, so the first frames after a frequency change still carry the old tone back to the ADC.
+* flag ``disturbed``: a flywheel frame fell in the window, or a write of the carrier's frequency word fell in the window or in the carrier's previous window. The previous window counts too because the DAC words take 25 cycles and the converters and cables more, so the first frames after a frequency change still carry the old tone back to the ADC.
 
-An event counts for the window that is open at the carrier's first slot after the event: a frame start with a restart of ``w`` or a phase clear (partial), and a flywheel frame start or a write of the carrier's ``FREQ`` (disturbed). A result with either flag is reported in telemetry and kept out of the loops and the history.
+An event counts for the window that is open at the carrier's first slot after the event, or, where that slot closes a window, for the window that it closes: a frame start with a restart of ``w`` or a phase clear (partial), and a flywheel frame start or a write of the carrier's ``FREQ`` (disturbed). A result with either flag is reported in telemetry and kept out of the loops and the history. Only a window longer than D frames can exceed 24 bits, and such a window, which follows a restart of ``w``, is always partial.
 
-A closing result enters its lane's two-entry queue at edge ``t + 1`` for a closing slot at ``t``. A result that finds both entries full is dropped, which the window schedule never causes. The engine takes results only at edges ``A + 5m``, the oldest first and lane 0 first among results of the same edge, skips the take slot that follows the last result of a pass, and discards results taken before ``A + 515``, while it clears its memories. *Correction loops of cpa_slice* gives the engine's timing from the take.
+A closing result enters its lane's two-entry queue at edge ``t + 1`` for a closing slot at ``t``. A result that finds both entries full is dropped, which the window schedule never causes. The engine takes results only at edges ``A + 5m``, the oldest first and lane 0 first among results of the same edge, skips the take slot that follows the last result of a pass, and discards results taken before ``A + 515``, while it clears its memories. A discarded result ends no pass and causes no skip. *Correction loops of cpa_slice* gives the engine's timing from the take.
 
 Host link
 ---------
@@ -227,13 +227,13 @@ A word that should be a header and lacks the sync pattern is dropped, counted in
 
 Register accesses are carried out one word per frame, at the frame start. The first word of a request is carried out at the first frame start after the core has received the request's header and, for a read, its length word, and each later word at the following frame start. A write is seen by every carrier slot of that frame. A read returns the value at the frame start, before the writes of that edge.
 
-The core receives a request through a 16-word clock-crossing FIFO. Its first word is carried out at the first frame start whose strobe edge ``e`` (or flywheel edge) comes at least 120 ns after the host edge that took the request's second word (the first data word of a write, the length word of a read), and never at a frame start whose edge ``e`` comes less than 20 ns after that host edge. Each later word of the request, and the first word of a request that waits behind another, is carried out at the next frame start. A host that keeps its strobe edges out of that 100 ns window therefore knows the frame in which each word takes effect.
+The core receives a request through a 16-word clock-crossing FIFO. Its first word is carried out at the first frame start whose strobe edge ``e`` (or flywheel edge) comes at least 120 ns after the host edge that took the request's second word (the first data word of a write, the length word of a read), and never at a frame start whose edge ``e`` comes less than 20 ns after that host edge. Each later word of the request, and the first word of a request that waits behind another, is carried out at the next frame start. A host that keeps its strobe edges out of that 100 ns window therefore knows the frame in which each word takes effect. A request behind discarded words (the words of a request with code 2, 3 or 4, or words without the sync pattern) can be carried out one or more frames later, because the core passes such words, at most one a cycle, only after the access before them has been issued.
 
-The core holds up to eight complete responses and 64 words of read data for the link. While the host takes the words offered on ``host_tx``, these never fill and every access keeps to its frame. When either is full, for example while the host holds ``host_tx_ready`` low, the next access waits at its frame start until there is room.
+The core holds up to eight complete responses and 64 words of read data for the link. A response counts among the eight until its last word has been passed to the link, which holds up to eight more words of responses and telemetry frames until the host takes them. The responses with status ``0x00000005`` that follow a core reset take no place among the eight. While the host takes the words offered on ``host_tx``, these never fill and every access keeps to its frame. When the eight responses are full, for example while the host holds ``host_tx_ready`` low, the next access waits at its frame start until there is room, and a read access waits in the same way while the read data is full.
 
 Reads of the engine's memories, of ``CARRIER``, ``CARRIER_CONTROL``, ``THETA``, ``FIT_A`` and ``FIT_B`` are carried out at edge ``R``, the first edge after the frame start edge with ``(R - A) mod 5 = 1``, and return the value there. While the engine clears its memories after a core reset, a read of them returns 0.
 
-A telemetry frame is sent as a packet of its own, never inside another packet. Its header is ``0xA5``, opcode 9, count ``2 + 32 * LANES`` and address 0. A packet starts only while ``CONTROL.stream`` is 1, and a started packet is finished. Responses and telemetry frames are sent in the order in which they are ready, a response first when both become ready at the same edge.
+A telemetry frame is sent as a packet of its own, never inside another packet. Its header is ``0xA5``, opcode 9, count ``2 + 32 * LANES`` and address 0. A packet starts only while ``CONTROL.stream`` is 1, and a started packet is finished. Responses and telemetry frames are sent in the order in which they are ready. A telemetry frame is ready at its completion edge (*Correction loops of cpa_slice*, Telemetry), and a response at an edge from ``E + 1`` to ``E + 9``, where ``E`` is the frame start of its last access. The order of a response and a telemetry frame that is complete within those edges is free, as is the order of a telemetry frame and a response with code 2, 3 or 4.
 
 Address map
 -----------
@@ -256,7 +256,7 @@ Address map
    * - ``0x002``
      - ``DECIMATION``
      - read, write
-     - ``log2`` in bits 3:0, 4 to 8, 4 after reset; other values are refused
+     - ``log2`` in bits 3:0, 4 to 8, 4 after reset; other values are refused, and bits 31:4 are ignored and read as 0
    * - ``0x003``
      - ``STATUS``
      - read, write 1 to clear
@@ -284,7 +284,7 @@ Address map
    * - ``0x00B``
      - ``FRAME``
      - read
-     - window counter ``w`` in bits 7:0
+     - window counter ``w`` of the frame before the read's frame start, in bits 7:0
    * - ``0x100 + 8g + r``
      - carrier ``g`` registers
      - see below
@@ -303,6 +303,8 @@ Address map
      - the engine's history memory
 
 Addresses not listed, and carriers and lanes beyond ``LANES``, are out of range.
+
+``STATUS.restart`` and ``STATUS.missed`` are set at the edge after the start of the restarted or flywheel frame, ``STATUS.telemetry_dropped`` at the edge after the dropped pass's completion edge, and ``STATUS.sync_error`` at the edge at which the word without the sync pattern is dropped.
 
 .. list-table::
    :header-rows: 1
@@ -440,4 +442,4 @@ With both resets released at the same instant, the nominal edge is thus the fift
 Telemetry
 ---------
 
-The engine fills one telemetry frame per pass, a pass being the D frames in which every carrier closes one window. The frame has ``2 + 32 * LANES`` words: a header word (pass number in bits 31:16, dropped frames since the last written frame in bits 15:8), two words per carrier in order of ``g`` (defined in *Correction loops of cpa_slice*), and a status word (``STATUS`` at the end of the pass). Frames alternate between two halves of the telemetry memory. A half whose packet has started is kept until its last word has been sent. If the half that a new pass needs is still unsent, that pass's frame is dropped whole and counted, and the next sent frame carries the count.
+The engine fills one telemetry frame per pass, a pass being the D frames in which every carrier closes one window. The frame has ``2 + 32 * LANES`` words: a header word (pass number in bits 31:16, dropped frames since the last written frame in bits 15:8), two words per carrier in order of ``g`` (defined in *Correction loops of cpa_slice*), and a status word (``STATUS`` at the end of the pass). Frames alternate between two halves of the telemetry memory. A half whose packet has started is kept until the host has taken its last word, and for up to four ``clk`` edges after. A full half whose packet has not started is kept while ``CONTROL.stream`` is 0 and sent once it is 1 again. If the half that a new pass needs is still unsent, that pass's frame is dropped whole and counted, and the next sent frame carries the count.
