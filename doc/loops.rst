@@ -109,7 +109,7 @@ A result with ``partial`` or ``disturbed`` set goes through steps 1 to 4 and is 
 The delay fit
 -------------
 
-A pass ends with its last result, which is a result of carrier 15 taken at an edge at which no other lane presents a result of carrier 15 (``result_valid`` is 1 and ``result_carrier`` is 15). Flagged results count. ``L_F`` cycles after the last result of a pass is taken, the pass sums are applied and cleared:
+A pass ends with its last result, which is a result of carrier 15 taken at an edge at which no other lane presents a result of carrier 15 (``result_valid`` is 1 and ``result_carrier`` is 15). Flagged results count, and results discarded before edge ``A + 515`` do not. ``L_F`` cycles after the last result of a pass is taken, the pass sums are applied and cleared:
 
 * ``ALPHA = (ALPHA + rnd(sum_A, 12 + s_D))`` modulo ``2^16``,
 * ``TAU = sat32(TAU + rnd(sum_B, 12 + s_D))``,
@@ -320,7 +320,7 @@ Every result taken in a pass writes two words of the pass's telemetry frame, at 
 
 Bits 2 to 4 are 0 for a flagged result. Word 0 of the frame is the header, with the pass number in bits 31:16 and the frames dropped since the last written frame in bits 15:8, saturating at 255. Word ``1 + 32 LANES`` is ``STATUS`` as it stands in the cycle before the frame is complete. A carrier without a result in the pass keeps the words it last had in that half.
 
-Passes are numbered from 0 after reset, and frames go to halves 0 and 1 in turn, starting with half 0. The frame of a pass is complete at edge ``T + 50`` after its last result ``T``. At that edge its header and status words are in place, and ``telemetry_full`` of its half is set if ``stream_enable`` is 1. At the same edge the engine looks at the other half. If its ``telemetry_full`` is still 1 after that edge, the next pass is dropped whole. A dropped pass writes nothing, pulses ``telemetry_dropped`` at its own completion edge, adds one to both drop counts, and leaves its half to the pass after it.
+Passes are numbered from 0 after reset, and frames go to halves 0 and 1 in turn, starting with half 0. The frame of a pass is complete at edge ``T + 50`` after its last result ``T``. At that edge its header and status words are in place, and ``telemetry_full`` of its half is set if ``stream_enable`` is 1 in the cycle before, so a write of ``CONTROL.stream`` at that edge does not count for the frame. At the same edge the engine looks at the other half. If its ``telemetry_full`` is still 1 after that edge, the next pass is dropped whole. A dropped pass writes nothing, pulses ``telemetry_dropped`` at its own completion edge, adds one to both drop counts, and leaves its half to the pass after it.
 
 A streamer request ``telemetry_read`` sampled at edge ``t`` reads word ``telemetry_read_addr[6:0]`` of half ``telemetry_read_addr[7]``. ``telemetry_read_valid`` and the data are sampled by the streamer at edge ``t + 3``.
 
