@@ -129,7 +129,7 @@ The same netlist went through the designed ``clk`` tree, global and detailed rou
 
 and at 80 MHz ``func`` slow +1.575 ns, fast hold +0.066 ns. The endpoints within 0.5 ns of failing (``make path-list STAGE=final``): 122 in five units, the CORDIC's gain stage (``u_gain_y.upper_sum[43]``, 26 cells, +0.076 ns), the lane products (+0.112 ns), the loop fit (+0.355 ns), the hold reference sum (+0.375 ns) and the loop multiplier (+0.414 ns). Reset recovery kept +2.51 ns and the crossings +3.53 ns.
 
-The converter ports against the chip's 3.5 ns virtual clock (``make check-cnv-ports``) met at both budgets: at 8.1 ns input setup +1.00 ns, input hold +3.18 ns and output setup +1.35 ns; at 6.5 ns +0.10 ns, +2.28 ns and +1.35 ns. The clock report put the latest ``clk`` register at 2.981 ns, mean 2.784 ns, and the ``clk`` port registers within 0.111 ns of the mean (bound 0.20 ns at 10 ns).
+The converter ports against the chip's 3.5 ns virtual clock (``make check-cnv-ports``) met at both budgets: at 8.1 ns input setup +1.00 ns, input hold +1.35 ns and output setup +3.18 ns; at 6.5 ns +0.10 ns, +1.35 ns and +2.28 ns. The clock report put the latest ``clk`` register at 2.981 ns, mean 2.784 ns, and the ``clk`` port registers within 0.111 ns of the mean (bound 0.20 ns at 10 ns).
 
 The sign-off command's slack and electrical groups on route-11 at the grade (run so-1, ``--only slack,electrical``) passed 45 of 45 and 19 of 19 items, setup +0.254 ns and hold +0.054 ns over both modes and all three corners. That run took its design description from a copy with the bench's period set to 9.95 ns, since the grade's own description had not landed; neither group runs the bench.
 
@@ -154,11 +154,11 @@ Route-13 is route-11's netlist with the supply joins into the SRAM rings (*Suppl
      - +0.066 ns
      - +0.075 ns
    * - converter ports at 6.5 ns (input setup, hold, output setup)
-     - +0.10, +2.28, +1.35 ns
-     - +0.11, +2.14, +1.38 ns
+     - +0.10, +1.35, +2.28 ns
+     - +0.11, +1.38, +2.14 ns
    * - converter ports at 8.1 ns
-     - +1.00, +3.18, +1.35 ns
-     - +1.01, +3.04, +1.38 ns
+     - +1.00, +1.35, +3.18 ns
+     - +1.01, +1.38, +3.04 ns
    * - latest ``clk`` register, mean
      - 2.981 ns, 2.784 ns
      - 3.087 ns, 2.893 ns

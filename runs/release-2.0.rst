@@ -51,8 +51,8 @@ Route-13 keeps route-10's floorplan, macro placement, pins and reserved tracks, 
      - +0.075 ns
      - +0.075 ns
    * - converter ports (input setup, hold, output setup)
-     - +0.11, +2.14, +1.38 ns at 6.5 ns
-     - +1.01, +3.04, +1.38 ns at 8.1 ns
+     - +0.11, +1.38, +2.14 ns at 6.5 ns
+     - +1.01, +1.38, +3.04 ns at 8.1 ns
    * - latest ``clk`` register, mean
      - 3.087 ns, 2.893 ns
      - the same tree
