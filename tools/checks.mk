@@ -23,7 +23,7 @@ CHECKS_NETLIST ?= $(CHECKS_ROOT)/build/syn/cpa_slice.v
 CHECKS_SIM = poppy sim --seed $(CHECKS_SEED) --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
   -nospecify -DFUNCTIONAL '-DUNIT_DELAY=\#1' $(CHECKS_MODELS)
 
-.PHONY: checks scan-shift scan-shift-bad xprop xprop-bad compliance compliance-bad reset-release-probe
+.PHONY: checks scan-shift scan-shift-bad xprop xprop-bad compliance compliance-bad reset-release-probe link-edges-probe
 
 checks: scan-shift xprop compliance
 
@@ -106,3 +106,21 @@ reset-release-probe:
 	  cd mutant && $(CHECKS_SIM) --two-state=random:1 --two-state-module cpa_slice $(CHECKS_RTL) \
 	    $(CHECKS_ROOT)/tests/cases/reset_release_probe.sv --top reset_release_probe > ../mutant.log 2>&1 && \
 	  cd .. && python3 $(CHECKS_ROOT)/tests/cases/compare_reset_release.py design.log mutant.log
+
+# a probe, not a check: the frames of a request behind discarded words, the edges at which responses are
+# ready and the edge at which a sent telemetry half is free, at 80 and 50 MHz
+LINK_PROBE_THREADS = 2
+LINK_PROBE_SIM = poppy sim --seed 1 --threads $(LINK_PROBE_THREADS) --build-threads $(LINK_PROBE_THREADS) \
+  -nospecify -DFUNCTIONAL '-DUNIT_DELAY=\#1' $(CHECKS_MODELS) $(addprefix $(CHECKS_ROOT)/,$(CHECKS_RTL)) \
+  $(CHECKS_ROOT)/tests/cases/link_edges_probe.sv --top link_edges_probe
+
+link-edges-probe:
+	rm -rf $(CHECKS_DIR)/link_edges && mkdir -p $(CHECKS_DIR)/link_edges
+	cd $(CHECKS_DIR)/link_edges && \
+	  for scenario in discard ready telemetry; do \
+	    $(LINK_PROBE_SIM) +scenario=$$scenario > $$scenario.log 2>&1 || exit 1; \
+	  done && \
+	  for start in $$(seq 0 5 195); do \
+	    $(LINK_PROBE_SIM) +scenario=errors +errors=12 +start_ns=$$start > errors_$$start.log 2>&1 || exit 1; \
+	  done && \
+	  python3 $(CHECKS_ROOT)/tests/cases/link_edges.py .
