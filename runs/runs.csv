@@ -65,3 +65,4 @@ make signoff from a clean clone of 95a3f64 (route-13 rebuilt byte for byte; SIGN
 release run of the 100 MHz configuration on route-13 (SIGNOFF PASS cpa_slice_100mhz: 30 passed),rel-2.0-100,signoff,0.560,,0.065,,0,1058210
 release run of the 80 MHz configuration on route-13 (SIGNOFF PASS cpa_slice: 30 passed),rel-2.0-80,signoff,1.473,,0.065,,0,1058210
 CI on a clean clone of commit 7cbe9a4 with an empty HOME (`bash .ci/run`),ci-22,ci,,,,,,
+host link edges of discarded words and responses and sent telemetry halves at 80 and 50 MHz (probe: 1 and up to 3 frames late; responses ready at E + 1 to E + 9; half free at the fourth clk edge after the take),lnk-1,simulation,,,,,,
