@@ -71,3 +71,4 @@ lockstep of the mended RTL against release 1.3 on the held and the grade's runs 
 synthesis of the mended RTL at the grade's 10 ns constraints (72701 cells; layout estimate missed by 0.10 ns against 0.11 ns for release 2.0's RTL; no path from pending among the 2000 worst endpoints),port-6,synthesis,,,,,,
 routed utilization of route-13 by the project's check (MISS 49.36% > 46.00% with taps; 47.72% without; listed miss),util-1,final,,,,,,1094789
 compliance report on route-13 over every reserved met4 track with the SRAM pin-edge strips (MISS: 121 shapes in the strips; 0 elsewhere; listed miss),comply-1,final,,,,,,
+host link edges of discarded words and responses and sent telemetry halves at 80 and 50 MHz (probe: 1 and up to 3 frames late; responses ready at E + 1 to E + 9; half free at the fourth clk edge after the take),lnk-1,simulation,,,,,,
