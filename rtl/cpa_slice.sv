@@ -84,6 +84,7 @@ module cpa_slice #(
   logic [LANES-1:0]        result_valid;
   logic [LANES-1:0]        result_ready;
   logic [LANES-1:0][3:0]   result_carrier;
+  logic [LANES-1:0][3:0]   result_turn;
   logic [LANES-1:0][23:0]  result_i;
   logic [LANES-1:0][23:0]  result_q;
   logic [LANES-1:0][15:0]  result_ref_phase;
@@ -199,6 +200,7 @@ module cpa_slice #(
       .result_valid         (result_valid[lane_index]),
       .result_ready         (result_ready[lane_index]),
       .result_carrier       (result_carrier[lane_index]),
+      .result_turn          (result_turn[lane_index]),
       .result_i             (result_i[lane_index]),
       .result_q             (result_q[lane_index]),
       .result_ref_phase     (result_ref_phase[lane_index]),
@@ -240,6 +242,7 @@ module cpa_slice #(
     .result_valid          (result_valid),
     .result_ready          (result_ready),
     .result_carrier        (result_carrier),
+    .result_turn           (result_turn),
     .result_i              (result_i),
     .result_q              (result_q),
     .result_ref_phase      (result_ref_phase),

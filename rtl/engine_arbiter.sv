@@ -4,6 +4,7 @@ module engine_arbiter #(
   input  logic                        take_slot,
   input  logic [LANES-1:0]            result_valid,
   input  logic [LANES-1:0][3:0]       result_carrier,
+  input  logic [LANES-1:0][3:0]       result_turn,
   output logic [LANES-1:0]            result_ready,
   output logic                        take,
   output logic [$clog2(LANES)-1:0]    take_lane,
@@ -12,20 +13,28 @@ module engine_arbiter #(
 
   localparam int LANE_BITS = $clog2(LANES);
 
-  // every lane closes carrier k at the same edge and closes its carriers in ring
-  // order, so the head whose carrier comes first in ring order is the oldest;
-  // heads of equal carrier were pushed at the same edge and go lane 0 first
-  logic [LANES-1:0] first;
+  // A head is stamped with its closing slot counted from A modulo 256, the ring turn above the
+  // carrier. With four entries in each of up to three lanes no result waits 128 edges, so the
+  // sign of the difference orders two heads.
+  logic [LANES-1:0][7:0] stamp;
+  logic [7:0]            later;
+  logic [LANES-1:0]      first;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      stamp[lane] = {result_turn[lane], result_carrier[lane]};
+    end
+  end
+
+  // heads of equal stamp were pushed at the same edge and go lane 0 first
+  always_comb begin
+    later = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
       first[lane] = result_valid[lane];
       for (int other = 0; other < LANES; other++) begin
-        if (other != lane && result_valid[other]) begin
-          if (4'(result_carrier[lane] - result_carrier[other]) != 4'd0
-              && 4'(result_carrier[lane] - result_carrier[other]) < 4'd8) begin
-            first[lane] = 1'b0;
-          end
+        later = stamp[lane] - stamp[other];
+        if (other != lane && result_valid[other] && later != 8'd0 && !later[7]) begin
+          first[lane] = 1'b0;
         end
       end
     end

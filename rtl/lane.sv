@@ -31,6 +31,7 @@ module lane #(
   output logic        result_valid,
   input  logic        result_ready,
   output logic [3:0]  result_carrier,
+  output logic [3:0]  result_turn,
   output logic [23:0] result_i,
   output logic [23:0] result_q,
   output logic [15:0] result_ref_phase,
@@ -51,7 +52,9 @@ module lane #(
   output logic        sum_valid
 );
 
-  localparam int RESULT_WIDTH = 4 + 24 + 24 + 16 + 16 + 32 + 2;
+  // two lanes never hold more than four results each, whatever the strobes and writes
+  localparam int QUEUE_DEPTH  = 4;
+  localparam int RESULT_WIDTH = 4 + 4 + 24 + 24 + 16 + 16 + 32 + 2;
 
   typedef struct packed {
     logic run;
@@ -117,6 +120,7 @@ module lane #(
 
   // per-carrier registers
   logic [3:0]  address_carrier;
+  logic [3:0]  address_turn;
   logic [31:0] slot_freq;
   logic [31:0] slot_amplitude;
   logic [31:0] slot_nuller;
@@ -153,6 +157,7 @@ module lane #(
 
   // ring position and frame position
   logic [3:0] head_carrier;
+  logic [3:0] head_turn;
   logic [3:0] frame_index;
   logic       clear_frame;
   logic       slot_clear;
@@ -161,10 +166,12 @@ module lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_carrier <= '0;
+      head_turn    <= '0;
       frame_index  <= '0;
       clear_frame  <= 1'b0;
     end else begin
       head_carrier <= head_carrier + 4'd1;
+      head_turn    <= head_turn + 4'(head_carrier == 4'd15);
       if (frame_start) begin
         frame_index <= '0;
         clear_frame <= frame_phase_clear;
@@ -300,6 +307,7 @@ module lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       address_carrier <= '0;
+      address_turn    <= '0;
       address_first   <= 1'b0;
       address_last    <= 1'b0;
       address_event   <= 1'b0;
@@ -307,6 +315,7 @@ module lane #(
       address_freq    <= 1'b0;
     end else begin
       address_carrier <= head_carrier;
+      address_turn    <= head_turn;
       address_first   <= frame_start;
       address_last    <= slot_last;
       address_event   <= event_pending[head_carrier] | event_now;
@@ -376,7 +385,8 @@ module lane #(
   assign window_i = 24'($signed(sum_i_window) >>> ({1'b0, window_shift} + 4'd4));
   assign window_q = 24'($signed(sum_q_window) >>> ({1'b0, window_shift} + 4'd4));
 
-  assign result_next = {address_carrier,
+  assign result_next = {address_turn,
+                        address_carrier,
                         window_i,
                         window_q,
                         ref_phase,
@@ -386,7 +396,8 @@ module lane #(
                         disturbed_ring[4] | address_disturb};
 
   lane_queue #(
-    .WIDTH (RESULT_WIDTH)
+    .WIDTH (RESULT_WIDTH),
+    .DEPTH (QUEUE_DEPTH)
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -398,7 +409,8 @@ module lane #(
     .data      (result_head)
   );
 
-  assign {result_carrier,
+  assign {result_turn,
+          result_carrier,
           result_i,
           result_q,
           result_ref_phase,

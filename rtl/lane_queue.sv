@@ -1,5 +1,6 @@
 module lane_queue #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,65 +12,63 @@ module lane_queue #(
   output logic [WIDTH-1:0] data
 );
 
-  logic [WIDTH-1:0] second;
-  logic [1:0]       count;
-  logic             pop;
-  logic             resetting;
-  logic             data_load;
-  logic             second_load;
-  logic             data_clk;
-  logic             second_clk;
+  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int COUNT_BITS   = $clog2(DEPTH + 1);
 
-  assign valid = (count != 2'd0);
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [COUNT_BITS-1:0]       count;
+  logic [POINTER_BITS-1:0]     head;
+  logic [POINTER_BITS-1:0]     tail;
+  logic                        pop;
+  logic                        accept;
+  logic                        resetting;
+
+  assign valid = (count != '0);
   assign pop   = valid & ready;
 
-  // a result that finds both entries full is dropped
+  // a result that finds every entry full is dropped
+  assign accept = push & (pop | (count != COUNT_BITS'(DEPTH)));
+
+  always_comb begin
+    int position;
+    position = int'(head) + int'(count);
+    tail = POINTER_BITS'((position >= DEPTH) ? position - DEPTH : position);
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
-    end else if (push & ~pop & (count != 2'd2)) begin
-      count <= count + 2'd1;
-    end else if (pop & ~push) begin
-      count <= count - 2'd1;
+      head  <= '0;
+    end else begin
+      count <= count + COUNT_BITS'(accept) - COUNT_BITS'(pop);
+      if (pop) begin
+        head <= (int'(head) == DEPTH - 1) ? '0 : head + POINTER_BITS'(1);
+      end
     end
   end
 
-  // a pop that empties the queue still moves the second entry to the head, because the
-  // head is seen by the engine in every cycle
-  assign data_load   = pop | (push & (count == 2'd0));
-  assign second_load = push & (pop ? (count == 2'd2) : (count == 2'd1));
+  assign data = entry[head];
 
   // the gates are held open in reset, because a reset that is low from the start has no falling
   // edge and clears these entries only at a clock edge
   assign resetting = ~rst_n;
 
-  clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (data_load | resetting),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
+  for (genvar index = 0; index < DEPTH; index++) begin : u_entry
+    logic entry_clk;
 
-  clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (second_load | resetting),
-    .test_enable (scan_en),
-    .gated_clk   (second_clk)
-  );
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((accept & (int'(tail) == index)) | resetting),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      data <= '0;
-    end else begin
-      data <= (~push | (count == 2'd2)) ? second : push_data;
-    end
-  end
-
-  always_ff @(posedge second_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      second <= '0;
-    end else begin
-      second <= push_data;
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry[index] <= '0;
+      end else begin
+        entry[index] <= push_data;
+      end
     end
   end
 

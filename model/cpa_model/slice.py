@@ -16,7 +16,7 @@ MARK_LATENCY = 2
 LOCK_LATENCY = 3
 STATUS_LATENCY = 2
 RESULT_LATENCY = 1
-QUEUE_DEPTH = 2
+QUEUE_DEPTH = 4
 DECIMATION_RESET = 4
 
 # times in picoseconds, on the testbench's clocks; it drives 1 ns after an edge and checks 0.5 ns before one
