@@ -13,6 +13,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/bench.mk
 include tools/lockstep.mk
+include tools/mend_queue.mk
 include tools/handoff.mk
 include scripts/handoff.mk
 
@@ -34,6 +35,7 @@ help:
 	@echo "make vectors     regenerate the bench vectors from the scenarios"
 	@echo "make vectors-100mhz  regenerate the 100 MHz grade's scenarios and vectors"
 	@echo "make grade-flush     the grade's six worst flush sequences on the RTL at 9.95 ns, judged against the grade's term"
+	@echo "make take-order-case queue-drop-case  the take order and the queue depth, mended and undone, in the held bench"
 	@echo "make handoff     GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/final"
 	@echo "make lockstep    the RTL at every output port and clock edge against release 1.0.2 on release 1.2's twelve runs,"
 	@echo "                 and against release 1.3 on the twelve held runs and the 100 MHz grade's twelve"
