@@ -21,6 +21,7 @@ PASS_GAP = 10
 CLEAR_CYCLES = 515
 
 THETA_WRITE = 47
+FLAGGED_THETA_READ = 2
 CORRELATION_WRITE = 48
 STEP_WRITE = 49
 RESIDUAL_WRITE = 50
@@ -244,6 +245,7 @@ class Engine:
         self.sum_b = 0
         self.fit_shift = 0
         self.pending = []
+        self.theta_writes = {}
         self.open_pass = 0
         self.pass_half = {0: 0}
         self.pass_dropped = {0: False}
@@ -305,6 +307,10 @@ class Engine:
             self.open_pass += 1
             self.fit_shift = shift_d
         if not clean:
+            # a flagged result reports theta as it stands after T + 2, with the write of an earlier clean result
+            written = self.theta_writes.get(index)
+            if written is not None and written[0] <= edge + FLAGGED_THETA_READ:
+                work.theta = written[1]
             return work
 
         if amplitude < floor_n:
@@ -320,6 +326,7 @@ class Engine:
         enabled = enable_p and (self.control[index] >> 17) & 1
         work.theta = update_theta(theta, work.error, shift_p, enabled, held)
         work.carrier_write = pack(*carrier_amplitude(set_amplitude, work.theta))
+        self.theta_writes[index] = (edge + THETA_WRITE, work.theta)
 
         work.sample = residual_sample(r_i, r_q)
         previous = unpack(self._state(index, 4))
