@@ -1,6 +1,6 @@
 # The take order and the queue depth, each on its scenario in the held bench: the mended RTL must pass,
 # and a copy with the mend undone by a patch must fail for the fault's own reason.
-.PHONY: take-order-case queue-drop-case
+.PHONY: take-order-case queue-drop-case flagged-theta-case
 
 # $(1) case, $(2) scenario in tests/cases/release-2.1, $(3) patch that undoes the mend, $(4) line of the failure
 define mend_case
@@ -25,3 +25,39 @@ take-order-case:
 
 queue-drop-case:
 	$(call mend_case,queue_drop_case,queue_drop,lane_queue_two_entries.patch,telemetry pass .* word .* expected)
+
+# The model's telemetry theta of a flagged result, read after T + 2 as the RTL does: the RTL must pass on
+# the model's vectors and fail on those of a model copy that reads it at the take.
+flagged-theta-case:
+	rm -rf $(BENCH_DIR)/flagged_theta_case && mkdir -p $(BENCH_DIR)/flagged_theta_case/mended $(BENCH_DIR)/flagged_theta_case/undone
+	cp -r $(BENCH_ROOT)/model $(BENCH_DIR)/flagged_theta_case/undone/
+	patch --fuzz=0 -p1 -d $(BENCH_DIR)/flagged_theta_case/undone < $(BENCH_ROOT)/tests/cases/model_flagged_theta_at_take.patch
+	cd $(BENCH_ROOT) && for side in mended undone; do \
+	  model=$(BENCH_ROOT)/model; [ $$side = undone ] && model=$(BENCH_DIR)/flagged_theta_case/undone/model; \
+	  PYTHONPATH=$$model python3 -m cpa_model.vectors tests/cases/release-2.1/flagged_theta.scn \
+	    -o $(BENCH_DIR)/flagged_theta_case/$$side/flagged_theta.hex || exit 1; \
+	  log=$(BENCH_DIR)/flagged_theta_case/$$side.log; \
+	  $(BENCH_SIM) $(BENCH_RTL) $(BENCH_FILES) --top cpa_slice_tb +test=flagged_theta \
+	    +vectors=$(BENCH_DIR)/flagged_theta_case/$$side/ > $$log 2>&1; \
+	  if [ $$side = mended ]; then grep -q '^BENCH PASS' $$log || { grep -v 'warning:' $$log | tail -20; exit 1; }; \
+	  else grep -q '^BENCH FAIL' $$log && grep -q 'telemetry pass .* word .* expected' $$log || { grep -v 'warning:' $$log | tail -20; exit 1; }; fi; \
+	  echo "flagged_theta $$side model: $$(grep -m 1 -E '^ERROR' $$log) $$(grep -m 1 '^BENCH' $$log)"; \
+	done
+
+# Probe, not a check: three lanes at D = 16 under random strobe faults, on the mended RTL and on that of
+# 509c36a, with the probe's own count of takes out of order and of dropped results.
+QUEUE_PROBE_SEEDS = 1 2 3
+QUEUE_PROBE_MODELS = $(filter tb/models/%,$(BENCH_FILES))
+
+.PHONY: queue-lanes3-probe
+queue-lanes3-probe:
+	rm -rf $(BENCH_DIR)/queue_lanes3 && mkdir -p $(BENCH_DIR)/queue_lanes3/mended/rtl $(BENCH_DIR)/queue_lanes3/509c36a
+	cp $(BENCH_BAD_RTL)/*.sv $(BENCH_DIR)/queue_lanes3/mended/rtl/
+	git -C $(BENCH_ROOT) archive 509c36a rtl | tar -x -C $(BENCH_DIR)/queue_lanes3/509c36a
+	cd $(BENCH_ROOT) && for side in mended 509c36a; do for seed in $(QUEUE_PROBE_SEEDS); do \
+	  log=$(BENCH_DIR)/queue_lanes3/$$side.$$seed.log; \
+	  $(BENCH_SIM) --two-state=random:$$seed --two-state-module cpa_slice \
+	    $(addprefix $(BENCH_DIR)/queue_lanes3/$$side/,$(BENCH_RTL)) $(QUEUE_PROBE_MODELS) tests/cases/queue_lanes3_probe.sv \
+	    --top queue_lanes3_probe +seed=$$seed > $$log 2>&1 || { grep -v 'warning:' $$log | tail -20; exit 1; }; \
+	  echo "$$side seed $$seed: $$(grep -m 1 'PROBE [0-9]* strobe faults' $$log)"; \
+	done; done
