@@ -16,6 +16,7 @@ include tools/lockstep.mk
 include tools/mend_queue.mk
 include tools/handoff.mk
 include scripts/handoff.mk
+include scripts/queue.mk
 
 .PHONY: vectors-100mhz check-vectors-100mhz design-100mhz check-design-100mhz check-design-100mhz-bad
 .PHONY: ci-signoff-100mhz power-checks ci-equiv-layout feed-points ci-feed check-feed check-feed-bad help model vectors check-vectors bench ci ci-signoff early floorplan-checks project-checks signoff handoff gds netlist lef liberty spef
@@ -36,6 +37,7 @@ help:
 	@echo "make vectors-100mhz  regenerate the 100 MHz grade's scenarios and vectors"
 	@echo "make grade-flush     the grade's six worst flush sequences on the RTL at 9.95 ns, judged against the grade's term"
 	@echo "make take-order-case queue-drop-case  the take order and the queue depth, mended and undone, in the held bench"
+	@echo "make queue-occupancy  worst queue occupancy of two lanes over every legal input, against the RTL's depth"
 	@echo "make handoff     GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/final"
 	@echo "make lockstep    the RTL at every output port and clock edge against release 1.0.2 on release 1.2's twelve runs,"
 	@echo "                 and against release 1.3 on the twelve held runs and the 100 MHz grade's twelve"

@@ -65,3 +65,5 @@ make signoff from a clean clone of 95a3f64 (route-13 rebuilt byte for byte; SIGN
 release run of the 100 MHz configuration on route-13 (SIGNOFF PASS cpa_slice_100mhz: 30 passed),rel-2.0-100,signoff,0.560,,0.065,,0,1058210
 release run of the 80 MHz configuration on route-13 (SIGNOFF PASS cpa_slice: 30 passed),rel-2.0-80,signoff,1.473,,0.065,,0,1058210
 CI on a clean clone of commit 7cbe9a4 with an empty HOME (`bash .ci/run`),ci-22,ci,,,,,,
+exhaustive search of closings and takes over every legal input (two lanes: at most 4 results in a lane and 36 edges of wait against a depth of 4; three lanes at D = 16: no depth holds them),queue-1,simulation,,,,,,
+synthesis of the oldest-first take and four-entry queues against the grade's 10 ns constraints (73415 cells; layout estimate missed by 0.12 ns at the converter ports as on 509c36a),queue-5,synthesis,-4.536,-4524.982,,,,2343419
