@@ -157,7 +157,33 @@ The frames are counted by a window counter ``w`` (8 bits), which advances by one
 
 An event counts for the window that is open at the carrier's first slot after the event: a frame start with a restart of ``w`` or a phase clear (partial), and a flywheel frame start or a write of the carrier's ``FREQ`` (disturbed). A result with either flag is reported in telemetry and kept out of the loops and the history.
 
-A closing result enters its lane's two-entry queue at edge ``t + 1`` for a closing slot at ``t``. A result that finds both entries full is dropped, which the window schedule never causes. The engine takes results only at edges ``A + 5m``, the oldest first and lane 0 first among results of the same edge, skips the take slot that follows the last result of a pass, and discards results taken before ``A + 515``, while it clears its memories. *Correction loops of cpa_slice* gives the engine's timing from the take.
+A closing result enters its lane's queue at edge ``t + 1`` for a closing slot at ``t``. The engine takes results only at edges ``A + 5m``, the oldest first and lane 0 first among results of the same edge, skips the take slot that follows the last result of a pass, and discards results taken before ``A + 515``, while it clears its memories. A result that enters its queue at a take edge is taken at a later one. *Correction loops of cpa_slice* gives the engine's timing from the take.
+
+Each lane's queue holds four results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``D``
+     - Results dropped
+     - Most results in a queue
+     - Longest wait from entry to take
+   * - 2
+     - any
+     - none, under any legal input
+     - 4
+     - 36 edges
+   * - 3
+     - 32 to 256
+     - none, under any legal input
+     - 3
+     - 34 edges
+   * - 3
+     - 16
+     - where strobe restarts recur, such as two in every 32 edges
+     - 4, and a result that finds every entry full is dropped
+     - not searched
 
 Host link
 ---------

@@ -299,7 +299,7 @@ Every result taken in a pass writes two words of the pass's telemetry frame, at 
      - ``sat16(rr_I)``
      - ``sat16(rr_Q)``
    * - ``2 + 2g``
-     - ``theta'``, or ``theta`` as it stands in the loop state for a flagged result
+     - ``theta'``, or ``theta`` as it stands in the loop state after edge ``T + 2`` for a flagged result
      - pass number bits 7:0 in bits 15:8, flags in bits 7:0
 
 .. list-table::

@@ -16,7 +16,7 @@ A frame is 16 cycles of ``clk`` and carries one converter sample, so the convert
    * - Unit
      - Function
    * - ``lane`` (one per lane)
-     - per-carrier frequency words and amplitudes, per-carrier phase and I/Q files, table read, quadrant folding, six 16x16 products, lane sums, staggered decimation, two-entry result queue
+     - per-carrier frequency words and amplitudes, per-carrier phase and I/Q files, table read, quadrant folding, six 16x16 products, lane sums, staggered decimation, four-entry result queue
    * - ``frame_seq``
      - frame counter, strobe alignment and flywheel, window counter, lock
    * - ``cnv_if``
@@ -529,9 +529,9 @@ Every new gate is an instance of ``clock_gate`` with ``scan_en`` on its test pin
      - 64 each (I and Q)
      - one cycle in 16, the edge at which carrier c's window sums are written
    * - each lane, result queue
-     - ``u_queue.u_data_gate``, ``u_queue.u_second_gate``
-     - 118 each
-     - a push into an empty queue and every pop (about 2 cycles in 16 at D = 16), and a push that finds one result waiting
+     - ``u_queue.u_entry[k].u_gate``, 4
+     - 122 each
+     - the push that writes entry k (one cycle in 64 at D = 16)
    * - each lane, loop enables, table write data, register answer
      - ``u_registers.u_control_gate``, ``u_table_data_gate``, ``u_answer_gate``
      - 32 each
