@@ -104,7 +104,15 @@ The RTL of 509c36a ends ``take_order`` and ``queue_drop`` with the same first er
 Runs queue-3 to queue-5: the held runs, the lockstep and synthesis
 -------------------------------------------------------------------
 
-``signoff run signoff/cpa_slice.toml --only lock,design,bench -j 3 --out build/signoff-queue`` (queue-3) passed lock, design and bench (16 of 16 items, 27 s), and the same at the 100 MHz grade (``build/signoff-queue-100mhz``) passed in 28 s. ``make lockstep`` (queue-4) found no difference at any port against release 1.0.2 on release 1.2's runs and against release 1.3 on the held and the grade's runs (12 of 12 in each). Synthesis (queue-5, ``make synth``) against the grade's constraints:
+``signoff run signoff/cpa_slice.toml --only lock,design,bench -j 3 --out build/signoff-queue`` (queue-3) passed lock, design and bench (16 of 16 items, 27 s), and the same at the 100 MHz grade (``build/signoff-queue-100mhz``) passed in 28 s. The groups that CI runs at 80 MHz, ``--only lock,design,bench,mutants,coverage -j 3 --out build/signoff-queue-ci``, passed in 9 min 41 s, with one new survivor among the mutants:
+
+.. code-block:: text
+
+   note: survivor 2 (all): rtl/engine_arbiter.sv:36: bit 7 of 'stamp[lane] - stamp[other]' stuck at 0 in '!later[7]', in the logic of u_engine.u_arbiter.first
+
+The held runs never present two heads of different stamps at a take, so they do not reach the order of the arbiter. Applied by hand, the mutant fails ``take_order`` and ``queue_drop`` at clk edge 20601 (a nuller DAC word of 0000 where ffeb is due), but those scenarios are not among the held runs.
+
+``make lockstep`` (queue-4) found no difference at any port against release 1.0.2 on release 1.2's runs and against release 1.3 on the held and the grade's runs (12 of 12 in each). Synthesis (queue-5, ``make synth``) against the grade's constraints:
 
 .. list-table::
    :header-rows: 1
