@@ -72,3 +72,5 @@ synthesis of the mended RTL at the grade's 10 ns constraints (72701 cells; layou
 routed utilization of route-13 by the project's check (MISS 49.36% > 46.00% with taps; 47.72% without; listed miss),util-1,final,,,,,,1094789
 compliance report on route-13 over every reserved met4 track with the SRAM pin-edge strips (MISS: 121 shapes in the strips; 0 elsewhere; listed miss),comply-1,final,,,,,,
 host link edges of discarded words and responses and sent telemetry halves at 80 and 50 MHz (probe: 1 and up to 3 frames late; responses ready at E + 1 to E + 9; half free at the fourth clk edge after the take),lnk-1,simulation,,,,,,
+exhaustive search of closings and takes over every legal input (two lanes: at most 4 results in a lane and 36 edges of wait against a depth of 4; three lanes at D = 16: no depth holds them),queue-1,simulation,,,,,,
+synthesis of the oldest-first take and four-entry queues against the grade's 10 ns constraints (73415 cells; layout estimate missed by 0.12 ns at the converter ports as on 509c36a),queue-5,synthesis,-4.536,-4524.982,,,,2343419
