@@ -355,7 +355,7 @@ A host reset alone (``host_rst_n`` low) clears the host side of the link and the
 
 While both resets are asserted together, even for an instant, the link's handshake and FIFO pointers are reset as well. What each side's own reset does is then as above.
 
-On the host side, ``host_rx_ready`` falls at once for a host reset. For a core reset it falls at the third host edge after the assertion, or at the fourth where the synchronizer takes the change one edge late. Up to the second host edge after the assertion the host side has not yet seen the reset, so ``host_rx_ready`` can still be 1 there. In either case it stays 0 until both sides are out of reset and the link has been flushed. The flush needs nothing from the host. ``host_rx_ready`` comes back whether or not ``host_tx_ready`` is 1, and the padding of a cut response and the reset-status responses are sent afterwards, as the host takes them.
+In this section an edge of ``host_rx_ready`` is the host edge at which its register changes, so a register outside the block samples the new value at the next host edge, and the deadlines bound that change. On the host side, ``host_rx_ready`` falls at once for a host reset. For a core reset it falls at the third host edge after the assertion, or at the fourth where the synchronizer takes the change one edge late. Up to the second host edge after the assertion the host side has not yet seen the reset, so ``host_rx_ready`` can still be 1 there. In either case it stays 0 until both sides are out of reset and the link has been flushed. The flush needs nothing from the host. ``host_rx_ready`` comes back whether or not ``host_tx_ready`` is 1, and the padding of a cut response and the reset-status responses are sent afterwards, as the host takes them.
 
 Requests and responses at a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
