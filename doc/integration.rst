@@ -295,7 +295,7 @@ The input rules of *Interface of cpa_slice*, section Resets, come from the reset
 
 The host link crosses between the clocks only through two Gray-pointer FIFOs, with a two-stage synchronizer on every pointer bit, and through a handshake between the two sides. The FIFO pointers and the handshake are reset only while both resets are asserted. A reset of one side alone is carried across by the handshake. A core reset holds ``host_rx_ready`` at 0 until both sides are out of reset and the link has been flushed, and a host reset leaves the lanes and the engine running. What each reset does at the ports is given in *Interface of cpa_slice*, section Resets.
 
-Each side of the link has a handshake state, ``run``, ``stop``, ``clear`` or ``wait``, held in a Gray code and passed to the other side through a two-stage synchronizer, together with that side's reset. A side in ``run`` stops when its own reset or the other side's reset is seen, or the other side is seen stopping, and leaves ``run`` at a word boundary. The host side's boundary comes once ``host_rx_ready`` is 0 and no word is in flight. The core side's boundary comes once the register access in progress has finished. A side in ``stop`` moves to ``clear`` once the other side is seen out of ``run``, and in ``clear`` the FIFO pointers are emptied. A side moves from ``clear`` to ``wait`` when its own reset is released and the other side is seen in ``clear`` or ``wait``. From ``wait`` it goes back to ``clear`` on its own reset or when it sees the other side in ``stop``, so that neither side runs while the other is being reset, and otherwise on to ``run`` once the other side has been seen out of ``clear`` at two edges in a row. ``host_rx_ready`` rises at the host edge after the host side reaches ``run``.
+Each side of the link has a handshake state, ``run``, ``stop``, ``clear`` or ``wait``, held in a Gray code and passed to the other side through a two-stage synchronizer, together with that side's reset. A side in ``run`` stops when its own reset or the other side's reset is seen, or the other side is seen in ``stop`` or ``clear``, and leaves ``run`` at a word boundary. The host side's boundary comes once ``host_rx_ready`` is 0 and no word is in flight. The core side's boundary comes once the register access in progress has finished. A side in ``stop`` moves to ``clear`` once it sees the other side in ``stop`` or ``clear``, or sees the other side's reset, but not while it sees the other side in ``wait``. In ``clear`` the FIFO pointers are emptied. A side moves from ``clear`` to ``wait`` when its own reset is released and the other side is seen in ``clear`` or ``wait``. From ``wait`` it goes back to ``clear`` on its own reset or when it sees the other side in ``stop``, so that neither side runs while the other is being reset, and otherwise on to ``run`` once the other side has been seen out of ``clear`` at two edges in a row. ``host_rx_ready`` rises at the host edge after the host side reaches ``run``.
 
 The return deadlines of ``host_rx_ready`` in *Interface of cpa_slice*, section Resets, add up the following steps along the longest chain of each case. A synchronizer takes a change at the first or, when the edge comes too close, the second edge of its clock after it, so every crossing counts one edge of uncertainty.
 
