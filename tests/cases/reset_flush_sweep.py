@@ -4,6 +4,7 @@ asserted after the first one's release. Prints, for each order, the sequences th
 the latest return past the terms of the resets' own rows and the least slack to the deadline with the flush term,
 and the least slack of a second reset that comes after the return and starts a sequence of its own.
 With --scenarios, the same figures for the sequences of bench scenarios that have a flush term.
+With --orderings, every placement of the four changes among the edges of both clocks instead of a grid of times.
 A probe, not a check: the bench judges the sequences it runs.
 """
 import argparse
@@ -14,7 +15,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 from cpa_model import vectors  # noqa: E402
-from cpa_model.slice import HOST_OFFSET, RELEASE_CLOCKS, Clocks  # noqa: E402
+from cpa_model.slice import DRIVE_DELAY, HOST_OFFSET, MINIMUM_PULSE, RELEASE_CLOCKS, Clocks  # noqa: E402
 
 START = 2000000
 STEP = 250
@@ -76,6 +77,164 @@ def case(arguments):
     return arguments, lines, (back - rows, sequence["deadline"] - back), None
 
 
+# orderings: the model acts on the order of the reset changes and the clock edges alone, so each change is
+# placed once in each gap between two edges, at the earliest time that the model takes
+ORDER_START = 1000000
+ORDER_FRAMES = 1
+ORDER_TAIL_EDGES = 240
+
+
+def edge_times(start, end):
+    clk = range(-(-start // CLK_PERIOD) * CLK_PERIOD, end, CLK_PERIOD)
+    host = (host_time(edge) for edge in range(CLOCKS.host_edge_at(start), CLOCKS.host_edge_at(end) + 1))
+    return sorted(set(clk) | {time for time in host if start <= time < end})
+
+
+def place(edges, index, earliest):
+    time = max(edges[index] + DRIVE_DELAY + 1, earliest)
+    return time if edges[index + 1] - time > DRIVE_DELAY else None
+
+
+def order_lines(resets):
+    return ["lanes 2", "frames %d" % ORDER_FRAMES, "strobe_start 64", "ref_phase 0 0"] + [
+        "%s_reset_at %d %d" % (side, fall, rise - fall) for side, fall, rise in resets]
+
+
+def order_run(resets):
+    entries, result = vectors.generate(order_lines(resets), CLOCKS)
+    return result
+
+
+def flush_need(changes):
+    """The latest core fall after a release of the sequence, or None."""
+    releases = [time for time, side, level in changes if level]
+    falls = [time for time, side, level in changes
+             if side == "core" and not level and any(release <= time for release in releases)]
+    return max(falls) if falls else None
+
+
+def order_judge(result, changes_inf):
+    sequence = result.sequences[1]
+    if len(sequence["changes"]) != 4:
+        own = result.sequences[2]
+        return "after", own["deadline"] - host_time(own["back"]), None
+    back = host_time(sequence["back"])
+    figures = []
+    for changes in (sequence["changes"], changes_inf):
+        terms = result.deadline_terms(changes, CLOCKS)
+        rows = max(time for kind, time in terms if kind != "flush")
+        fall = flush_need(changes)
+        need = back - fall - 5 * CLK_PERIOD if fall is not None and back > rows else None
+        figures.append((back - rows, need))
+    return "inside", sequence["deadline"] - back, figures
+
+
+def order_case(arguments):
+    first, second, i1, i2, clocks, limits = arguments
+    use_clocks(clocks)
+    vectors.TAIL_EDGES = ORDER_TAIL_EDGES
+    first_max, spacing_max, second_max = limits
+    edges = edge_times(ORDER_START, ORDER_START + pattern_length(clocks) + first_max + spacing_max + second_max
+                       + 100000)
+    t1 = place(edges, i1, 0)
+    t2 = place(edges, i2, t1 + MINIMUM_PULSE)
+    inf1 = edges[i1]
+    inf2 = max(edges[i2], inf1 + MINIMUM_PULSE)
+    alone = order_run([(first, t1, t2)]).sequences[1]
+    if "back" not in alone:
+        return []
+    back_alone = host_time(alone["back"])
+    found = []
+    i3 = i2
+    while edges[i3] < back_alone:
+        t3 = place(edges, i3, t2 + MINIMUM_PULSE)
+        i3 += 1
+        if t3 is None or t3 >= back_alone:
+            continue
+        inf3 = max(edges[i3 - 1], inf2 + MINIMUM_PULSE)
+        i4 = i3 - 1
+        while edges[i4] - t3 <= second_max:
+            t4 = place(edges, i4, t3 + MINIMUM_PULSE)
+            i4 += 1
+            if t4 is None:
+                continue
+            inf4 = max(edges[i4 - 1], inf3 + MINIMUM_PULSE)
+            resets = [(first, t1, t2), (second, t3, t4)]
+            result = order_run(resets)
+            if result.sequences[1]["refused"]:
+                continue
+            changes_inf = [(inf1, first, 0), (inf2, first, 1), (inf3, second, 0), (inf4, second, 1)]
+            kind, slack, figures = order_judge(result, changes_inf)
+            found.append((kind, slack, figures, resets))
+    return found
+
+
+def pattern_length(clocks):
+    period, other = clocks.clk_period, clocks.host_period
+    while other:
+        period, other = other, period % other
+    return clocks.clk_period * clocks.host_period // period
+
+
+def orderings(options):
+    """Every two-reset sequence whose four changes lie in distinct placements among the clock edges."""
+    limits = (options.first_max, options.spacing_max, options.second_max)
+    pattern = pattern_length(CLOCKS)
+    edges = edge_times(ORDER_START, ORDER_START + pattern + sum(limits) + 100000)
+    starts = [index for index, time in enumerate(edges) if time < ORDER_START + pattern]
+    starts = starts[::options.stride]
+    jobs = []
+    for first, second in itertools.product(["core", "host"], options.second_side):
+        for i1 in starts:
+            t1 = place(edges, i1, 0)
+            if t1 is None:
+                continue
+            i2 = i1
+            while edges[i2] - edges[i1] <= options.first_max:
+                if place(edges, i2, t1 + MINIMUM_PULSE) is not None:
+                    jobs.append((first, second, i1, i2, CLOCKS, limits))
+                i2 += 1
+    with multiprocessing.Pool(options.processes) as pool:
+        results = pool.map(order_case, jobs, chunksize=1)
+
+    term = 5 * CLK_PERIOD + options.host_periods * HOST_PERIOD
+    print("clk %g ns, host_clk %g ns; %d first falls in a pattern of %g ns, %d first resets" % (
+        CLK_PERIOD / 1000, HOST_PERIOD / 1000, len(starts), pattern / 1000, len(jobs)))
+    failed = False
+    for order in itertools.product(["core", "host"], options.second_side):
+        cases = [case for job, found in zip(jobs, results) if job[:2] == order for case in found]
+        inside = [case for case in cases if case[0] == "inside"]
+        after = [case[1] for case in cases if case[0] == "after"]
+        print("%s then %s: %d sequences, %d with the second reset inside the sequence" % (
+            order[0], order[1], len(cases), len(inside)))
+        if after:
+            print("  %d with the second reset after the return; least slack to its own deadline %.2f ns" % (
+                len(after), min(after) / 1000))
+            failed = failed or min(after) < 0
+        if not inside:
+            continue
+        past = sorted(inside, key=lambda case: -case[2][0][0])
+        print("  latest return %.2f ns past the rows, %d past them; least slack to the deadline %.2f ns" % (
+            past[0][2][0][0] / 1000, sum(1 for case in inside if case[2][0][0] > 0),
+            min(case[1] for case in inside) / 1000))
+        for label, which in (("placed", 0), ("at the opening edges", 1)):
+            needs = [case for case in inside if case[2][which][1] is not None]
+            unmet = [case for case in inside if case[2][which][0] > 0 and case[2][which][1] is None]
+            if unmet:
+                failed = True
+                print("  %s: %d returns past the rows without a flush term" % (label, len(unmet)))
+            if needs:
+                worst = max(case[2][which][1] for case in needs)
+                print("  %s: latest return assertion + 5 T + %.3f ns (%.3f H); %d after assertion + 5 T + %d H"
+                      % (label, worst / 1000, worst / HOST_PERIOD, sum(1 for case in needs
+                         if case[2][which][1] > term - 5 * CLK_PERIOD), options.host_periods))
+                failed = failed or worst > term - 5 * CLK_PERIOD
+        for kind, slack, figures, resets in past[:options.latest]:
+            print("  %+8.2f ns past, slack %7.2f ns: %s" % (
+                figures[0][0] / 1000, slack / 1000, "; ".join(order_lines(resets)[4:])))
+    return 1 if failed else 0
+
+
 def scenario_figures(paths):
     """The sequences of each scenario whose deadline has a flush term, by the side of their first release, with
     their least slack to the deadline and to the rows without the term."""
@@ -128,10 +287,18 @@ def main():
     parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--latest", type=int, default=5, help="latest returns listed per order")
     parser.add_argument("--scenarios", nargs="+", help="bench scenarios instead of the sweep")
+    parser.add_argument("--orderings", action="store_true", help="every placement among the edges instead of a grid")
+    parser.add_argument("--first-max", type=int, default=200000, help="longest first reset with --orderings, ps")
+    parser.add_argument("--spacing-max", type=int, default=450000, help="latest second fall with --orderings, ps")
+    parser.add_argument("--second-max", type=int, default=220000, help="longest second reset with --orderings, ps")
+    parser.add_argument("--stride", type=int, default=1, help="every n-th first fall of the pattern, --orderings")
+    parser.add_argument("--host-periods", type=int, default=15, help="flush term judged, in host periods")
     options = parser.parse_args()
     use_clocks(Clocks(round(options.core_period * 1000), round(options.host_period * 1000)))
     if options.scenarios:
         return scenario_figures(options.scenarios)
+    if options.orderings:
+        return orderings(options)
 
     low, high, step = options.spacing
     phases = sorted({phase + cycle * HOST_PERIOD for phase in options.phases
