@@ -151,7 +151,7 @@ s1-case:
 
 # The 100 MHz grade's six worst flush sequences, their vectors by the model at the grade's periods, on the RTL in
 # the held bench at 9.95 ns. The bench's verdicts must stay those of the table, and every return of a core reset
-# asserted in a flush must come by the grade's term of the interface.
+# asserted in a flush must come by the flush term of the interface.
 FLUSH_DIR = $(BENCH_ROOT)/build/grade-flush
 FLUSH_CASES = $(BENCH_ROOT)/tests/cases/release-2.0
 FLUSH_NAMES = $(notdir $(basename $(wildcard $(FLUSH_CASES)/grade_flush_*.scn)))
@@ -168,3 +168,22 @@ grade-flush:
 	done
 	python3 $(BENCH_ROOT)/scripts/flush_returns.py --scenarios $(FLUSH_CASES) --logs $(FLUSH_DIR) $(GRADE_PERIODS) \
 	  --expected $(FLUSH_CASES)/grade_flush_verdicts.csv $(FLUSH_NAMES)
+
+# Five 80 MHz flush sequences beyond the bench's term, their vectors by the model at the release's periods, on the RTL in
+# the held bench at 12.5 ns, judged as grade-flush judges the grade's.
+FLUSH_80_DIR = $(BENCH_ROOT)/build/flush-80mhz
+FLUSH_80_CASES = $(BENCH_ROOT)/tests/cases/flush-80mhz
+FLUSH_80_NAMES = $(notdir $(basename $(wildcard $(FLUSH_80_CASES)/flush_80_*.scn)))
+
+.PHONY: flush-80mhz
+flush-80mhz: BENCH_THREADS = 3
+flush-80mhz:
+	rm -rf $(FLUSH_80_DIR) && mkdir -p $(FLUSH_80_DIR)
+	cd $(BENCH_ROOT) && for name in $(FLUSH_80_NAMES); do \
+	  PYTHONPATH=$(BENCH_ROOT)/model python3 -m cpa_model.vectors $(FLUSH_80_CASES)/$$name.scn -o $(FLUSH_80_DIR)/$$name.hex \
+	    || exit 1; \
+	  $(BENCH_SIM) $(BENCH_RTL) $(BENCH_FILES) --top cpa_slice_tb +test=$$name +vectors=$(FLUSH_80_DIR)/ \
+	    > $(FLUSH_80_DIR)/$$name.log 2>&1 || { grep -v 'warning:' $(FLUSH_80_DIR)/$$name.log | tail -20; exit 1; }; \
+	done
+	python3 $(BENCH_ROOT)/scripts/flush_returns.py --scenarios $(FLUSH_80_CASES) --logs $(FLUSH_80_DIR) \
+	  --core-period 12.5 --host-period 20 --expected $(FLUSH_80_CASES)/flush_80_verdicts.csv $(FLUSH_80_NAMES)
