@@ -33,7 +33,8 @@ help:
 	@echo "make model       the reference model's self-test"
 	@echo "make vectors     regenerate the bench vectors from the scenarios"
 	@echo "make vectors-100mhz  regenerate the 100 MHz grade's scenarios and vectors"
-	@echo "make grade-flush     the grade's six worst flush sequences on the RTL at 9.95 ns, judged against the grade's term"
+	@echo "make grade-flush     the grade's six worst flush sequences on the RTL at 9.95 ns, judged against the flush term"
+	@echo "make flush-80mhz     five 80 MHz flush sequences beyond the bench's term, on the RTL, judged against the flush term"
 	@echo "make handoff     GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/final"
 	@echo "make lockstep    the RTL at every output port and clock edge against release 1.0.2 on release 1.2's twelve runs,"
 	@echo "                 and against release 1.3 on the twelve held runs and the 100 MHz grade's twelve"
@@ -123,7 +124,7 @@ check-design-100mhz-bad:
 	  > build/checks/design_100mhz_bad/check.log 2>&1; test $$? -ne 0; } && grep '^FAIL .* (first at line 41)' build/checks/design_100mhz_bad/check.log
 
 # The judge of the grade's flush returns, seen to fail for its own reason on each bad input: the bench's
-# 15 H term in place of the grade's 18 H on the six runs, a table with two verdicts turned, a return off the
+# 15 H term in place of the interface's 19 H on the six runs, a table with two verdicts turned, a return off the
 # model's edge, a line cut short and a log without its verdict.
 FLUSH_BAD := tests/cases/release-2.0/grade_flush_bad
 FLUSH_JUDGE = $(PYTHON) scripts/flush_returns.py --scenarios tests/cases/release-2.0 $(GRADE_PERIODS)
@@ -144,6 +145,24 @@ grade-flush-bad: grade-flush
 	done
 	@grep -h '^FAIL' $(addprefix build/grade-flush-bad/,15h.txt verdicts.txt edge.txt garbled.txt truncated.txt)
 	@echo "5 bad inputs failed for their reasons"
+
+# The same judge on five 80 MHz flush sequences: the bench's 15 H term in place of 19 H, which
+# must give exactly the bench's five misses, and a table with two verdicts turned.
+FLUSH_80_BAD := tests/cases/flush-80mhz/bad
+FLUSH_80_JUDGE = $(PYTHON) scripts/flush_returns.py --scenarios tests/cases/flush-80mhz --core-period 12.5 --host-period 20 \
+  --logs build/flush-80mhz
+
+.PHONY: flush-80mhz-bad
+flush-80mhz-bad: flush-80mhz
+	rm -rf build/flush-80mhz-bad && mkdir -p build/flush-80mhz-bad
+	{ $(FLUSH_80_JUDGE) --host-periods 15 $(FLUSH_80_NAMES) > build/flush-80mhz-bad/15h.txt 2>&1; test $$? -eq 1; } && \
+	  ! grep -q Traceback build/flush-80mhz-bad/15h.txt && \
+	  diff <(grep '^FAIL' build/flush-80mhz-bad/15h.txt) $(FLUSH_80_BAD)/15h.txt || { cat build/flush-80mhz-bad/15h.txt; exit 1; }
+	{ $(FLUSH_80_JUDGE) --expected $(FLUSH_80_BAD)/verdicts.csv $(FLUSH_80_NAMES) > build/flush-80mhz-bad/verdicts.txt 2>&1; \
+	  test $$? -eq 1; } && ! grep -q Traceback build/flush-80mhz-bad/verdicts.txt && \
+	  diff <(grep '^FAIL' build/flush-80mhz-bad/verdicts.txt) $(FLUSH_80_BAD)/verdicts.txt || { cat build/flush-80mhz-bad/verdicts.txt; exit 1; }
+	@grep -h '^FAIL' $(addprefix build/flush-80mhz-bad/,15h.txt verdicts.txt)
+	@echo "2 bad inputs failed for their reasons"
 
 # sign-off command, by part
 bench:

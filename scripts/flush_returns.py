@@ -156,7 +156,7 @@ def main():
     parser.add_argument("--core-period", type=float, required=True)
     parser.add_argument("--host-period", type=float, required=True)
     parser.add_argument("--core-periods", type=int, default=5)
-    parser.add_argument("--host-periods", type=int, default=18)
+    parser.add_argument("--host-periods", type=int, default=19)
     parser.add_argument("--expected")
     parser.add_argument("names", nargs="+")
     options = parser.parse_args()
