@@ -81,7 +81,7 @@ def case(arguments):
 # placed once in each gap between two edges, at the earliest time that the model takes
 ORDER_START = 1000000
 ORDER_FRAMES = 1
-ORDER_TAIL_EDGES = 240
+ORDER_TAIL = 1000000
 
 
 def edge_times(start, end):
@@ -132,10 +132,11 @@ def order_judge(result, changes_inf):
 def order_case(arguments):
     first, second, i1, i2, clocks, limits = arguments
     use_clocks(clocks)
-    vectors.TAIL_EDGES = ORDER_TAIL_EDGES
     first_max, spacing_max, second_max = limits
-    edges = edge_times(ORDER_START, ORDER_START + pattern_length(clocks) + first_max + spacing_max + second_max
-                       + 100000)
+    last = ORDER_START + pattern_length(clocks) + first_max + spacing_max + second_max
+    # a run of the model's usual length would spend most of its time after the return
+    vectors.TAIL_EDGES = (last + ORDER_TAIL) // CLK_PERIOD
+    edges = edge_times(ORDER_START, last + 100000)
     t1 = place(edges, i1, 0)
     t2 = place(edges, i2, t1 + MINIMUM_PULSE)
     inf1 = edges[i1]
