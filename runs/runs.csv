@@ -65,3 +65,10 @@ make signoff from a clean clone of 95a3f64 (route-13 rebuilt byte for byte; SIGN
 release run of the 100 MHz configuration on route-13 (SIGNOFF PASS cpa_slice_100mhz: 30 passed),rel-2.0-100,signoff,0.560,,0.065,,0,1058210
 release run of the 80 MHz configuration on route-13 (SIGNOFF PASS cpa_slice: 30 passed),rel-2.0-80,signoff,1.473,,0.065,,0,1058210
 CI on a clean clone of commit 7cbe9a4 with an empty HOME (`bash .ci/run`),ci-22,ci,,,,,,
+model sweep of host resets in a flush at 9.95 and 20 ns over all 199 phases (none after their own rows; least slack 62.35 ns),seq-6,simulation,,,,,,
+model sweep of every order of two resets among the clock edges at 80 and 50 MHz with a core reset second (latest return assertion + 5 T + 360.5 ns; 275 after the 15 H term),seq-7,simulation,,,,,,
+model sweep of every order of two resets among the clock edges at 80 and 50 MHz with a host reset second (none after their own rows; least slack 66.0 ns),seq-8,simulation,,,,,,
+model sweep of the orders of two resets at 9.95 and 20 ns with the first fall in every 20th of 599 gaps (latest return assertion + 5 T + 359.85 ns),seq-10,simulation,,,,,,
+five 80 MHz flush sequences beyond the 15 H term in the held bench judged against assertion + 5 T + 19 H (bench: 5 listed misses of 15 H; least slack +20.501 ns; 10 of 10 returns at the model's edge),flush-2,simulation,,,,,,
+six grade_flush sequences in the held bench at 9.95 ns judged against assertion + 5 T + 19 H (least slack +22.5 ns; 12 of 12 returns at the model's edge),flush-3,simulation,,,,,,
+the eleven worst flush scenarios stepped through the model with the handshake's transitions as the integration notes wrote them before (every return 6 host edges early at 80 MHz and 10 at the grade),rules-1,simulation,,,,,,
