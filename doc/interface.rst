@@ -369,7 +369,7 @@ Return of host_rx_ready
 
 A reset sequence starts with the assertion of either reset while no sequence is open, and ends at the return, the first host edge after the last release at which ``host_rx_ready`` is 1 again, having been 0 in the sequence. Every reset asserted before the return belongs to the sequence. From its fall, ``host_rx_ready`` rises once in a sequence, at the return. The one exception is a core reset asserted within two host edges before a return, which the host side has not seen yet. ``host_rx_ready`` then rises, falls again at the third host edge after that assertion and returns after its release, and a request taken at the early rise can get status ``0x00000005``.
 
-The return comes no later than the deadline of the sequence, the latest of the terms in the table below over the sequence's resets. A reset that is never low together with a reset of the other side takes the terms of its own row. Each pair of a core reset and a host reset that are low together takes the terms of the row of both. A core reset asserted at or after a release of the same sequence, while the link flushes, also takes the flush term, since the host side can still run once on the waiting state of the core side that it saw before the assertion. ``T`` is the period of ``clk`` and ``H`` that of ``host_clk``.
+The return comes no later than the deadline of the sequence, the latest of the terms in the table below over the sequence's resets. A reset that is never low together with a reset of the other side takes the terms of its own row. Each pair of a core reset and a host reset that are low together takes the terms of the row of both. A core reset asserted at or after a release of the same sequence, while the link flushes, also takes the flush term, since either side can still run on a waiting state of the other that it saw before the assertion, and the two sides can do so in turn more than once. ``T`` is the period of ``clk`` and ``H`` that of ``host_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -388,12 +388,12 @@ The return comes no later than the deadline of the sequence, the latest of the t
      - earlier release + 6 T + 6 H, earlier release + 8 H, release of ``rst_n`` + 4 T + 6 H, release of ``host_rst_n`` + 6 H
      - earlier release + 195 ns, release of ``rst_n`` + 170 ns, release of ``host_rst_n`` + 120 ns
    * - core reset asserted in the flush (flush term)
-     - assertion + 5 T + 15 H
-     - assertion + 362.5 ns
+     - assertion + 5 T + 19 H
+     - assertion + 442.5 ns
 
-At the 100 MHz grade (``clk`` at 10 ns, ``host_clk`` at 20 ns) the flush term does not bound every sequence. The model's sweep over all 199 phases of the two clocks (run seq-5) found returns up to 57.5 ns after assertion + 5 T + 15 H, and the RTL returned on the model's edge in each of the six worst sequences, five of them after that term. The worst is a 10 ns core reset at 5,145.75 ns followed by a 30 ns core reset at 5,295.75 ns, back at 5,703 ns against 5,645.5 ns. At the grade (``clk`` at 9.95 ns in the bench, ``host_clk`` at 20 ns) a core reset asserted in the flush is back by assertion + 5 T + 18 H (409.75 ns), which covers that worst case by 2.5 ns (run flush-1). This bound rests on the sweep alone, not on a derivation (*Design review*, weakness W10).
+The flush term rests on sweeps of the reference model, not on a derivation (*Design review*, weakness W10). At 80 MHz, with the changes of two resets placed in every gap between the edges of the two clocks, the latest return of a core reset asserted in the flush came 5 T + 360.5 ns after the clock edge before its assertion (run seq-7), and 5 T + 362.5 ns at the least favourable offset between the clocks. At the 100 MHz grade (``clk`` at 9.95 ns in the bench) it came at most 5 T + 359.85 ns after the clock edge before the assertion (runs seq-5 and seq-10). The RTL returned on the model's edge in the worst sequences at both clocks (runs flush-2 and flush-3). A host reset asserted in the flush came back by the terms of its own rows at both clocks (runs seq-6 and seq-8).
 
-With both resets released at the same instant, ``host_rx_ready`` is thus 1 again within 195 ns, at the tenth host edge after the release at the latest. A reset held longer than the assertion term needs comes back by the release term alone. *Integration notes*, section Resets, derives the deadlines from the synchronizers and the handshake.
+With both resets released at the same instant, ``host_rx_ready`` is thus 1 again within 195 ns, at the tenth host edge after the release at the latest. A reset held longer than the assertion term needs comes back by the release term alone. *Integration notes*, section Resets, derives the deadlines of the other rows from the synchronizers and the handshake.
 
 The return also has a nominal edge. Where every synchronizer takes a change at the first edge of its clock after it, as in a zero-delay simulation, the return comes exactly at the host edge that the handshake gives when it is stepped edge by edge (*Integration notes*, section Resets), which the reference model does for every sequence. In silicon a synchronizer may take a change one edge late, so the return may come later than the nominal edge, and always by the deadline above.
 
