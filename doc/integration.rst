@@ -327,38 +327,40 @@ The return deadlines of ``host_rx_ready`` in *Interface of cpa_slice*, section R
 
 With ``T`` the ``clk`` period and ``H`` the ``host_clk`` period, a core reset alone gives two chains. Released late, the core's synchronizer (3 T), the core's step to ``wait`` (T), the host seeing it and reaching ``run`` (5 H) and ``host_rx_ready`` (H) add to release + 4 T + 6 H. Released early, the chain runs from the assertion: the core leaves ``run`` at its first edge (T), the host sees it (3 H) and reaches ``stop`` (3 H) and ``clear`` (H), the core sees that (4 T), and the host then needs 6 H, which adds to assertion + 5 T + 13 H. A host reset alone gives release + 6 H for the host's synchronizer (3 H), its step to ``wait`` (H), ``run`` (H) and ``host_rx_ready`` (H). Released early, its chain is the host's ``stop`` (H), the core seeing it (3 T) and finishing an access (11 T), the host seeing the core's ``stop`` (4 H), the core seeing the host's ``clear`` (4 T), and the host's 6 H, that is, assertion + 18 T + 11 H. When both resets are asserted together, the handshake restarts from ``clear`` on both sides, and the deadline is set by the side that reaches ``wait`` last: the core after its link synchronizer (3 T) and 3 T more to see the host's ``clear`` from the earlier release, or T after its own reset synchronizer (3 T) from its release, and the host after the same steps on its own clock. The host then reaches ``run`` 5 H after the core's ``wait`` and 1 H after its own, and ``host_rx_ready`` follows 1 H later.
 
-A core reset asserted at a while the link flushes, after a release of the same sequence, can find the host side in ``wait`` with a view of the core side in ``wait`` or ``run``, which the core side leaves at its first edge after a. That view is up to two host edges old, and the host side runs once it has seen the core side out of ``clear`` at two edges in a row, so it can still reach ``run`` up to two host edges after the core side went back to ``clear``. It then sees the ``clear`` and stops as from a running link. The core reset's assertion chain therefore starts up to 2 H later, and the flush term is assertion + 5 T + 15 H. The core side can run in the same way on a state of the host side that the host side has already left, so the two sides may pass ``stop``, ``clear`` and ``wait`` once more before both run. A host reset in the flush needs no term of its own, because the host side's own reset takes it out of ``run`` or ``wait`` at its next edge, whatever it has seen of the core side.
+A core reset asserted at a while the link flushes, after a release of the same sequence, can find the host side in ``wait`` with a view of the core side in ``wait`` or ``run``, which the core side leaves at its first edge after a. That view is up to two host edges old, and the host side runs once it has seen the core side out of ``clear`` at two edges in a row, so it can still reach ``run`` up to two host edges after the core side went back to ``clear``. It then sees the ``clear`` and stops as from a running link, which alone would start the core reset's assertion chain 2 H later. The core side, once its reset is released and it waits, can run in the same way on the host side's brief ``run``, and the host side in turn on the core side's, so the two sides can pass ``stop``, ``clear`` and ``wait`` several times before both run. No bound on these rounds is derived. The flush term, assertion + 5 T + 19 H, is the latest return that the sweeps below found, with a margin. A host reset in the flush needs no term of its own, because the host side's own reset takes it out of ``run`` or ``wait`` at its next edge, whatever it has seen of the core side.
 
-Run seq-1 (``python3 tests/cases/reset_flush_sweep.py --second 6000 10000 20000 30000 50000 100000``) stepped 63,936 two-reset sequences through the reference model at 80 and 50 MHz: a first reset of either side of 10, 60 or 200 ns, and a second of either side of 6 to 100 ns asserted 5 to 300 ns after the first release in 1 ns steps, at three phases of the clocks. Of the 30,816 sequences clear of the clock edges, 14,892 had the second reset asserted before the return.
+Run seq-7 (``python3 tests/cases/reset_flush_sweep.py --orderings --second-side core --first-max 300000 --second-max 220000 --processes 1``) and run seq-8 (the same with ``--second-side host``) stepped two-reset sequences through the reference model at 80 and 50 MHz. A first reset of either side of up to 300 ns falls in each of the 13 gaps between the edges of the two clocks in their common period of 100 ns, and each further change, the second reset up to 220 ns long, lies in every gap up to the return of the first reset alone. Each change lies 1.001 ns after the edge that opens its gap, or 5 ns after the change before it. The model acts on the order of the changes and the edges alone, and every offset of the two clocks at which no edges tie gives the same order of edges, shifted in time, so these sequences cover every phase at 80 and 50 MHz. Only changes in the two gaps that are narrower than 2 ns at the bench's offset (0.5 and 2 ns) are not covered.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 14 28 30
 
    * - Second reset, before the return
      - Sequences
      - Latest return after its own rows
-     - Least slack to the deadline
+     - Latest return after the edge before the second assertion
    * - core reset after a core reset
-     - 3,996
-     - 23.75 ns (85 after)
-     - 16.25 ns
+     - 135,134
+     - 99.5 ns (650 after)
+     - 5 T + 360.5 ns (86 after 5 T + 15 H)
    * - core reset after a host reset
-     - 3,450
-     - 21.25 ns (121 after)
-     - 18.75 ns
+     - 111,299
+     - 99.5 ns (1,667 after)
+     - 5 T + 360.5 ns (189 after 5 T + 15 H)
    * - host reset after a core reset
-     - 3,996
-     - none after
-     - 147.0 ns
+     - 135,134
+     - none after, least slack 66.0 ns
+     -
    * - host reset after a host reset
-     - 3,450
-     - none after
-     - 67.0 ns
+     - 111,299
+     - none after, least slack 66.0 ns
+     - 
 
-The 15,924 second resets that came after the return started a sequence of their own and kept at least 88.75 ns of slack to its deadline. The sweep covered 80 and 50 MHz only. At other clock periods, that a core reset in the flush costs at most one more round of the handshake, within 2 H, rests on the argument above and not on a sweep.
+The worst sequence is a core reset of 7 ns at 1,044.001 ns and one of 25 ns at 1,201.001 ns, 1.001 ns after a ``clk`` edge that comes 3 ns before a host edge. Each side ran three times and stopped again on the other's ``stop`` or ``clear`` before both ran, and ``host_rx_ready`` returned at 1,623 ns, 59.5 ns after assertion + 5 T + 15 H and 20.5 ns inside the flush term. At other offsets of the clocks the host edges lie up to 2 ns later against the ``clk`` edges with the order of edges unchanged, which moves such a return to at most 5 T + 362.5 ns after the ``clk`` edge before the assertion. Sequences of three or more resets, and clock periods other than those swept, rest on these two-reset sweeps.
 
-The host driver can therefore wait for ``host_rx_ready`` after a reset with a time-out of 0.5 us, which covers every case at the nominal clocks.
+At the 100 MHz grade the sweep seq-5 stepped a grid of times over all 199 phases of the clocks at 9.95 and 20 ns and found a core reset in the flush back at most 5 T + 357.5 ns after its assertion, 22.5 ns inside the flush term, and the sweep seq-6 found host resets in the flush at least 62.35 ns inside the terms of their own rows. There the edges repeat only every 3.98 us, in 599 gaps, and the orderings sweep seq-10 (``--orderings --core-period 9.95 --host-period 20 --second-side core --first-max 210000 --second-max 30000 --stride 20 --processes 3``) placed the first fall in every 20th gap. Its 119,328 sequences came back at most 5 T + 359.85 ns after the edge before the second assertion, 20.15 ns inside the flush term, and 6 of them after 5 T + 15 H.
+
+The host driver can wait for ``host_rx_ready`` after a reset with a time-out of 0.5 us, counted from the last change of either reset. The latest deadline term lies 445 ns after its reset at 80 MHz (a host reset alone, released early) and 430 ns at the 100 MHz grade (the flush term), so the time-out covers every case at both clocks, with 55 ns and 70 ns to spare.
 
 The nominal return edges in *Interface of cpa_slice*, section Resets, follow the same chains with every synchronizer taking a change at the first edge of its clock after it. Write C(t) for the first ``clk`` edge strictly after a time t, H(t) for the first host edge, and C\ :sup:`n`, H\ :sup:`n` for the n-th. Each step then takes a fixed number of edges:
 
@@ -389,7 +391,7 @@ A core reset alone, asserted at a, resets the executor, so the core side leaves 
 
 A host reset alone, asserted at a, resets the host port, so ``host_rx_ready`` falls at once, no word is in flight, and the host side reaches ``stop`` at H(a). The core side sees the reset at C\ :sup:`2`\ (a) and issues no access after that edge, so it reaches ``stop`` at C\ :sup:`3`\ (a), or later where an access is in progress, at its stop edge F, and ``clear`` at C(F). The host side sees that at H\ :sup:`2`\ (F) and reaches ``clear`` at H\ :sup:`3`\ (F); the core side sees the host side's ``clear`` and reaches ``wait`` at C\ :sup:`3`\ (H\ :sup:`3`\ (F)). The host side reaches ``wait`` at the later of H\ :sup:`3`\ (r\ :sub:`h`) and H\ :sup:`4`\ (F), and ``host_rx_ready`` is 1 again at the fifth host edge after the later of r\ :sub:`h` and C\ :sup:`3`\ (H\ :sup:`3`\ (F)).
 
-Any other sequence, such as a second reset in the flush, a reset of one side after the other side's release or a reset close to a return, has no closed form. Its nominal edge is the one that both handshakes give when they are stepped edge by edge with these rules and first-edge synchronizers, as the reference model does. Run seq-2, the twelve bench runs on the RTL with the handshake of release 1.3, the three reset runs also from five random start states, judged 1,296 returns in each start (core_reset 395, host_reset 377, reset_overlap 524), every one on the model's edge and by its deadline. They hold 1,000 drawn sequences, none outside the input rules, and 48 directed core resets in the flush of a core reset or a host reset at the sweep's latest spacings and phases. The directed ones returned up to 23.75 ns after the terms of their own rows and at least 16.25 ns inside the flush term. The 82 drawn sequences with a flush term returned at least 24.48 ns inside the terms of their own rows.
+Any other sequence, such as a second reset in the flush, a reset of one side after the other side's release or a reset close to a return, has no closed form. Its nominal edge is the one that both handshakes give when they are stepped edge by edge with these rules and first-edge synchronizers, as the reference model does. Run seq-2, the twelve bench runs on the RTL with the handshake of release 1.3, the three reset runs also from five random start states, judged 1,296 returns in each start (core_reset 395, host_reset 377, reset_overlap 524), every one on the model's edge and by its deadline. They hold 1,000 drawn sequences, none outside the input rules, and 48 directed core resets in the flush of a core reset or a host reset at the sweep's latest spacings and phases. The directed ones returned up to 23.75 ns after the terms of their own rows and at least 16.25 ns inside assertion + 5 T + 15 H. The 82 drawn sequences with a flush term returned at least 24.48 ns inside the terms of their own rows.
 
 For the silicon column, the same chains were evaluated with one more edge at every crossing of an asynchronous change (each reset synchronizer, and each state seen by the other side, but not a state that has stood still since before the other side's reset ended) over every phase between the clocks in steps of 0.25 ns, by ``python3 scripts/return_edges.py``. The latest return comes at most 2 host edges after the nominal one for a core reset set by its release, 3 for one set by S, 1 for a host reset set by its release, 4 for one set by F, and 2 for both resets, and never after the deadline. For both resets released at one instant the nominal return is the seventh host edge after the release in 18.3% of the phases, the eighth in 80.0% and the ninth in 1.7%. This evaluation covers the three cases of the closed forms only.
 
