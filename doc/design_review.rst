@@ -477,7 +477,7 @@ Release 2.0 adds a 100 MHz speed grade. One new layout is signed off at 80 MHz a
      - moderate
      - The grade's bench and workload runs use a core period of 9.95 ns, which lies within the sign-off command's 1% of the SDC's period and moves the phase by 0.1 ns in every host cycle. The sweep of the flush term is repeated at that ratio over every phase. The looser stream margin is listed as weakness W13, and the lockstep compares the telemetry port in every cycle.
      - the grade's reset runs and flush sweep, the lockstep on the grade's runs
-     - open: the flush sweep at 9.95 and 20 ns (run seq-5, 75,920 sequences over all 199 phases) found returns up to 57.5 ns after the flush term, in the RTL as in the model (weakness W10); the interface's grade term of 18 H holds for the six worst sequences by 2.5 ns (run flush-1), from the sweep alone
+     - open: the flush sweep at 9.95 and 20 ns (run seq-5, 75,920 sequences over all 199 phases) found returns up to 57.5 ns after the held bench's 15 H term, in the RTL as in the model (weakness W10); the interface's term of 19 H holds for the six worst sequences by 22.5 ns (run flush-3), from the sweeps alone
    * - G3
      - The worst static drop has been 2.60% on ``vccd1`` at lane 1's table at 120.35, 91.07 and 91.23 mW alike, so it is set by the table's own fixed charge through its corner stubs and not by the block's power. At the grade's 3.75 mW for that macro it becomes about 3.25%, over the 3% limit.
      - moderate
@@ -532,8 +532,8 @@ The verification and layout work found the following weaknesses. None is fixed i
      - Release 1.1's Liberty models gave the latest clock-to-output of ``host_tx_data[30]`` and ``host_tx_valid`` up to 59 ps earlier than the routed layout at the slow corner (run full-12). Cause: of the function outputs these two alone were driven by a repair buf_1 about 30 um from the pin, and a timing model takes the last cell's delay at the external load alone, leaving out that wire. Every output whose single driver is not the port buffer now gets one at its pin (route-9a), and the comparison finds no optimistic arc at any corner (run full-13). ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[6]`` are still driven from 1,030 to 1,300 um away; they switch in ``shift`` mode only, which the models do not describe. In release 1.2 the port-buffer step also takes a port buffer more than 30 um from its pin as missing, since a repair had sized those far buffers to the port buffer's own cell, and every output, these three included, is driven by a port buffer at its pin (route-10).
      - Liberty comparison in runs full-12 and full-13, port drivers of route-10
    * - W10
-     - A core reset asserted while an earlier reset's flush is in progress can cost one more round of the handshake, since each side acts on the other's state two edges late and can run on a ``wait`` that the other side has already left. The deadline gains the flush term for it. The bound of one extra round holds at 80 and 50 MHz (run seq-1, 16.25 ns of least slack) but not at the 100 MHz grade: at 9.95 and 20 ns the sweep seq-5 found returns up to 57.5 ns after the flush term, and the RTL returned on the model's edge in the six worst sequences (``tests/cases/release-2.0/grade_flush_1`` to ``_6``), five of them after the term. The interface gives the grade assertion + 5 T + 18 H, from that sweep alone; no bound is derived for other periods. These six scenarios are not among the bench's runs, whose drawn sequences all return by the deadlines. ``make grade-flush`` runs them in the held bench at 9.95 ns, keeps its five misses as listed, and judges every return against the grade's term (run flush-1, least slack +2.5 ns). A handshake that acknowledges each return to ``clear`` would remove the extra round, and was not built.
-     - model sweeps seq-1 and seq-5, directed cases in seq-2, the six worst sequences of seq-5 on the RTL (``make grade-flush``, run flush-1)
+     - A core reset asserted while an earlier reset's flush is in progress costs more rounds of the handshake, since each side acts on the other's state two edges late and can run on a ``wait`` that the other side has already left. The old term, assertion + 5 T + 15 H, allowed one such round, by the host side, within 2 H, and seq-1's grid of 1 ns steps at three phases found nothing beyond it. As built, the core side can then run on the host side's brief ``run``, and the two sides can alternate several times before both run. At 80 MHz a 7 ns core reset at 1,044.001 ns followed by a 25 ns core reset at 1,201.001 ns, 1.001 ns after a ``clk`` edge that comes 3 ns before a host edge, returns 59.5 ns after the old term, and at the grade seq-5 found returns up to 57.5 ns after it. The interface now gives assertion + 5 T + 19 H at both clocks. Over every order of the changes of two resets among the clock edges at 80 MHz (sweep seq-7) the latest return is 5 T + 360.5 ns after the edge before the assertion, or 5 T + 362.5 ns at the least favourable offset of the clocks, against 380 ns, and at the grade the worst of seq-5 and of the orderings sweep seq-10, which placed the first fall in every 20th of the 599 gaps, is 5 T + 359.85 ns after that edge. The RTL returned on the model's edge in the worst sequences at both clocks, each inside 19 H by at least 20.5 ns. No bound is derived, and sequences of three or more resets rest on the two-reset sweeps. The held bench keeps its 15 H term, so these scenarios are not among its runs. ``make flush-80mhz`` and ``make grade-flush`` keep its misses listed and judge every return against 19 H. A handshake that acknowledges each return to ``clear`` would remove the extra rounds, and was not built.
+     - model sweeps seq-1, seq-5, seq-7 and seq-10, host resets in a flush in seq-6 and seq-8 (none after their own rows), directed cases in seq-2, the five worst sequences of seq-7 and the six of seq-5 on the RTL (``make flush-80mhz``, run flush-2; ``make grade-flush``, run flush-3)
    * - W11
      - A core reset asserted within two host edges before a return is not yet seen by the host side, so ``host_rx_ready`` rises, falls at the third host edge after the assertion and returns after the release. A request taken at that rise can get status ``0x00000005``. The interface states the case, and the bench allows exactly that rise.
      - found while writing the single-rise check; drawn in the reset runs of seq-2
