@@ -404,21 +404,21 @@ A host reset alone (``host_rst_n`` low) clears the host side of the link and the
 
 While both resets are asserted together, even for an instant, the link's handshake and FIFO pointers are reset as well. What each side's own reset does is then as above.
 
-On the host side, ``host_rx_ready`` falls at once for a host reset. For a core reset it falls at the third host edge after the assertion, or at the fourth where the synchronizer takes the change one edge late. Up to the second host edge after the assertion the host side has not yet seen the reset, so ``host_rx_ready`` can still be 1 there. In either case it stays 0 until both sides are out of reset and the link has been flushed. The flush needs nothing from the host. ``host_rx_ready`` comes back whether or not ``host_tx_ready`` is 1, and the padding of a cut response and the reset-status responses are sent afterwards, as the host takes them.
+In this section an edge of ``host_rx_ready`` is the host edge at which its register changes, so a register outside the block samples the new value at the next host edge, and the deadlines bound that change. On the host side, ``host_rx_ready`` falls at once for a host reset. For a core reset it falls at the third host edge after the assertion, or at the fourth where the synchronizer takes the change one edge late. Up to the second host edge after the assertion the host side has not yet seen the reset, so ``host_rx_ready`` can still be 1 there. In either case it stays 0 until both sides are out of reset and the link has been flushed. The flush needs nothing from the host. ``host_rx_ready`` comes back whether or not ``host_tx_ready`` is 1, and the padding of a cut response and the reset-status responses are sent afterwards, as the host takes them.
 
 Requests and responses at a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core reset ends every request in progress on the core side. A request that was cut by the reset has its remaining words discarded. A response that was cut is padded to its stated length with words ``0x00000005``, and a telemetry packet that was cut is padded the same way to its ``2 + 32 * LANES`` words. Every request whose header was taken before ``host_rx_ready`` fell for the reset, and whose response had not started, then gets a response of a header (the request's address, count 1) and the status word ``0x00000005``, in request order and before any later response. Status ``0x00000005`` is given to no other request. A word already offered on ``host_tx`` stays offered until the host takes it, also while the host holds ``host_tx_ready`` low, and the padding follows it.
 
-A host reset withdraws the packet in progress on ``host_tx``, since ``host_tx_valid`` falls at once. A telemetry frame stays in its half of the telemetry memory until its last word has been sent, so a withdrawn telemetry packet is sent again whole, from its header, after ``host_rx_ready`` has returned, unless a core reset comes first. Requests taken before the host reset get no response. The core side sees the reset at the second ``clk`` edge after the assertion and issues no access after that edge. An access issued at a frame start up to that edge finishes, and a write word that the core holds there for the next frame start is carried out at that frame start, without a response. Nothing else of a request taken before the reset is carried out, even where a later request's words are all in the FIFO already. After the reset the slice takes the next word as the header of a new request, so the host presents a cut request again from its header.
+A host reset withdraws the packet in progress on ``host_tx``, since ``host_tx_valid`` falls at once. A telemetry frame stays in its half of the telemetry memory until its last word has been sent, so a withdrawn telemetry packet is sent again whole, from its header, after ``host_rx_ready`` has returned, unless a core reset comes first. Requests taken before the host reset get no response. The core side sees the reset at the second ``clk`` edge after the assertion and issues no access after that edge. An access issued at a frame start up to that edge finishes. The core holds at most one word there for a later frame start. Where it is a write word, either the next word of a write in progress or the first word of a write whose earlier requests have no word left to issue, it is carried out without a response at the first frame start after edge F + 1, with F the core side's stop edge (section Return of host_rx_ready). Nothing else of a request taken before the reset is carried out, even where a later request's words are all in the FIFO already, and a write queued behind a held word of another request is not carried out. After the reset the slice takes the next word as the header of a new request, so the host presents a cut request again from its header.
 
 Return of host_rx_ready
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A reset sequence starts with the assertion of either reset while no sequence is open, and ends at the return, the first host edge after the last release at which ``host_rx_ready`` is 1 again, having been 0 in the sequence. Every reset asserted before the return belongs to the sequence. From its fall, ``host_rx_ready`` rises once in a sequence, at the return. The one exception is a core reset asserted within two host edges before a return, which the host side has not seen yet. ``host_rx_ready`` then rises, falls again at the third host edge after that assertion and returns after its release, and a request taken at the early rise can get status ``0x00000005``.
 
-The return comes no later than the deadline of the sequence, the latest of the terms in the table below over the sequence's resets. A reset that is never low together with a reset of the other side takes the terms of its own row. Each pair of a core reset and a host reset that are low together takes the terms of the row of both. A core reset asserted at or after a release of the same sequence, while the link flushes, also takes the flush term, since the host side can still run once on the waiting state of the core side that it saw before the assertion. ``T`` is the period of ``clk`` and ``H`` that of ``host_clk``.
+The return comes no later than the deadline of the sequence, the latest of the terms in the table below over the sequence's resets. A reset that is never low together with a reset of the other side takes the terms of its own row. Each pair of a core reset and a host reset that are low together takes the terms of the row of both. A core reset asserted at or after a release of the same sequence, while the link flushes, also takes the flush term, since either side can still run on a waiting state of the other that it saw before the assertion, and the two sides can do so in turn more than once. ``T`` is the period of ``clk`` and ``H`` that of ``host_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -437,12 +437,12 @@ The return comes no later than the deadline of the sequence, the latest of the t
      - earlier release + 6 T + 6 H, earlier release + 8 H, release of ``rst_n`` + 4 T + 6 H, release of ``host_rst_n`` + 6 H
      - earlier release + 195 ns, release of ``rst_n`` + 170 ns, release of ``host_rst_n`` + 120 ns
    * - core reset asserted in the flush (flush term)
-     - assertion + 5 T + 15 H
-     - assertion + 362.5 ns
+     - assertion + 5 T + 19 H
+     - assertion + 442.5 ns
 
-At the 100 MHz grade (``clk`` at 10 ns, ``host_clk`` at 20 ns) the flush term does not bound every sequence. The model's sweep over all 199 phases of the two clocks (run seq-5) found returns up to 57.5 ns after assertion + 5 T + 15 H, and the RTL returned on the model's edge in each of the six worst sequences, five of them after that term. The worst is a 10 ns core reset at 5,145.75 ns followed by a 30 ns core reset at 5,295.75 ns, back at 5,703 ns against 5,645.5 ns. At the grade (``clk`` at 9.95 ns in the bench, ``host_clk`` at 20 ns) a core reset asserted in the flush is back by assertion + 5 T + 18 H (409.75 ns), which covers that worst case by 2.5 ns (run flush-1). This bound rests on the sweep alone, not on a derivation (*Design review*, weakness W10).
+The flush term rests on sweeps of the reference model, not on a derivation (*Design review*, weakness W10). At 80 MHz, with the changes of two resets placed in every gap between the edges of the two clocks, the latest return of a core reset asserted in the flush came 5 T + 360.5 ns after the clock edge before its assertion (run seq-7), and 5 T + 362.5 ns at the least favourable offset between the clocks. At the 100 MHz grade (``clk`` at 9.95 ns in the bench) it came at most 5 T + 359.85 ns after the clock edge before the assertion (runs seq-5 and seq-10). The RTL returned on the model's edge in the worst sequences at both clocks (runs flush-2 and flush-3). A host reset asserted in the flush came back by the terms of its own rows at both clocks (runs seq-6 and seq-8).
 
-With both resets released at the same instant, ``host_rx_ready`` is thus 1 again within 195 ns, at the tenth host edge after the release at the latest. A reset held longer than the assertion term needs comes back by the release term alone. *Integration notes*, section Resets, derives the deadlines from the synchronizers and the handshake.
+With both resets released at the same instant, ``host_rx_ready`` is thus 1 again within 195 ns, at the tenth host edge after the release at the latest. A reset held longer than the assertion term needs comes back by the release term alone. *Integration notes*, section Resets, derives the deadlines of the other rows from the synchronizers and the handshake.
 
 The return also has a nominal edge. Where every synchronizer takes a change at the first edge of its clock after it, as in a zero-delay simulation, the return comes exactly at the host edge that the handshake gives when it is stepped edge by edge (*Integration notes*, section Resets), which the reference model does for every sequence. In silicon a synchronizer may take a change one edge late, so the return may come later than the nominal edge, and always by the deadline above.
 

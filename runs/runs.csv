@@ -74,3 +74,10 @@ compliance report on route-13 over every reserved met4 track with the SRAM pin-e
 host link edges of discarded words and responses and sent telemetry halves at 80 and 50 MHz (probe: 1 and up to 3 frames late; responses ready at E + 1 to E + 9; half free at the fourth clk edge after the take),lnk-1,simulation,,,,,,
 exhaustive search of closings and takes over every legal input (two lanes: at most 4 results in a lane and 36 edges of wait against a depth of 4; three lanes at D = 16: no depth holds them),queue-1,simulation,,,,,,
 synthesis of the oldest-first take and four-entry queues against the grade's 10 ns constraints (73415 cells; layout estimate missed by 0.12 ns at the converter ports as on 509c36a),queue-5,synthesis,-4.536,-4524.982,,,,2343419
+model sweep of host resets in a flush at 9.95 and 20 ns over all 199 phases (none after their own rows; least slack 62.35 ns),seq-6,simulation,,,,,,
+model sweep of every order of two resets among the clock edges at 80 and 50 MHz with a core reset second (latest return assertion + 5 T + 360.5 ns; 275 after the 15 H term),seq-7,simulation,,,,,,
+model sweep of every order of two resets among the clock edges at 80 and 50 MHz with a host reset second (none after their own rows; least slack 66.0 ns),seq-8,simulation,,,,,,
+model sweep of the orders of two resets at 9.95 and 20 ns with the first fall in every 20th of 599 gaps (latest return assertion + 5 T + 359.85 ns),seq-10,simulation,,,,,,
+five 80 MHz flush sequences beyond the 15 H term in the held bench judged against assertion + 5 T + 19 H (bench: 5 listed misses of 15 H; least slack +20.501 ns; 10 of 10 returns at the model's edge),flush-2,simulation,,,,,,
+six grade_flush sequences in the held bench at 9.95 ns judged against assertion + 5 T + 19 H (least slack +22.5 ns; 12 of 12 returns at the model's edge),flush-3,simulation,,,,,,
+the eleven worst flush scenarios stepped through the model with the handshake's transitions as the integration notes wrote them before (every return 6 host edges early at 80 MHz and 10 at the grade),rules-1,simulation,,,,,,
