@@ -200,7 +200,7 @@ power-checks: power-breakdown power-breakdown-bad
 	$(MAKE) --no-print-directory power-breakdown POWER_RUN=build/signoff/cpa_slice_100mhz \
 	  POWER_LIMITS=signoff/cpa_slice_100mhz.limits.toml POWER_DIR=build/power-100mhz
 
-CI_STEPS := model check-vectors check-vectors-100mhz check-design-100mhz check-design-100mhz-bad ci-signoff ci-signoff-100mhz tx-hold-bad reset-return-bad reset-edge-bad reset-sequence-bad s1-case port-write-case port-access-sweep port-access-sweep-bad grade-flush-bad lockstep lockstep-bad synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks ci-feed checks ci-equiv-layout scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
+CI_STEPS := model check-vectors check-vectors-100mhz check-design-100mhz check-design-100mhz-bad ci-signoff ci-signoff-100mhz tx-hold-bad reset-return-bad reset-edge-bad reset-sequence-bad s1-case port-write-case port-access-sweep port-access-sweep-bad take-order-case queue-drop-case flagged-theta-case queue-occupancy queue-occupancy-bad grade-flush-bad flush-80mhz-bad lockstep lockstep-bad synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks ci-feed checks ci-equiv-layout scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
 
 # in CI the placed netlist, with its scan chains, stands in for the routed one
 ci-equiv-layout: $(CHECKS_DIR)/scan/cpa_slice.v

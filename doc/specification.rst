@@ -713,7 +713,7 @@ Handshake
 
 Release 1.2's handshake let a side in ``wait`` ignore its own reset. After a long core reset, a short host reset while the host side waited left the host side to go on to ``run`` while the core side stopped on that reset and stayed in ``clear``. ``host_rx_ready`` rose, a request was taken with both resets high, the link flushed again and the request was answered with status ``0x00000005`` (*Design review*, row S1). In release 1.3 a side in ``wait`` goes back to ``clear`` on its own reset, or when it sees the other side in ``stop``, which the other side enters only when it leaves ``run`` for a reset. Every other transition is release 1.2's, so a reset asserted while the link runs returns exactly as before, and the lockstep comparison with release 1.0.2 on release 1.2's twelve bench runs was equal (run full-20).
 
-A core reset asserted while an earlier reset's flush is still in progress can cost one more round of the handshake, since the host side acts on the core side's state two host edges late and can reach ``run`` on a ``wait`` that the core side has already left. The deadline of such a reset counts two more host periods (*Interface of cpa_slice*, section Resets).
+A core reset asserted while an earlier reset's flush is still in progress can cost more rounds of the handshake, since the host side acts on the core side's state two host edges late and can reach ``run`` on a ``wait`` that the core side has already left. The deadline of such a reset is given in *Interface of cpa_slice*, section Resets.
 
 ECO
 ~~~
