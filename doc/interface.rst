@@ -411,7 +411,7 @@ Requests and responses at a reset
 
 A core reset ends every request in progress on the core side. A request that was cut by the reset has its remaining words discarded. A response that was cut is padded to its stated length with words ``0x00000005``, and a telemetry packet that was cut is padded the same way to its ``2 + 32 * LANES`` words. Every request whose header was taken before ``host_rx_ready`` fell for the reset, and whose response had not started, then gets a response of a header (the request's address, count 1) and the status word ``0x00000005``, in request order and before any later response. Status ``0x00000005`` is given to no other request. A word already offered on ``host_tx`` stays offered until the host takes it, also while the host holds ``host_tx_ready`` low, and the padding follows it.
 
-A host reset withdraws the packet in progress on ``host_tx``, since ``host_tx_valid`` falls at once. A telemetry frame stays in its half of the telemetry memory until its last word has been sent, so a withdrawn telemetry packet is sent again whole, from its header, after ``host_rx_ready`` has returned, unless a core reset comes first. Requests taken before the host reset get no response. The core side sees the reset at the second ``clk`` edge after the assertion and issues no access after that edge. An access issued at a frame start up to that edge finishes. The core holds at most one word there for a later frame start. Where it is a write word, either the next word of a write in progress or the first word of a write whose earlier requests have no word left to issue, it is carried out without a response at the first frame start after edge F + 1, with F the core side's stop edge (section Return of host_rx_ready). Nothing else of a request taken before the reset is carried out, even where a later request's words are all in the FIFO already, and a write queued behind a held word of another request is not carried out. After the reset the slice takes the next word as the header of a new request, so the host presents a cut request again from its header.
+A host reset withdraws the packet in progress on ``host_tx``, since ``host_tx_valid`` falls at once. A telemetry frame stays in its half of the telemetry memory until the host has taken its last word, so a withdrawn telemetry packet is sent again whole, from its header, after ``host_rx_ready`` has returned, unless a core reset comes first. Requests taken before the host reset get no response. The core side sees the reset at the second ``clk`` edge after the assertion and issues no access after that edge. An access issued at a frame start up to that edge finishes. The core holds at most one word there for a later frame start. Where it is a write word, either the next word of a write in progress or the first word of a write whose earlier requests have no word left to issue, it is carried out without a response at the first frame start after edge F + 1, with F the core side's stop edge (section Return of host_rx_ready). Nothing else of a request taken before the reset is carried out, even where a later request's words are all in the FIFO already, and a write queued behind a held word of another request is not carried out. After the reset the slice takes the next word as the header of a new request, so the host presents a cut request again from its header.
 
 Return of host_rx_ready
 ~~~~~~~~~~~~~~~~~~~~~~~
