@@ -1,34 +1,34 @@
 name,figure,value
 cpa_slice,bench_carrier_samples_per_cycle,2
 cpa_slice,bench_dac_latency_cycles,25
-cpa_slice,cell_area_um2,1.05821e+06
+cpa_slice,cell_area_um2,1.08577e+06
 cpa_slice,core_area_um2,3.73733e+06
 cpa_slice,die_area_um2,3.79991e+06
-cpa_slice,excepted_endpoints,20146
+cpa_slice,excepted_endpoints,21322
 cpa_slice,exceptions,16
-cpa_slice,hold_slack_ns,0.065047
+cpa_slice,hold_slack_ns,0.027259
 cpa_slice,max_delays_ns,12.5
 cpa_slice,period_ns,12.5
-cpa_slice,power_mw,92.7618
-cpa_slice,setup_slack_ns,1.47328
-cpa_slice,synth_cells,72676
-cpa_slice,timed_endpoints,96477
-cpa_slice,wire_length_um,4.14423e+06
+cpa_slice,power_mw,93.3975
+cpa_slice,setup_slack_ns,1.88545
+cpa_slice,synth_cells,72957
+cpa_slice,timed_endpoints,99790
+cpa_slice,wire_length_um,4.16397e+06
 cpa_slice_100mhz,bench_carrier_samples_per_cycle,2
 cpa_slice_100mhz,bench_dac_latency_cycles,25
-cpa_slice_100mhz,cell_area_um2,1.05821e+06
+cpa_slice_100mhz,cell_area_um2,1.08577e+06
 cpa_slice_100mhz,core_area_um2,3.73733e+06
 cpa_slice_100mhz,die_area_um2,3.79991e+06
-cpa_slice_100mhz,excepted_endpoints,20146
+cpa_slice_100mhz,excepted_endpoints,21322
 cpa_slice_100mhz,exceptions,16
-cpa_slice_100mhz,hold_slack_ns,0.065047
+cpa_slice_100mhz,hold_slack_ns,0.027259
 cpa_slice_100mhz,max_delays_ns,10
 cpa_slice_100mhz,period_ns,10
-cpa_slice_100mhz,power_mw,116.213
-cpa_slice_100mhz,setup_slack_ns,0.56006
-cpa_slice_100mhz,synth_cells,72676
-cpa_slice_100mhz,timed_endpoints,96477
-cpa_slice_100mhz,wire_length_um,4.14423e+06
+cpa_slice_100mhz,power_mw,116.978
+cpa_slice_100mhz,setup_slack_ns,0.626544
+cpa_slice_100mhz,synth_cells,72957
+cpa_slice_100mhz,timed_endpoints,99790
+cpa_slice_100mhz,wire_length_um,4.16397e+06
 cpa_slice_eco,bench_carrier_samples_per_cycle,2
 cpa_slice_eco,bench_dac_latency_cycles,25
 cpa_slice_eco,cell_area_um2,1.03483e+06
