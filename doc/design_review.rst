@@ -507,8 +507,8 @@ The verification and layout work found the following weaknesses. Each is stated 
      - The bench runs in zero-delay simulation, which cannot show a metastable synchronizer. The crossing fixes of R2 rest on the two-stage synchronizers and on sign-off's crossings check, not on simulation.
      - bench ``core_reset`` and ``host_reset``, sign-off crossings check
    * - W2
-     - Four mutants survive because no input at the ports can show them: bit 9 of the negated term in ``cordic_gain`` is always 0 (the mutant is equivalent, and the prover ran out of time), the port-1 read of the loop state memory gives the same word at either clock edge, a lane queue's second entry written as its only entry is taken reaches only the head of an empty queue, and the parser's first-word flag of a write held while the link is clear reaches only the response registers of a write that gets no response. The specification's RTL freeze section states these paths as findings against the frozen RTL.
-     - mutation runs full-3, mut-1 and mut-2, each survivor applied by hand and simulated in every bench run with the port outputs compared cycle by cycle
+     - Four mutants survive because no input at the ports can show them: bit 9 of the negated term in ``cordic_gain`` is always 0 (the mutant is equivalent, and the prover ran out of time), the port-1 read of the loop state memory gives the same word at either clock edge, a lane queue's second entry written as its only entry is taken reaches only the head of an empty queue, and the parser's first-word flag of a write held while the link is clear reaches only the response registers of a write that gets no response. The specification's RTL freeze section states these paths as findings against the frozen RTL. Release 2.1's draw leaves survivors 27 (the port-1 read of the loop state memory), 28 (the flywheel term of the timing unit's phase take) and 93 (a control mutant of the engine's state-port issue), and a new one, bit 7 of the arbiter's stamp difference stuck at 0, which no held run reaches because none presents two heads of different age at a take. Applied by hand it fails the take-order and queue-drop cases, which are not among the held runs.
+     - mutation runs full-3, mut-1 and mut-2, each survivor applied by hand and simulated in every bench run with the port outputs compared cycle by cycle; release 2.1's draw in rec-3, rec-4 and full-23, survivor 2 applied by hand in run queue-3
    * - W3
      - The fifth surviving mutant holds the host link reset inactive. That reset acts only while both resets are asserted together, and then the link comes back by itself, one host cycle later where the two releases meet within about 80 ns. The reset-release probe (run rst-1, ``make reset-release-probe``) cut a running link with both resets from a random start: where the two releases lay within 80 ns of each other, the mutant brought ``host_rx_ready`` back one host cycle later in 45 of 252 cases and one cycle earlier in 1, and where the core reset ended 200 ns or more before the host reset, design and mutant both took 5 host edges in all 240 cases. The interface now gives deadlines for that return (row T1), and each crossing in them counts the edge that a synchronizer can lose in silicon. The mutant's extra cycle lies inside that allowance, so it passed the deadlines and survived. In run rst-2 (``make reset-return-survivor``) the bench's three reset runs from five random starts gave 235 returns, equal in all but one start-up, where the mutant came back 20 ns later and 30.5 ns inside its deadline. The exact return check and the brief overlaps of row T5 catch it: in run m2 it failed ``reset_overlap``, where it came back one host edge late in 5 of the 40 brief overlaps from each of five random starts. This weakness is closed.
      - 756 overlapping-reset simulations of the mutant against the design; probes rst-1 (492 cases) and rst-2 (235 returns); mutation run mut-3 with the return check

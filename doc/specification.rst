@@ -792,3 +792,40 @@ The RTL is release 1.3's. Synthesized and placed against the grade's constraints
      - 0.68%
 
 The sign-off figures come from the release runs rel-2.0-100 and rel-2.0-80 on route-13 at commit 95a3f64, equal to those of the clean build full-22, and the port registers from its clock report. The grade's bench runs at a core period of 9.95 ns on its own vectors, so that the phase between the two clocks walks by 0.1 ns in every host cycle. At that ratio the flush term of the reset deadlines is longer (*Interface of cpa_slice*, section Resets).
+
+Release 2.1
+-----------
+
+Release 2.1 mends three faults of release 2.0's RTL, each departing from the interface under legal input. The executor waits while a host write of ``CARRIER`` or of the set phase waits at the engine's memory port, so that no later access overwrites or drops it (*Interface of cpa_slice*, Host link, gives the gaps that follow). Each result carries its closing slot counted from ``A`` modulo 256, and the engine takes the oldest, so a restart of ``w`` no longer lets a newer result go first. Each lane's queue holds four results, which a search over every legal input shows to be enough for two lanes at every D (*Interface of cpa_slice*, Decimation and results). The cells grow by 275 to 72,957, of which 526 more are registers.
+
+The layout, route-14, is release 2.0's flow run again on the new netlist, with the floorplan, macros, pins, reserved tracks, supply joins, port buffers and ``clk`` tree built as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit at 100 MHz
+     - 100 MHz
+     - 80 MHz
+   * - setup slack, both modes, ss, tt and ff
+     - 0 ns
+     - +0.627 ns
+     - +1.885 ns
+   * - hold slack, ff
+     - 0 ns
+     - +0.027 ns
+     - +0.027 ns
+   * - workload power
+     - 127.7 mW (102.2 mW at 80 MHz)
+     - 116.98 mW
+     - 93.40 mW
+   * - ``clk`` port registers from the mean
+     - 0.20 ns
+     - 0.161 ns
+     - 0.161 ns
+   * - static drop, worse rail
+     - 3%
+     - 0.85%
+     - 0.68%
+
+The figures come from the clean build full-23 on route-14 at commit 71fb69f, and the port registers from its clock report.

@@ -81,3 +81,11 @@ model sweep of the orders of two resets at 9.95 and 20 ns with the first fall in
 five 80 MHz flush sequences beyond the 15 H term in the held bench judged against assertion + 5 T + 19 H (bench: 5 listed misses of 15 H; least slack +20.501 ns; 10 of 10 returns at the model's edge),flush-2,simulation,,,,,,
 six grade_flush sequences in the held bench at 9.95 ns judged against assertion + 5 T + 19 H (least slack +22.5 ns; 12 of 12 returns at the model's edge),flush-3,simulation,,,,,,
 the eleven worst flush scenarios stepped through the model with the handshake's transitions as the integration notes wrote them before (every return 6 host edges early at 80 MHz and 10 at the grade),rules-1,simulation,,,,,,
+route-13's flow on release 2.1's netlist (72957 cells; the flow's reports at 10 ns; DEF md5 4d569451),route-14,final,0.467,0.000,0.044,,0,1085773
+sign-off command on route-14 at 100 MHz before its figures were recorded (29 passed; failed: record on cell area and endpoints),grade-2,signoff,0.627,,0.027,,0,1085773
+record rows of the 100 MHz configuration renewed on route-14 (SIGNOFF PASS cpa_slice_100mhz: 29 passed),rec-3,signoff,0.627,,0.027,,0,1085773
+record rows of the 80 MHz configuration renewed on route-14 (SIGNOFF PASS cpa_slice: 29 passed),rec-4,signoff,1.885,,0.027,,0,1085773
+routed utilization of route-14 by the project's check (MISS 50.61% > 46.00% with taps; 48.96% without; listed miss),util-2,final,,,,,,1122346
+compliance report on route-14 over every reserved met4 track (MISS: 118 shapes in the strips at SRAM pin edges; 0 elsewhere; listed miss),comply-2,final,,,,,,
+CI on a clean clone of commit 6025a20 with an empty HOME (`bash .ci/run`; ci: 40 passed; 0 failed; 20 min 47 s beside two sign-off runs),ci-23,ci,,,,,,
+make signoff from a clean clone of 71fb69f (route-14; SIGNOFF PASS at 80 and 100 MHz; every project check passed with the two listed misses; 64 min),full-23,signoff,0.627,,0.027,,0,1085773

@@ -472,3 +472,16 @@ Run full-22 was ``make -j8 signoff`` as one command from a clean clone of commit
    sign-off command exit 0 at 80 MHz, 0 at 100 MHz; project checks passed
 
 The release runs rel-2.0-80 and rel-2.0-100 (``--release -j 6`` in the working build, on inputs whose hashes equal full-22's but for the GDS's timestamps) ended ``SIGNOFF PASS cpa_slice: 30 passed`` in 48 minutes and ``SIGNOFF PASS cpa_slice_100mhz: 30 passed`` in 44 minutes, with setup +1.473 and +0.560 ns, hold +0.065 ns, 92.76 and 116.21 mW. Release 2.0 is signed off at commit 95a3f64 (*Release 2.0*).
+
+Release 2.1
+-----------
+
+Run full-23 was ``make -j8 signoff`` as one command from a clean clone of commit 71fb69f beside the locked files, with an empty build folder, in 64 minutes. It built route-14 (DEF md5 4d569451), passed every project check of both grades with its bad case, the routed utilization and the reserved-track strips as their listed misses, and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS cpa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cpa_slice_100mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   sign-off command exit 0 at 80 MHz, 0 at 100 MHz; project checks passed
+
+Before it, run grade-2 on route-14 failed only ``record``, since the four-entry queues moved cell area and endpoints beyond 2%, and the record runs rec-3 and rec-4 renewed ``runs/signoff.csv``. Setup +1.885 and +0.627 ns, hold +0.027 ns, 93.40 and 116.98 mW. Release 2.1 is signed off at commit 71fb69f (*Release 2.1*).
