@@ -106,6 +106,11 @@ Run full-23 was ``make -j8 signoff`` as one command from a clean clone of commit
 
 Its sign-off figures equal those of rec-3 and rec-4. The bench's simulation took 34 s at 80 MHz and 37 s at the grade, against 49 s in the record runs, which shared the machine with a CI run.
 
+Release runs
+------------
+
+The release runs rel-2.1-80 and rel-2.1-100 (``--release -j 6`` in the working build, on 45 inputs each whose hashes equal full-23's but for the GDS, whose records differ only in timestamps) ended ``SIGNOFF PASS cpa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults`` in 39 minutes and ``SIGNOFF PASS cpa_slice_100mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults`` in 40 minutes.
+
 What stays open
 ---------------
 

@@ -89,3 +89,5 @@ routed utilization of route-14 by the project's check (MISS 50.61% > 46.00% with
 compliance report on route-14 over every reserved met4 track (MISS: 118 shapes in the strips at SRAM pin edges; 0 elsewhere; listed miss),comply-2,final,,,,,,
 CI on a clean clone of commit 6025a20 with an empty HOME (`bash .ci/run`; ci: 40 passed; 0 failed; 20 min 47 s beside two sign-off runs),ci-23,ci,,,,,,
 make signoff from a clean clone of 71fb69f (route-14; SIGNOFF PASS at 80 and 100 MHz; every project check passed with the two listed misses; 64 min),full-23,signoff,0.627,,0.027,,0,1085773
+release run of the 80 MHz configuration on route-14 (SIGNOFF PASS cpa_slice: 30 passed),rel-2.1-80,signoff,1.885,,0.027,,0,1085773
+release run of the 100 MHz configuration on route-14 (SIGNOFF PASS cpa_slice_100mhz: 30 passed),rel-2.1-100,signoff,0.627,,0.027,,0,1085773

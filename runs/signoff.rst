@@ -484,4 +484,4 @@ Run full-23 was ``make -j8 signoff`` as one command from a clean clone of commit
    SIGNOFF PASS cpa_slice_100mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
    sign-off command exit 0 at 80 MHz, 0 at 100 MHz; project checks passed
 
-Before it, run grade-2 on route-14 failed only ``record``, since the four-entry queues moved cell area and endpoints beyond 2%, and the record runs rec-3 and rec-4 renewed ``runs/signoff.csv``. Setup +1.885 and +0.627 ns, hold +0.027 ns, 93.40 and 116.98 mW. Release 2.1 is signed off at commit 71fb69f (*Release 2.1*).
+The release runs rel-2.1-80 and rel-2.1-100 (``--release -j 6`` in the working build, on inputs whose hashes equal full-23's but for the GDS's timestamps) ended ``SIGNOFF PASS`` in both configurations. Before them, run grade-2 on route-14 failed only ``record``, since the four-entry queues moved cell area and endpoints beyond 2%, and the record runs rec-3 and rec-4 renewed ``runs/signoff.csv``. Setup +1.885 and +0.627 ns, hold +0.027 ns, 93.40 and 116.98 mW. Release 2.1 is signed off at commit 71fb69f (*Release 2.1*).

@@ -4,7 +4,7 @@
 
 ![routed layout route-14, the layout of release 2.1, built at commit 71fb69f](doc/images/layout.png)
 
-Release 2.1 (commit 71fb69f, layout route-14) is **signed off** at 80 MHz and at the 100 MHz grade. Run full-23, `make -j8 signoff` from a clean clone of 71fb69f beside the locked files, built route-14 (DEF md5 4d569451), ended `SIGNOFF PASS cpa_slice: 30 passed` and `SIGNOFF PASS cpa_slice_100mhz: 30 passed`, passed every project check of both grades and exited 0 (64 minutes). Release 2.0 (commit 95a3f64, layout route-13) was signed off in runs full-22, rel-2.0-80 and rel-2.0-100 (`runs/release-2.0.rst`).
+Release 2.1 (commit 71fb69f, layout route-14) is **signed off** at 80 MHz and at the 100 MHz grade. Run full-23, `make -j8 signoff` from a clean clone of 71fb69f beside the locked files, built route-14 (DEF md5 4d569451), ended `SIGNOFF PASS cpa_slice: 30 passed` and `SIGNOFF PASS cpa_slice_100mhz: 30 passed`, passed every project check of both grades and exited 0 (64 minutes). The release runs rel-2.1-80 and rel-2.1-100 (`--release`) ended `SIGNOFF PASS` in both configurations on the same inputs but for the GDS's timestamps. Release 2.0 (commit 95a3f64, layout route-13) was signed off in runs full-22, rel-2.0-80 and rel-2.0-100 (`runs/release-2.0.rst`).
 
 Release 2.1 mends three faults of release 2.0's RTL. A host write of `CARRIER` or of the set phase could be lost when the next access to the engine's memories came at a frame start close to the write's `R`, after a strobe restart or a late strobe. The executor now waits while such a write waits at the engine's memory port (`make port-write-case`, runs port-1 to port-6). The engine could take a newer result ahead of an older one after a restart of the window counter; each result now carries its closing slot and the oldest is taken (`make take-order-case`). A restart just after a frame boundary could overflow a lane's two-entry queue and drop a result; each queue holds four, and a search over every legal input finds at most four waiting with two lanes at every D (`make queue-occupancy`, `make queue-drop-case`, run queue-1). Each case fails on release 2.0's RTL and passes on release 2.1's. The lockstep against release 1.3 stays equal at every port in every cycle on the held and the grade's runs, since none of them reaches the faults. Route-14 is a new run of the unchanged flow on the new RTL; no ECO was used. The interface, the loop specification and the integration notes were corrected where they stated what the design does not do, and closed outcomes that they left open (`runs/link-edges.rst`, `runs/flush-term.rst`).
 
