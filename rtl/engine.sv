@@ -77,7 +77,10 @@ module engine #(
   logic                 take;
   logic [LANE_BITS-1:0] take_lane;
   logic                 take_alone;
+  logic                 take_pair;
+  logic [LANE_BITS-1:0] pair_lane;
   logic                 take_process;
+  logic                 pair_process;
   logic                 take_last;
   logic [7:0]           open_pass;
 
@@ -88,14 +91,18 @@ module engine #(
     .result_valid   (result_valid),
     .result_carrier (result_carrier),
     .result_turn    (result_turn),
+    .result_flagged (result_partial | result_disturbed),
     .result_ready   (result_ready),
     .take           (take),
     .take_lane      (take_lane),
-    .take_alone     (take_alone)
+    .take_alone     (take_alone),
+    .take_pair      (take_pair),
+    .pair_lane      (pair_lane)
   );
 
   // results taken while the memories are cleared are discarded
   assign take_process = take & ~clearing;
+  assign pair_process = take_pair & ~clearing;
   assign take_last    = take_process & take_alone & (result_carrier[take_lane] == 4'd15);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -200,6 +207,13 @@ module engine #(
     .take_partial          (result_partial[take_lane]),
     .take_disturbed        (result_disturbed[take_lane]),
     .take_pass             (open_pass),
+    .pair                  (pair_process),
+    .pair_carrier          ({2'(pair_lane), result_carrier[pair_lane]}),
+    .pair_i                (result_i[pair_lane]),
+    .pair_q                (result_q[pair_lane]),
+    .pair_freq             (result_freq[pair_lane]),
+    .pair_partial          (result_partial[pair_lane]),
+    .pair_disturbed        (result_disturbed[pair_lane]),
     .nuller_loop           (nuller_loop),
     .phase_loop            (phase_loop),
     .delay_loop            (delay_loop),

@@ -5,10 +5,13 @@ module engine_arbiter #(
   input  logic [LANES-1:0]            result_valid,
   input  logic [LANES-1:0][3:0]       result_carrier,
   input  logic [LANES-1:0][3:0]       result_turn,
+  input  logic [LANES-1:0]            result_flagged,
   output logic [LANES-1:0]            result_ready,
   output logic                        take,
   output logic [$clog2(LANES)-1:0]    take_lane,
-  output logic                        take_alone
+  output logic                        take_alone,
+  output logic                        take_pair,
+  output logic [$clog2(LANES)-1:0]    pair_lane
 );
 
   localparam int LANE_BITS = $clog2(LANES);
@@ -54,10 +57,56 @@ module engine_arbiter #(
     end
   end
 
+  // With three lanes a flagged result of a carrier other than 15 takes with it the oldest such head
+  // of another lane, because recurring strobe restarts close partial results faster than one a slot.
+  localparam bit PAIRS = (LANES > 2);
+
+  logic [LANES-1:0] candidate;
+  logic [LANES-1:0] pair_first;
+  logic [7:0]       pair_later;
+
+  always_comb begin
+    candidate = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      candidate[lane] = PAIRS && result_valid[lane] && result_flagged[lane] && result_carrier[lane] != 4'd15
+                        && LANE_BITS'(lane) != take_lane;
+    end
+  end
+
+  always_comb begin
+    pair_later = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      pair_first[lane] = candidate[lane];
+      for (int other = 0; other < LANES; other++) begin
+        pair_later = stamp[lane] - stamp[other];
+        if (other != lane && candidate[other] && pair_later != 8'd0 && !pair_later[7]) begin
+          pair_first[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    take_pair = 1'b0;
+    pair_lane = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (pair_first[lane]) begin
+        take_pair = 1'b1;
+        pair_lane = LANE_BITS'(lane);
+      end
+    end
+    if (!take || !result_flagged[take_lane] || result_carrier[take_lane] == 4'd15) begin
+      take_pair = 1'b0;
+    end
+  end
+
   always_comb begin
     result_ready = '0;
     if (take) begin
       result_ready[take_lane] = 1'b1;
+    end
+    if (take_pair) begin
+      result_ready[pair_lane] = 1'b1;
     end
   end
 

@@ -19,6 +19,15 @@ module engine_loops #(
   input  logic                        take_disturbed,
   input  logic [7:0]                  take_pass,
 
+  // second result of a pair, taken at the same edge
+  input  logic                        pair,
+  input  logic [5:0]                  pair_carrier,
+  input  logic [23:0]                 pair_i,
+  input  logic [23:0]                 pair_q,
+  input  logic [15:0]                 pair_freq,
+  input  logic                        pair_partial,
+  input  logic                        pair_disturbed,
+
   input  logic [31:0]                 nuller_loop,
   input  logic [31:0]                 phase_loop,
   input  logic [31:0]                 delay_loop,
@@ -246,6 +255,20 @@ module engine_loops #(
     end
   end
 
+  // A pair's second result goes through rotation A only, issued in slot 2, which the four operations
+  // of a result leave free. Its theta is read in place of word 1, which a flagged first result does not use.
+  localparam bit PAIRS = (LANES > 2);
+
+  logic               pair_theta_read;
+  logic [7:0]         pair_state_address;
+  logic               pair_issue;
+  logic signed [23:0] pair_sum_i;
+  logic signed [23:0] pair_sum_q;
+  logic [15:0]        pair_negative_beta;
+  logic               pair_telemetry_write;
+  logic [6:0]         pair_telemetry_word;
+  logic [31:0]        pair_telemetry_data;
+
   // loop state reads, words 3, 4, 0, 1, 2 at slots 1 to 0
   always_comb begin
     state_read         = live[0];
@@ -257,6 +280,9 @@ module engine_loops #(
       3'd4: state_read_address = state_read_address + 8'd1;
       default: state_read_address = state_read_address + 8'd2;
     endcase
+    if (pair_theta_read) begin
+      state_read_address = pair_state_address;
+    end
   end
 
   // oldest history entry
@@ -559,12 +585,18 @@ module engine_loops #(
         cordic_angle     = theta_new;
       end
     endcase
+    if (pair_issue) begin
+      cordic_vectoring = 1'b0;
+      cordic_x         = pair_sum_i;
+      cordic_y         = pair_sum_q;
+      cordic_angle     = pair_negative_beta;
+    end
   end
 
   // an operation is issued only for a live result: A at index 0, D at 2, B at 4 and C at 9
   logic cordic_issue;
 
-  assign cordic_issue = (at[3] & live[0]) | (at[0] & live[2]) | (at[4] & live[4]) | (at[1] & live[9]);
+  assign cordic_issue = (at[3] & live[0]) | (at[0] & live[2]) | (at[4] & live[4]) | (at[1] & live[9]) | pair_issue;
 
   cordic u_cordic (
     .clk          (clk),
@@ -830,10 +862,107 @@ module engine_loops #(
     telemetry_write      = (at[2] | at[3]) & live[9];
     telemetry_word       = 7'({carrier[9], 1'b0}) + (at[2] ? 7'd1 : 7'd2);
     telemetry_write_data = at[2] ? residual_word : {theta_new, pass[9], flags};
+    if (pair_telemetry_write) begin
+      telemetry_write      = 1'b1;
+      telemetry_word       = pair_telemetry_word;
+      telemetry_write_data = pair_telemetry_data;
+    end
   end
 
   assign frame_header   = at[4] & live[9] & last[9];
   assign frame_complete = at[0] & live[9] & last[9];
+
+  // second result of a pair, telemetry words at slot 4 and the slot 1 after, between those of the first
+  // result and those of the next take
+  if (PAIRS) begin : u_pair
+    logic [10:0]      pair_live;
+    logic [10:0][7:0] pair_stage;
+    logic [1:0][63:0] pair_operands;
+    logic [4:0][31:0] pair_residual;
+    logic [8:0][15:0] pair_theta;
+    logic [31:0]      pair_tau_low;
+    logic [31:0]      pair_tau_high;
+    logic [31:0]      pair_tau_product;
+    logic [15:0]      pair_alpha;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_live <= '0;
+      end else if (at[0]) begin
+        pair_live <= {pair_live[9:0], pair};
+      end
+    end
+
+    engine_hold #(.WIDTH(8), .DEPTH(11)) u_hold_pair (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .advance (at[0]),
+      .value   ({pair_carrier, pair_disturbed, pair_partial}),
+      .stage   (pair_stage)
+    );
+
+    engine_hold #(.WIDTH(64), .DEPTH(2)) u_hold_pair_operands (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .advance (at[0]),
+      .value   ({pair_i, pair_q, pair_freq}),
+      .stage   (pair_operands)
+    );
+
+    // ALPHA and TAU in force after the take, as for the first result
+    always_ff @(posedge slot_clk[1]) begin
+      pair_tau_low  <= tau * {24'd0, pair_operands[0][7:0]};
+      pair_tau_high <= tau * {24'd0, pair_operands[0][15:8]};
+      pair_alpha    <= alpha;
+    end
+
+    assign pair_tau_product = pair_tau_low + {pair_tau_high[23:0], 8'd0};
+
+    always_ff @(posedge slot_clk[2]) begin
+      pair_negative_beta <= pair_tau_product[31:16] - pair_alpha;
+    end
+
+    assign pair_sum_i         = pair_operands[1][63:40];
+    assign pair_sum_q         = pair_operands[1][39:16];
+    assign pair_issue         = at[2] & pair_live[1];
+    assign pair_theta_read    = at[4] & pair_live[0];
+    assign pair_state_address = 8'({pair_stage[0][7:2], 2'b00}) + 8'(pair_stage[0][7:2]);
+
+    engine_hold #(.WIDTH(32), .DEPTH(5)) u_hold_pair_residual (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .advance (at[2]),
+      .value   ({saturate16(28'(cordic_x_result)), saturate16(28'(cordic_y_result))}),
+      .stage   (pair_residual)
+    );
+
+    engine_hold #(.WIDTH(16), .DEPTH(9)) u_hold_pair_theta (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .advance (at[2]),
+      .value   (state_read_data[31:16]),
+      .stage   (pair_theta)
+    );
+
+    assign pair_telemetry_write = (at[4] & pair_live[9]) | (at[1] & pair_live[10]);
+    assign pair_telemetry_word  = at[4] ? 7'({pair_stage[9][7:2], 1'b0}) + 7'd1 : 7'({pair_stage[10][7:2], 1'b0}) + 7'd2;
+    assign pair_telemetry_data  = at[4] ? pair_residual[4] : {pair_theta[8], pass[10], 6'd0, pair_stage[10][1:0]};
+  end else begin : u_single
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_pair;
+    assign unused_pair          = ^{pair, pair_carrier, pair_i, pair_q, pair_freq, pair_partial, pair_disturbed};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign pair_theta_read      = 1'b0;
+    assign pair_state_address   = '0;
+    assign pair_issue           = 1'b0;
+    assign pair_sum_i           = '0;
+    assign pair_sum_q           = '0;
+    assign pair_negative_beta   = '0;
+    assign pair_telemetry_write = 1'b0;
+    assign pair_telemetry_word  = '0;
+    assign pair_telemetry_data  = '0;
+  end
 
   // lane updates
   logic [31:0] carrier_amplitude;

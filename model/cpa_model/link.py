@@ -12,7 +12,6 @@ RESPONSE_WORDS = 8
 QUEUE_WORDS = 16
 DESCRIPTORS = 8
 BUFFER_WORDS = 64
-FRAME_WORDS = 66
 PAD_WORD = 0x00000005
 FULL = 0xFFFFFFFF
 
@@ -34,25 +33,29 @@ def from_gray(value, bits):
     return result
 
 
-def region(address):
+def frame_words(lanes):
+    return 2 + 32 * lanes
+
+
+def region(address, lanes):
     if address >> 12:
         return 0
     if address < 0x00C:
         return 1
-    if 0x100 <= address < 0x200:
+    if 0x100 <= address < 0x100 + 128 * lanes:
         return 2
     if address >> 8 & 0xF == 3:
         return 3
-    if 0x400 <= address < 0x800:
+    if 0x400 <= address < 0x400 + 512 * lanes:
         return 4 + ((address >> 9 & 7) - 2)
-    if 0xA00 <= address < 0xE00:
+    if 0xA00 <= address < 0xA00 + 512 * lanes:
         return 8 + ((address >> 9 & 7) - 5)
     return 0
 
 
-def in_range(start, words):
+def in_range(start, words, lanes):
     last = (start + words - 1) & 0x1FFF
-    return region(start) != 0 and region(start) == region(last)
+    return region(start, lanes) != 0 and region(start, lanes) == region(last, lanes)
 
 
 class Synchronizer:
@@ -435,8 +438,8 @@ class Link:
         word_ready = request_available != 0
         write_length_bad = self.count == 0 or self.count > packets.MAX_WORDS
         read_length_bad = self.length == 0 or self.length > packets.MAX_WORDS
-        write_fits = in_range(self.request_address, self.count & 0x3F)
-        read_fits = in_range(self.request_address, self.length)
+        write_fits = in_range(self.request_address, self.count & 0x3F, self.owner.lanes_count)
+        read_fits = in_range(self.request_address, self.length, self.owner.lanes_count)
         request_read = False
         sync_drop = False
         if enable:
@@ -494,11 +497,11 @@ class Link:
             waiting = full[0] + full[1] if idle else int(full[1 - self.half])
         room = enable and response_used + self.in_flight < RESPONSE_WORDS
         returning = self.telemetry_reads[0] if self.telemetry_reads and self.telemetry_reads[0][0] == edge else None
-        last_word = returning is not None and self.returned == FRAME_WORDS - 1
-        telemetry_read = self.stream_state == STREAM_BODY and room and self.issued != FRAME_WORDS
+        last_word = returning is not None and self.returned == frame_words(self.owner.lanes_count) - 1
+        telemetry_read = self.stream_state == STREAM_BODY and room and self.issued != frame_words(self.owner.lanes_count)
         telemetry_write = (self.stream_state == STREAM_HEADER and room) or (self.stream_state == STREAM_BODY
                                                                             and returning is not None)
-        telemetry_word = ((packets.header(packets.TELEMETRY, FRAME_WORDS, 0), 0xFFFFF000)
+        telemetry_word = ((packets.header(packets.TELEMETRY, frame_words(self.owner.lanes_count), 0), 0xFFFFF000)
                           if self.stream_state == STREAM_HEADER else (returning[1] if returning else (0, FULL)))
         telemetry_done = self.stream_state == STREAM_BODY and last_word
 

@@ -964,7 +964,7 @@ class EngineModel:
         self.pass_end = -(1 << 30)
         self.pass_number = 0
         self.telemetry_full = [0, 0]
-        self.half_words = [[(0, 0xFFFFFFFF)] * link_model.FRAME_WORDS for half in range(2)]
+        self.half_words = [[(0, 0xFFFFFFFF)] * link_model.frame_words(self.owner.lanes_count) for half in range(2)]
 
     def start(self, edge):
         self.origin = edge
@@ -1015,10 +1015,19 @@ class EngineModel:
             return
         entered, lane_index = min(heads)
         entered, result = self.owner.lanes[lane_index].queue.pop(0)
+        presented = [lane.queue[0][1] for lane in self.owner.lanes if lane.queue and lane.index != lane_index]
+        second = None
+        if self.owner.lanes_count > 2 and paired(result):
+            # with three lanes a flagged result takes with it the oldest such head of another lane
+            candidates = [(lane.queue[0][0], lane.index) for lane in self.owner.lanes
+                          if lane.queue and lane.index != lane_index and paired(lane.queue[0][1])]
+            if candidates:
+                second = self.owner.lanes[min(candidates)[1]].queue.pop(0)[1]
         if edge < self.origin + loops.CLEAR_CYCLES:
             return
-        presented = [lane.queue[0][1] for lane in self.owner.lanes if lane.queue and lane.index != lane_index]
         self.take(edge, result, presented)
+        if second is not None:
+            self.take(edge, second, [])
 
     def schedule(self, edge, event):
         self.events.setdefault(edge, []).append(event)
@@ -1051,8 +1060,9 @@ class EngineModel:
             return
         self.telemetry_full[set_half] = 1
         base = loops.TELEMETRY_HALF * set_half
-        words = self.core.telemetry[base:base + link_model.FRAME_WORDS]
-        masks = [0xFFFF00FF] + [0xFFFFFFFF] * (link_model.FRAME_WORDS - 1)
+        count = link_model.frame_words(owner.lanes_count)
+        words = self.core.telemetry[base:base + count]
+        masks = [0xFFFF00FF] + [0xFFFFFFFF] * (count - 1)
         self.half_words[set_half] = list(zip(words, masks))
         self.frames.append({"pass": number, "edge": edge})
 
@@ -1090,6 +1100,10 @@ class EngineModel:
     def memory_edge_actions(self, edge):
         for action in self.memory_actions.pop(edge, ()):
             action(edge)
+
+
+def paired(result):
+    return (result.partial or result.disturbed) and result.carrier != CARRIERS_PER_LANE - 1
 
 
 class EngineResult:
