@@ -27,6 +27,7 @@ STEP_WRITE = 49
 RESIDUAL_WRITE = 50
 HISTORY_WRITE = (48, 49)
 TELEMETRY_WRITE = 48
+PAIR_TELEMETRY_WRITE = (50, 52)
 TELEMETRY_READ_LATENCY = 3
 
 STATE_WORDS = 5
@@ -225,6 +226,7 @@ class Work:
     contributing: bool = False
     contributed: bool = False
     applied: bool = False
+    second: bool = False
     extra: dict = field(default_factory=dict)
 
 
@@ -361,8 +363,9 @@ class Engine:
         half = self.pass_half.get(work.pass_number)
         if half is not None and not self.pass_dropped.get(work.pass_number, False):
             base = TELEMETRY_HALF * half + 1 + 2 * work.index
-            self._schedule(edge + TELEMETRY_WRITE, "telemetry", base, residual_word(*work.residual))
-            self._schedule(edge + TELEMETRY_WRITE, "telemetry", base + 1,
+            written = PAIR_TELEMETRY_WRITE if work.second else (TELEMETRY_WRITE, TELEMETRY_WRITE)
+            self._schedule(edge + written[0], "telemetry", base, residual_word(*work.residual))
+            self._schedule(edge + written[1], "telemetry", base + 1,
                            theta_word(work.theta, work.pass_number, work.flags))
         if not work.clean:
             return

@@ -1027,18 +1027,19 @@ class EngineModel:
             return
         self.take(edge, result, presented)
         if second is not None:
-            self.take(edge, second, [])
+            self.take(edge, second, [], second=True)
 
     def schedule(self, edge, event):
         self.events.setdefault(edge, []).append(event)
 
-    def take(self, edge, result, presented):
+    def take(self, edge, result, presented, second=False):
         self.taken.append(result)
         registers = self.owner.registers
         last = (result.carrier == CARRIERS_PER_LANE - 1
                 and not any(other.carrier == CARRIERS_PER_LANE - 1 for other in presented))
         work = self.core.take(EngineResult(result), edge, registers[NULLER_LOOP], registers[PHASE_LOOP],
                               registers[DELAY_LOOP], last=last)
+        work.second = second
         if work.clean:
             self.schedule(edge + loops.L_N, ("step", result.lane, result.carrier, work.step))
             self.schedule(edge + loops.L_C, ("carrier", result.lane, result.carrier, work.carrier_write))
