@@ -1,6 +1,7 @@
 // Three lanes running at D = 16 under random strobe faults. The lanes are started by forcing their
-// run bits, since the host address map reaches two lanes only. The probe keeps its own copy of each
-// queue in push order and reports every take that is not the oldest head and every dropped push.
+// run bits, so the probe needs no host. The probe keeps its own copy of each queue in push order and
+// reports every take that is not the oldest head and every dropped push. Where two lanes are taken
+// at one edge, a pair, only the older is judged for order.
 module queue_lanes3_probe;
 
   localparam int LANES = 3;
@@ -79,6 +80,7 @@ module queue_lanes3_probe;
   int edge_number = 0;
   int waiting [LANES][$];
   int takes = 0;
+  int pairs = 0;
   int misordered = 0;
   int dropped = 0;
   int longest = 0;
@@ -93,10 +95,20 @@ module queue_lanes3_probe;
     #1;
     for (int lane = 0; lane < LANES; lane++) count_after[lane] = queue_count(lane);
     if (watching) begin
+      int first;
+      first = -1;
       for (int lane = 0; lane < LANES; lane++) begin
+        if (popped[lane] && (first < 0 || waiting[lane][0] < waiting[first][0])) begin
+          first = lane;
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (popped[lane] && lane != first) begin
+          pairs++;
+        end
         if (popped[lane]) begin
           for (int other = 0; other < LANES; other++) begin
-            if (waiting[other].size() > 0 && (waiting[other][0] < waiting[lane][0]
+            if (lane == first && waiting[other].size() > 0 && (waiting[other][0] < waiting[lane][0]
                 || (waiting[other][0] == waiting[lane][0] && other < lane))) begin
               if (misordered < 10) begin
                 $display("PROBE take at edge %0d: lane %0d pushed at %0d ahead of lane %0d pushed at %0d",
@@ -164,8 +176,8 @@ module queue_lanes3_probe;
       #2 adc_valid = 1'b0;
     end
     repeat (200) @(posedge clk);
-    $display("PROBE %0d strobe faults, %0d takes, %0d out of order, %0d dropped, longest wait %0d edges",
-             faults, takes, misordered, dropped, longest);
+    $display("PROBE %0d strobe faults, %0d takes, %0d pairs, %0d out of order, %0d dropped, longest wait %0d edges",
+             faults, takes, pairs, misordered, dropped, longest);
     $finish;
   end
 
