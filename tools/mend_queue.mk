@@ -44,6 +44,35 @@ flagged-theta-case:
 	  echo "flagged_theta $$side model: $$(grep -m 1 -E '^ERROR' $$log) $$(grep -m 1 '^BENCH' $$log)"; \
 	done
 
+# Three lanes at D = 16 under recurring strobe restarts, in the held bench set to three lanes by substitution:
+# the tree's RTL must pass, and that of fb1a7c5, which drops results, must fail on the telemetry of their pass.
+LANES3_DIR = $(BENCH_DIR)/lanes3_drop_case
+LANES3_BENCH = $(LANES3_DIR)/cpa_slice_tb.sv
+LANES3_SCENARIO ?= lanes3_restarts
+LANES3_MODEL ?= $(BENCH_ROOT)/model
+
+.PHONY: lanes3-drop-case
+lanes3-drop-case:
+	rm -rf $(LANES3_DIR) && mkdir -p $(LANES3_DIR)/mended/rtl $(LANES3_DIR)/fb1a7c5
+	sed -e 's/^  localparam int LANES = 2;$$/  localparam int LANES = 3;/' \
+	  -e 's/^  cpa_slice dut ($$/  cpa_slice #(.LANES(LANES)) dut (/' $(BENCH_ROOT)/tb/cpa_slice_tb.sv > $(LANES3_BENCH)
+	@for line in '  localparam int LANES = 3;' '  cpa_slice #(.LANES(LANES)) dut ('; do \
+	  [ "$$(grep -cxF "$$line" $(LANES3_BENCH))" = 1 ] || { echo "lanes3-drop-case: no line '$$line' in the bench"; exit 1; }; \
+	done
+	cp $(BENCH_BAD_RTL)/*.sv $(LANES3_DIR)/mended/rtl/
+	git -C $(BENCH_ROOT) archive fb1a7c5 rtl | tar -x -C $(LANES3_DIR)/fb1a7c5
+	cd $(BENCH_ROOT) && PYTHONPATH=$(LANES3_MODEL) python3 -m cpa_model.vectors \
+	  tests/cases/release-2.2/$(LANES3_SCENARIO).scn -o $(LANES3_DIR)/$(LANES3_SCENARIO).hex
+	cd $(BENCH_ROOT) && status=0 && for side in mended fb1a7c5; do \
+	  log=$(LANES3_DIR)/$$side.log; \
+	  $(BENCH_SIM) $(addprefix $(LANES3_DIR)/$$side/,$(BENCH_RTL)) $(LANES3_BENCH) $(filter tb/models/%,$(BENCH_FILES)) \
+	    --top cpa_slice_tb +test=$(LANES3_SCENARIO) +vectors=$(LANES3_DIR)/ +error_limit=100 > $$log 2>&1; \
+	  if [ $$side = mended ]; then grep -q '^BENCH PASS' $$log; \
+	  else grep -q '^BENCH FAIL' $$log && grep -q 'telemetry pass .* word .* expected' $$log; fi \
+	    || { grep -v 'warning:' $$log | tail -20; status=1; }; \
+	  echo "$(LANES3_SCENARIO) $$side: $$(grep -m 1 -E '^ERROR' $$log) $$(grep -m 1 '^BENCH' $$log)"; \
+	done && exit $$status
+
 # Probe, not a check: three lanes at D = 16 under random strobe faults, on the mended RTL and on that of
 # 509c36a, with the probe's own count of takes out of order and of dropped results.
 QUEUE_PROBE_SEEDS = 1 2 3
