@@ -62,7 +62,9 @@ lanes3-drop-case:
 	cp $(BENCH_BAD_RTL)/*.sv $(LANES3_DIR)/mended/rtl/
 	git -C $(BENCH_ROOT) archive fb1a7c5 rtl | tar -x -C $(LANES3_DIR)/fb1a7c5
 	cd $(BENCH_ROOT) && PYTHONPATH=$(LANES3_MODEL) python3 -m cpa_model.vectors \
-	  tests/cases/release-2.2/$(LANES3_SCENARIO).scn -o $(LANES3_DIR)/$(LANES3_SCENARIO).hex
+	  tests/cases/release-2.2/$(LANES3_SCENARIO).scn -o $(LANES3_DIR)/$(LANES3_SCENARIO).hex 2> $(LANES3_DIR)/model.log \
+	  || { cat $(LANES3_DIR)/model.log; exit 1; }
+	@! grep 'drops the result' $(LANES3_DIR)/model.log || { echo "lanes3-drop-case: the model drops results"; exit 1; }
 	cd $(BENCH_ROOT) && status=0 && for side in mended fb1a7c5; do \
 	  log=$(LANES3_DIR)/$$side.log; \
 	  $(BENCH_SIM) $(addprefix $(LANES3_DIR)/$$side/,$(BENCH_RTL)) $(LANES3_BENCH) $(filter tb/models/%,$(BENCH_FILES)) \
