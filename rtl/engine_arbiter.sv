@@ -61,52 +61,63 @@ module engine_arbiter #(
   // of another lane, because recurring strobe restarts close partial results faster than one a slot.
   localparam bit PAIRS = (LANES > 2);
 
-  logic [LANES-1:0] candidate;
-  logic [LANES-1:0] pair_first;
-  logic [7:0]       pair_later;
+  logic [LANES-1:0] pair_ready;
 
-  always_comb begin
-    candidate = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      candidate[lane] = PAIRS && result_valid[lane] && result_flagged[lane] && result_carrier[lane] != 4'd15
-                        && LANE_BITS'(lane) != take_lane;
+  if (PAIRS) begin : u_pair
+    logic [LANES-1:0] candidate;
+    logic [LANES-1:0] pair_first;
+    logic [7:0]       pair_later;
+
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        candidate[lane] = result_valid[lane] && result_flagged[lane] && result_carrier[lane] != 4'd15
+                          && LANE_BITS'(lane) != take_lane;
+      end
     end
-  end
 
-  always_comb begin
-    pair_later = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      pair_first[lane] = candidate[lane];
-      for (int other = 0; other < LANES; other++) begin
-        pair_later = stamp[lane] - stamp[other];
-        if (other != lane && candidate[other] && pair_later != 8'd0 && !pair_later[7]) begin
-          pair_first[lane] = 1'b0;
+    always_comb begin
+      pair_later = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        pair_first[lane] = candidate[lane];
+        for (int other = 0; other < LANES; other++) begin
+          pair_later = stamp[lane] - stamp[other];
+          if (other != lane && candidate[other] && pair_later != 8'd0 && !pair_later[7]) begin
+            pair_first[lane] = 1'b0;
+          end
         end
       end
     end
-  end
 
-  always_comb begin
-    take_pair = 1'b0;
-    pair_lane = '0;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (pair_first[lane]) begin
-        take_pair = 1'b1;
-        pair_lane = LANE_BITS'(lane);
+    always_comb begin
+      take_pair = 1'b0;
+      pair_lane = '0;
+      for (int lane = LANES - 1; lane >= 0; lane--) begin
+        if (pair_first[lane]) begin
+          take_pair = 1'b1;
+          pair_lane = LANE_BITS'(lane);
+        end
+      end
+      if (!take || !result_flagged[take_lane] || result_carrier[take_lane] == 4'd15) begin
+        take_pair = 1'b0;
       end
     end
-    if (!take || !result_flagged[take_lane] || result_carrier[take_lane] == 4'd15) begin
-      take_pair = 1'b0;
-    end
+
+    assign pair_ready = take_pair ? LANES'(1) << pair_lane : '0;
+  end else begin : u_single
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_flagged;
+    assign unused_flagged = ^result_flagged;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign take_pair  = 1'b0;
+    assign pair_lane  = '0;
+    assign pair_ready = '0;
   end
 
   always_comb begin
-    result_ready = '0;
+    result_ready = pair_ready;
     if (take) begin
       result_ready[take_lane] = 1'b1;
-    end
-    if (take_pair) begin
-      result_ready[pair_lane] = 1'b1;
     end
   end
 
