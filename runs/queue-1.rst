@@ -1,4 +1,4 @@
-Take order and queue depth (runs queue-1 to queue-5)
+Take order and queue depth (runs queue-1 to queue-7)
 ====================================================
 
 Two faults of the RTL of 509c36a lay in the result take. The arbiter ranked the heads of the lane queues by the ring order of their carrier numbers within half a ring, which holds only while every waiting result was pushed in ring order. After a restart of ``w`` a lower carrier closes again while an older result of a higher carrier still waits, and two carriers 8 apart ranked equal, so a newer result could be taken first. Its nuller step and carrier write then landed 5 edges late, off their slots. The queues held two results each, and a restart just after a frame boundary lets a lane close three results within eight edges, which two entries and a take every five edges cannot hold, so a result was dropped with no flag.
@@ -142,3 +142,96 @@ Not checked
 -----------
 
 No layout was built from the mended RTL, so neither grade is signed off on it and no slack of the new paths was measured after placement. The full sign-off command, mutants, coverage, gate-level simulation and the equivalence proof were not run. The three-lane bound rests on the search and on the probe, which reaches lane 2 through forced run bits. The search treats lane starts and stops as free at every closing, which is looser than the host link allows.
+
+Runs queue-6 and queue-7: three lanes with pairs
+------------------------------------------------
+
+With three lanes the engine takes a second result at a take edge where the first is flagged and not of carrier 15. The second is the oldest head of another lane that is flagged and not of carrier 15, and it ends no pass and causes no skip. ``scripts/queue_occupancy.py`` models this for three lanes and keeps the single take for two. A result that closes before ``w`` has reached D since its last restart is partial in every lane. A later result may be clean or flagged in each lane, because flywheel frames, ``FREQ`` writes, phase clears and lane starts can flag it, and the search follows both values at the first take that depends on the flag.
+
+``make queue-occupancy`` (queue-6, commit eb04e34, four processes) searched both lane counts at every D and with writes that change D in 3 min 42 s, with at most 4.8 GB in one process:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``D``
+     - Worst occupancy per lane
+     - Longest wait (edges)
+     - States
+   * - 2
+     - 16
+     - 3, 4
+     - 36
+     - 606,461
+   * - 2
+     - 32, 64, 128, 256 (each)
+     - 2, 2
+     - 24
+     - 154,376 to 411,745
+   * - 2
+     - changed by writes
+     - 3, 4
+     - 36
+     - 1,543,777
+   * - 3
+     - 16
+     - 4, 4, 4
+     - 43
+     - 19,490,424
+   * - 3
+     - 32, 64, 128, 256 (each)
+     - 2, 2, 2
+     - 29
+     - 550,180 to 1,051,150
+   * - 3
+     - changed by writes
+     - 4, 4, 4
+     - 43
+     - 22,962,961
+
+Two lanes give the figures and the paths of run queue-1. Three lanes hold within the depth of 4 set in ``rtl/lane.sv`` at every D. At a depth of 3 the search fails at D = 16 (``FAIL lanes 3, D 16: lane 2 holds 4 results at A + 274 against a depth of 3``), so 4 is the least depth that holds. Lane 2 reaches four results where carrier 15 closes in every lane at the first of two restarts in a row. Results of carrier 15 never pair, so lane 2's partial results wait behind the carrier 15 results of all three lanes:
+
+.. code-block:: text
+
+   A + 254 (w 14, D 16, frame slot 15): carrier 14 closes in lanes 0, partial
+   A + 255 (w 15, D 16, frame slot 0): carrier 15 closes in lanes 0,1,2; strobe restart
+   A + 256 (w 0, D 16, frame slot 0): carrier 0 closes in lanes 2, partial; strobe restart
+   A + 260 (w 0, D 16, frame slot 3): takes lane 0 flagged, no flagged head to pair
+   A + 272 (w 0, D 16, frame slot 15): carrier 0 closes in lanes 2, partial
+   A + 273 (w 1, D 16, frame slot 0): carrier 1 closes in lanes 2, partial
+
+``make queue-occupancy-bad`` (queue-7) took 37 s. The search at the old depth of 2 exited 1 with ``FAIL lanes 2, D 16: lane 1 holds 3 results at A + 114 against a depth of 2``, as in queue-1, and three lanes with ``--no-pairs`` at D = 16 exited 1 with ``FAIL lanes 3 without pairs, D 16: lane 2 holds 5 results at A + 98 against a depth of 4``, followed by queue-1's repeating stretch. The listed miss ``make queue-occupancy-lanes3`` is removed.
+
+A first version of the search, which chose every flag at the closing and kept every queue and every value of D apart in the state, took too long for three lanes. Four changes shortened it without dropping any input. A flag that is not known is left open until a take depends on it. Each queue is numbered once, with its takes and pushes computed once. The clearing ends by edge 515 of the breadth-first order, since no input reaches a state earlier than that order does. A state holds every value of D that closes the same carriers in its frames, and a restart leads to the state that holds every value, since a write may come with it. The three-lane searches compare as follows, with four searches at a time in the last column:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Search
+     - D = 16
+     - D changed by writes
+     - All three-lane searches
+   * - flags chosen at the closing
+     - not finished after 34 min
+     -
+     -
+   * - flags left open until a take
+     - 23,079,140 states, 21 min 18 s, 11.2 GB
+     -
+     -
+   * - queues numbered once
+     - 23,079,140 states, 4 min 51 s, 4.8 GB
+     - 106,887,821 states, 18.1 GB
+     - 27 min 39 s
+   * - values of D held together
+     - 23,079,140 states
+     - 28,347,462 states
+     - 5 min 8 s
+   * - clearing bounded by edge 515
+     - 19,490,424 states
+     - 22,962,961 states
+     - 3 min 42 s, with two lanes
+
+Each change left the worst occupancy, the longest wait and the path unchanged wherever both versions finished.
+
+The abstraction leaves out what flags a result after ``w`` has reached D, so each lane's flag there is free, and the figures are bounds that the slice may not reach. Lane starts and stops are free at every closing, and the clearing may end at any edge before ``A + 515``, both looser than the slice. The search follows the pair rule as stated here. No bench case checks that the RTL takes pairs by this rule, and the three-lane probe of queue-2 was not run again.
