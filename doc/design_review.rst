@@ -494,7 +494,7 @@ Release 2.0 adds a 100 MHz speed grade. One new layout is signed off at 80 MHz a
 Known weaknesses
 ----------------
 
-The verification and layout work found the following weaknesses. Each is stated here with what was run, and none is fixed in the RTL.
+The verification and layout work found the following weaknesses. Each is stated here with what was run. Only W14 was mended in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -544,8 +544,8 @@ The verification and layout work found the following weaknesses. Each is stated 
      - The held bench's stream margin of 3,200 ns, one pass at D = 16 and 12.5 ns, spans 1.25 passes at 10 ns, so the bench's dropped-frame check is looser at the grade. The lockstep against release 1.3 compares the telemetry port in every cycle instead.
      - found in the release 2.0 reading (row G2); lockstep ls-1 equal on the held runs; on the grade's runs equal on the RTL and the final netlist (run full-22)
    * - W14
-     - With three lanes at D = 16, strobe restarts that recur, such as two in every 32 edges, close 9 results in each 32 edges of the three lanes against 6.4 takes, so the queues grow without bound and a result that finds every entry full is dropped. No queue depth prevents it while the engine takes one result every five edges. Two lanes at every D, and three lanes at D = 32 to 256, drop nothing under any legal input. The interface states the case in its table of what the queues guarantee, and ``make queue-occupancy-lanes3`` stays failing as a listed miss. Three lanes are not built.
-     - occupancy search queue-1 for both lane counts and every D, three-lane probe queue-2 (mended RTL 0 dropped, release 2.0's 93 to 116 dropped in about 475 strobe faults)
+     - With three lanes at D = 16, strobe restarts that recur, such as two in every 32 edges, close 9 results in each 32 edges of the three lanes against 6.4 takes at one take every five edges, so no queue depth would hold them. Every result beyond one per frame and lane is then partial, and with three lanes the engine takes a flagged result together with the oldest flagged head of another lane (*Interface of cpa_slice*, Decimation and results), which needs only rotation A in the CORDIC's free issue slot. The search then finds at most 4 results in a queue, the depth of each queue, and no result dropped under any legal input, for three lanes at every D. Two lanes never take a pair, and their netlist is unchanged. This weakness is closed.
+     - occupancy searches queue-1 (without pairs) and queue-6 (with pairs) for both lane counts and every D; three-lane probes queue-2 and queue-8 (with pairs none dropped in about 475 strobe faults, release 2.0's RTL 93 to 116 dropped); ``make lanes3-drop-case`` on the restart pattern
    * - W15
      - The engine's executor waits while a host write waits at the engine's memory port, so every access that follows such a write at a frame start closer than ``R + 5`` lands a frame later, not only an access of the engine's memories (a ``NULLER`` write, for example). This only follows strobe restarts and late strobes. The interface's Host link gives the gaps by access kind.
      - access sweep port-2 (810 episodes, every issue edge equal to the model's)

@@ -159,6 +159,8 @@ An event counts for the window that is open at the carrier's first slot after th
 
 A closing result enters its lane's queue at edge ``t + 1`` for a closing slot at ``t``. The engine takes results only at edges ``A + 5m``, the oldest first and lane 0 first among results of the same edge, skips the take slot that follows the last result of a pass, and discards results taken before ``A + 515``, while it clears its memories. A result that enters its queue at a take edge is taken at a later one. A discarded result ends no pass and causes no skip. *Correction loops of cpa_slice* gives the engine's timing from the take.
 
+With three lanes, a take of a flagged result of a carrier other than 15 also takes, at the same edge, the oldest flagged result of a carrier other than 15 at the head of another lane (the lowest lane among results of the same edge), if there is one. This pair keeps three lanes ahead of recurring strobe restarts, which close partial results faster than one every five edges. The second result of a pair is reported in telemetry like any flagged result, ends no pass, causes no skip, and is discarded with the first before ``A + 515``. With two lanes the engine never takes a pair.
+
 Each lane's queue holds four results:
 
 .. list-table::
@@ -175,15 +177,10 @@ Each lane's queue holds four results:
      - 4
      - 36 edges
    * - 3
-     - 32 to 256
+     - any
      - none, under any legal input
-     - 3
-     - 34 edges
-   * - 3
-     - 16
-     - where strobe restarts recur, such as two in every 32 edges
-     - 4, and a result that finds every entry full is dropped
-     - not searched
+     - 4
+     - 43 edges
 
 Host link
 ---------

@@ -104,7 +104,7 @@ Delay loop:
 
 A clean result stores ``theta'``, ``u_prev = u`` if the lane applied the step and ``(0, 0)`` otherwise, and ``p_prev = p``. A recorded entry also stores ``H'``, the entry and ``(A_M, psi)`` in the history, and advances the carrier's history pointer.
 
-A result with ``partial`` or ``disturbed`` set goes through steps 1 to 4 and is reported in telemetry only. It sends no nuller step and no carrier write, and changes neither the loop state, the history nor the pass sums.
+A result with ``partial`` or ``disturbed`` set goes through steps 1 to 4 and is reported in telemetry only. It sends no nuller step and no carrier write, and changes neither the loop state, the history nor the pass sums. The second result of a pair, which only three lanes take (*Interface of cpa_slice*, Decimation and results), goes through steps 1 and 2, which give all that its telemetry words need.
 
 The delay fit
 -------------
@@ -170,7 +170,7 @@ A value "in force after edge ``t``" includes the writes made at edge ``t``. A re
 
 A host write of ``ALPHA`` or ``TAU`` at the edge of a fit update replaces the updated value.
 
-The engine uses the following schedule. Operations of results taken 5 cycles apart never meet in the CORDIC, because the four issue offsets differ modulo 5. The CORDIC takes 19 cycles, which are the pre-rotation, 16 iterations and two cycles of gain correction.
+The engine uses the following schedule. Operations of results taken 5 cycles apart never meet in the CORDIC, because the four issue offsets differ modulo 5. The second result of a pair uses the fifth offset. The CORDIC takes 19 cycles, which are the pre-rotation, 16 iterations and two cycles of gain correction.
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +190,11 @@ The engine uses the following schedule. Operations of results taken 5 cycles apa
    * - C, rotation of ``S``
      - ``T + 46``
      - ``T + 65``
+   * - A of a pair's second result
+     - ``T + 7``
+     - ``T + 26``
+
+A pair's second result uses ``ALPHA`` and ``TAU`` in force after ``T``, as the first does, and ``theta`` as it stands after edge ``T + 2``. Its telemetry words are written at ``T + 50`` and ``T + 52``, after those of the first result and before those of the next take.
 
 Memories
 --------

@@ -829,3 +829,8 @@ The layout, route-14, is release 2.0's flow run again on the new netlist, with t
      - 0.68%
 
 The figures come from the clean build full-23 on route-14 at commit 71fb69f, and the port registers from its clock report.
+
+Release 2.2
+-----------
+
+Release 2.2 mends the loss of results with three lanes. At D = 16, strobe restarts that recur close about nine results of the three lanes in every 32 edges against 6.4 takes, and every result beyond one per frame and lane is partial. With three lanes the engine therefore takes a flagged result of a carrier other than 15 together with the oldest such result at the head of another lane (*Interface of cpa_slice*, Decimation and results). The second result of the pair needs only rotation A, issued in the CORDIC slot that the four operations of a result leave free, and its ``theta``, read in place of word 1, which a flagged first result does not use (*Correction loops of cpa_slice*, Timing). The pair logic is generated only for three lanes, so the built configuration's netlist and route-14 are those of release 2.1, and the figures of release 2.1 stand.

@@ -91,3 +91,12 @@ CI on a clean clone of commit 6025a20 with an empty HOME (`bash .ci/run`; ci: 40
 make signoff from a clean clone of 71fb69f (route-14; SIGNOFF PASS at 80 and 100 MHz; every project check passed with the two listed misses; 64 min),full-23,signoff,0.627,,0.027,,0,1085773
 release run of the 80 MHz configuration on route-14 (SIGNOFF PASS cpa_slice: 30 passed),rel-2.1-80,signoff,1.885,,0.027,,0,1085773
 release run of the 100 MHz configuration on route-14 (SIGNOFF PASS cpa_slice_100mhz: 30 passed),rel-2.1-100,signoff,0.627,,0.027,,0,1085773
+three-lane restart case at D = 16 in the held bench set to three lanes (make lanes3-drop-case at 353a18e; RTL with pairs BENCH PASS against the model with no drop; fb1a7c5's RTL BENCH FAIL on a telemetry word of a dropped result),lanes3-4,simulation,,,,,,
+exhaustive search of closings and takes with the three-lane pair take over every legal input (three lanes: at most 4 results in a lane and 43 edges of wait at every D and under writes; depth 3 fails at D = 16; two lanes: queue-1's figures),queue-6,simulation,,,,,,
+bad cases of the occupancy search (two lanes at depth 2 and three lanes without pairs fail at D = 16),queue-7,simulation,,,,,,
+three-lane probe under random strobe faults (make queue-lanes3-probe; with pairs 0 dropped and 0 out of order in three seeds; 509c36a's RTL 93 to 116 dropped),queue-8,simulation,,,,,,
+synthesis of two lanes with the pair take generated for three lanes only (netlist md5 7a983488 equal to route-14's at 5666532 and 353a18e),syn-4,synthesis,,,,,,
+trial synthesis at three lanes with pairs (95188 cells; 27043 registers) at 353a18e,syn-5,synthesis,,,,,,
+trial synthesis at three lanes at fb1a7c5 (92655 cells; 26440 registers),syn-6,synthesis,,,,,,
+held bench coverage at 80 MHz with the pair choice in its own generate branch (lines 99.49%; branches 97.46%),cov-1,simulation,,,,,,
+make signoff from a clean clone of 5666532 (route-14 rebuilt with release 2.1's netlist and DEF; SIGNOFF PASS at 80 and 100 MHz; every project check passed with the two listed misses; 73 min),full-24,signoff,0.627,,0.027,,0,1085773
