@@ -76,6 +76,22 @@ Run full-24 was ``make -j6 signoff`` as one command from a clean clone of commit
 
 Its sign-off figures equal full-23's: setup +1.885 ns at 80 MHz and +0.627 ns at 100 MHz, hold +0.027 ns at ff, power 93.40 and 116.98 mW, drop 0.68% and 0.85% (estimates), mutants 90% (survivors 2, 27, 28 and 93, as in release 2.1). Coverage at 80 MHz read 99.18% of lines and 97.20% of branches against full-23's 99.5% and 97.4%, since the arbiter's pair choice, written as logic gated by a constant, left two branches that two lanes never take. In commit 353a18e the choice moved into a generate branch of its own, which the sign-off command does not count, and run cov-1 read 99.49% and 97.46% again with the same netlist.
 
+Run full-25 was the same command from a clean clone of commit 6edb419, in 73 minutes, beside CI run ci-24. It rebuilt the same netlist and DEF, and its lockstep, listed misses, Liberty comparison and verdicts read as full-24's above:
+
+.. code-block:: text
+
+   lockstep release-1.3: 12 passed, 0 failed, 41.3 s
+   lockstep netlist: 12 passed, 0 failed, 62.0 s
+   SIGNOFF PASS cpa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cpa_slice_100mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   sign-off command exit 0 at 80 MHz, 0 at 100 MHz; project checks passed
+
+Its figures equal full-23's, with coverage at 99.49% of lines and 97.46% of branches at 80 MHz and 99.61% and 98.16% at 100 MHz, and mutants at 90% (27 of 30) and 95% of the control mutants in both configurations.
+
+The release runs rel-2.2-80 and rel-2.2-100 (``signoff run --release -j 6``, each with its own ``--out``, in full-25's build, side by side) read 45 inputs each, whose hashes equal full-25's, and ended ``SIGNOFF PASS cpa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults`` and ``SIGNOFF PASS cpa_slice_100mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults`` in 38 and 39 minutes.
+
+CI run ci-24, ``bash .ci/run`` on a clean clone of 6edb419 with an empty HOME, ended ``ci: 41 passed, 0 failed`` in 17 min 19 s while full-25 shared the machine.
+
 What stays open
 ---------------
 

@@ -100,3 +100,7 @@ trial synthesis at three lanes with pairs (95188 cells; 27043 registers) at 353a
 trial synthesis at three lanes at fb1a7c5 (92655 cells; 26440 registers),syn-6,synthesis,,,,,,
 held bench coverage at 80 MHz with the pair choice in its own generate branch (lines 99.49%; branches 97.46%),cov-1,simulation,,,,,,
 make signoff from a clean clone of 5666532 (route-14 rebuilt with release 2.1's netlist and DEF; SIGNOFF PASS at 80 and 100 MHz; every project check passed with the two listed misses; 73 min),full-24,signoff,0.627,,0.027,,0,1085773
+make signoff from a clean clone of 6edb419 (route-14 rebuilt with release 2.1's netlist and DEF; SIGNOFF PASS at 80 and 100 MHz; every project check passed with the two listed misses; 73 min),full-25,signoff,0.627,,0.027,,0,1085773
+CI on a clean clone of commit 6edb419 with an empty HOME (`bash .ci/run`; ci: 41 passed; 0 failed; 17 min 19 s beside full-25),ci-24,ci,,,,,,
+release run of the 80 MHz configuration on route-14 at 6edb419 (SIGNOFF PASS cpa_slice: 30 passed),rel-2.2-80,signoff,1.885,,0.027,,0,1085773
+release run of the 100 MHz configuration on route-14 at 6edb419 (SIGNOFF PASS cpa_slice_100mhz: 30 passed),rel-2.2-100,signoff,0.627,,0.027,,0,1085773

@@ -4,13 +4,13 @@
 
 ![routed layout route-14, the layout of release 2.1, built at commit 71fb69f](doc/images/layout.png)
 
-Release 2.2 is **signed off** at 80 MHz and at the 100 MHz grade on route-14, the layout of release 2.1. It mends the loss of results with three lanes in the RTL, and with two lanes, the built configuration, synthesis gives a netlist byte-equal to release 2.1's (md5 7a983488), so the layout is route-14 unchanged. Run full-24, `make -j6 signoff` from a clean clone of commit 5666532 (the mend before its last RTL commit, which moves only the arbiter's pair choice into a generate branch and leaves the netlist byte-equal), rebuilt route-14 with the same netlist and DEF (md5 4d569451), ended `SIGNOFF PASS cpa_slice: 30 passed` and `SIGNOFF PASS cpa_slice_100mhz: 30 passed`, passed every project check of both grades and exited 0 (73 minutes). Release 2.1 (commit 71fb69f) was signed off in runs full-23, rel-2.1-80 and rel-2.1-100 (`runs/release-2.1.rst`), and release 2.0 (commit 95a3f64, layout route-13) in full-22, rel-2.0-80 and rel-2.0-100 (`runs/release-2.0.rst`).
+Release 2.2 (commit 6edb419) is **signed off** at 80 MHz and at the 100 MHz grade on route-14, the layout of release 2.1. It mends the loss of results with three lanes in the RTL, and with two lanes, the built configuration, synthesis gives a netlist byte-equal to release 2.1's (md5 7a983488), so the layout is route-14 unchanged. Run full-25, `make -j6 signoff` from a clean clone of 6edb419 beside the locked files, rebuilt route-14 with the same netlist and DEF (md5 4d569451), ended `SIGNOFF PASS cpa_slice: 30 passed` and `SIGNOFF PASS cpa_slice_100mhz: 30 passed`, passed every project check of both grades and exited 0 (73 minutes). The release runs rel-2.2-80 and rel-2.2-100 (`--release`) in full-25's build ended `SIGNOFF PASS` in both configurations, on 45 inputs each with the hashes of full-25's. Run full-24 did the same at commit 5666532, before the arbiter's pair choice moved into a generate branch of its own. Release 2.1 (commit 71fb69f) was signed off in runs full-23, rel-2.1-80 and rel-2.1-100 (`runs/release-2.1.rst`), and release 2.0 (commit 95a3f64, layout route-13) in full-22, rel-2.0-80 and rel-2.0-100 (`runs/release-2.0.rst`).
 
 Release 2.2 mends a fault of the three-lane configuration (not built). With three lanes at D = 16, strobe restarts that recur, such as strobes alternately 13 and 19 edges apart, close about nine results in every 32 edges against 6.4 takes, so the four-entry lane queues overflowed and dropped results. Every result beyond one per frame and lane is then partial, and a flagged result needs only one rotation in the CORDIC, whose issue slot 2 the four operations of a result leave free. With three lanes the engine therefore takes a flagged result of a carrier other than 15 together with the oldest such result at the head of another lane (*Interface of cpa_slice*, Decimation and results). The search over every legal input finds at most four results in a queue, the queue depth, and a wait of at most 43 edges for three lanes at every D, and the figures of run queue-1 for two lanes (`make queue-occupancy`, run queue-6). `make lanes3-drop-case` runs the restart pattern in the held bench set to three lanes: the RTL passes against the model, which drops nothing, and the RTL of fb1a7c5 fails on the telemetry word of a dropped result. Release 2.1 mends three faults of release 2.0's RTL: the host write lost at the engine's memory port, the take order after a restart of the window counter, and the two-entry queue of two lanes (`runs/release-2.1.rst`).
 
-Release 1.3 builds from its commit: `git clone` this repository, `git checkout 67261e4`, and run `make signoff` in the clone beside a lock made of that commit's own locked files (its `signoff/*.limits.toml`, `tb/cpa_slice_tb.sv`, `tb/models/` and the twelve `tests/cases/*.hex`), since the later lock holds release 2.0's. Release 2.0 builds the same way from 95a3f64 (its lock is the current one), release 1.2 from 278b4bc, release 1.1 from aff2a8f and release 1.0.2 from a162167.
+Release 1.3 builds from its commit: `git clone` this repository, `git checkout 67261e4`, and run `make signoff` in the clone beside a lock made of that commit's own locked files (its `signoff/*.limits.toml`, `tb/cpa_slice_tb.sv`, `tb/models/` and the twelve `tests/cases/*.hex`), since the later lock holds release 2.0's. Release 2.1 builds the same way from 71fb69f and release 2.0 from 95a3f64 (their lock is the current one), release 1.2 from 278b4bc, release 1.1 from aff2a8f and release 1.0.2 from a162167.
 
-Figures below come from route-14, built at commit 71fb69f: the clean build full-23 and its project checks, the record runs rec-3 (100 MHz) and rec-4 (80 MHz) on the same layout, and the flow's reports (`runs/release-2.1.rst`). The clean build full-24 of release 2.2 gave the same sign-off figures (`runs/release-2.2.rst`).
+Figures below come from route-14, built at commit 71fb69f: the clean build full-23 and its project checks, the record runs rec-3 (100 MHz) and rec-4 (80 MHz) on the same layout, and the flow's reports (`runs/release-2.1.rst`). The clean builds full-24 and full-25 of release 2.2 gave the same sign-off figures (`runs/release-2.2.rst`).
 
 | Target (ss, 1.60 V, 100 C, 5% OCV; hold also at ff) | Limit | 100 MHz grade (`cpa_slice_100mhz`) | 80 MHz (`cpa_slice`) | Run |
 |---|---|---|---|---|
@@ -30,7 +30,7 @@ Figures below come from route-14, built at commit 71fb69f: the clean build full-
 | cells | 76,000 | 72,957 synthesized | 72,957 | full-23 |
 | routed utilization: cells and taps, not fill or decap, over the core outside the SRAMs | 46% | **missed**: 50.61% (48.96% without taps), a listed miss | the same layout | util-2 in full-23 |
 | block shapes on reserved met4 tracks outside the SRAMs | 0 | **missed**: 118 shapes, all in the 1.0 um strips at the SRAM met4 pin edges, 0 elsewhere, a listed miss | the same layout | comply-2 in full-23 |
-| CI | about 20 minutes | `ci: 40 passed, 0 failed` in 20 min 47 s at 6025a20, with an empty HOME, while two sign-off runs shared the machine | | ci-23 |
+| CI | about 20 minutes | `ci: 41 passed, 0 failed` in 17 min 19 s at 6edb419, with an empty HOME, while full-25 shared the machine | | ci-24 |
 
 Slack, drop and power on paths through the SRAMs rest on their typical-only views and are estimates.
 
@@ -38,7 +38,7 @@ The signed-off figures of release 2.0 are in `runs/release-2.0.rst` and of relea
 
 ## Status
 
-Closed: release 2.2's sign-off at 80 and 100 MHz on route-14 (run full-24), the three-lane pair take with its bench case against fb1a7c5 and the occupancy search of both lane counts, release 2.1's sign-off (run full-23), the three mends of release 2.0's RTL with a bench case each that fails on release 2.0 (the host write at the engine's memory port, the take order, the queue depth), the interface and loop specifications with the corrections and closed outcomes of release 2.1, the bit-exact reference model with the core and host periods as parameters, the RTL at two lanes, the self-checking testbench with twelve runs at 80 MHz (locked) and the same twelve runs written for the 100 MHz grade at 9.95 ns, the lockstep of the RTL and of the final netlist against release 1.3 on both sets and against release 1.0.2 on release 1.2's runs, coverage and mutants, constraints for the `func` and `shift` modes at both grades, synthesis with its equivalence proof, the floorplan at the frozen outline, release 1.2's designed `clk` tree rebuilt on the new placement, the supply joins into the SRAM rings, the port buffers fixed at their pins, the routed and filled GDS, scan shift through all eight chains, and the hand-off views (LEF abstract equal to release 1.0.2's, Liberty per corner with no optimistic arc, netlist, SPEF, the SDC of both grades).
+Closed: release 2.2's sign-off at 80 and 100 MHz on route-14 (run full-25), the three-lane pair take with its bench case against fb1a7c5 and the occupancy search of both lane counts, release 2.1's sign-off (run full-23), the three mends of release 2.0's RTL with a bench case each that fails on release 2.0 (the host write at the engine's memory port, the take order, the queue depth), the interface and loop specifications with the corrections and closed outcomes of release 2.1, the bit-exact reference model with the core and host periods as parameters, the RTL at two lanes, the self-checking testbench with twelve runs at 80 MHz (locked) and the same twelve runs written for the 100 MHz grade at 9.95 ns, the lockstep of the RTL and of the final netlist against release 1.3 on both sets and against release 1.0.2 on release 1.2's runs, coverage and mutants, constraints for the `func` and `shift` modes at both grades, synthesis with its equivalence proof, the floorplan at the frozen outline, release 1.2's designed `clk` tree rebuilt on the new placement, the supply joins into the SRAM rings, the port buffers fixed at their pins, the routed and filled GDS, scan shift through all eight chains, and the hand-off views (LEF abstract equal to release 1.0.2's, Liberty per corner with no optimistic arc, netlist, SPEF, the SDC of both grades).
 
 Open:
 
