@@ -142,7 +142,7 @@ The reference table holds ``s = round(32767 * sin(2 pi (a + 0.5) / 2048))`` and 
 
 A phase clear (``tu_phase_clear`` at any edge) takes effect at the next strobe, or at a strobe at the same edge: every carrier uses ``P = 0`` at its slot in the frame that the strobe starts, and then advances as usual. A flywheel frame does not apply a waiting phase clear.
 
-A lane whose ``CONTROL.run`` bit is 0 is stopped: its terms are 0, its phases and accumulators are cleared, its open windows are marked partial, it hands no results to the engine, and the host may access its table. A window after the lane starts again is not marked disturbed by a flywheel frame or a frequency write while the lane was stopped, nor by a frequency write before the stop. ``CONTROL.run`` is 0 after a core reset.
+A lane whose ``CONTROL.run`` bit is 0 is stopped: its terms are 0, its phases and accumulators are cleared, its open windows are marked partial, it hands no results to the engine, and the host may access its table. A window after the lane starts again is not marked disturbed by a flywheel frame or a frequency write while the lane was stopped, nor by a flywheel frame or a frequency write before the stop. ``CONTROL.run`` is 0 after a core reset.
 
 Decimation and results
 ----------------------
