@@ -52,13 +52,18 @@ LANES3_SCENARIO ?= lanes3_restarts
 LANES3_MODEL ?= $(BENCH_ROOT)/model
 
 .PHONY: lanes3-drop-case
+# $(1) the bench set to three lanes by substitution, $(2) the case that needs it
+define lanes3_bench
+	sed -e 's/^  localparam int LANES = 2;$$/  localparam int LANES = 3;/' \
+	  -e 's/^  cpa_slice dut ($$/  cpa_slice #(.LANES(LANES)) dut (/' $(BENCH_ROOT)/tb/cpa_slice_tb.sv > $(1)
+	@for line in '  localparam int LANES = 3;' '  cpa_slice #(.LANES(LANES)) dut ('; do \
+	  [ "$$(grep -cxF "$$line" $(1))" = 1 ] || { echo "$(2): no line '$$line' in the bench"; exit 1; }; \
+	done
+endef
+
 lanes3-drop-case:
 	rm -rf $(LANES3_DIR) && mkdir -p $(LANES3_DIR)/mended/rtl $(LANES3_DIR)/fb1a7c5
-	sed -e 's/^  localparam int LANES = 2;$$/  localparam int LANES = 3;/' \
-	  -e 's/^  cpa_slice dut ($$/  cpa_slice #(.LANES(LANES)) dut (/' $(BENCH_ROOT)/tb/cpa_slice_tb.sv > $(LANES3_BENCH)
-	@for line in '  localparam int LANES = 3;' '  cpa_slice #(.LANES(LANES)) dut ('; do \
-	  [ "$$(grep -cxF "$$line" $(LANES3_BENCH))" = 1 ] || { echo "lanes3-drop-case: no line '$$line' in the bench"; exit 1; }; \
-	done
+	$(call lanes3_bench,$(LANES3_BENCH),lanes3-drop-case)
 	cp $(BENCH_BAD_RTL)/*.sv $(LANES3_DIR)/mended/rtl/
 	git -C $(BENCH_ROOT) archive fb1a7c5 rtl | tar -x -C $(LANES3_DIR)/fb1a7c5
 	cd $(BENCH_ROOT) && PYTHONPATH=$(LANES3_MODEL) python3 -m cpa_model.vectors \
@@ -74,6 +79,34 @@ lanes3-drop-case:
 	    || { grep -v 'warning:' $$log | tail -20; status=1; }; \
 	  echo "$(LANES3_SCENARIO) $$side: $$(grep -m 1 -E '^ERROR' $$log) $$(grep -m 1 '^BENCH' $$log)"; \
 	done && exit $$status
+
+# A pair's rotation angle whose register is never loaded, on the same scenario in the held bench set to three
+# lanes, in two states from random starts: the tree's RTL must pass from each start, and with the fault the
+# telemetry of paired results must fail. In four states the register stays unknown, and the held bench's value
+# comparisons let unknown words pass.
+PAIR_BETA_DIR = $(BENCH_DIR)/pair_beta_bad
+PAIR_BETA_SEEDS = 1 2 3
+
+.PHONY: pair-beta-bad
+pair-beta-bad:
+	rm -rf $(PAIR_BETA_DIR) && mkdir -p $(PAIR_BETA_DIR)/tree/rtl $(PAIR_BETA_DIR)/unloaded/rtl
+	$(call lanes3_bench,$(PAIR_BETA_DIR)/cpa_slice_tb.sv,pair-beta-bad)
+	cp $(BENCH_BAD_RTL)/*.sv $(PAIR_BETA_DIR)/tree/rtl/
+	cp $(BENCH_BAD_RTL)/*.sv $(PAIR_BETA_DIR)/unloaded/rtl/
+	patch --fuzz=0 -p1 -d $(PAIR_BETA_DIR)/unloaded < $(BENCH_ROOT)/tests/cases/engine_loops_pair_beta_unloaded.patch
+	cd $(BENCH_ROOT) && PYTHONPATH=$(LANES3_MODEL) python3 -m cpa_model.vectors \
+	  tests/cases/release-2.2/$(LANES3_SCENARIO).scn -o $(PAIR_BETA_DIR)/$(LANES3_SCENARIO).hex
+	cd $(BENCH_ROOT) && status=0 && for seed in $(PAIR_BETA_SEEDS); do for side in tree unloaded; do \
+	  log=$(PAIR_BETA_DIR)/$$side.$$seed.log; \
+	  $(BENCH_SIM) --two-state=random:$$seed --two-state-module cpa_slice \
+	    $(addprefix $(PAIR_BETA_DIR)/$$side/,$(BENCH_RTL)) $(PAIR_BETA_DIR)/cpa_slice_tb.sv \
+	    $(filter tb/models/%,$(BENCH_FILES)) --top cpa_slice_tb +test=$(LANES3_SCENARIO) +vectors=$(PAIR_BETA_DIR)/ \
+	    +error_limit=100 > $$log 2>&1; \
+	  if [ $$side = tree ]; then grep -q '^BENCH PASS' $$log; \
+	  else grep -q '^BENCH FAIL' $$log && grep -q 'telemetry pass .* word .* expected' $$log; fi \
+	    || { grep -v 'warning:' $$log | tail -20; status=1; }; \
+	  echo "$(LANES3_SCENARIO) $$side seed $$seed: $$(grep -m 1 -E '^ERROR' $$log) $$(grep -m 1 '^BENCH' $$log)"; \
+	done; done && exit $$status
 
 # Probe, not a check: three lanes at D = 16 under random strobe faults, on the mended RTL and on that of
 # 509c36a, with the probe's own count of takes out of order and of dropped results.
