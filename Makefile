@@ -40,6 +40,7 @@ help:
 	@echo "make flush-80mhz     five 80 MHz flush sequences beyond the bench's term, on the RTL, judged against the flush term"
 	@echo "make take-order-case queue-drop-case  the take order and the queue depth, mended and undone, in the held bench"
 	@echo "make lanes3-drop-case  three lanes under recurring strobe restarts in the held bench set to three lanes, against fb1a7c5"
+	@echo "make pair-beta-bad  three lanes in two states from random starts: the RTL passes, and with a pair's rotation angle never loaded it fails"
 	@echo "make queue-occupancy  worst queue occupancy of two and of three lanes over every legal input, against the RTL's depth"
 	@echo "make handoff     GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/final"
 	@echo "make lockstep    the RTL at every output port and clock edge against release 1.0.2 on release 1.2's twelve runs,"
@@ -201,7 +202,7 @@ power-checks: power-breakdown power-breakdown-bad
 	$(MAKE) --no-print-directory power-breakdown POWER_RUN=build/signoff/cpa_slice_100mhz \
 	  POWER_LIMITS=signoff/cpa_slice_100mhz.limits.toml POWER_DIR=build/power-100mhz
 
-CI_STEPS := model check-vectors check-vectors-100mhz check-design-100mhz check-design-100mhz-bad ci-signoff ci-signoff-100mhz tx-hold-bad reset-return-bad reset-edge-bad reset-sequence-bad s1-case port-write-case port-access-sweep port-access-sweep-bad take-order-case queue-drop-case flagged-theta-case lanes3-drop-case queue-occupancy queue-occupancy-bad grade-flush-bad flush-80mhz-bad lockstep lockstep-bad synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks ci-feed checks ci-equiv-layout scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
+CI_STEPS := model check-vectors check-vectors-100mhz check-design-100mhz check-design-100mhz-bad ci-signoff ci-signoff-100mhz tx-hold-bad reset-return-bad reset-edge-bad reset-sequence-bad s1-case port-write-case port-access-sweep port-access-sweep-bad take-order-case queue-drop-case flagged-theta-case lanes3-drop-case pair-beta-bad queue-occupancy queue-occupancy-bad grade-flush-bad flush-80mhz-bad lockstep lockstep-bad synth equiv kit flow-import flow-floorplan flow-place flow-def early floorplan-checks ci-feed checks ci-equiv-layout scan-shift-bad xprop-bad compliance-bad check-cnv-ports-bad
 
 # in CI the placed netlist, with its scan chains, stands in for the routed one
 ci-equiv-layout: $(CHECKS_DIR)/scan/cpa_slice.v

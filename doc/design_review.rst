@@ -549,3 +549,6 @@ The verification and layout work found the following weaknesses. Each is stated 
    * - W15
      - The engine's executor waits while a host write waits at the engine's memory port, so every access that follows such a write at a frame start closer than ``R + 5`` lands a frame later, not only an access of the engine's memories (a ``NULLER`` write, for example). This only follows strobe restarts and late strobes. The interface's Host link gives the gaps by access kind.
      - access sweep port-2 (810 episodes, every issue edge equal to the model's)
+   * - W16
+     - The held bench compares telemetry words, response words, DAC words, ``tu_lock`` and ``tu_frame_mark`` with the model's by equality, and a comparison with an unknown bit is neither true nor false, so in four-state simulation an unknown output passes where a wrong value fails. A register that is never loaded therefore passes it: with a pair's rotation angle never loaded the three-lane restart case passed, while 31 of the telemetry words it compared were unknown. The held bench is locked. ``make pair-beta-bad`` runs that case in two states from three random starts, where the RTL passes and the same fault fails on the paired results' residual words from every start. At two lanes the lockstep against release 1.3 compares every port in every cycle with unknown bits counted as differences; three lanes have no lockstep, and the four-state three-lane case keeps the weakness.
+     - three-lane restart case on the patched RTL with the held bench's comparison and with a probe copy that prints unknown words (run pairbeta-1); ``make pair-beta-bad`` (run pairbeta-2); the comparison lines of the held bench read, not changed

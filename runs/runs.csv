@@ -104,3 +104,4 @@ make signoff from a clean clone of 6edb419 (route-14 rebuilt with release 2.1's 
 CI on a clean clone of commit 6edb419 with an empty HOME (`bash .ci/run`; ci: 41 passed; 0 failed; 17 min 19 s beside full-25),ci-24,ci,,,,,,
 release run of the 80 MHz configuration on route-14 at 6edb419 (SIGNOFF PASS cpa_slice: 30 passed),rel-2.2-80,signoff,1.885,,0.027,,0,1085773
 release run of the 100 MHz configuration on route-14 at 6edb419 (SIGNOFF PASS cpa_slice_100mhz: 30 passed),rel-2.2-100,signoff,0.627,,0.027,,0,1085773
+three-lane restart case on the RTL of d75f3e9 with a pair's rotation angle never loaded (tests/cases/engine_loops_pair_beta_unloaded.patch; make lanes3-drop-case with that copy as the RTL: BENCH PASS; a probe copy of the three-lane bench that prints unknown words: 31 telemetry words unknown; the same copy from random two-state starts 1 to 3: BENCH FAIL with 31 errors on residual words),pairbeta-1,simulation,,,,,,

@@ -45,7 +45,7 @@ Open:
 - Routed utilization is 50.61% against the statement of work's 46% (run util-2; 48.96% without taps). The outline was fixed at RTL freeze for route-5's cells, and release 1.1's clock gates and registers, release 1.2's tree, release 2.0's repair at 10 ns and release 2.1's four-entry queues added cells in it. `make utilization` keeps it as a listed miss (`tests/cases/listed_misses.tsv`).
 - The statement of work's reserved-track rule is missed by 118 shapes in the 1.0 um strips at the SRAM met4 pin edges, because SRAM met4 pins that lie under reserved tracks can only be reached on met4 there. Outside the strips no shape lies on a reserved track (run comply-2, `runs/compliance.rst`). The compliance check keeps the strips as a listed miss.
 - These two misses are items of the project's own checks, not of the sign-off command, so they stand here and in the listed misses, not in the sign-off command's pending list, which is empty.
-- Three lanes are not built. Synthesized with pairs they take 95,188 cells by the synthesis report's count, 2,533 more than without (runs syn-5 and syn-6), both above the 76,000-cell limit. The pair logic is checked only with three lanes, by `make lanes3-drop-case`, the probe queue-8 and the search. The sign-off command's bench, coverage and mutants run two lanes, where a constant switches the logic off.
+- Three lanes are not built. Synthesized with pairs they take 95,188 cells by the synthesis report's count, 2,533 more than without (runs syn-5 and syn-6), both above the 76,000-cell limit. The pair logic is checked only with three lanes, by `make lanes3-drop-case`, `make pair-beta-bad`, the probe queue-8 and the search. The sign-off command's bench, coverage and mutants run two lanes, where a constant switches the logic off.
 - The model's plant holds 32 resonators, so in the three-lane bench the carriers of lane 2 see no plant response and their loops act on noise alone. The queue case does not depend on them.
 - The occupancy search gives upper bounds. Flags after w reaches D and lane starts and stops are left free at every closing, and its reduced state (flags left open until a take depends on them) was compared with the first version's only where that version finished (two lanes at every D, three lanes at D = 32 to 256, the failures at depths 2 and 3), not at three lanes, D = 16, depth 4 (`runs/queue-1.rst`, runs queue-6 and queue-7).
 - A core reset asserted in the flush of an earlier reset can return up to 59.5 ns after the held bench's flush term, assertion + 5 T + 15 H, at 80 MHz (sweep seq-7) and up to 57.5 ns after it at the 100 MHz grade (sweep seq-5), in the RTL as in the model. The interface gives assertion + 5 T + 19 H at both clocks from those sweeps, with no derivation. `make flush-80mhz` and `make grade-flush` keep the bench's misses listed and hold the worst sequences to 19 H with at least 20.5 and 22.5 ns to spare (runs flush-2 and flush-3, weakness W10). Host resets in a flush came back by their own rows at both clocks (sweeps seq-6 and seq-8). The host driver's 0.5 us time-out covers the term at both clocks.
@@ -53,11 +53,12 @@ Open:
 - The grade's twelve bench runs took 37 s of simulation in full-23 and 49 s in rec-3 on a loaded machine, near or over the 40 s above which the sign-off command notes that gatesim and mutants slow down.
 - The held bench's dropped-frame check is looser at the grade (weakness W13); the lockstep covers the telemetry port in every cycle.
 - Release 1.2's own clock targets stay missed on route-14 (its clock report): spread 0.583 ns against 0.30 ns and latest tap 2.087 ns against 1.5 ns. Clock power against release 1.2's figures was not measured again.
-- The weaknesses W2, W7, W11, W12 and W15 stand as listed in `doc/design_review.rst`.
+- The held bench, which is locked, lets an unknown output word pass its comparisons (weakness W16). A pair's rotation angle never loaded passed the three-lane restart case with 31 unknown telemetry words (run pairbeta-1). `make pair-beta-bad` runs that case in two states from three random starts, where the RTL passes and the fault fails (run pairbeta-2). At two lanes the lockstep counts unknown bits as differences; three lanes have no lockstep.
+- The weaknesses W2, W7, W11, W12, W15 and W16 stand as listed in `doc/design_review.rst`.
 
 ## Use
 
-The test command is `bash .ci/run`, which runs `make ci`: the model's self-test, the vector checks of both grades and the grade's design description with its bad case, `signoff run --only lock,design,bench,mutants,coverage` at 80 MHz and `--only lock,design,bench` at 100 MHz, the bench's bad cases for the transfer rule, the return deadlines, the nominal return edge and the reset sequences, the review's case S1 from five random starts on release 1.3's and release 1.2's handshakes, release 2.1's cases of the host write at the engine's memory port, the access gaps with their bad case, the take order, the queue drop and the flagged result's theta, each against release 2.0's RTL or model, release 2.2's three-lane restart case against the RTL of fb1a7c5, the queue occupancy search of two and three lanes with its bad cases, the grade's six and the 80 MHz five worst flush sequences judged against the interface's flush term with the judge's bad cases, the lockstep comparison with release 1.0.2 on release 1.2's runs and with release 1.3 on the held and the grade's runs, with their bad cases, synthesis and its equivalence proof, the flow through placement with the floorplan check, the feed-point check and `signoff run --early` for both configurations, the placed netlist's equivalence to the synthesized one and its bad case, and the scan, four-state, compliance and converter-port checks with their bad cases.
+The test command is `bash .ci/run`, which runs `make ci`: the model's self-test, the vector checks of both grades and the grade's design description with its bad case, `signoff run --only lock,design,bench,mutants,coverage` at 80 MHz and `--only lock,design,bench` at 100 MHz, the bench's bad cases for the transfer rule, the return deadlines, the nominal return edge and the reset sequences, the review's case S1 from five random starts on release 1.3's and release 1.2's handshakes, release 2.1's cases of the host write at the engine's memory port, the access gaps with their bad case, the take order, the queue drop and the flagged result's theta, each against release 2.0's RTL or model, release 2.2's three-lane restart case against the RTL of fb1a7c5 and in two states against a pair's rotation angle never loaded, the queue occupancy search of two and three lanes with its bad cases, the grade's six and the 80 MHz five worst flush sequences judged against the interface's flush term with the judge's bad cases, the lockstep comparison with release 1.0.2 on release 1.2's runs and with release 1.3 on the held and the grade's runs, with their bad cases, synthesis and its equivalence proof, the flow through placement with the floorplan check, the feed-point check and `signoff run --early` for both configurations, the placed netlist's equivalence to the synthesized one and its bad case, and the scan, four-state, compliance and converter-port checks with their bad cases.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, then runs the timing reports of both grades, the routed netlist's equivalence and its bad case, the lockstep comparisons on the RTL and on the final netlist, the project checks (feed points, scan shift, four states, compliance with its listed miss, routed utilization with its listed miss, converter ports at 8.1 and 6.5 ns, clock reports at both grades, Liberty comparison, four-copy trial, LEF abstract, each with its bad case), the sign-off command on `signoff/cpa_slice.toml` (80 MHz) and on `signoff/cpa_slice_100mhz.toml` (100 MHz), and the power breakdowns of both power runs with the bad case. Its exit code is 0 exactly when every one of those project checks passed. The sign-off command's verdict is its own last line, printed again at the end, and only `SIGNOFF PASS` means signed off; a verdict of FAIL or OPEN does not change the exit code. The bad case of the routed netlist's proof judges the verdict (exit 1 or 2) and that every differing point lies in the changed cell's fan-out, not the suspects that the checker's diagnosis names, which differ from run to run (run eqbad-1). `make handoff` builds the views and runs the Liberty comparison, the four-copy trial and the compliance report. Release 1.3's ECO has been part of the source since commit db3402e, so the build has no ECO stage, and route-14 needed none. Route-10 with the ECO, as signed off, is built by `make signoff` at commit 67261e4.
 
