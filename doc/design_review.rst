@@ -550,5 +550,8 @@ The verification and layout work found the following weaknesses. Each is stated 
      - The engine's executor waits while a host write waits at the engine's memory port, so every access that follows such a write at a frame start closer than ``R + 5`` lands a frame later, not only an access of the engine's memories (a ``NULLER`` write, for example). This only follows strobe restarts and late strobes. The interface's Host link gives the gaps by access kind.
      - access sweep port-2 (810 episodes, every issue edge equal to the model's)
    * - W16
-     - The held bench compares telemetry words, response words, DAC words, ``tu_lock`` and ``tu_frame_mark`` with the model's by equality, and a comparison with an unknown bit is neither true nor false, so in four-state simulation an unknown output passes where a wrong value fails. A register that is never loaded therefore passes it: with a pair's rotation angle never loaded the three-lane restart case passed, while 31 of the telemetry words it compared were unknown. The held bench is locked. ``make pair-beta-bad`` runs that case in two states from three random starts, where the RTL passes and the same fault fails on the paired results' residual words from every start. At two lanes the lockstep against release 1.3 compares every port in every cycle with unknown bits counted as differences; three lanes have no lockstep, and the four-state three-lane case keeps the weakness.
+     - The held bench compares telemetry words, response words, DAC words, ``tu_lock`` and ``tu_frame_mark`` with the model's by equality, and a comparison with an unknown bit is neither true nor false, so in four-state simulation an unknown output passes where a wrong value fails. A register that is never loaded therefore passes it: with a pair's rotation angle never loaded the three-lane restart case passed, while 31 of the telemetry words it compared were unknown. The pair's registers of the two partial products and of ``ALPHA``, each left unloaded in turn, passed that case and failed it in two states in the same way (run pairbeta-3). The held bench is locked. ``make pair-beta-bad`` runs that case in two states from three random starts, where the RTL passes and the same fault fails on the paired results' residual words from every start. At two lanes the lockstep against release 1.3 compares every port in every cycle with unknown bits counted as differences; three lanes have no lockstep, and the four-state three-lane case keeps the weakness.
      - three-lane restart case on the patched RTL with the held bench's comparison and with a probe copy that prints unknown words (run pairbeta-1); ``make pair-beta-bad`` (run pairbeta-2); the comparison lines of the held bench read, not changed
+   * - W17
+     - In the three-lane restart case the ``FREQ`` of every paired result has 0 in bits 7:0, so the low partial product of a pair's comb delay term, ``TAU`` times those bits, is 0 in every pair. A fault that changes that product's value without leaving its register unloaded would not show in it. No three-lane scenario with other frequencies was written.
+     - the model's second takes in that case counted, 82 of 82 with bits 7:0 at 0 (run pairbeta-3)

@@ -105,3 +105,6 @@ CI on a clean clone of commit 6edb419 with an empty HOME (`bash .ci/run`; ci: 41
 release run of the 80 MHz configuration on route-14 at 6edb419 (SIGNOFF PASS cpa_slice: 30 passed),rel-2.2-80,signoff,1.885,,0.027,,0,1085773
 release run of the 100 MHz configuration on route-14 at 6edb419 (SIGNOFF PASS cpa_slice_100mhz: 30 passed),rel-2.2-100,signoff,0.627,,0.027,,0,1085773
 three-lane restart case on the RTL of d75f3e9 with a pair's rotation angle never loaded (tests/cases/engine_loops_pair_beta_unloaded.patch; make lanes3-drop-case with that copy as the RTL: BENCH PASS; a probe copy of the three-lane bench that prints unknown words: 31 telemetry words unknown; the same copy from random two-state starts 1 to 3: BENCH FAIL with 31 errors on residual words),pairbeta-1,simulation,,,,,,
+make pair-beta-bad at 3306444 (the RTL BENCH PASS from random two-state starts 1 to 3; with the rotation angle never loaded BENCH FAIL from each with 31 errors on telemetry residual words),pairbeta-2,simulation,,,,,,
+probe of the three-lane restart case at 3306444 (the pair's registers of the two partial products and of ALPHA each left unloaded: BENCH PASS in four states and BENCH FAIL with 31 errors from random two-state start 1; the model's 82 second takes all with FREQ bits 7:0 at 0),pairbeta-3,simulation,,,,,,
+CI on a clean clone of commit 3306444 with an empty HOME (`bash .ci/run`; ci: 42 passed; 0 failed; 19 min 1 s; pair-beta-bad among the steps),ci-25,ci,,,,,,

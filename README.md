@@ -30,7 +30,7 @@ Figures below come from route-14, built at commit 71fb69f: the clean build full-
 | cells | 76,000 | 72,957 synthesized | 72,957 | full-23 |
 | routed utilization: cells and taps, not fill or decap, over the core outside the SRAMs | 46% | **missed**: 50.61% (48.96% without taps), a listed miss | the same layout | util-2 in full-23 |
 | block shapes on reserved met4 tracks outside the SRAMs | 0 | **missed**: 118 shapes, all in the 1.0 um strips at the SRAM met4 pin edges, 0 elsewhere, a listed miss | the same layout | comply-2 in full-23 |
-| CI | about 20 minutes | `ci: 41 passed, 0 failed` in 17 min 19 s at 6edb419, with an empty HOME, while full-25 shared the machine | | ci-24 |
+| CI | about 20 minutes | `ci: 42 passed, 0 failed` in 19 min 1 s at 3306444, with an empty HOME | | ci-25 |
 
 Slack, drop and power on paths through the SRAMs rest on their typical-only views and are estimates.
 
@@ -54,7 +54,8 @@ Open:
 - The held bench's dropped-frame check is looser at the grade (weakness W13); the lockstep covers the telemetry port in every cycle.
 - Release 1.2's own clock targets stay missed on route-14 (its clock report): spread 0.583 ns against 0.30 ns and latest tap 2.087 ns against 1.5 ns. Clock power against release 1.2's figures was not measured again.
 - The held bench, which is locked, lets an unknown output word pass its comparisons (weakness W16). A pair's rotation angle never loaded passed the three-lane restart case with 31 unknown telemetry words (run pairbeta-1). `make pair-beta-bad` runs that case in two states from three random starts, where the RTL passes and the fault fails (run pairbeta-2). At two lanes the lockstep counts unknown bits as differences; three lanes have no lockstep.
-- The weaknesses W2, W7, W11, W12, W15 and W16 stand as listed in `doc/design_review.rst`.
+- In the three-lane restart case every paired result's `FREQ` has 0 in bits 7:0, so the low partial product of a pair's delay term is 0 there (weakness W17, run pairbeta-3).
+- The weaknesses W2, W7, W11, W12, W15, W16 and W17 stand as listed in `doc/design_review.rst`.
 
 ## Use
 
